@@ -1,0 +1,29 @@
+// ============================================================================
+// vaa_reset_sync.sv : reset synchroniser with scan bypass
+// ============================================================================
+
+module vaa_reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_mode,
+  output logic rst_sync_n
+);
+
+  logic stage1;
+  logic stage2;
+
+  // Asserts at once, releases on the second edge after rst_n rises
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  // Shift mode takes the raw port, so the tester controls reset directly
+  assign rst_sync_n = scan_mode ? rst_n : stage2;
+
+endmodule
