@@ -1,0 +1,161 @@
+.. ===========================================================================
+.. design_review.rst : failing cases found in the plan and their fixes
+.. ===========================================================================
+
+=======================================
+Virtual-array assembler: design review
+=======================================
+
+The plan of the block went through two reviews. Each failing case that was
+found is listed below with its severity, the change made to the plan (or the
+reason for none) and the run or check that is meant to show the fix. The plan
+itself is given in *Virtual-array assembler: design specification*.
+
+1 Severity
+==========
+
+Two severities are used.
+
+.. table:: Severity levels
+
+   ========  ================================================================
+   Severity  Meaning
+   ========  ================================================================
+   serious   the block would break its interface, lose or mix data, or miss
+             a timing, latency or throughput target
+   minor     the effect is narrow, or it is settled by stating a limit
+   ========  ================================================================
+
+2 First review
+==============
+
+The first review covered the latency budget, the read path, the slot rules,
+the resets, the drift estimator, the floorplan and the power feed.
+
+.. table:: First review
+
+   ====  ======================================  ========  ======================================  ==============================
+   Id    Failing case                            Severity  Fix                                     Covered by
+   ====  ======================================  ========  ======================================  ==============================
+   R1    The head's last sample can wait two     serious   Budget set for the worst case. Motion   Bench workload run, figure
+         edges for its grant. With a separate              product and phase sum share one carry-  ``head_latency_cycles`` at
+         SRAM read register and calibration                save stage. Completion issues the head  most 14. Pipeline model.
+         writes stalling the lanes, the first              read at the edge of the last write,
+         beat came at E15 or E16.                          with forwarding. Egress pins driven
+                                                           from the read-data registers.
+                                                           Calibration writes only while stopped.
+                                                           Worst case E13.
+   R2    The 512 x 32 read takes 6.64 ns at      serious   Read data registered beside each bank.  Placed slow-corner timing of
+         slow, which leaves about 0.9 ns for a             Output buffer of four entries.          the read path. Bench figure
+         3:1 select across a 685 um bank and a                                                     ``vector_cycles`` at most 96.
+         750 um route south, about 0.19 ns
+         short. A two-entry output buffer
+         behind the added stage gives 97 cycles
+         a vector.
+   R3    A timed-out head slot is read while a   serious   The ``seq`` field travels with the      Bench timeout run. Message
+         late device's samples are still in a              sample and the window is checked again  model.
+         lane. They land after the slot is                 at the write stage. A sample for a
+         cleared, count towards detection                  released or draining slot is not
+         ``HEAD`` + 32 and release it early                written and not counted in the slot,
+         with foreign data. A duplicate at the             and ``CNT_LATE`` counts it.
+         end of a normal release does the same.
+   R4    ``rst_n`` alone during traffic          serious   Every datapath register sits in the     Bench reset run.
+         restarted ``HEAD`` while the devices              ``clk`` domain behind the bridge.
+         were at sequence 77, and the register             After ``rst_n``, ``RUN`` is 0 and
+         file read back values that the                    ingress is held until software writes
+         datapath did not use.                             ``START_SEQ`` and sets ``RUN``.
+   R5    A device repeats a channel. Its count   serious   A 49th sample is written but not        Bench duplicate run.
+         reaches 48 early, the true last                   counted and sets the incomplete flag.
+         channel is dropped as a 49th, and beat            The interface states that a duplicate
+         47 carries a stale word with the                  replacing a lost sample cannot be
+         incomplete flag clear.                            found by counting.
+   R6    The drift table switched when the       serious   First-detection number in the           Bench drift run.
+         CORDIC finished, so a device running              references' ``TUSER``, two tables
+         ahead had its frame f+1 detections                selected by ``seq``, references held
+         corrected with the old table.                     only while the accumulators are in
+         References under the window held                  use, frame timeout, saturating sums.
+         ports. A device without references
+         froze the frame or wrapped its sums. A
+         frame without detections never retired
+         the old table.
+   R7    The bank rows leave about 390 um of     serious   Calibration SRAMs in the north corners  First floorplan, global-route
+         height for five bands. The gaps hold a            with the ingress pins between them.     congestion map, utilisation
+         third of the placeable area but were              Gaps and margins are placement          from the floorplan check.
+         planned for wiring only, which put the            regions, and their sizes are derived
+         bands at about 70 % (76 % in the final            from the area.
+         revision).
+   R8    ``cfg_rst_n`` asserting while the       minor     The bridge's address and data           Bench ``cfg_clk`` reset run.
+         ``clk`` side captures a calibration               registers have no reset, so a transfer
+         write changed the address and data                is done whole or not at all.
+         under it.
+   R9    ``LANES`` = 3 puts devices 0 and 3 on   minor     Declared an area trial only.            Synthesis run record of the
+         lane 0, so the throughput stays that                                                      three-lane trial.
+         of two lanes.
+   R10   A calibration reload during traffic     minor     Calibration accesses only while         Bench stop and restart run.
+         mixes old and new phases over about 45            ``IDLE``, otherwise ``csr_err``.
+         vectors and stalls the lanes.
+   R11   The static IR drop could not be judged  minor     Feed points where the chip's TopMetal2  Sign-off IR-drop check with
+         without the chip's feed pitch.                    straps, one VDD and one VSS every 150   those crossings as sources.
+                                                           um, cross the block's TopMetal1 pins.
+   ====  ======================================  ========  ======================================  ==============================
+
+3 Second review
+===============
+
+The second review went through the plan after the fixes of section 2, looking
+for cases that still held. Each of them was fixed in the plan.
+
+.. table:: Second review
+
+   ====  ======================================  ========  ======================================  ==============================
+   Id    Failing case                            Severity  Fix                                     Covered by
+   ====  ======================================  ========  ======================================  ==============================
+   R12   The slot timeout ran while the radar    serious   The counter runs only while a slot in   Bench timeout run with an idle
+         was idle. Empty head slots were                   the window holds a counted sample or a  gap.
+         released at every expiry, ``HEAD``                port is held ahead of the window, and
+         passed the next frame's first                     restarts when ``HEAD`` advances.
+         detection, and that frame was dropped
+         as stale.
+   R13   Rotation can raise a component by up    serious   17 bits kept after the complex sum, a   Bench workload run with full-
+         to 1.414, but the complex sum was                 17 x 12 gain multiply, saturation only  amplitude samples.
+         rounded to 16 bits before the gain. I             at the end.
+         = Q = 30,000 at 45 degrees wrapped Q
+         from 42,426 to -23,110 and gave the
+         wrong sign after a gain of 0.5.
+   R14   Clearing and setting ``RUN`` left the   serious   A defined stop. Ingress held and        Bench stop and restart run.
+         old arrival counts, so a restart that             emptied, lanes drained, a vector in
+         reused a slot released mixed vectors              read-out sent whole, then all slot and
+         as complete.                                      estimator state cleared and ``IDLE``
+                                                           set. Calibration access and restart
+                                                           only while ``IDLE``.
+   R15   An asynchronous assertion of ``rst_n``  serious   The clk domain's reset acts             Structure of the RTL, in which
+         could move an enabled calibration                 synchronously on control registers, so  every ``clk`` register that
+         SRAM's address inside its setup and               SRAM pins change only at clock edges.   reaches an SRAM pin resets
+         hold window and disturb contents that                                                     synchronously. The bench reset
+         must survive.                                                                             run checks that the contents
+                                                                                                   survive, but no simulation can
+                                                                                                   show the electrical hazard.
+   R16   When device 0 missed its references at  serious   If device 0 is incomplete, every entry  Bench drift run.
+         a frame timeout, the other devices got            keeps its previous value and
+         a drift relative to a zero angle.                 ``STATUS.KEPT`` is set (receiver 0 of
+                                                           device 0 in the final revision).
+   R17   ``rst_n`` cleared all 288 feedthrough   minor     The feedthrough registers have no       Bench reset run, in which the
+         registers, so the capture bus between             reset and no clock gate.                bus keeps its data and its
+         two other blocks lost data during the                                                     two-cycle latency.
+         assembler's reset.
+   ====  ======================================  ========  ======================================  ==============================
+
+4 Status
+========
+
+The last column names the run or check that is meant to show each fix. The
+table was drawn up from the plan, and none of those runs or checks was made
+for it. A row counts as confirmed only once its run or check has passed, and
+the results are kept with the run records.
+
+Two rows rest on more than a run. R15 rests on the structure of the RTL,
+because a simulation cannot show the electrical hazard of an address that
+moves inside an SRAM's timing window. R5 leaves one case open by design. A
+duplicate that replaces a lost sample reaches the count of 48 and is released
+as complete, and this limit is stated in *Virtual-array assembler: interface*,
+section 3.4.
