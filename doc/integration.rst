@@ -1,0 +1,187 @@
+.. ===========================================================================
+.. integration.rst : what the chip must provide and receives
+.. ===========================================================================
+
+============================================
+Virtual-array assembler: integration notes
+============================================
+
+The assembler is delivered as a hard block with 14 SRAM macros inside and a
+144-bit feedthrough of the capture bus. These notes give what the chip must
+provide to it and what the chip receives. The behaviour at the ports is defined
+in *Virtual-array assembler: interface*, and the design in *Virtual-array
+assembler: design specification*.
+
+1 Clocks
+========
+
+The block needs the two clocks below. In shift mode both clock ports carry the
+tester clock.
+
+.. table:: Clocks required
+
+   ============  ===========  ==========================================
+   Clock         Frequency    Requirement
+   ============  ===========  ==========================================
+   ``clk``       117.5 MHz    datapath, egress, ingress, feedthrough
+   ``cfg_clk``   40 MHz       register port, asynchronous to ``clk``
+   tester        25 MHz       both clock ports in shift mode
+   ============  ===========  ==========================================
+
+The block's own clock trees are closed with an uncertainty of 255 ps for setup
+and 50 ps for hold, at the slow corner (1.08 V, 125 C) with on-chip variation
+and, for hold, at the fast corner as well. Jitter and skew that the chip adds
+at the clock pins must fit within those figures. Port budgets (section 4) are
+measured from the mean arrival of the clock at the block's registers.
+
+2 Resets and start-up
+=====================
+
+Both resets are active low and may be asserted at any time without regard to
+either clock. Each is synchronised inside the block and releases its domain on
+the second rising edge of its own clock after the port rises. The two resets
+need no order between them.
+
+The ``clk`` domain is cleared at rising edges of ``clk``, so ``clk`` must run
+while ``rst_n`` is asserted and when it is released. ``ingN_tready`` and
+``egr_tvalid`` fall as soon as ``rst_n`` asserts. The ``cfg_clk`` domain is
+cleared asynchronously. The calibration memory is undefined after power-up and
+keeps its contents through both resets.
+
+In shift mode (``scan_en`` = ``scan_mode`` = 1) the synchronisers are bypassed,
+and the tester drives both resets directly. In functional use ``scan_en`` and
+``scan_mode`` must be tied or driven to 0.
+
+3 Power
+=======
+
+The block's supply pins are vertical TopMetal1 straps. Its grid uses Metal1
+followpins, horizontal Metal5 straps and the TopMetal1 straps, and its signals
+use Metal1 to Metal5 only. TopMetal2 is free above the whole block for the
+chip's own grid and wiring.
+
+The block is fed only where the chip's TopMetal2 straps cross its TopMetal1
+pins. Its static IR drop was planned for one VDD and one VSS strap every
+150 um, running west to east across the block, with a via at every
+crossing. The drop is computed with exactly those crossings as sources and must
+stay within 3 % of the supply on each rail. A chip grid with a wider pitch, or
+straps that do not cross the pins, leaves the drop unverified and needs a new
+analysis.
+
+4 Pins and I/O budgets
+======================
+
+The pins sit on the edges below. The layout flow writes a pin order file that
+gives the order and position of every pin along its edge. Pins, their order and
+the outline are frozen at the base revision, so the final revision drops into
+the same place.
+
+.. table:: Pin edges
+
+   ==========  ==========================================================
+   Edge        Pins
+   ==========  ==========================================================
+   north       ingress ports, in the order 0, 2, 1, 3 from west to east
+   south       egress, register port, scan and reset pins
+   west        ``ftin_data``
+   east        ``ftout_data``
+   ==========  ==========================================================
+
+The clock pins are placed as the pin order file gives.
+
+The chip may spend the share of each clock period given below outside the
+block. The minimum external delay is 0 ns on every port. Every input is assumed
+to be driven by an ``sg13g2_buf_4`` and every output to see a load of 10 fF.
+
+.. table:: External delay budgets
+
+   ==============================  ===========  ==========  ===========
+   Ports                           Clock        Input       Output
+   ==============================  ===========  ==========  ===========
+   ``ingN_*``                      ``clk``      3.4 ns      3.4 ns
+   ``egr_*``                       ``clk``      4.25 ns     4.25 ns
+   ``ftin_data``, ``ftout_data``   ``clk``      4.7 ns      4.7 ns
+   ``scan_en``, ``scan_in``,       ``clk``      4.25 ns     4.25 ns
+   ``scan_out`` (func mode)
+   ``csr_*``                       ``cfg_clk``  10 ns       10 ns
+   every port (shift mode)         tester       10 ns       10 ns
+   ==============================  ===========  ==========  ===========
+
+The reset ports are not timed to an edge. The path from each to its
+synchronisers inside the block is held within one ``clk`` period.
+
+5 Feedthrough
+=============
+
+``ftout_data`` repeats ``ftin_data`` exactly two ``clk`` cycles later, in both
+revisions. The two register stages have no reset and no clock gate, so the bus
+passes through every state of the block, including ``rst_n`` and a stopped
+datapath. Its output is undefined only during the first two cycles of ``clk``.
+The neighbouring blocks see a registered interface at each edge, with the
+budget of section 4.
+
+6 Register port and software
+============================
+
+The register port is a request and acknowledge handshake on ``cfg_clk``. The
+requester holds ``csr_req``, ``csr_we``, ``csr_addr`` and ``csr_wdata`` until
+``csr_ack``, which lasts one cycle and carries ``csr_err`` and ``csr_rdata``.
+An access takes 4 to 16 ``cfg_clk`` cycles, as given in *Virtual-array
+assembler: interface*, section 2.3. Accesses while ``rst_n`` is asserted end
+with ``csr_err`` = 1, except to ``ID``.
+
+Software starts the block with the steps below. The block comes out of reset
+stopped, with ``IDLE`` = 1.
+
+.. table:: Start sequence
+
+   ====  ==============================================================
+   Step  Action
+   ====  ==============================================================
+   1     write ``CAL_ADDR`` = 0, then the 256 calibration words to
+         ``CAL_DATA``
+   2     write the 16 ``MOTION_STEP`` registers and, where the defaults
+         do not suit, ``REF_COUNT``, ``SLOT_TIMEOUT`` and ``FRAME_TIMEOUT``
+   3     write ``START_SEQ`` with the first detection's sequence number
+   4     set ``CTRL.RUN``
+   ====  ==============================================================
+
+To stop, software clears ``CTRL.RUN`` and waits until ``STATUS.IDLE`` reads 1.
+The block then holds no samples, and a vector whose read-out had begun has been
+sent whole. Calibration and motion steps can be reloaded only while ``IDLE`` is
+1. A calibration access at any other time ends with ``csr_err`` = 1.
+
+7 Hand-off views
+================
+
+Make builds the views below for each revision, the base level ``vaa`` and the
+final level ``vaa_final``, from the committed sources.
+
+.. table:: Hand-off views
+
+   ================  ==========================================================
+   View              Contents
+   ================  ==========================================================
+   GDS               the block's layout with the SRAM macros merged in
+   netlist           gate-level Verilog of the routed block, with scan chains
+   LEF abstract      outline, pins on their edges, obstructions of Metal1 to
+                     Metal5, TopMetal1 supply pins
+   Liberty           timing of the block at its ports, slow and fast corners
+   SPEF              parasitics of the routed block
+   SDC               the block's functional and shift constraints
+   ================  ==========================================================
+
+8 Known limits
+==============
+
+The limits below are part of the design and cannot be worked around at the
+chip level.
+
+* A duplicate sample that replaces a lost one cannot be detected by counting.
+  The vector is released as complete, with an undefined word in the lost
+  channel.
+* Detections that arrive before any reference of their frame, and detections
+  of a device that sends no references, are corrected with the drift table in
+  force for their sequence numbers.
+* The SRAMs' BIST inputs are tied inactive, so the memories cannot be tested
+  through the block's pins.
