@@ -147,8 +147,8 @@ the default of two lanes. Every unit is instantiated at the top level.
                                     checks
    ``vaa_lane_arb``      LANES      round robin over the lane's ports, one sample a
                                     cycle
-   ``vaa_cal_mem``       LANES      calibration SRAM (``RM_IHPSG13_1P_256x32``) and its
-                                    read register
+   ``vaa_cal_mem``       LANES      calibration SRAM (``RM_IHPSG13_1P_256x32``), shared
+                                    by the lane and the register port
    ``vaa_lane``          LANES      phase sum, sine and cosine table
                                     (``vaa_sincos_rom``), complex multiply, gain,
                                     rounding and saturation
@@ -179,7 +179,8 @@ to 1.
    ``vaa_sram_sp_256x32``    LANES      ``RM_IHPSG13_1P_256x32``
    ``vaa_clock_gate``        one per    ``sg13g2_slgcp_1`` with test enable
                              group
-   ``vaa_sync``              2          request and acknowledge of the bridge
+   ``vaa_sync``              one per    request and acknowledge of the bridge
+                             signal
    ``vaa_reset_sync``        3          ``rst_n`` on ``clk``, ``cfg_rst_n`` and
                                         ``rst_n`` on ``cfg_clk``
    ========================  =========  ==========================================
