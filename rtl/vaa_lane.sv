@@ -242,6 +242,16 @@ module vaa_lane
   // Stage 8: rounding, saturation and write request
   // ==========================================================================
 
+  function automatic logic [15:0] saturate(input logic signed [17:0] value);
+    if (value > 18'sd32767) begin
+      return 16'h7FFF;
+    end
+    if (value < -18'sd32768) begin
+      return 16'h8000;
+    end
+    return value[15:0];
+  endfunction
+
   logic signed [28:0] round_i;
   logic signed [28:0] round_q;
   logic signed [17:0] scaled_i;
@@ -264,15 +274,5 @@ module vaa_lane
     out_wr.doppler  <= s7_doppler;
     out_wr.word     <= {out_q, out_i};
   end
-
-  function automatic logic [15:0] saturate(input logic signed [17:0] value);
-    if (value > 18'sd32767) begin
-      return 16'h7FFF;
-    end
-    if (value < -18'sd32768) begin
-      return 16'h8000;
-    end
-    return value[15:0];
-  endfunction
 
 endmodule
