@@ -24,7 +24,7 @@ module vaa_lane
   // Valid chain and stage clocks
   // ==========================================================================
 
-  // Stage k holds the sample captured at edge G+k-1
+  // Stage k is loaded k-1 edges after the grant
   logic [8:1] valid;
   logic [8:1] stage_en;
   logic [8:1] stage_clk;
@@ -69,7 +69,11 @@ module vaa_lane
   logic [7:0]  drift_age;
   logic [11:0] drift_sel;
 
+  // The word comes straight from the SRAM output late in the cycle, so only
+  // the step select is placed behind it
   assign tx_slot   = cal_word[27:24];
+
+  // Current table for the 128 sequence numbers from its start
   assign drift_age = s1_det.seq - drift_start;
   assign drift_sel = drift_age[7] ? drift_prev[s1_det.dev*12 +: 12] : drift_cur[s1_det.dev*12 +: 12];
 
