@@ -1,0 +1,27 @@
+# ============================================================================
+# floorplan.tcl : netlist to floorplan with scan cells and grid
+# ============================================================================
+
+source $::env(FLOW_LIB)/common.tcl
+source $::env(FLOW_LIB)/scan.tcl
+
+load_lefs
+load_libraries
+read_verilog $::env(LAYOUT_NETLIST)
+link_design $::env(LAYOUT_TOP)
+load_constraints
+
+# Outline, macros, rows, regions and pins
+source $::env(BLOCK_DIR)/floorplan.tcl
+
+# Scan cells ahead of the grid
+scan_swap
+
+# One tie cell per load
+repair_tie_fanout -separation 1 [get_lib_pins */sg13g2_tielo/L_LO]
+repair_tie_fanout -separation 1 [get_lib_pins */sg13g2_tiehi/L_HI]
+
+# Power grid
+source $::env(BLOCK_DIR)/pdn.tcl
+
+save_stage 1_floorplan

@@ -1,0 +1,18 @@
+# ============================================================================
+# gplace.tcl : global placement and scan stitching
+# ============================================================================
+
+source $::env(FLOW_LIB)/common.tcl
+source $::env(FLOW_LIB)/scan.tcl
+
+load_stage 1_floorplan
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+
+# First placement gives the flops their places
+global_placement -density $place_density -pad_left 1 -pad_right 1
+
+# Chains by location, then placement again with the scan nets
+scan_stitch
+global_placement -incremental -density $place_density -pad_left 1 -pad_right 1
+
+save_stage 2_gplace

@@ -1,0 +1,23 @@
+# ============================================================================
+# resize.tcl : electrical repair, legal placement, timing
+# ============================================================================
+
+source $::env(FLOW_LIB)/common.tcl
+
+load_stage 2_gplace
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+
+estimate_parasitics -placement
+timing_summary "before repair"
+
+repair_design
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+timing_summary "placed, slow corner"
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 \
+  > $layout_dir/3_place_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $layout_dir/3_place_drv.rpt
+
+save_stage 3_place

@@ -1,0 +1,95 @@
+# ============================================================================
+# setup.tcl : layout settings of the vaa block
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+
+set kit_ref      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+set tech_lef     $kit_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef     $kit_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set bank_macro   RM_IHPSG13_2P_512x32_c2_bm_bist
+set cal_macro    RM_IHPSG13_1P_256x32_c2_bm_bist
+set macro_lefs   [list $kit_ref/sg13g2_sram/lef/$bank_macro.lef $kit_ref/sg13g2_sram/lef/$cal_macro.lef]
+
+set slow_libs [list \
+  $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $kit_ref/sg13g2_sram/lib/${bank_macro}_slow_1p08V_125C.lib \
+  $kit_ref/sg13g2_sram/lib/${cal_macro}_slow_1p08V_125C.lib]
+
+set site_name    CoreSite
+set dont_use     {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp}
+
+# ----------------------------------------------------------------------------
+# Size
+# ----------------------------------------------------------------------------
+
+# Standard-cell area of the synthesized netlist without scan, in um2
+set cell_area_um2      650000.0
+set utilisation        0.50
+set aspect_ratio       2.0
+set die_margin_x       4.8
+set die_margin_y       3.78
+
+# ----------------------------------------------------------------------------
+# Bands and channels, in um
+# ----------------------------------------------------------------------------
+
+set cal_gap            40.0
+set channel_a          70.0
+set middle_band        50.0
+set channel_b          70.0
+set south_band_min     30.0
+
+# Keep-out around every macro, and the shortest row piece kept
+set macro_halo         10.0
+set row_min_width      20.0
+
+# Feedthrough stage guides at the west and east edges
+set ft_region_width    60.0
+set ft_region_height   260.0
+set ft_pin_span        240.0
+
+# ----------------------------------------------------------------------------
+# Pins and routing
+# ----------------------------------------------------------------------------
+
+set pin_layers_ns      {Metal2 Metal4}
+set pin_layers_we      {Metal3 Metal5}
+set min_signal_layer   Metal2
+set max_signal_layer   Metal5
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_width         0.44
+set tm1_width          10.0
+set tm1_pitch          150.0
+set tm1_offset         37.5
+set sram_m5_width      2.0
+set sram_m5_pitch      30.0
+set sram_m5_offset     5.0
+
+# Straps of the chip on TopMetal2, running west to east
+set chip_strap_pitch   150.0
+set chip_vdd_offset    37.5
+set chip_vss_offset    112.5
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_chains        8
+set scan_chains_clk    7
+set scan_band_height   30.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density      0.60
+set threads            4
