@@ -2,6 +2,8 @@
 # flow.mk : layout stages of the vaa block
 # ============================================================================
 
+THREADS ?= 4
+
 -include tools/tools.mk
 
 LAYOUT_TOP     ?= vaa
@@ -11,7 +13,8 @@ LAYOUT_SDC     ?= constraints/vaa_func.sdc
 FLOW_LIB       := flow/lib
 BLOCK_DIR      := flow/$(LAYOUT_TOP)
 
-LAYOUT_ENV = LAYOUT_TOP=$(LAYOUT_TOP) LAYOUT_DIR=$(LAYOUT_DIR) \
+# Scan enable stays free in the layout, so shift paths are timed too
+LAYOUT_ENV = VAA_SCAN_FREE=1 LAYOUT_TOP=$(LAYOUT_TOP) LAYOUT_DIR=$(LAYOUT_DIR) \
              LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) \
              FLOW_LIB=$(FLOW_LIB) BLOCK_DIR=$(BLOCK_DIR)
 

@@ -15,4 +15,9 @@ set width 1200
 if {[info exists ::env(LAYOUT_PNG_WIDTH)]} {
   set width $::env(LAYOUT_PNG_WIDTH)
 }
-save_image -width $width $::env(LAYOUT_PNG)
+# Cells and straps show once the rails and SRAM straps are hidden
+save_image -width $width \
+  -display_option {Layers/Metal1 false} \
+  -display_option {Layers/Metal4 false} \
+  -display_option {Layers/Metal5 false} \
+  $::env(LAYOUT_PNG)

@@ -9,7 +9,11 @@ load_stage 1_floorplan
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
 # First placement gives the flops their places
-global_placement -density $place_density -pad_left 1 -pad_right 1
+set options [list -density $place_density -pad_left 1 -pad_right 1]
+if {$place_timing_driven} {
+  lappend options -timing_driven
+}
+global_placement {*}$options
 
 # Chains by location, then placement again with the scan nets
 scan_stitch

@@ -16,7 +16,7 @@ check_placement
 
 estimate_parasitics -placement
 timing_summary "placed, slow corner"
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 \
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 3 \
   > $layout_dir/3_place_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $layout_dir/3_place_drv.rpt
 

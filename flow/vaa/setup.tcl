@@ -92,4 +92,5 @@ set scan_band_height   30.0
 # ----------------------------------------------------------------------------
 
 set place_density      0.60
+set place_timing_driven 1
 set threads            4
