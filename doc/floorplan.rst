@@ -1,0 +1,231 @@
+.. ===========================================================================
+.. floorplan.rst : vaa floorplan, grid and scan plan
+.. ===========================================================================
+
+==========================================
+Virtual-array assembler: floorplan
+==========================================
+
+The block is a 2:1 rectangle whose 14 SRAMs follow the data flow. The twelve
+reorder-buffer banks stand in four rows of three, one row per device. Rows are
+paired face to face, so that the pins of two devices open onto one shared
+horizontal channel where their lane writes and the egress reads. The
+calibration memories sit in the two north corners under the ingress pins. The
+vertical gaps between bank columns and the two side margins carry the
+north-south wiring, and the band between the two pairs holds the completion
+tracker and the middle hop of the feedthrough. All sizes below are in um and
+come from the settings of the layout flow (block settings file, section Size),
+so one changed setting moves every figure.
+
+1 Outline
+=========
+
+The core is sized so that the standard cells of the synthesized netlist,
+before scan insertion and without fill or decap, take 50 % of the core area
+less the macro area. The macro area is fixed by the kit.
+
+.. table:: Macro area
+
+   ==================================  =====  ================  ==============
+   Macro                               Count  Size              Area (mm2)
+   ==================================  =====  ================  ==============
+   RM_IHPSG13_2P_512x32_c2_bm_bist     12     685.49 x 219.77   1.808
+   RM_IHPSG13_1P_256x32_c2_bm_bist     2      416.64 x 118.78   0.099
+   Total                                                        1.907
+   ==================================  =====  ================  ==============
+
+With a cell area A, the core area is 1.907 + A / 0.5 mm2, and the core width
+is the square root of twice that area. The width is rounded up to the site
+width (0.48) and the height to the row height (3.78). The die adds 4.8 at the
+west and east and 3.78 at the south and north, so that the core's origin lies
+on both the site grid and the 0.42 track grid. The estimate of A is 0.65 mm2
+until the synthesized netlist sets it (setting ``cell_area_um2``).
+
+.. table:: Outline at the estimate
+
+   ======================  =====================
+   Figure                  Value
+   ======================  =====================
+   Cell area A             0.650 mm2
+   Core area               3.207 mm2
+   Core                    2532.96 x 1266.30
+   Die                     2542.56 x 1273.86
+   Rows                    335
+   Free area (core less    1.301 mm2
+   macros)
+   ======================  =====================
+
+2 Macro placement
+=================
+
+2.1 Rows and channels
+---------------------
+
+Bank b belongs to device b div 3 and stands in column b mod 3, west to east.
+The rows run north to south for devices 0, 2, 1 and 3. Every SRAM has its
+signal pins on its bottom edge on Metal2, so rows of devices 0 and 1 are placed
+unrotated (pins facing south) and rows of devices 2 and 3 are mirrored about
+the x axis (pins facing north). Devices 0 and 2 then face channel A, devices 1
+and 3 face channel B, and the backs of the device 2 and device 1 rows face the
+middle band. Every macro edge is snapped down to the row grid.
+
+The bands from north to south are listed below, at the estimate.
+
+.. table:: Horizontal bands
+
+   ===================  ==========  ==========  =========================================
+   Band                 Setting     Height      Contents
+   ===================  ==========  ==========  =========================================
+   North                (macro)     118.78      calibration memories, ingress logic
+   Calibration gap      40          41.05       calibration pins, ingress to lanes
+   Device 0 row         (macro)     219.77      banks 0, 1, 2, pins south
+   Channel A            70          71.29       lane 0 writes, device 0 and 2 reads
+   Device 2 row         (macro)     219.77      banks 6, 7, 8, pins north
+   Middle band          50          52.39       tracker, feedthrough middle hop
+   Device 1 row         (macro)     219.77      banks 3, 4, 5, pins south
+   Channel B            70          71.29       lane 1 writes, device 1 and 3 reads
+   Device 3 row         (macro)     219.77      banks 9, 10, 11, pins north
+   South band           remainder   30.24       egress, register port
+   ===================  ==========  ==========  =========================================
+
+The south band takes what is left, and the floorplan stops when it falls
+below 30. The gaps between the bank columns equal the side margins, that is a
+quarter of the width left beside three banks: (2532.96 - 3 x 685.49) / 4 =
+119.1 at the estimate.
+
+2.2 Calibration memories
+------------------------
+
+Lane 0's memory is placed in the north-west corner and lane 1's in the
+north-east corner, both unrotated with their pins facing south, flush with
+the core's north and side edges. The ingress ports use the north edge between
+them.
+
+2.3 Keep-outs
+-------------
+
+Rows are cut 10 around every macro, so no cell is placed within 10 of an SRAM
+edge, and row pieces shorter than 20 are removed so that no sliver is left
+beside a macro. A channel of 71 therefore holds 51 of rows, and the
+calibration gap 21.
+
+3 Pins
+======
+
+Signal pins go on Metal2 and Metal4 on the north and south edges and on Metal3
+and Metal5 on the west and east edges, at least two tracks apart. Signals are
+routed on Metal1 to Metal5 only. TopMetal1 holds the grid and TopMetal2
+belongs to the chip.
+
+.. table:: Pin edges
+
+   ================================  ======  =============================================
+   Ports                             Edge    Position
+   ================================  ======  =============================================
+   ``ing0_*``, ``ing2_*``,           north   four equal spans between the calibration
+   ``ing1_*``, ``ing3_*``                    memories, in that order from west to east
+   ``ftin_data``                     west    240 centred on the middle band
+   ``ftout_data``                    east    240 centred on the middle band
+   ``csr_*``, ``cfg_clk``,           south   4 % to 20 % of the width
+   ``cfg_rst_n``
+   ``scan_in[7]``, ``scan_out[7]``   south   22 % of the width, beside the register port
+   ``egr_*``                         south   26 % to 74 % of the width
+   ``clk``, ``rst_n``, ``scan_en``,  south   at the centre, 1.92 apart
+   ``scan_mode``
+   ``scan_in[i]``, ``scan_out[i]``   south   centre of strip i of seven equal strips
+   (i = 0 to 6)
+   ``VDD``, ``VSS``                  top     every TopMetal1 strap
+   ================================  ======  =============================================
+
+4 Feedthrough
+=============
+
+The two register stages of the capture bus are held in placement regions at
+the side edges, 60 wide and 260 tall and centred on the middle band. Stage 1
+is placed in the west region next to ``ftin_data`` and stage 2 in the east
+region next to ``ftout_data``, so the middle hop crosses the block once in
+the middle band on Metal3 and Metal5. Other cells may also use the regions.
+
+5 Power grid
+============
+
+The chip feeds the block only where its TopMetal2 straps cross the block's
+TopMetal1 pins. Those straps run west to east, one VDD and one VSS strap in
+every 150, so every TopMetal1 strap gets a feed point every 150 of its
+length. The grid is built as follows.
+
+.. table:: Grid layers
+
+   =============  ==========  =======  ======  ===================================
+   Layer          Direction   Width    Pitch   Use
+   =============  ==========  =======  ======  ===================================
+   Metal1         horizontal  0.44     3.78    rails along the rows
+   Metal5         horizontal  2.0      30      over each SRAM, VDD and VSS 15 apart
+   TopMetal1      vertical    10.0     150     VDD and VSS 75 apart, block pins
+   =============  ==========  =======  ======  ===================================
+
+The SRAMs bring VDD!, VDDARRAY! and VSS! out as upright Metal4 stripes over
+their full height (VDD! over the 47 next to the pin edge). Metal5 straps over
+each SRAM, starting 5 from its lower edge, cross every stripe, and TopMetal1
+crosses the Metal5 straps. VDD! and VDDARRAY! join VDD. Metal5 straps are not
+used over the standard cells. They run parallel to the rails, and the grid
+generator then left rails next to them without a via stack to TopMetal1. The
+rails connect to TopMetal1 directly through stacked vias.
+
+The grid is sized for 200 mW at 1.2 V (167 mA), about twice the 85 mW that a
+placed early netlist showed at the typical corner with an activity of 0.2.
+The drop budget is 3 % of the supply (36 mV) per rail.
+
+.. table:: Estimated static drop per rail at 167 mA
+
+   ===============================================  =========
+   Path                                             Drop (mV)
+   ===============================================  =========
+   TopMetal1, 150 between feed points               0.05
+   Metal1 rail, 150 between straps, cells 3x dense  0.5
+   Via stack from a rail to TopMetal1               0.8
+   Metal5 and vias from an SRAM (6.7 mA) to         0.3
+   TopMetal1
+   Total                                            1.7
+   ===============================================  =========
+
+The exact feed points for sign-off are printed from the DEF by the flow's
+power-sources target, one TopMetal1 point at each crossing of a strap of the
+same net.
+
+6 Scan
+======
+
+Every flip-flop is replaced by its scan twin after the floorplan
+(``sg13g2_dfrbp_N`` by ``sg13g2_sdfrbp_N``, ``sg13g2_dfrbpq_N`` by
+``sg13g2_sdfrbpq_N``). After a first global placement the flops are stitched by
+location into eight chains.
+
+.. table:: Scan chains
+
+   ======  ===========  ==================================================
+   Chain   Clock        Order
+   ======  ===========  ==================================================
+   0 to 6  ``clk``      equal shares of the ``clk`` flops by x, west to
+                        east; in each strip the west half runs north and
+                        the east half returns south, in bands of 30
+   7       ``cfg_clk``  nearest neighbour from ``scan_in[7]``
+   ======  ===========  ==================================================
+
+A flop's clock is found by tracing its clock pin back through buffers and
+clock gates to a port. A chain never ends on the first stage of a
+synchroniser, since that stage would then capture the asynchronous scan
+output path. The flow moves such a flop one place up the chain. Scan enable
+reaches every flop and clock gate through the buffer tree that the
+electrical repair builds. The RTL's constant ``scan_out`` drivers are removed
+when the ports are joined to the last flop of each chain.
+
+7 Placement
+===========
+
+Global placement runs timing-driven at a target density of 0.60 with one site
+of padding on each side of every cell. It is repeated incrementally after
+stitching, followed by electrical repair, legalisation and an estimate of
+timing at the slow corner (1.08 V, 125 C) with the functional constraints and
+scan enable left free. Each stage saves a database and a DEF, so a change
+reruns only that stage and those after it.
