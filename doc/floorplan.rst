@@ -214,8 +214,8 @@ location into eight chains.
 
 A flop's clock is found by tracing its clock pin back through buffers and
 clock gates to a port. A chain never ends on the first stage of a
-synchroniser, since that stage would then capture the asynchronous scan
-output path. The flow moves such a flop one place up the chain. Scan enable
+synchroniser, because the crossing check at sign-off fails a first stage that
+drives an output port. The flow moves such a flop one place up the chain. Scan enable
 reaches every flop and clock gate through the buffer tree that the
 electrical repair builds. The RTL's constant ``scan_out`` drivers are removed
 when the ports are joined to the last flop of each chain.

@@ -20,10 +20,11 @@ LAYOUT_ENV = VAA_SCAN_FREE=1 LAYOUT_TOP=$(LAYOUT_TOP) LAYOUT_DIR=$(LAYOUT_DIR) \
 
 BLOCK_SETUP := $(BLOCK_DIR)/setup.tcl $(FLOW_LIB)/common.tcl
 
-.PHONY: floorplan place layout-picture check-floorplan power-sources
+.PHONY: floorplan place groute layout-picture check-floorplan power-sources
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 place: $(LAYOUT_DIR)/3_place.odb
+groute: $(LAYOUT_DIR)/4_groute.odb
 
 # ----------------------------------------------------------------------------
 # Stages, each from the saved database of the one before
@@ -40,6 +41,9 @@ $(LAYOUT_DIR)/2_gplace.odb: $(LAYOUT_DIR)/1_floorplan.odb $(BLOCK_SETUP) \
 
 $(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/2_gplace.odb $(BLOCK_SETUP) $(FLOW_LIB)/resize.tcl
 	$(LAYOUT_ENV) $(PNR) $(FLOW_LIB)/resize.tcl > $(LAYOUT_DIR)/3_place.log 2>&1
+
+$(LAYOUT_DIR)/4_groute.odb: $(LAYOUT_DIR)/3_place.odb $(BLOCK_SETUP) $(FLOW_LIB)/groute.tcl
+	$(LAYOUT_ENV) $(PNR) $(FLOW_LIB)/groute.tcl > $(LAYOUT_DIR)/4_groute.log 2>&1
 
 # ----------------------------------------------------------------------------
 # Views and checks

@@ -62,6 +62,11 @@ set pin_layers_we      {Metal3 Metal5}
 set min_signal_layer   Metal2
 set max_signal_layer   Metal5
 
+# Share of each layer held back in global routing
+set route_adjust_metal2 0.65
+set route_adjust_metal3 0.50
+set route_adjust_upper  0.15
+
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
