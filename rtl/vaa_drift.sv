@@ -45,7 +45,7 @@ module vaa_drift
   logic [ENTRIES-1:0][7:0]  count;
   logic [ENTRIES-1:0]       full;
 
-  // Accumulators and the table being formed
+  // Sums and the table being formed
   logic [ENTRIES-1:0][23:0] acc_i;
   logic [ENTRIES-1:0][23:0] acc_q;
   logic [ENTRIES-1:0][11:0] table_next;
@@ -278,8 +278,6 @@ module vaa_drift
     logic        acc_clk;
     logic [23:0] total_i;
     logic [23:0] total_q;
-    logic [24:0] sum_i;
-    logic [24:0] sum_q;
 
     vaa_clock_gate u_gate (
       .clk     (clk),
@@ -288,30 +286,21 @@ module vaa_drift
       .gclk    (acc_clk)
     );
 
-    assign sum_i = {total_i[23], total_i} + 25'($signed(ref_sample[PORT].i));
-    assign sum_q = {total_q[23], total_q} + 25'($signed(ref_sample[PORT].q));
-
+    // No saturation logic: at most 255 references of 16 bits enter a sum,
+    // and 255 x 32768 stays below 2^23, so the 24-bit limits are never reached.
     always_ff @(posedge acc_clk) begin
       if (clear_acc) begin
         total_i <= '0;
         total_q <= '0;
       end else if (acc_en[e]) begin
-        total_i <= saturate(sum_i);
-        total_q <= saturate(sum_q);
+        total_i <= total_i + 24'($signed(ref_sample[PORT].i));
+        total_q <= total_q + 24'($signed(ref_sample[PORT].q));
       end
     end
 
     assign acc_i[e] = total_i;
     assign acc_q[e] = total_q;
   end
-
-  function automatic logic [23:0] saturate(input logic [24:0] value);
-    if (value[24] != value[23]) begin
-      saturate = value[24] ? 24'h80_0000 : 24'h7F_FFFF;
-    end else begin
-      saturate = value[23:0];
-    end
-  endfunction
 
   // ==========================================================================
   // Angle of the selected sum
