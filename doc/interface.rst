@@ -324,8 +324,9 @@ detections, ``REF_COUNT`` reference samples. A reference carries the frame
 number in ``seq`` and the sequence number of the frame's first detection in
 ``tuser[8:1]``. References do not pass the window check and are not stored.
 
-The estimator accumulates one complex sum per device, saturating each
-component at 24 bits (-8388608 to 8388607). A frame opens when its first
+The estimator accumulates one complex sum per device in 24 bits a
+component. At most 255 references of 16 bits enter a sum, so it can neither
+overflow nor wrap. A frame opens when its first
 reference is accepted; that reference also gives the frame's first-detection
 number s. The frame closes when every device has ``REF_COUNT`` references in
 it, or when ``FRAME_TIMEOUT`` cycles (0 turns it off) have passed since it
