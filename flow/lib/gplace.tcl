@@ -19,4 +19,7 @@ global_placement {*}$options
 scan_stitch
 global_placement -incremental -density $place_density -pad_left 1 -pad_right 1
 
+# Scan enable gets its own tree over the placed flops
+scan_enable_tree
+
 save_stage 2_gplace

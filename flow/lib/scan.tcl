@@ -286,3 +286,72 @@ proc scan_stitch {} {
     incr chain
   }
 }
+
+# ----------------------------------------------------------------------------
+# Scan enable tree
+# ----------------------------------------------------------------------------
+
+proc iterm_centre {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Loads in a serpentine over bands of the given height
+proc serpentine {iterms band} {
+  set keyed {}
+  foreach iterm $iterms {
+    lassign [iterm_centre $iterm] x y
+    set row [expr {$y / $band}]
+    lappend keyed [list $iterm $row [expr {($row % 2) == 0 ? $x : -$x}]]
+  }
+  set order {}
+  foreach item [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {
+    lappend order [lindex $item 0]
+  }
+  return $order
+}
+
+# Groups of nearby loads get a buffer each, level by level up to the port
+proc scan_enable_tree {} {
+  set db [ord::get_db]
+  set root [port_net scan_en]
+  set loads {}
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set count [llength $loads]
+  set level 0
+  set buffers 0
+  while {[llength $loads] > $::scan_enable_fanout} {
+    set master [$db findMaster [lindex $::scan_enable_buffers [expr {min($level, [llength $::scan_enable_buffers] - 1)}]]]
+    set band [um [expr {$::scan_enable_band * pow(4, $level)}]]
+    set order [serpentine $loads $band]
+    set loads {}
+    for {set first 0} {$first < [llength $order]} {incr first $::scan_enable_fanout} {
+      set group [lrange $order $first [expr {$first + $::scan_enable_fanout - 1}]]
+      set name "scan_en_tree_${level}_$buffers"
+      set buffer [odb::dbInst_create [block] $master $name]
+      set net [odb::dbNet_create [block] $name]
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $group {
+        lassign [iterm_centre $iterm] x y
+        incr sum_x $x
+        incr sum_y $y
+        $iterm disconnect
+        $iterm connect $net
+      }
+      [$buffer findITerm X] connect $net
+      [$buffer findITerm A] connect $root
+      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      lappend loads [$buffer findITerm A]
+      incr buffers
+    }
+    incr level
+  }
+  global_connect
+  puts "scan: scan_en drives $count pins through $buffers buffers in $level levels"
+}

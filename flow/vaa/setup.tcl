@@ -92,6 +92,11 @@ set scan_chains        8
 set scan_chains_clk    7
 set scan_band_height   30.0
 
+# Scan enable tree, leaf level first
+set scan_enable_fanout  8
+set scan_enable_band    20.0
+set scan_enable_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
