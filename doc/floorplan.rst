@@ -216,8 +216,11 @@ A flop's clock is found by tracing its clock pin back through buffers and
 clock gates to a port. A chain never ends on the first stage of a
 synchroniser, because the crossing check at sign-off fails a first stage that
 drives an output port. The flow moves such a flop one place up the chain. Scan enable
-reaches every flop and clock gate through the buffer tree that the
-electrical repair builds. The RTL's constant ``scan_out`` drivers are removed
+reaches every flop and clock gate through a buffer tree of its own. Loads are
+taken in a serpentine over bands of 20 and grouped by eight, each group
+driven by a buffer at its centre, and the buffers are grouped again with
+bands four times as tall until at most eight remain on the port
+(``sg13g2_buf_2`` at the leaves, then ``buf_4``, ``buf_8`` and ``buf_16``). The RTL's constant ``scan_out`` drivers are removed
 when the ports are joined to the last flop of each chain.
 
 7 Placement
@@ -227,5 +230,7 @@ Global placement runs timing-driven at a target density of 0.60 with one site
 of padding on each side of every cell. It is repeated incrementally after
 stitching, followed by electrical repair, legalisation and an estimate of
 timing at the slow corner (1.08 V, 125 C) with the functional constraints and
-scan enable left free. Each stage saves a database and a DEF, so a change
-reruns only that stage and those after it.
+scan enable left free. Global routing then holds back 65 % of Metal2, 50 % of
+Metal3 and 15 % of Metal4 and Metal5, which keeps Metal2 free for pin access.
+Each stage saves a database and a DEF, so a change reruns only that stage and
+those after it.
