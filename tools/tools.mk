@@ -1,0 +1,96 @@
+# ============================================================================
+# tools.mk : tool commands, kit views, synthesis and eqcheck rules
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Commands
+# ----------------------------------------------------------------------------
+
+SYNTH     := gatesyn
+PNR       := laypnr -no_init -no_splash -exit -threads $(THREADS)
+SIM       := poppy
+EQCHECK   := eqcheck
+OPENROAD  := openroad -no_init -no_splash -exit -threads $(THREADS)
+VERILATOR := verilator
+PYTHON    := python3
+
+# Versions go into the content stamps, so a new tool reruns its stage
+SYNTH_VERSION   := $(shell $(SYNTH) --version 2>/dev/null | head -1)
+PNR_VERSION     := $(shell laypnr -version 2>/dev/null | head -1)
+EQCHECK_VERSION := $(shell $(EQCHECK) --version 2>/dev/null | head -1)
+
+# ----------------------------------------------------------------------------
+# Kit views
+# ----------------------------------------------------------------------------
+
+PDK_ROOT ?= /opt/pdk
+KIT      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+LIB_SLOW  := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+LIB_TYP   := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+LIB_FAST  := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+TECH_LEF  := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CELL_LEF  := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+
+SRAMS          := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+SRAM_LIB_SLOW  := $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+SRAM_LIB_TYP   := $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
+SRAM_LIB_FAST  := $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
+SRAM_LEF       := $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(m).lef)
+
+# Simulation models for lint
+CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+               $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+               $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/verilog/$(m).v) \
+               $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+               $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# ----------------------------------------------------------------------------
+# Lint
+# ----------------------------------------------------------------------------
+
+LINT_FLAGS := --lint-only -Wall -Wno-UNUSED -Wno-TIMESCALEMOD -Wno-SPECIFYIGN --top-module vaa -GLANES=$(LANES)
+
+define lint_run
+	$(VERILATOR) $(LINT_FLAGS) tools/verilator.vlt $(addprefix -v ,$(CELL_MODELS)) $(RTL)
+endef
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+SYNTH_DIR     ?= build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/vaa.v
+SYNTH_SDC     := constraints/vaa_func.sdc
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	$(call stamp,$(RTL) $(SYNTH_SDC) tools/synth.tcl,LANES=$(LANES) $(SYNTH_VERSION))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
+	rm -rf $(SYNTH_DIR)/stages
+	$(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(LANES) $(THREADS) $(SYNTH_SDC) $(RTL) 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+# ----------------------------------------------------------------------------
+# Equivalence, netlist against RTL
+# ----------------------------------------------------------------------------
+
+# Any netlist of the flow can be given; scan_out is taken off both sides
+EQ_NETLIST ?= $(SYNTH_NETLIST)
+EQ_DIR     ?= build/eqcheck
+EQ_BUDGET  ?= 1800
+EQ_LIBS    := $(LIB_SLOW) $(SRAM_LIB_SLOW)
+
+$(EQ_DIR)/inputs.sha: $(EQ_NETLIST) FORCE
+	$(call stamp,$(RTL) $(EQ_NETLIST) tools/eqcheck.yaml.in tools/eqcheck_job.py,LANES=$(LANES) $(EQCHECK_VERSION))
+
+# The checker refuses links and inputs beside its job, so it runs in the
+# real folder with the inputs one level below
+$(EQ_DIR)/passed: $(EQ_DIR)/inputs.sha
+	rm -rf $@ $(EQ_DIR)/in
+	mkdir -p $(EQ_DIR)/in
+	$(SYNTH) ref --top vaa -G LANES=$(LANES) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
+	  --threads $(THREADS) -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.findings $(RTL)
+	$(PYTHON) tools/eqcheck_job.py --dir $(EQ_DIR) --netlist $(EQ_NETLIST) --stages $(SYNTH_DIR)/stages \
+	  --liberty $(EQ_LIBS) --remove-port scan_out --threads $(THREADS) --budget $(EQ_BUDGET)
+	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml 2>&1 | tee stdout.log
+	touch $@
