@@ -1,0 +1,94 @@
+# ============================================================================
+# Makefile : lint, synthesis, equivalence, layout and CI of vaa
+# ============================================================================
+
+SHELL       := bash
+.SHELLFLAGS := -eu -o pipefail -c
+
+THREADS := 4
+LANES   ?= 2
+
+# RTL in the order of design.json
+RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stage is redone when the hashes of its inputs change, not their dates.
+# The stamp is rewritten only when its text changes, so make sees it as new
+# only then. Arguments: input files, and settings that count as inputs.
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1); echo '$(2)'; } > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+include tools/tools.mk
+-include flow/flow.mk
+
+# ----------------------------------------------------------------------------
+# Front end
+# ----------------------------------------------------------------------------
+
+.PHONY: all lint synth eqcheck model
+
+all: synth
+
+lint:
+	$(VERILATOR) $(LINT_FLAGS) tools/verilator.vlt $(addprefix -v ,$(CELL_MODELS)) $(RTL)
+
+synth: $(SYNTH_NETLIST)
+
+eqcheck: $(EQ_DIR)/passed
+
+model:
+	@echo "model: the Murphi model run is not set up yet" >&2
+	@exit 1
+
+# ----------------------------------------------------------------------------
+# CI
+# ----------------------------------------------------------------------------
+
+# The floorplan check runs by its own kind
+CHECK_FLOORPLAN_SCRIPT := $(firstword $(wildcard scripts/check_floorplan.*))
+CHECK_FLOORPLAN_RUNNER := $(if $(filter %.py,$(CHECK_FLOORPLAN_SCRIPT)),$(PYTHON),$(if $(filter %.tcl,$(CHECK_FLOORPLAN_SCRIPT)),$(OPENROAD),bash))
+
+PLACED_DEF     ?= build/vaa/placed.def
+PLACED_NETLIST ?= build/vaa/placed.v
+SIGNOFF_FRONT  := lock,design,bench,mutants
+
+.PHONY: ci ci-signoff-front ci-eqcheck-placed ci-early ci-floorplan
+
+ci-signoff-front:
+	signoff run signoff/vaa.toml --only $(SIGNOFF_FRONT)
+
+ci-eqcheck-placed: place
+	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(PLACED_NETLIST) EQ_DIR=build/eqcheck_placed
+
+ci-early: place
+	signoff run signoff/vaa.toml --early $(PLACED_DEF)
+
+ci-floorplan: floorplan
+	test -n "$(CHECK_FLOORPLAN_SCRIPT)"
+	$(CHECK_FLOORPLAN_RUNNER) $(CHECK_FLOORPLAN_SCRIPT)
+
+CI_STEPS := lint ci-signoff-front synth eqcheck place ci-eqcheck-placed ci-early ci-floorplan
+
+# Every step runs; the summary counts them
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "=== $$step FAILED"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
