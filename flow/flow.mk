@@ -20,11 +20,12 @@ LAYOUT_ENV = VAA_SCAN_FREE=1 LAYOUT_TOP=$(LAYOUT_TOP) LAYOUT_DIR=$(LAYOUT_DIR) \
 
 BLOCK_SETUP := $(BLOCK_DIR)/setup.tcl $(FLOW_LIB)/common.tcl
 
-.PHONY: floorplan place groute layout-picture check-floorplan power-sources
+.PHONY: floorplan place cts groute layout-picture check-floorplan power-sources clock-report
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 place: $(LAYOUT_DIR)/3_place.odb
-groute: $(LAYOUT_DIR)/4_groute.odb
+cts: $(LAYOUT_DIR)/4_cts.odb
+groute: $(LAYOUT_DIR)/5_groute.odb
 
 # ----------------------------------------------------------------------------
 # Stages, each from the saved database of the one before
@@ -42,8 +43,11 @@ $(LAYOUT_DIR)/2_gplace.odb: $(LAYOUT_DIR)/1_floorplan.odb $(BLOCK_SETUP) \
 $(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/2_gplace.odb $(BLOCK_SETUP) $(FLOW_LIB)/resize.tcl
 	$(LAYOUT_ENV) $(PNR) $(FLOW_LIB)/resize.tcl > $(LAYOUT_DIR)/3_place.log 2>&1
 
-$(LAYOUT_DIR)/4_groute.odb: $(LAYOUT_DIR)/3_place.odb $(BLOCK_SETUP) $(FLOW_LIB)/groute.tcl
-	$(LAYOUT_ENV) $(PNR) $(FLOW_LIB)/groute.tcl > $(LAYOUT_DIR)/4_groute.log 2>&1
+$(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/3_place.odb $(BLOCK_SETUP) $(FLOW_LIB)/cts.tcl
+	$(LAYOUT_ENV) $(PNR) $(FLOW_LIB)/cts.tcl > $(LAYOUT_DIR)/4_cts.log 2>&1
+
+$(LAYOUT_DIR)/5_groute.odb: $(LAYOUT_DIR)/4_cts.odb $(BLOCK_SETUP) $(FLOW_LIB)/groute.tcl
+	$(LAYOUT_ENV) $(PNR) $(FLOW_LIB)/groute.tcl > $(LAYOUT_DIR)/5_groute.log 2>&1
 
 # ----------------------------------------------------------------------------
 # Views and checks
@@ -61,3 +65,9 @@ check-floorplan: $(LAYOUT_DIR)/3_place.odb
 
 power-sources: $(LAYOUT_DIR)/1_floorplan.odb
 	$(LAYOUT_ENV) LAYOUT_DEF=$(LAYOUT_DIR)/1_floorplan.def $(PNR) $(FLOW_LIB)/power_sources.tcl
+
+# Skew and insertion delay per clock, at the stage given (default the tree)
+CLOCK_STAGE ?= 4_cts
+
+clock-report: $(LAYOUT_DIR)/$(CLOCK_STAGE).odb
+	$(LAYOUT_ENV) LAYOUT_STAGE=$(CLOCK_STAGE) $(PNR) $(FLOW_LIB)/clock_report.tcl 2>&1 | tee $(LAYOUT_DIR)/$(CLOCK_STAGE)_clocks.rpt

@@ -27,6 +27,13 @@ proc load_stage {name} {
   load_constraints
 }
 
+# Stages after the tree: ports count from the mean clock arrival
+proc load_clocked_stage {name} {
+  set ::clock_tree_built 1
+  load_stage $name
+  set_propagated_clock [all_clocks]
+}
+
 proc load_constraints {} {
   read_sdc $::env(LAYOUT_SDC)
   source $::platform_dir/setRC.tcl
@@ -70,4 +77,31 @@ proc timing_summary {label} {
   puts "== $label"
   report_worst_slack -max -digits 3
   report_tns -digits 3
+}
+
+# Gcells over capacity in a congestion report, and their excess tracks
+proc congestion_summary {report} {
+  set cells 0
+  set excess 0
+  if {[file exists $report]} {
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+      if {[regexp {congestion:(\d+)} $line -> count]} {
+        incr cells
+        incr excess $count
+      }
+    }
+    close $file
+  }
+  puts "== overflow: $cells gcells over capacity, $excess tracks in excess"
+}
+
+# Hold repair with a wider margin into the SRAMs, given as extra hold
+# uncertainty on their clock pins for the length of the repair
+proc repair_hold {} {
+  set clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] -filter "name =~ *_CLK"]
+  set extra [expr {$::hold_uncertainty + $::sram_hold_margin - $::hold_margin}]
+  set_clock_uncertainty -hold $extra $clock_pins
+  repair_timing -hold -hold_margin $::hold_margin
+  unset_clock_uncertainty -hold $clock_pins
 }

@@ -1,10 +1,10 @@
 # ============================================================================
-# groute.tcl : global route of the placed block
+# groute.tcl : global route and antenna repair
 # ============================================================================
 
 source $::env(FLOW_LIB)/common.tcl
 
-load_stage 3_place
+load_clocked_stage 4_cts
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
 # Crowded Metal2 slows detailed routing most
@@ -13,11 +13,30 @@ set_global_routing_layer_adjustment Metal3 $route_adjust_metal3
 set_global_routing_layer_adjustment Metal4 $route_adjust_upper
 set_global_routing_layer_adjustment Metal5 $route_adjust_upper
 
-global_route -congestion_report_file $layout_dir/4_groute_congestion.rpt -allow_congestion
+set congestion_report $layout_dir/5_groute_congestion.rpt
+file delete $congestion_report
+global_route -congestion_report_file $congestion_report -allow_congestion
+congestion_summary $congestion_report
+
+# Diodes on the global routes, with room kept below the limits
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+detailed_placement
+check_placement
+
+# Hold again on the routed wires, with the routes kept up to date
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_hold
+detailed_placement
+global_route -end_incremental
+check_placement
 
 estimate_parasitics -global_routing
 timing_summary "global route, slow corner"
+report_worst_slack -min -digits 3
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 3 \
-  > $layout_dir/4_groute_paths.rpt
+  > $layout_dir/5_groute_paths.rpt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 3 \
+  > $layout_dir/5_groute_hold.rpt
 
-save_stage 4_groute
+save_stage 5_groute

@@ -104,3 +104,28 @@ set scan_enable_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set place_density      0.60
 set place_timing_driven 1
 set threads            4
+
+# ----------------------------------------------------------------------------
+# Clock trees and repair, in ns and um
+# ----------------------------------------------------------------------------
+
+# The kit's fanout limit of 8 holds on clock nets too
+set cts_buffers          {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer      sg13g2_buf_16
+set cts_cluster_size     8
+set cts_cluster_diameter 100.0
+
+# Register skew at sign-off must stay within 2 % of the period (0.17)
+set cts_max_skew         0.15
+
+set setup_margin         0.05
+set hold_margin          0.05
+set hold_uncertainty     0.05
+set sram_hold_margin     0.10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set antenna_diode        sg13g2_antennanp
+set antenna_margin       30

@@ -1,0 +1,59 @@
+# ============================================================================
+# cts.tcl : clock trees, timing repair, legal placement
+# ============================================================================
+
+source $::env(FLOW_LIB)/common.tcl
+
+load_stage 3_place
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+# Both clocks get a tree. The SRAM clock pins stay on the register tree, so a
+# bank is clocked with the lane and egress flops around it, and the clock
+# gates' branches are balanced against the free ones.
+clock_tree_synthesis \
+  -buf_list $cts_buffers \
+  -root_buf $cts_root_buffer \
+  -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  -max_skew $cts_max_skew \
+  -apply_ndr none
+
+# Port budgets follow the built tree from here on
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+timing_summary "after the tree"
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+
+estimate_parasitics -placement
+repair_hold
+
+detailed_placement
+check_placement
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+timing_summary "clock trees, slow corner"
+report_worst_slack -min -digits 3
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 3 \
+  > $layout_dir/4_cts_paths.rpt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 3 \
+  > $layout_dir/4_cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $layout_dir/4_cts_drv.rpt
+
+save_stage 4_cts
