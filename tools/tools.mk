@@ -2,6 +2,12 @@
 # tools.mk : tool commands, kit views, synthesis and eqcheck rules
 # ============================================================================
 
+# Read once, whichever makefile comes first
+ifndef TOOLS_MK
+TOOLS_MK := 1
+
+THREADS ?= 4
+
 # ----------------------------------------------------------------------------
 # Commands
 # ----------------------------------------------------------------------------
@@ -94,3 +100,13 @@ $(EQ_DIR)/passed: $(EQ_DIR)/inputs.sha
 	  --liberty $(EQ_LIBS) --remove-port scan_out --threads $(THREADS) --budget $(EQ_BUDGET)
 	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml 2>&1 | tee stdout.log
 	touch $@
+
+# ----------------------------------------------------------------------------
+# Netlist of a placed layout, for the equivalence check
+# ----------------------------------------------------------------------------
+
+%_gates.v: %.def tools/def_to_verilog.tcl
+	LEF_FILES="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" DEF_FILE=$< VERILOG_FILE=$@ \
+	  $(OPENROAD) tools/def_to_verilog.tcl > $@.log 2>&1
+
+endif
