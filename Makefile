@@ -53,15 +53,11 @@ model:
 # CI
 # ----------------------------------------------------------------------------
 
-# The floorplan check runs by its own kind
-CHECK_FLOORPLAN_SCRIPT := $(firstword $(wildcard scripts/check_floorplan.*))
-CHECK_FLOORPLAN_RUNNER := $(if $(filter %.py,$(CHECK_FLOORPLAN_SCRIPT)),$(PYTHON),$(if $(filter %.tcl,$(CHECK_FLOORPLAN_SCRIPT)),$(OPENROAD),bash))
-
-PLACED_DEF     ?= build/vaa/placed.def
-PLACED_NETLIST ?= build/vaa/placed.v
+PLACED_DEF     = $(LAYOUT_DIR)/3_place.def
+PLACED_NETLIST = $(LAYOUT_DIR)/3_place_gates.v
 SIGNOFF_FRONT  := lock,design,bench,mutants
 
-.PHONY: ci ci-signoff-front ci-eqcheck-placed ci-early ci-floorplan
+.PHONY: ci ci-signoff-front ci-eqcheck-placed ci-early
 
 ci-signoff-front:
 	signoff run signoff/vaa.toml --only $(SIGNOFF_FRONT)
@@ -72,11 +68,7 @@ ci-eqcheck-placed: place
 ci-early: place
 	signoff run signoff/vaa.toml --early $(PLACED_DEF)
 
-ci-floorplan: floorplan
-	test -n "$(CHECK_FLOORPLAN_SCRIPT)"
-	$(CHECK_FLOORPLAN_RUNNER) $(CHECK_FLOORPLAN_SCRIPT)
-
-CI_STEPS := lint ci-signoff-front synth eqcheck place ci-eqcheck-placed ci-early ci-floorplan
+CI_STEPS := lint ci-signoff-front synth eqcheck place ci-eqcheck-placed ci-early check-floorplan
 
 # Every step runs; the summary counts them
 ci:
