@@ -20,19 +20,31 @@ LAYOUT_ENV = VAA_SCAN_FREE=1 LAYOUT_TOP=$(LAYOUT_TOP) LAYOUT_DIR=$(LAYOUT_DIR) \
 
 BLOCK_SETUP := $(BLOCK_DIR)/setup.tcl $(FLOW_LIB)/common.tcl
 
-.PHONY: floorplan place cts groute layout-picture check-floorplan power-sources clock-report
+# Hand-off files, read by sign-off and by the chip
+FINAL_DIR    ?= build/vaa
+VIEWS_DIR    := $(FINAL_DIR)/views
+VIEW_CORNERS := slow typ fast
+
+.PHONY: floorplan place cts groute route final gds views signoff signoff-timing
+.PHONY: layout-picture route-picture check-floorplan power-sources clock-report
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 place: $(LAYOUT_DIR)/3_place.odb
 cts: $(LAYOUT_DIR)/4_cts.odb
 groute: $(LAYOUT_DIR)/5_groute.odb
+route: $(LAYOUT_DIR)/6_route.odb
+final: $(FINAL_DIR)/final.def $(FINAL_DIR)/final.v $(FINAL_DIR)/final_pins.txt
+gds: $(FINAL_DIR)/final.gds
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/vaa_$(corner).lib) $(VIEWS_DIR)/vaa.lef \
+       $(VIEWS_DIR)/vaa_func.sdc $(VIEWS_DIR)/vaa_shift.sdc
 
 # ----------------------------------------------------------------------------
 # Stages, each from the saved database of the one before
 # ----------------------------------------------------------------------------
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(BLOCK_SETUP) \
-    $(FLOW_LIB)/floorplan.tcl $(FLOW_LIB)/scan.tcl $(BLOCK_DIR)/floorplan.tcl $(BLOCK_DIR)/pdn.tcl
+    $(FLOW_LIB)/floorplan.tcl $(FLOW_LIB)/scan.tcl $(BLOCK_DIR)/floorplan.tcl $(BLOCK_DIR)/pdn.tcl \
+    $(BLOCK_DIR)/supplies.tcl
 	mkdir -p $(LAYOUT_DIR)
 	$(LAYOUT_ENV) $(PNR) $(FLOW_LIB)/floorplan.tcl > $(LAYOUT_DIR)/1_floorplan.log 2>&1
 
@@ -49,11 +61,73 @@ $(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/3_place.odb $(BLOCK_SETUP) $(FLOW_LIB)/ct
 $(LAYOUT_DIR)/5_groute.odb: $(LAYOUT_DIR)/4_cts.odb $(BLOCK_SETUP) $(FLOW_LIB)/groute.tcl
 	$(LAYOUT_ENV) $(PNR) $(FLOW_LIB)/groute.tcl > $(LAYOUT_DIR)/5_groute.log 2>&1
 
+$(LAYOUT_DIR)/6_route.odb: $(LAYOUT_DIR)/5_groute.odb $(BLOCK_SETUP) $(BLOCK_DIR)/supplies.tcl $(FLOW_LIB)/droute.tcl
+	$(LAYOUT_ENV) $(PNR) $(FLOW_LIB)/droute.tcl > $(LAYOUT_DIR)/6_route.log 2>&1
+
+$(LAYOUT_DIR)/7_final.odb: $(LAYOUT_DIR)/6_route.odb $(BLOCK_SETUP) $(FLOW_LIB)/final.tcl
+	$(LAYOUT_ENV) $(PNR) $(FLOW_LIB)/final.tcl > $(LAYOUT_DIR)/7_final.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+
+$(FINAL_DIR)/final.def: $(LAYOUT_DIR)/7_final.odb
+	mkdir -p $(FINAL_DIR)
+	cp $(LAYOUT_DIR)/7_final.def $@
+
+$(FINAL_DIR)/final.v: $(LAYOUT_DIR)/7_final.odb
+	mkdir -p $(FINAL_DIR)
+	cp $(LAYOUT_DIR)/7_final.v $@
+
+$(FINAL_DIR)/final_pins.txt: $(LAYOUT_DIR)/7_final.odb
+	mkdir -p $(FINAL_DIR)
+	cp $(LAYOUT_DIR)/7_final_pins.txt $@
+
+# Kit layouts are read where they lie
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+LAYER_MAP      := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+CELL_GDS       := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+SRAM_GDS       := $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(m).gds)
+
+$(FINAL_DIR)/final.gds: $(FINAL_DIR)/final.def scripts/gds_merge.py
+	$(KLAYOUT_PYTHON) scripts/gds_merge.py --def $< --map $(LAYER_MAP) --out $@ \
+	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)) $(addprefix --gds ,$(CELL_GDS) $(SRAM_GDS))
+
+# Views are timed in functional mode, from an SDC without the driving cell
+$(LAYOUT_DIR)/views.sdc: $(LAYOUT_SDC)
+	grep -v set_driving_cell $< > $@
+
+$(VIEWS_DIR)/vaa_%.lib: $(LAYOUT_DIR)/7_final.odb $(LAYOUT_DIR)/views.sdc $(BLOCK_SETUP) $(FLOW_LIB)/views.tcl
+	mkdir -p $(VIEWS_DIR)
+	$(LAYOUT_ENV) VAA_SCAN_FREE=0 VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(LAYOUT_DIR)/views.sdc \
+	  $(PNR) $(FLOW_LIB)/views.tcl > $(LAYOUT_DIR)/views_$*.log 2>&1
+
+$(VIEWS_DIR)/vaa.lef: $(VIEWS_DIR)/vaa_typ.lib
+
+$(VIEWS_DIR)/%.sdc: constraints/%.sdc
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# The whole run, then the project's own checks on the final layout
+signoff: final gds views
+	signoff run signoff/vaa.toml --out build/signoff/vaa
+	$(PYTHON) scripts/check_floorplan.py --self-test
+	$(PYTHON) scripts/check_floorplan.py $(FINAL_DIR)/final.def
+
+# Timing alone, the judge between layouts
+signoff-timing: final gds
+	signoff run signoff/vaa.toml --only slack,electrical,clocks --out build/signoff/vaa-timing
+
 # ----------------------------------------------------------------------------
 # Views and checks
 # ----------------------------------------------------------------------------
 
 layout-picture: $(LAYOUT_DIR)/3_place.png
+route-picture: $(LAYOUT_DIR)/7_final.png
 
 $(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.odb scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) LAYOUT_DEF=$(LAYOUT_DIR)/$*.def LAYOUT_PNG=$@ \

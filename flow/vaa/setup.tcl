@@ -20,6 +20,17 @@ set slow_libs [list \
   $kit_ref/sg13g2_sram/lib/${bank_macro}_slow_1p08V_125C.lib \
   $kit_ref/sg13g2_sram/lib/${cal_macro}_slow_1p08V_125C.lib]
 
+set typ_libs [list \
+  $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $kit_ref/sg13g2_sram/lib/${bank_macro}_typ_1p20V_25C.lib \
+  $kit_ref/sg13g2_sram/lib/${cal_macro}_typ_1p20V_25C.lib]
+
+# The SRAMs' fast view is characterised at -55 C, the cells' at -40 C
+set fast_libs [list \
+  $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $kit_ref/sg13g2_sram/lib/${bank_macro}_fast_1p32V_m55C.lib \
+  $kit_ref/sg13g2_sram/lib/${cal_macro}_fast_1p32V_m55C.lib]
+
 set site_name    CoreSite
 set dont_use     {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp}
 
@@ -129,3 +140,5 @@ set sram_hold_margin     0.10
 
 set antenna_diode        sg13g2_antennanp
 set antenna_margin       30
+set route_bottom_layer   Metal1
+set filler_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

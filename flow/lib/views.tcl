@@ -1,0 +1,33 @@
+# ============================================================================
+# views.tcl : timing view, parasitics and abstract of one corner
+# ============================================================================
+
+# One corner a session, so no view takes another corner's clock-to-output
+
+source $::env(FLOW_LIB)/common.tcl
+
+set corner $::env(VIEW_CORNER)
+set views_dir $::env(VIEWS_DIR)
+
+foreach lib [set ${corner}_libs] {
+  read_liberty $lib
+}
+read_db $layout_dir/7_final.odb
+
+# The views' SDC has no driving cell, which would count into every arc
+set ::clock_tree_built 1
+read_sdc $::env(VIEWS_SDC)
+source $platform_dir/setRC.tcl
+set_propagated_clock [all_clocks]
+
+# The kit's flow has one set of extraction rules, so every corner's view
+# is timed on nominal wires
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $views_dir/vaa_$corner.spef
+read_spef $views_dir/vaa_$corner.spef
+
+write_timing_model -library_name vaa_$corner -cell_name vaa $views_dir/vaa_$corner.lib
+
+if {$corner eq "typ"} {
+  write_abstract_lef -bloat_occupied_layers $views_dir/vaa.lef
+}
