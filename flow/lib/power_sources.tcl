@@ -30,12 +30,18 @@ foreach net {VDD VSS} offset [list $chip_vdd_offset $chip_vss_offset] {
         set y1 [to_um [$box yMax]]
         for {set y [expr {$die_y0 + $offset}]} {$y < $die_y1} {set y [expr {$y + $chip_strap_pitch}]} {
           if {$y >= $y0 && $y <= $y1} {
-            lappend points [format {["TopMetal1", %.3f, %.3f]} $x $y]
+            lappend points [list $x $y]
           }
         }
       }
     }
   }
-  puts "sources.$net = \[[join $points {, }]\]"
+  set lines {}
+  foreach point [lsort -real -index 1 [lsort -real -index 0 $points]] {
+    lappend lines [format {  ["TopMetal1", %.3f, %.3f],} {*}$point]
+  }
+  puts "sources.$net = \["
+  puts [join $lines "\n"]
+  puts "\]"
   puts stderr "$net: [llength $points] feed points"
 }
