@@ -25,7 +25,7 @@ FINAL_DIR    ?= build/vaa
 VIEWS_DIR    := $(FINAL_DIR)/views
 VIEW_CORNERS := slow typ fast
 
-.PHONY: floorplan place cts groute route final gds views signoff signoff-timing
+.PHONY: floorplan place cts groute route final gds views eco signoff signoff-timing
 .PHONY: layout-picture route-picture check-floorplan power-sources clock-report
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
@@ -66,6 +66,11 @@ $(LAYOUT_DIR)/6_route.odb: $(LAYOUT_DIR)/5_groute.odb $(BLOCK_SETUP) $(BLOCK_DIR
 
 $(LAYOUT_DIR)/7_final.odb: $(LAYOUT_DIR)/6_route.odb $(BLOCK_SETUP) $(FLOW_LIB)/final.tcl
 	$(LAYOUT_ENV) $(PNR) $(FLOW_LIB)/final.tcl > $(LAYOUT_DIR)/7_final.log 2>&1
+
+# Metal and placement edit of the final block, from ECO_SCRIPT
+eco: $(LAYOUT_DIR)/7_final.odb $(ECO_SCRIPT) $(BLOCK_SETUP) $(FLOW_LIB)/eco.tcl
+	test -n "$(ECO_SCRIPT)"
+	$(LAYOUT_ENV) ECO_SCRIPT=$(ECO_SCRIPT) $(PNR) $(FLOW_LIB)/eco.tcl > $(LAYOUT_DIR)/8_eco.log 2>&1
 
 # ----------------------------------------------------------------------------
 # Hand-off

@@ -1,0 +1,66 @@
+# ============================================================================
+# eco.tcl : incremental edit of the routed block
+# ============================================================================
+
+# The edits come from the file in ECO_SCRIPT. It changes cells and
+# connections only, and appends every net whose pins it touched to
+# ::eco_nets, so that their old wires are taken out before rerouting.
+
+source $::env(FLOW_LIB)/common.tcl
+
+load_clocked_stage 7_final
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+timing_summary "before the edit"
+
+remove_fillers
+global_route -start_incremental
+
+set masters {}
+foreach inst [[block] getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+set ::eco_nets {}
+source $::env(ECO_SCRIPT)
+
+# Unchanged cells stay where they are, new and resized ones are legalised
+set locked {}
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} {
+    continue
+  }
+  if {[dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+foreach name [lsort -unique $::eco_nets] {
+  set net [[block] findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+
+# Antenna repair before fill, since rerouted nets can break the rules again
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+detailed_placement
+filler_placement $filler_cells
+source $::env(BLOCK_DIR)/supplies.tcl
+detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $max_signal_layer \
+  -output_drc $layout_dir/8_eco_drc.rpt -verbose 1
+check_antennas -report_file $layout_dir/8_eco_antenna.rpt
+
+save_stage 8_eco
+write_verilog -remove_cells $filler_cells $layout_dir/8_eco.v
+
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+timing_summary "after the edit, extracted"
+report_worst_slack -min -digits 3
