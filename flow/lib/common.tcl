@@ -27,10 +27,24 @@ proc load_stage {name} {
   load_constraints
 }
 
-# Stages after the tree: ports count from the mean clock arrival
+# Slow and fast corners in one session, so that repairs see both
+proc load_corner_libraries {} {
+  define_corners slow fast
+  foreach lib $::slow_libs {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::fast_libs {
+    read_liberty -corner fast $lib
+  }
+}
+
+# Stages after the tree: both corners, and ports count from the mean clock
+# arrival
 proc load_clocked_stage {name} {
   set ::clock_tree_built 1
-  load_stage $name
+  load_corner_libraries
+  read_db $::layout_dir/$name.odb
+  load_constraints
   set_propagated_clock [all_clocks]
 }
 

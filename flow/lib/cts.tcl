@@ -4,7 +4,9 @@
 
 source $::env(FLOW_LIB)/common.tcl
 
-load_stage 3_place
+load_corner_libraries
+read_db $layout_dir/3_place.odb
+load_constraints
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 estimate_parasitics -placement
 
@@ -48,7 +50,7 @@ check_placement
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
-timing_summary "clock trees, slow corner"
+timing_summary "clock trees, slow and fast corners"
 report_worst_slack -min -digits 3
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 3 \
   > $layout_dir/4_cts_paths.rpt

@@ -69,7 +69,7 @@ close $file
 # ----------------------------------------------------------------------------
 
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-timing_summary "routed, slow corner, extracted"
+timing_summary "routed, slow and fast corners, extracted"
 report_worst_slack -min -digits 3
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 3 \
   > $layout_dir/7_final_paths.rpt

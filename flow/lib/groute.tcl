@@ -32,7 +32,7 @@ global_route -end_incremental
 check_placement
 
 estimate_parasitics -global_routing
-timing_summary "global route, slow corner"
+timing_summary "global route, slow and fast corners"
 report_worst_slack -min -digits 3
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 3 \
   > $layout_dir/5_groute_paths.rpt
