@@ -1,0 +1,148 @@
+.. ===========================================================================
+.. own_checks.rst : the project's own layout and simulation checks
+.. ===========================================================================
+
+==========================================
+Virtual-array assembler: own checks
+==========================================
+
+Three checks cover targets that the sign-off run does not measure. Each has a
+bad case under ``tests/cases`` and a self-test that must see it fail, and any
+check that cannot run (a missing file, report section or tool, an unparsed
+line, a crash or a time-out) fails.
+
+1 Checks
+========
+
+The table lists each check, its make target and the files it reads.
+
+.. table:: Checks
+
+   ===================  ======================  ==========================================
+   Check                Make target             Reads
+   ===================  ======================  ==========================================
+   Scan shift           ``scan-shift``          final netlist (``build/vaa/final.v``)
+   Four-state reset     ``xcheck``              RTL of ``design.json``, synthesized netlist
+   Layout targets       ``check-targets``       final netlist, DEF and pin order file,
+                                                synthesized netlist, clock report of the
+                                                final stage
+   ===================  ======================  ==========================================
+
+1.1 Scan shift
+--------------
+
+A testbench is written from the netlist's ports. Both clock ports carry one
+25 MHz tester clock, ``scan_en`` = ``scan_mode`` = 1, both resets are released
+and every other input is 0. All eight chains are first flushed with zeros for
+as many cycles as the netlist has scan flip-flops, then a marker bit followed
+by eight repeats of 0011 is shifted in. Every ``scan_out`` must show the marker,
+then the pattern, then zeros, with no unknown sample after the flush. The cycle
+at which the marker appears gives the chain's length, which must equal the
+length found by tracing the chain back from its ``scan_out`` through buffers
+and scan inputs to its ``scan_in``. Simulation runs in four states on the kit's
+cell and SRAM models without timing.
+
+1.2 Four-state reset
+--------------------
+
+Both resets are asserted with every other input unknown for eight ``cfg_clk``
+cycles. The inputs are then driven to known values (no valid, no request,
+``egr_tready`` = 1, test inputs 0) and, after four more ``cfg_clk`` cycles,
+the outputs below are watched at every falling edge of their clock until the
+end. Both resets are released, five register accesses are made (reads of
+``ID``, ``STATUS`` and ``SLOT_TIMEOUT``, a write to ``SLOT_TIMEOUT`` and a read
+of an unmapped address), and 300 ``clk`` cycles follow.
+
+.. table:: Watched outputs
+
+   ===========================================  ===========  ===========================
+   Output                                       Clock        Must be known
+   ===========================================  ===========  ===========================
+   ``ingN_tready``, ``egr_tvalid``,             ``clk``      every cycle watched
+   ``egr_tlast``
+   ``csr_ack``, ``csr_err``                     ``cfg_clk``  every cycle watched
+   ``csr_rdata``                                ``cfg_clk``  with ``csr_ack`` = 1
+   ===========================================  ===========  ===========================
+
+1.3 Layout targets
+------------------
+
+The targets and their sources are listed below.
+
+.. table:: Layout targets
+
+   ==============  ==========================================================
+   Target          Rule
+   ==============  ==========================================================
+   Feedthrough     every ``ftout_data`` bit is driven from its ``ftin_data``
+                   bit through exactly two flip-flops on ``clk``, with only
+                   buffers, delay cells and inverter pairs between them
+   Pins            the pin order file agrees with the DEF in layer and
+                   position, lists every port bit, numbers each edge in
+                   order of position, and meets the edges, spans and order of
+                   *Virtual-array assembler: floorplan*, section 3
+   Utilisation     synthesized standard-cell area over core area less macro
+                   area is 50 % within 2 points (54 % for the final revision)
+   Clock trees     every group of the clock report is present, and register
+                   skew is at most 2 % of the period (0.170 ns on ``clk``,
+                   0.500 ns on ``cfg_clk``)
+   ==============  ==========================================================
+
+The clock report is the one the flow's clock-report target writes for the
+stage ``7_final``. Insertion delay is printed per group but has no limit,
+because the documents give none.
+
+2 Running
+=========
+
+The targets come from ``tools/scan_shift.mk`` and ``tools/xcheck.mk``. Each
+runs its self-test first. The target check is run as shown.
+
+.. code-block:: sh
+
+   python3 scripts/check_targets.py --self-test
+   python3 scripts/check_targets.py --utilisation 0.50
+
+Every simulation uses 4 threads and stops after 900 s. On the development
+layout, the scan shift took 5 s and the four-state check under 1 s.
+
+3 Results seen
+==============
+
+The bad cases were seen to fail as follows.
+
+.. table:: Bad cases
+
+   ================================  ==========================================
+   Case                              Failure seen
+   ================================  ==========================================
+   ``scan_broken_chain.v``           marker never reaches ``scan_out[3]``
+   ``xcheck_unreset_ack.sv``         ``csr_ack`` unknown after reset
+   ``targets_feedthrough.v``         one stage on bit 1, a lone inverter on
+                                     bit 2
+   ``targets_small.def`` with        ingress port 1 west of port 2, a pin moved
+   ``targets_pins.txt``              in the DEF
+   ``targets_clocks.rpt``            0.250 ns register skew, east feedthrough
+                                     group missing
+   ================================  ==========================================
+
+On the development layout (scratch netlist, routed and finished) all eight
+chains shifted with their traced lengths (629 or 630 on ``clk``, 88 on
+``cfg_clk``), every feedthrough bit passed two stages, the pins passed and
+register skew was 0.119 ns on ``clk`` and 0.017 ns on ``cfg_clk`` at the clock
+tree stage. The final stage's clock report was not run. The utilisation of the
+current synthesized netlist in that core is 46.2 %, which fails.
+
+The four-state check fails on the RTL and on the synthesized netlist: after
+reset ``egr_tlast`` is unknown while ``egr_tvalid`` is 0, because it is taken
+from the unreset beat register of the egress when the output buffer is empty.
+Every other watched output was known and every access was acknowledged.
+
+4 Limits
+========
+
+The scan shift drives both clock ports from one clock, so it does not show
+which clock a chain's flip-flops are on. The four-state check watches only the
+outputs listed and runs one seed with no traffic at the ingress ports. The
+pin check takes the ``ftin_data`` and ``ftout_data`` span of 240 um without
+checking its centre on the middle band.
