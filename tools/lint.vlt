@@ -1,5 +1,5 @@
 // ============================================================================
-// verilator.vlt : lint waivers for the kit's simulation models
+// lint.vlt : lint waivers for the kit's simulation models
 // ============================================================================
 
 `verilator_config

@@ -61,6 +61,7 @@ write_netlist $out_dir/vaa.v
 # ----------------------------------------------------------------------------
 
 report_results
+report_estimate -path_count 5
 report_design_area
 report_cell_usage -flat
 report_wns -max

@@ -55,11 +55,7 @@ CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 # Lint
 # ----------------------------------------------------------------------------
 
-LINT_FLAGS := --lint-only -Wall -Wno-UNUSED -Wno-TIMESCALEMOD -Wno-SPECIFYIGN --top-module vaa -GLANES=$(LANES)
-
-define lint_run
-	$(VERILATOR) $(LINT_FLAGS) tools/verilator.vlt $(addprefix -v ,$(CELL_MODELS)) $(RTL)
-endef
+LINT_FLAGS := --lint-only -Wall -Wno-UNUSED -Wno-TIMESCALEMOD -Wno-SPECIFYIGN --top-module vaa -GLANES=$(LANES) tools/lint.vlt
 
 # ----------------------------------------------------------------------------
 # Synthesis
