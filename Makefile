@@ -39,7 +39,7 @@ include tools/tools.mk
 all: synth
 
 lint:
-	$(VERILATOR) $(LINT_FLAGS) tools/verilator.vlt $(addprefix -v ,$(CELL_MODELS)) $(RTL)
+	$(VERILATOR) $(LINT_FLAGS) $(addprefix -v ,$(CELL_MODELS)) $(RTL)
 
 synth: $(SYNTH_NETLIST)
 
@@ -56,6 +56,9 @@ model:
 PLACED_DEF     = $(LAYOUT_DIR)/3_place.def
 PLACED_NETLIST = $(LAYOUT_DIR)/3_place_gates.v
 SIGNOFF_FRONT  := lock,design,bench,mutants
+
+# A passing proof takes under a minute, so CI stops a search early
+CI_EQ_BUDGET := 600
 
 .PHONY: ci ci-signoff-front ci-eqcheck-placed ci-early
 
@@ -75,7 +78,7 @@ ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then \
+	  if $(MAKE) --no-print-directory $$step EQ_BUDGET=$(CI_EQ_BUDGET); then \
 	    passed=$$((passed + 1)); \
 	  else \
 	    failed=$$((failed + 1)); \
