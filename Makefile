@@ -29,6 +29,7 @@ FORCE:
 
 include tools/tools.mk
 -include flow/flow.mk
+-include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
 
 # ----------------------------------------------------------------------------
 # Front end
