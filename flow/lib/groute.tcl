@@ -23,7 +23,18 @@ repair_antennas $antenna_diode -ratio_margin $antenna_margin
 detailed_placement
 check_placement
 
-# Hold again on the routed wires, with the routes kept up to date
+# Repair again on the routed wires, with the routes kept up to date.
+# Detours round the SRAM rows make some nets far longer than placement
+# estimated, so slew and load come first.
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_hold
+detailed_placement
+global_route -end_incremental
+
+# The updated routes move hold a little, so hold gets a second round
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_hold
