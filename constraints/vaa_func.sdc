@@ -80,7 +80,8 @@ set_output_delay {*}$clk_edge -min 0.0 [get_ports ftout_data*]
 # clk: scan ports
 # ----------------------------------------------------------------------------
 
-# Half a period each side; the chains end on clk registers
+# Half a clk period each side. A chain on cfg_clk registers falls under the
+# crossing bound below instead, and its port keeps no hold check here.
 set scan_in_ports [get_ports {scan_en scan_in*}]
 
 set_input_delay  {*}$clk_edge -max 4.25 $scan_in_ports
