@@ -299,9 +299,12 @@ vectors. A vector released by the timeout has its incomplete flag set, and the
 words of its missing channels are not defined. A vector's incomplete flag is
 also set by a 49th sample (table above) counted before its release.
 
-A duplicate sample that replaces a lost one cannot be detected by counting: the
-count reaches 48 and the vector is released as complete, with the duplicate's
-word in its own channel and an undefined word in the lost channel.
+A duplicate sample that stands in for a sample that is lost, or that has not
+arrived yet, cannot be detected by counting: the count reaches 48 and the
+vector is released as complete, with the duplicate's word in its own channel
+and an undefined word in the missing channel. If the missing sample then
+arrives after the read-out has begun, it is counted as late; if it arrives
+before, it is a 49th sample and sets the incomplete flag.
 
 Once a slot's read-out begins, its 48 beats follow in order. The slot is
 cleared and ``HEAD`` advances one cycle after its last read is issued, so the

@@ -85,7 +85,8 @@ module vaa_egress
   assign present    = buffered ? entries[read_ptr] : arriving;
   assign egr_tvalid = buffered | loaded_valid;
   assign egr_tdata  = present.data;
-  assign egr_tlast  = present.last;
+  // Last is a control output, so it reads 0 rather than unknown while idle
+  assign egr_tlast  = present.last & egr_tvalid;
   assign egr_tuser  = present.user;
 
   assign pop  = buffered & egr_tready;
