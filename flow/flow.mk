@@ -88,15 +88,18 @@ $(FINAL_DIR)/final_pins.txt: $(LAYOUT_DIR)/7_final.odb
 	mkdir -p $(FINAL_DIR)
 	cp $(LAYOUT_DIR)/7_final_pins.txt $@
 
-# Kit layouts are read where they lie
+# Kit layouts are read where they lie. The DEF's via rules are those of
+# the flow platform's technology LEF, which the layout was made with.
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+LAYOUT_LEFS    := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+                  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(SRAM_LEF)
 LAYER_MAP      := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 CELL_GDS       := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 SRAM_GDS       := $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(m).gds)
 
 $(FINAL_DIR)/final.gds: $(FINAL_DIR)/final.def scripts/gds_merge.py
 	$(KLAYOUT_PYTHON) scripts/gds_merge.py --def $< --map $(LAYER_MAP) --out $@ \
-	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)) $(addprefix --gds ,$(CELL_GDS) $(SRAM_GDS))
+	  $(addprefix --lef ,$(LAYOUT_LEFS)) $(addprefix --gds ,$(CELL_GDS) $(SRAM_GDS))
 
 # Views are timed in functional mode, from an SDC without the driving cell
 $(LAYOUT_DIR)/views.sdc: $(LAYOUT_SDC)

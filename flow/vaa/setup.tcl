@@ -9,8 +9,10 @@
 set kit_ref      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
-set tech_lef     $kit_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef     $kit_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# Sign-off reads the flow platform's technology LEF, whose via rules and
+# TopMetal1 pitch differ from the kit's own copy, so the layout uses it too
+set tech_lef     $platform_dir/lef/sg13g2_tech.lef
+set cell_lef     $platform_dir/lef/sg13g2_stdcell.lef
 set bank_macro   RM_IHPSG13_2P_512x32_c2_bm_bist
 set cal_macro    RM_IHPSG13_1P_256x32_c2_bm_bist
 set macro_lefs   [list $kit_ref/sg13g2_sram/lef/$bank_macro.lef $kit_ref/sg13g2_sram/lef/$cal_macro.lef]
