@@ -25,6 +25,32 @@ clock_tree_synthesis \
   -max_skew $cts_max_skew \
   -apply_ndr none
 
+# Scan shift runs both clocks from one tester clock, and times paths
+# between them. The cfg_clk tree is short, so delay cells at its root bring
+# its insertion delay up to that of clk.
+proc mean_latency {clock} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+
+estimate_parasitics -placement
+set root_net [get_nets -of_objects [get_ports cfg_clk]]
+for {set step 0} {$step < $cts_delay_steps} {incr step} {
+  set gap [expr {[mean_latency clk] - [mean_latency cfg_clk]}]
+  puts [format "cfg_clk behind clk by %.3f ns" $gap]
+  if {$gap < $cts_delay_step_ns / 2.0} {
+    break
+  }
+  insert_buffer -buffer_cell $cts_delay_cell -net $root_net \
+    -buffer_name cfg_clk_delay -net_name cfg_clk_delayed
+  estimate_parasitics -placement
+}
+
 # Port budgets follow the built tree from here on
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)

@@ -116,6 +116,7 @@ set scan_enable_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 set place_density      0.60
 set place_timing_driven 1
+set port_buffer        sg13g2_buf_2
 set threads            4
 
 # ----------------------------------------------------------------------------
@@ -130,6 +131,11 @@ set cts_cluster_diameter 100.0
 
 # Register skew at sign-off must stay within 2 % of the period (0.17)
 set cts_max_skew         0.15
+
+# Delay cells that align the cfg_clk tree with clk, and the delay of one
+set cts_delay_cell       sg13g2_dlygate4sd3_1
+set cts_delay_step_ns    0.6
+set cts_delay_steps      8
 
 set setup_margin         0.05
 set hold_margin          0.05
