@@ -1,0 +1,2056 @@
+// ============================================================================
+// vaa_tb.sv : self-checking top-level testbench of the assembler
+// ============================================================================
+
+module vaa_tb;
+  import vaa_model_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // ==========================================================================
+  // Sizes, register map and limits
+  // ==========================================================================
+
+  localparam int MAX_RECORDS = 768;
+  localparam int MAX_FRAMES  = 16;
+  localparam int MAX_REFS    = 8;
+  localparam int MAX_REPORTS = 40;
+  localparam int LATENCY_MAX = 14;
+  localparam int VECTOR_MAX  = 96;
+
+  localparam logic [7:0] REG_ID            = 8'h00;
+  localparam logic [7:0] REG_CTRL          = 8'h01;
+  localparam logic [7:0] REG_STATUS        = 8'h02;
+  localparam logic [7:0] REG_START_SEQ     = 8'h03;
+  localparam logic [7:0] REG_SLOT_TIMEOUT  = 8'h04;
+  localparam logic [7:0] REG_REF_COUNT     = 8'h05;
+  localparam logic [7:0] REG_FRAME_TIMEOUT = 8'h06;
+  localparam logic [7:0] REG_CAL_ADDR      = 8'h07;
+  localparam logic [7:0] REG_CAL_DATA      = 8'h08;
+  localparam logic [7:0] REG_HEAD          = 8'h09;
+  localparam logic [7:0] REG_CNT_BAD_CHAN  = 8'h10;
+  localparam logic [7:0] REG_CNT_STALE     = 8'h11;
+  localparam logic [7:0] REG_CNT_LATE      = 8'h12;
+  localparam logic [7:0] REG_CNT_EXTRA     = 8'h13;
+  localparam logic [7:0] REG_CNT_REF_DROP  = 8'h14;
+  localparam logic [7:0] REG_CNT_TIMEOUT   = 8'h15;
+  localparam logic [7:0] REG_CNT_VECTORS   = 8'h16;
+  localparam logic [7:0] REG_DRIFT0        = 8'h18;
+  localparam logic [7:0] REG_DRIFT_START   = 8'h1C;
+  localparam logic [7:0] REG_MOTION_STEP0  = 8'h20;
+
+  localparam logic [31:0] ID_VALUE = 32'h5641_4101;
+
+  localparam logic [31:0] STATUS_IDLE    = 32'h1;
+  localparam logic [31:0] STATUS_PARTIAL = 32'h2;
+  localparam logic [31:0] STATUS_KEPT    = 32'h4;
+
+  localparam int ITEM_SAMPLE = 0;
+  localparam int ITEM_GAP    = 1;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic         clk       = 1'b0;
+  logic         cfg_clk   = 1'b0;
+  logic         rst_n     = 1'b1;
+  logic         cfg_rst_n = 1'b1;
+
+  logic [3:0]        ing_tvalid = '0;
+  logic [3:0]        ing_tready;
+  logic [3:0][31:0]  ing_tdata  = '0;
+  logic [3:0][23:0]  ing_tuser  = '0;
+
+  logic         egr_tvalid;
+  logic         egr_tready = 1'b0;
+  logic [127:0] egr_tdata;
+  logic         egr_tlast;
+  logic [17:0]  egr_tuser;
+
+  logic [143:0] ftin_data = '0;
+  logic [143:0] ftout_data;
+
+  logic         csr_req   = 1'b0;
+  logic         csr_we    = 1'b0;
+  logic [7:0]   csr_addr  = '0;
+  logic [31:0]  csr_wdata = '0;
+  logic         csr_ack;
+  logic         csr_err;
+  logic [31:0]  csr_rdata;
+
+  logic         scan_en   = 1'b0;
+  logic         scan_mode = 1'b0;
+  logic [7:0]   scan_in   = '0;
+  logic [7:0]   scan_out;
+
+  vaa dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .cfg_clk     (cfg_clk),
+    .cfg_rst_n   (cfg_rst_n),
+    .ing0_tvalid (ing_tvalid[0]),
+    .ing0_tready (ing_tready[0]),
+    .ing0_tdata  (ing_tdata[0]),
+    .ing0_tuser  (ing_tuser[0]),
+    .ing1_tvalid (ing_tvalid[1]),
+    .ing1_tready (ing_tready[1]),
+    .ing1_tdata  (ing_tdata[1]),
+    .ing1_tuser  (ing_tuser[1]),
+    .ing2_tvalid (ing_tvalid[2]),
+    .ing2_tready (ing_tready[2]),
+    .ing2_tdata  (ing_tdata[2]),
+    .ing2_tuser  (ing_tuser[2]),
+    .ing3_tvalid (ing_tvalid[3]),
+    .ing3_tready (ing_tready[3]),
+    .ing3_tdata  (ing_tdata[3]),
+    .ing3_tuser  (ing_tuser[3]),
+    .egr_tvalid  (egr_tvalid),
+    .egr_tready  (egr_tready),
+    .egr_tdata   (egr_tdata),
+    .egr_tlast   (egr_tlast),
+    .egr_tuser   (egr_tuser),
+    .ftin_data   (ftin_data),
+    .ftout_data  (ftout_data),
+    .csr_req     (csr_req),
+    .csr_we      (csr_we),
+    .csr_addr    (csr_addr),
+    .csr_wdata   (csr_wdata),
+    .csr_ack     (csr_ack),
+    .csr_err     (csr_err),
+    .csr_rdata   (csr_rdata),
+    .scan_en     (scan_en),
+    .scan_mode   (scan_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // ==========================================================================
+  // Bench state, checks and runs
+  // ==========================================================================
+
+  real period_ns  = 8.5106;
+  real cfg_period = 25.0;
+
+  class bench;
+
+    // Pin images, copied by the cycle process
+    logic [3:0]        ing_tvalid = '0;
+    logic [3:0]        ing_tready = '0;
+    logic [3:0][31:0]  ing_tdata  = '0;
+    logic [3:0][23:0]  ing_tuser  = '0;
+    logic              egr_tvalid = 1'b0;
+    logic              egr_tready = 1'b0;
+    logic [127:0]      egr_tdata  = '0;
+    logic              egr_tlast  = 1'b0;
+    logic [17:0]       egr_tuser  = '0;
+    logic [143:0]      ftin_data  = '0;
+    logic [143:0]      ftout_data = '0;
+    real               clk_edge_time = 0.0;
+
+    // ==========================================================================
+    // Run options and random numbers
+    // ==========================================================================
+
+    string       test_name  = "workload";
+    int          seed       = 1;
+    bit          trace      = 1'b0;
+    logic [63:0] rng_state;
+
+    function automatic logic [31:0] random_word();
+      rng_state = rng_state ^ (rng_state << 13);
+      rng_state = rng_state ^ (rng_state >> 7);
+      rng_state = rng_state ^ (rng_state << 17);
+      return rng_state[63:32] ^ rng_state[31:0];
+    endfunction
+
+    function automatic int random_below(int limit);
+      return int'(random_word() % 32'(limit));
+    endfunction
+
+    // ==========================================================================
+    // Error reporting
+    // ==========================================================================
+
+    int errors = 0;
+    int cycle  = 0;
+
+    function automatic void fail(string message);
+      errors++;
+      if (errors <= MAX_REPORTS) begin
+        $display("MISMATCH t=%0t cycle=%0d: %s", $realtime, cycle, message);
+      end
+    endfunction
+
+    function automatic void note(string message);
+      $display("NOTE t=%0t cycle=%0d: %s", $realtime, cycle, message);
+    endfunction
+
+    // ==========================================================================
+    // Software image of the settings
+    // ==========================================================================
+
+    logic [31:0] cal_image  [256];
+    logic [11:0] step_image [16];
+    table_t      zero_table;
+
+    // ==========================================================================
+    // Detection records
+    // ==========================================================================
+
+    int          record_count = 0;
+    int          seq_record     [256];
+    int          rec_seq        [MAX_RECORDS];
+    logic [8:0]  rec_doppler    [MAX_RECORDS];
+    logic [31:0] rec_raw        [MAX_RECORDS][4][48];
+    logic [31:0] rec_expected   [MAX_RECORDS][4][48];
+    bit          rec_defined    [MAX_RECORDS][4][48];
+    table_t      rec_drift      [MAX_RECORDS];
+    bit          rec_flag       [MAX_RECORDS];
+    bit          rec_doppler_ok [MAX_RECORDS];
+    int          rec_needed     [MAX_RECORDS];
+    int          rec_sent       [MAX_RECORDS];
+    int          rec_last       [MAX_RECORDS];
+    bit          rec_latency_ok [MAX_RECORDS];
+
+    typedef struct {
+      int          kind;
+      int          gap;
+      logic [31:0] data;
+      logic [23:0] user;
+      int          record;
+      int          frame;
+    } item_t;
+
+    item_t port_queue [4][$];
+
+    function automatic logic [31:0] random_sample();
+      int pick;
+      pick = random_below(100);
+      if (pick < 4) begin
+        return {16'h7FFF, 16'h8000};
+      end
+      if (pick < 8) begin
+        return {16'h8000, 16'h7FFF};
+      end
+      if (pick < 12) begin
+        return {16'd30000, 16'd30000};
+      end
+      if (pick < 14) begin
+        return {16'h8000, 16'h8000};
+      end
+      return random_word();
+    endfunction
+
+    function automatic logic [31:0] expected_word(int device, int chan, logic [31:0] sample,
+                                                  logic [8:0] doppler, table_t drift);
+      logic [31:0] cal_word;
+      cal_word = cal_image[64 * device + chan];
+      return correct(sample, cal_word, step_image[cal_word[27:24]], drift[device], doppler);
+    endfunction
+
+    function automatic int new_record(int seq, table_t drift);
+      int id;
+      id = record_count;
+      record_count++;
+      if (id >= MAX_RECORDS) begin
+        $display("BENCH FAIL: record store exhausted");
+        $finish;
+      end
+      if (seq_record[seq % 256] >= 0) begin
+        fail($sformatf("bench: sequence %0d still pending when reused", seq % 256));
+      end
+      seq_record[seq % 256] = id;
+      rec_seq[id]        = seq % 256;
+      rec_doppler[id]    = random_word();
+      rec_drift[id]      = drift;
+      rec_flag[id]       = 1'b0;
+      rec_doppler_ok[id] = 1'b1;
+      rec_needed[id]     = 192;
+      rec_sent[id]       = 0;
+      rec_last[id]       = 0;
+      rec_latency_ok[id] = 1'b1;
+      for (int d = 0; d < 4; d++) begin
+        for (int c = 0; c < 48; c++) begin
+          rec_raw[id][d][c]      = random_sample();
+          rec_defined[id][d][c]  = 1'b1;
+        end
+      end
+
+      // Full amplitude at 45 degrees, unity step slot
+      rec_raw[id][0][0] = {16'd30000, 16'd30000};
+
+      for (int d = 0; d < 4; d++) begin
+        for (int c = 0; c < 48; c++) begin
+          rec_expected[id][d][c] = expected_word(d, c, rec_raw[id][d][c], rec_doppler[id], drift);
+        end
+      end
+      return id;
+    endfunction
+
+    // Marks one device's words of a record as undefined
+    function automatic void drop_device(int id, int device);
+      for (int c = 0; c < 48; c++) begin
+        rec_defined[id][device][c] = 1'b0;
+      end
+      rec_needed[id] = rec_needed[id] - 48;
+    endfunction
+
+    function automatic void forget_pending();
+      for (int s = 0; s < 256; s++) begin
+        seq_record[s] = -1;
+      end
+    endfunction
+
+    // ==========================================================================
+    // Ingress items
+    // ==========================================================================
+
+    function automatic logic [23:0] detection_user(int seq, int chan, logic [8:0] doppler);
+      logic [7:0] seq_field;
+      logic [5:0] chan_field;
+      seq_field  = 8'(seq);
+      chan_field = 6'(chan);
+      return {seq_field, chan_field, doppler, 1'b0};
+    endfunction
+
+    function automatic void push_item(int port, logic [31:0] data, logic [23:0] user,
+                                      int record, int frame);
+      item_t item;
+      item.kind   = ITEM_SAMPLE;
+      item.gap    = 0;
+      item.data   = data;
+      item.user   = user;
+      item.record = record;
+      item.frame  = frame;
+      port_queue[port].push_back(item);
+    endfunction
+
+    function automatic void push_gap(int port, int length);
+      item_t item;
+      item.kind   = ITEM_GAP;
+      item.gap    = length;
+      item.data   = '0;
+      item.user   = '0;
+      item.record = -1;
+      item.frame  = -1;
+      port_queue[port].push_back(item);
+    endfunction
+
+    function automatic void push_sample(int port, int id, int chan);
+      push_item(port, rec_raw[id][port][chan], detection_user(rec_seq[id], chan, rec_doppler[id]), id, -1);
+    endfunction
+
+    // A repeated channel replaces the stored word with its own
+    function automatic void push_repeat(int port, int id, int chan, bit counted);
+      logic [31:0] sample;
+      sample = random_word();
+      rec_expected[id][port][chan] = expected_word(port, chan, sample, rec_doppler[id], rec_drift[id]);
+      push_item(port, sample, detection_user(rec_seq[id], chan, rec_doppler[id]), id, -1);
+      if (counted) begin
+        rec_needed[id]++;
+      end
+    endfunction
+
+    // A sample that the block must drop or reject
+    function automatic void push_foreign(int port, int seq, int chan);
+      push_item(port, random_word(), detection_user(seq, chan, 9'(random_word())), -1, -1);
+    endfunction
+
+    function automatic void shuffle(ref int values[48]);
+      int pick;
+      int swap;
+      for (int k = 47; k > 0; k--) begin
+        pick = random_below(k + 1);
+        swap = values[k];
+        values[k] = values[pick];
+        values[pick] = swap;
+      end
+    endfunction
+
+    // One device's samples of one detection in random channel order
+    function automatic void push_detection(int port, int id);
+      int order[48];
+      for (int c = 0; c < 48; c++) begin
+        order[c] = c;
+      end
+      shuffle(order);
+      for (int c = 0; c < 48; c++) begin
+        push_sample(port, id, order[c]);
+      end
+    endfunction
+
+    // Several detections on one port, the boundaries sometimes crossed
+    function automatic void push_stream(int port, int ids[$], bit mix);
+      int pair_record[$];
+      int pair_chan[$];
+      int order[48];
+      int swap;
+      foreach (ids[n]) begin
+        for (int c = 0; c < 48; c++) begin
+          order[c] = c;
+        end
+        shuffle(order);
+        for (int c = 0; c < 48; c++) begin
+          pair_record.push_back(ids[n]);
+          pair_chan.push_back(order[c]);
+        end
+      end
+      if (mix) begin
+        for (int b = 48; b < pair_record.size(); b += 48) begin
+          if (random_below(2) == 1) begin
+            swap = pair_record[b - 1];
+            pair_record[b - 1] = pair_record[b];
+            pair_record[b] = swap;
+            swap = pair_chan[b - 1];
+            pair_chan[b - 1] = pair_chan[b];
+            pair_chan[b] = swap;
+          end
+        end
+      end
+      foreach (pair_record[k]) begin
+        push_sample(port, pair_record[k], pair_chan[k]);
+      end
+    endfunction
+
+    // ==========================================================================
+    // Cycle process: sample at the edge, drive 1 ns later
+    // ==========================================================================
+
+    bit          in_reset          = 1'b1;
+    bit          expect_ready_low  = 1'b1;
+    bit          port_busy  [4]    = '{default: 1'b0};
+    item_t       port_item  [4];
+    int          port_gap   [4]    = '{default: 0};
+    int          port_pause [4]    = '{default: 0};
+    int          transfers  [4]    = '{default: 0};
+    int          last_transfer [4] = '{default: 0};
+    int          ref_first_cycle [MAX_FRAMES];
+    logic [143:0] ft_history [4];
+
+    // Egress ready policy
+    int          ready_percent = 100;
+    int          hold_seq      = -1;
+    bit          hold_seen     = 1'b0;
+
+    // Egress monitor state
+    int          expected_seq   = -1;
+    bit          allow_empty    = 1'b0;
+    int          beat           = 0;
+    int          vector_record  = -1;
+    logic [7:0]  vector_seq;
+    logic [8:0]  vector_doppler;
+    int          vectors_out    = 0;
+    int          last_beat_cycle = 0;
+    int          last_ready_low = 0;
+    bit          prev_valid     = 1'b0;
+    bit          prev_taken     = 1'b0;
+    logic [127:0] prev_data;
+    logic [17:0] prev_user;
+    logic        prev_last;
+    int          first_beat_cycles [$];
+    int          latency_max    = -1;
+    int          latency_count  = 0;
+
+    function automatic void on_transfer(int port);
+      item_t item;
+      item = port_item[port];
+      transfers[port]++;
+      last_transfer[port] = cycle;
+      if (item.record >= 0) begin
+        rec_sent[item.record]++;
+        rec_last[item.record] = cycle;
+      end
+      if (item.frame >= 0 && item.frame < MAX_FRAMES) begin
+        if (ref_first_cycle[item.frame] < 0) begin
+          ref_first_cycle[item.frame] = cycle;
+        end
+      end
+      port_busy[port] = 1'b0;
+    endfunction
+
+    function automatic void start_vector();
+      int latency;
+      vector_seq     = egr_tuser[16:9];
+      vector_doppler = egr_tuser[8:0];
+      if (expected_seq < 0) begin
+        fail($sformatf("vector %0d while none is expected", vector_seq));
+        vector_record = -1;
+        return;
+      end
+      if (vector_seq != 8'(expected_seq)) begin
+        fail($sformatf("vector %0d out of order, expected %0d", vector_seq, expected_seq));
+      end
+      vector_record = seq_record[expected_seq % 256];
+      first_beat_cycles.push_back(cycle);
+      if (vector_record < 0) begin
+        if (!allow_empty) begin
+          fail($sformatf("vector %0d released with no detection sent for it", vector_seq));
+        end
+        if (vector_doppler != '0) begin
+          fail($sformatf("empty vector %0d carries doppler %0d", vector_seq, vector_doppler));
+        end
+        return;
+      end
+      if (rec_doppler_ok[vector_record] && vector_doppler != rec_doppler[vector_record]) begin
+        fail($sformatf("vector %0d doppler %0d, expected %0d", vector_seq, vector_doppler,
+                       rec_doppler[vector_record]));
+      end
+      if (rec_needed[vector_record] >= 0 && rec_sent[vector_record] < rec_needed[vector_record]) begin
+        fail($sformatf("vector %0d released after %0d of its %0d samples", vector_seq,
+                       rec_sent[vector_record], rec_needed[vector_record]));
+      end
+
+      // Release latency of a complete head
+      if (!rec_flag[vector_record] && rec_latency_ok[vector_record]
+          && rec_sent[vector_record] == rec_needed[vector_record]
+          && last_ready_low < rec_last[vector_record]
+          && last_beat_cycle <= rec_last[vector_record]) begin
+        latency = cycle - rec_last[vector_record];
+        latency_count++;
+        if (latency > latency_max) begin
+          latency_max = latency;
+        end
+        if (latency > LATENCY_MAX) begin
+          fail($sformatf("vector %0d first beat %0d cycles after its last sample", vector_seq, latency));
+        end
+      end
+    endfunction
+
+    function automatic void end_vector(bit flag);
+      if (vector_record >= 0) begin
+        if (flag != rec_flag[vector_record]) begin
+          fail($sformatf("vector %0d incomplete flag %0d, expected %0d", vector_seq, flag,
+                         rec_flag[vector_record]));
+        end
+      end else if (!flag) begin
+        fail($sformatf("empty vector %0d without the incomplete flag", vector_seq));
+      end
+      if (expected_seq >= 0) begin
+        seq_record[expected_seq % 256] = -1;
+        expected_seq = (expected_seq + 1) % 256;
+      end
+      vectors_out++;
+      last_beat_cycle = cycle;
+    endfunction
+
+    function automatic void take_beat();
+      logic [31:0] word;
+      if (beat == 0) begin
+        start_vector();
+      end else if (egr_tuser[16:0] != {vector_seq, vector_doppler}) begin
+        fail($sformatf("vector %0d beat %0d tuser %h changed within the vector", vector_seq, beat,
+                       egr_tuser));
+      end
+      if (egr_tlast != (beat == 47)) begin
+        fail($sformatf("vector %0d beat %0d tlast %0d", vector_seq, beat, egr_tlast));
+      end
+      if (beat != 47 && egr_tuser[17]) begin
+        fail($sformatf("vector %0d beat %0d incomplete flag set before the last beat", vector_seq, beat));
+      end
+      if (vector_record >= 0) begin
+        for (int d = 0; d < 4; d++) begin
+          word = egr_tdata[32 * d +: 32];
+          if (rec_defined[vector_record][d][beat] && word != rec_expected[vector_record][d][beat]) begin
+            fail($sformatf("vector %0d beat %0d device %0d word %h, expected %h (raw %h)",
+                           vector_seq, beat, d, word, rec_expected[vector_record][d][beat],
+                           rec_raw[vector_record][d][beat]));
+          end
+        end
+      end
+      beat++;
+      if (beat == 48) begin
+        end_vector(egr_tuser[17]);
+        beat = 0;
+      end
+    endfunction
+
+    function automatic void sample_egress();
+      bit taken;
+      if (in_reset) begin
+        prev_valid = 1'b0;
+        return;
+      end
+      if (prev_valid && !prev_taken) begin
+        if (!egr_tvalid) begin
+          fail("egr_tvalid fell before its beat was taken");
+        end else if (egr_tdata != prev_data || egr_tuser != prev_user || egr_tlast != prev_last) begin
+          fail("egress beat changed while waiting for egr_tready");
+        end
+      end
+      if (!egr_tready) begin
+        last_ready_low = cycle;
+      end
+      taken = egr_tvalid && egr_tready;
+      if (taken) begin
+        take_beat();
+      end
+      prev_valid = egr_tvalid;
+      prev_taken = taken;
+      prev_data  = egr_tdata;
+      prev_user  = egr_tuser;
+      prev_last  = egr_tlast;
+    endfunction
+
+    function automatic void check_feedthrough();
+      ft_history[cycle % 4] = ftin_data;
+      if (cycle >= 4 && ftout_data != ft_history[(cycle - 2) % 4]) begin
+        fail($sformatf("ftout_data %h, expected %h", ftout_data, ft_history[(cycle - 2) % 4]));
+      end
+    endfunction
+
+    function automatic void drive_ports();
+      item_t item;
+      for (int p = 0; p < 4; p++) begin
+        if (!port_busy[p] && !in_reset) begin
+          if (port_gap[p] > 0) begin
+            port_gap[p]--;
+          end else if (port_queue[p].size() > 0 && random_below(100) >= port_pause[p]) begin
+            item = port_queue[p].pop_front();
+            if (item.kind == ITEM_GAP) begin
+              port_gap[p] = item.gap - 1;
+            end else begin
+              port_item[p] = item;
+              port_busy[p] = 1'b1;
+            end
+          end
+        end
+        ing_tvalid[p] = port_busy[p];
+        if (port_busy[p]) begin
+          ing_tdata[p] = port_item[p].data;
+          ing_tuser[p] = port_item[p].user;
+        end else begin
+          ing_tdata[p] = random_word();
+          ing_tuser[p] = 24'(random_word());
+        end
+      end
+    endfunction
+
+    function automatic void drive_egress();
+      bit ready;
+      ready = (random_below(100) < ready_percent);
+      if (hold_seq >= 0 && egr_tvalid && egr_tuser[16:9] == 8'(hold_seq)) begin
+        ready = 1'b0;
+        hold_seen = 1'b1;
+      end
+      egr_tready = ready;
+    endfunction
+
+    // Edge of clk: sample
+    function automatic void clk_sample();
+      cycle++;
+      clk_edge_time = $realtime;
+
+      check_feedthrough();
+      if (in_reset || expect_ready_low) begin
+        if (cycle > 2 && ing_tready != '0) begin
+          fail($sformatf("ingress ready %b while it must be low", ing_tready));
+        end
+      end
+      if (in_reset && cycle > 2 && egr_tvalid) begin
+        fail("egr_tvalid high during reset");
+      end
+      for (int p = 0; p < 4; p++) begin
+        if (ing_tvalid[p] && ing_tready[p] && !in_reset) begin
+          on_transfer(p);
+        end
+      end
+      sample_egress();
+
+    endfunction
+
+    // 1 ns after the edge: drive
+    function automatic void clk_drive();
+      ftin_data = {random_word(), random_word(), random_word(), random_word(), 16'(random_word())};
+      drive_ports();
+      drive_egress();
+    endfunction
+
+    function automatic logic [31:0] random_cal_word(int device, int chan);
+      logic [11:0] phase;
+      logic [11:0] gain;
+      logic [3:0]  slot;
+      logic [3:0]  spare;
+      int          pick;
+      phase = 12'(random_word());
+      slot  = 4'(random_word());
+      spare = 4'(random_word());
+      pick  = random_below(10);
+      case (pick)
+        0, 1:    gain = 12'd4095;
+        2:       gain = 12'd2048;
+        3:       gain = 12'd1024;
+        default: gain = 12'(random_word());
+      endcase
+
+      // Rotation by -45 degrees at half gain on a slot with no motion step
+      if (device == 0 && chan == 0) begin
+        phase = 12'd3584;
+        gain  = 12'd1024;
+        slot  = 4'd15;
+      end
+      return {spare, slot, gain, phase};
+    endfunction
+
+    // Detections seq .. seq+count-1 with a common drift table
+    function automatic void make_records(int seq, int count, table_t drift, ref int ids[$]);
+      ids.delete();
+      for (int n = 0; n < count; n++) begin
+        ids.push_back(new_record(seq + n, drift));
+      end
+    endfunction
+
+    function automatic void push_all_ports(int ids[$], bit mix, int max_offset);
+      for (int p = 0; p < 4; p++) begin
+        if (max_offset > 0) begin
+          push_gap(p, 1 + random_below(max_offset));
+        end
+        push_stream(p, ids, mix);
+      end
+    endfunction
+
+    // ==========================================================================
+    // Run: drift estimator
+    // ==========================================================================
+
+    int          frame_number [MAX_FRAMES];
+    int          frame_first  [MAX_FRAMES];
+    logic [31:0] ref_sample   [MAX_FRAMES][4][MAX_REFS];
+    int          ref_sent     [MAX_FRAMES][4];
+
+    // References of one frame and the table formed at its close
+    function automatic table_t make_frame(int index, logic [3:0] devices, int ref_count, table_t last);
+      int          sum_x [4];
+      int          sum_y [4];
+      logic [11:0] angles [4];
+      real         phase;
+      int          x;
+      int          y;
+      for (int d = 0; d < 4; d++) begin
+        sum_x[d] = 0;
+        sum_y[d] = 0;
+        phase = 2.0 * 3.14159265358979 * real'(random_below(4096)) / 4096.0;
+        ref_sent[index][d] = devices[d] ? ref_count : 0;
+        for (int k = 0; k < MAX_REFS; k++) begin
+          x = int'(20000.0 * $cos(phase)) + random_below(129) - 64;
+          y = int'(20000.0 * $sin(phase)) + random_below(129) - 64;
+          ref_sample[index][d][k] = {y[15:0], x[15:0]};
+          if (k < ref_sent[index][d]) begin
+            sum_x[d] = accumulate(sum_x[d], x);
+            sum_y[d] = accumulate(sum_y[d], y);
+          end
+        end
+        angles[d] = angle(sum_x[d], sum_y[d]);
+      end
+      return form_table(last, devices, angles);
+    endfunction
+
+    function automatic void push_refs(int port, int index, int count);
+      logic [23:0] user;
+      for (int k = 0; k < count; k++) begin
+        user = {8'(frame_number[index]), 4'(random_word()), 2'(k), 1'(random_word()),
+                8'(frame_first[index]), 1'b1};
+        push_item(port, ref_sample[index][port][k], user, -1, index);
+      end
+    endfunction
+
+  endclass
+
+
+  bench env = new;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    #3.1;
+    forever begin
+      #(cfg_period / 2.0);
+      cfg_clk = ~cfg_clk;
+    end
+  end
+
+  // ==========================================================================
+  // Cycle processes
+  // ==========================================================================
+
+  // Pins are copied here so that the simulator schedules every read and write
+  always @(posedge clk) begin
+    env.ing_tready    = ing_tready;
+    env.egr_tvalid    = egr_tvalid;
+    env.egr_tdata     = egr_tdata;
+    env.egr_tlast     = egr_tlast;
+    env.egr_tuser     = egr_tuser;
+    env.ftout_data    = ftout_data;
+    env.clk_edge_time = $realtime;
+    env.clk_sample();
+    #1;
+    env.egr_tvalid = egr_tvalid;
+    env.egr_tuser  = egr_tuser;
+    env.clk_drive();
+    ing_tvalid = env.ing_tvalid;
+    ing_tdata  = env.ing_tdata;
+    ing_tuser  = env.ing_tuser;
+    egr_tready = env.egr_tready;
+    ftin_data  = env.ftin_data;
+  end
+
+  always @(posedge cfg_clk) begin
+    cfg_sample();
+  end
+
+
+
+  // ==========================================================================
+  // Register port
+  // ==========================================================================
+
+  bit  csr_busy     = 1'b0;
+  bit  csr_prev_ack = 1'b0;
+  real csr_end_time = -1.0;
+  int  cfg_cycle    = 0;
+
+  // Acknowledge rules
+  function automatic void cfg_sample();
+    cfg_cycle++;
+    if (cfg_cycle > 2) begin
+      if (csr_ack && !csr_busy) begin
+        env.fail("csr_ack without a request");
+      end
+      if (csr_ack && csr_prev_ack) begin
+        env.fail("csr_ack longer than one cycle");
+      end
+      if (!cfg_rst_n && csr_ack) begin
+        env.fail("csr_ack during cfg_rst_n");
+      end
+    end
+    csr_prev_ack = csr_ack;
+  endfunction
+
+  task automatic csr_access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit error, input bit relaxed = 1'b0);
+    int count;
+    if ($realtime != csr_end_time) begin
+      @(posedge cfg_clk);
+      #1;
+    end
+    csr_req   = 1'b1;
+    csr_we    = write;
+    csr_addr  = address;
+    csr_wdata = data;
+    csr_busy  = 1'b1;
+    count     = 0;
+    do begin
+      @(posedge cfg_clk);
+      count++;
+      if (count > 200) begin
+        env.fail($sformatf("register access to %h never acknowledged", address));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end while (!csr_ack);
+    read_data = csr_rdata;
+    error     = csr_err;
+    if (env.trace) begin
+      $display("csr t=%0t %s %h data %h rdata %h err %0d after %0d", $realtime, write ? "W" : "R", address, data, read_data, error, count);
+    end
+
+    // Request sampled at the first edge, acknowledge 4 to 16 cycles later
+    if (!relaxed && (count < 5 || count > 18)) begin
+      env.fail($sformatf("register access to %h acknowledged after %0d cycles", address, count));
+    end
+    if ((write || error) && read_data != '0) begin
+      env.fail($sformatf("csr_rdata %h on a write or error to %h", read_data, address));
+    end
+    #1;
+    csr_busy     = 1'b0;
+    csr_req      = 1'b0;
+    csr_we       = 1'b0;
+    csr_addr     = 8'(env.random_word());
+    csr_wdata    = env.random_word();
+    csr_end_time = $realtime;
+  endtask
+
+  task automatic csr_write(input logic [7:0] address, input logic [31:0] data, input bit expect_error = 1'b0);
+    logic [31:0] read_data;
+    bit          error;
+    csr_access(1'b1, address, data, read_data, error);
+    if (error != expect_error) begin
+      env.fail($sformatf("write %h to %h: csr_err %0d, expected %0d", data, address, error, expect_error));
+    end
+  endtask
+
+  task automatic csr_read(input logic [7:0] address, output logic [31:0] data, input bit expect_error = 1'b0);
+    bit error;
+    csr_access(1'b0, address, '0, data, error);
+    if (error != expect_error) begin
+      env.fail($sformatf("read of %h: csr_err %0d, expected %0d", address, error, expect_error));
+    end
+  endtask
+
+  task automatic csr_expect(input logic [7:0] address, input logic [31:0] expected,
+                            input logic [31:0] mask = '1);
+    logic [31:0] data;
+    csr_read(address, data);
+    if ((data & mask) != (expected & mask)) begin
+      env.fail($sformatf("register %h reads %h, expected %h (mask %h)", address, data, expected, mask));
+    end
+  endtask
+
+  // ==========================================================================
+  // Sequencing helpers
+  // ==========================================================================
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk);
+    #2;
+  endtask
+
+  task automatic cfg_cycles(int count);
+    repeat (count) @(posedge cfg_clk);
+    #2;
+  endtask
+
+  task automatic wait_vectors(int count, int limit);
+    int start;
+    start = env.cycle;
+    while (env.vectors_out < count) begin
+      @(posedge clk);
+      if (env.cycle - start > limit) begin
+        env.fail($sformatf("%0d of %0d vectors after %0d cycles", env.vectors_out, count, limit));
+        finish_run();
+      end
+    end
+    #2;
+  endtask
+
+  task automatic wait_ports_empty(int limit);
+    int start;
+    start = env.cycle;
+    while (env.port_queue[0].size() + env.port_queue[1].size() + env.port_queue[2].size()
+           + env.port_queue[3].size() > 0 || env.port_busy[0] || env.port_busy[1] || env.port_busy[2]
+           || env.port_busy[3] || env.port_gap[0] + env.port_gap[1] + env.port_gap[2] + env.port_gap[3] > 0) begin
+      @(posedge clk);
+      if (env.cycle - start > limit) begin
+        env.fail($sformatf("ingress still busy after %0d cycles", limit));
+        finish_run();
+      end
+    end
+    #2;
+  endtask
+
+  task automatic hold_vector(int seq);
+    env.hold_seen = 1'b0;
+    env.hold_seq  = seq % 256;
+  endtask
+
+  task automatic wait_hold(int limit);
+    int start;
+    start = env.cycle;
+    while (!env.hold_seen) begin
+      @(posedge clk);
+      if (env.cycle - start > limit) begin
+        env.fail($sformatf("held vector %0d not presented after %0d cycles", env.hold_seq, limit));
+        finish_run();
+      end
+    end
+    #2;
+  endtask
+
+  task automatic wait_idle();
+    logic [31:0] status;
+    for (int n = 0; n < 100; n++) begin
+      csr_read(REG_STATUS, status);
+      if (status[0]) begin
+        env.expect_ready_low = 1'b1;
+        return;
+      end
+    end
+    env.fail("IDLE never rose after RUN was cleared");
+  endtask
+
+  // Moves a time to at least 1 ns away from the clk edges
+  task automatic away_from_clk();
+    real since;
+    since = $realtime - env.clk_edge_time;
+    if (since < 1.5 || since > period_ns - 1.5) begin
+      #3;
+    end
+  endtask
+
+  task automatic assert_clk_reset();
+    away_from_clk();
+    rst_n    = 1'b0;
+    env.in_reset = 1'b1;
+    env.expect_ready_low = 1'b1;
+    for (int p = 0; p < 4; p++) begin
+      env.port_queue[p].delete();
+      env.port_busy[p]  = 1'b0;
+      env.port_gap[p]   = 0;
+      ing_tvalid[p] = 1'b0;
+    end
+    env.forget_pending();
+    env.expected_seq = -1;
+    env.beat         = 0;
+    env.hold_seq     = -1;
+    #0.2;
+    if (ing_tready != '0 || egr_tvalid) begin
+      env.fail("ready or egr_tvalid still high just after rst_n fell");
+    end
+  endtask
+
+  // Releases rst_n and returns right after the synchroniser's second edge
+  task automatic release_clk_reset();
+    away_from_clk();
+    rst_n = 1'b1;
+    repeat (2) @(posedge clk);
+    #0.5;
+    env.in_reset = 1'b0;
+  endtask
+
+  task automatic power_on();
+    #1;
+    rst_n     = 1'b0;
+    cfg_rst_n = 1'b0;
+    env.in_reset  = 1'b1;
+    cycles(12);
+    cfg_cycles(2);
+    #3;
+    cfg_rst_n = 1'b1;
+    release_clk_reset();
+    cfg_cycles(3);
+  endtask
+
+  task automatic load_calibration();
+    logic [31:0] word;
+    for (int d = 0; d < 4; d++) begin
+      csr_write(REG_CAL_ADDR, 32'(64 * d));
+      for (int c = 0; c < 48; c++) begin
+        word = env.random_cal_word(d, c);
+        csr_write(REG_CAL_DATA, word);
+        env.cal_image[64 * d + c] = word;
+      end
+    end
+  endtask
+
+  task automatic load_steps();
+    for (int t = 0; t < 16; t++) begin
+      env.step_image[t] = (t == 15) ? 12'd0 : 12'(env.random_word());
+      csr_write(REG_MOTION_STEP0 + 8'(t), 32'(env.step_image[t]));
+    end
+  endtask
+
+  task automatic start_run(int seq);
+    csr_write(REG_START_SEQ, 32'(seq));
+    env.expect_ready_low = 1'b0;
+    env.expected_seq = seq % 256;
+    csr_write(REG_CTRL, 32'h1);
+  endtask
+
+  task automatic stop_run();
+    csr_write(REG_CTRL, 32'h0);
+    wait_idle();
+  endtask
+
+  task automatic check_counters(int bad_chan, int stale, int late, int extra, int ref_drop,
+                                int timeouts, int vectors);
+    if (bad_chan >= 0) csr_expect(REG_CNT_BAD_CHAN, 32'(bad_chan));
+    if (stale >= 0)    csr_expect(REG_CNT_STALE, 32'(stale));
+    if (late >= 0)     csr_expect(REG_CNT_LATE, 32'(late));
+    if (extra >= 0)    csr_expect(REG_CNT_EXTRA, 32'(extra));
+    if (ref_drop >= 0) csr_expect(REG_CNT_REF_DROP, 32'(ref_drop));
+    if (timeouts >= 0) csr_expect(REG_CNT_TIMEOUT, 32'(timeouts));
+    if (vectors >= 0)  csr_expect(REG_CNT_VECTORS, 32'(vectors));
+  endtask
+
+  task automatic check_drift_registers(table_t expected, int start);
+    for (int d = 0; d < 4; d++) begin
+      csr_expect(REG_DRIFT0 + 8'(d), 32'(expected[d]));
+    end
+    csr_expect(REG_DRIFT_START, 32'(start % 256));
+  endtask
+
+  // ==========================================================================
+  // End of a run
+  // ==========================================================================
+
+  task automatic print_latency();
+    if (env.latency_count == 0) begin
+      env.fail("no vector qualified for the release latency");
+    end else begin
+      $display("FIGURE head_latency_cycles %0d", env.latency_max);
+      env.note($sformatf("release latency over %0d vectors", env.latency_count));
+    end
+  endtask
+
+  task automatic finish_run();
+    cycles(20);
+    for (int s = 0; s < 256; s++) begin
+      if (env.seq_record[s] >= 0) begin
+        env.fail($sformatf("detection %0d never came out", s));
+      end
+    end
+    if (env.beat != 0) begin
+      env.fail($sformatf("vector %0d stopped at beat %0d", env.vector_seq, env.beat));
+    end
+    if (env.vectors_out > 0) begin
+      print_latency();
+    end
+    $display("run %s seed %0d: %0d vectors, %0d cycles, %0d mismatches", env.test_name, env.seed,
+             env.vectors_out, env.cycle, env.errors);
+    if (env.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Run: sustained traffic at full rate
+  // ==========================================================================
+
+  task automatic run_workload();
+    int   ids[$];
+    int   start;
+    int   count;
+    real  mean;
+    power_on();
+    load_calibration();
+    load_steps();
+    start = env.random_below(256);
+    start_run(start);
+    count = 40;
+    env.make_records(start, count, env.zero_table, ids);
+    env.push_all_ports(ids, 1'b1, 24);
+    wait_vectors(count, count * 200);
+    wait_ports_empty(100);
+
+    // Mean spacing of first beats after the first four vectors
+    mean = real'(env.first_beat_cycles[count - 1] - env.first_beat_cycles[4]) / real'(count - 5);
+    $display("FIGURE vector_cycles %0.2f", mean);
+    if (mean > real'(VECTOR_MAX)) begin
+      env.fail($sformatf("vectors every %0.2f cycles", mean));
+    end
+    csr_expect(REG_HEAD, 32'((start + count) % 256));
+    csr_expect(REG_STATUS, 32'h0);
+    check_counters(0, 0, 0, 0, 0, 0, count);
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: slot timeout, late samples and an idle radar
+  // ==========================================================================
+
+  task automatic run_timeout();
+    int          ids[$];
+    int          start;
+    int          head;
+    int          late_id;
+    logic [31:0] late_count;
+    logic [31:0] stale_count;
+    logic [31:0] head_before;
+    int          total;
+    power_on();
+    load_calibration();
+    load_steps();
+    csr_write(REG_SLOT_TIMEOUT, 32'd300);
+    start = env.random_below(256);
+    start_run(start);
+
+    // Detection start+4 lacks device 3 until its read-out has begun
+    head = start + 4;
+    env.make_records(start, 45, env.zero_table, ids);
+    env.drop_device(ids[4], 3);
+    env.rec_flag[ids[4]] = 1'b1;
+    for (int p = 0; p < 3; p++) begin
+      env.push_stream(p, ids, 1'b0);
+    end
+    for (int n = 0; n < 36; n++) begin
+      if (n != 4) begin
+        env.push_detection(3, ids[n]);
+      end
+    end
+    hold_vector(head);
+    wait_hold(6000);
+    for (int c = 0; c < 48; c++) begin
+      env.push_foreign(3, head, c);
+    end
+    for (int n = 36; n < 45; n++) begin
+      env.push_detection(3, ids[n]);
+    end
+    cycles(10);
+    env.hold_seq = -1;
+    wait_vectors(45, 12000);
+
+    // Detection start+45 lacks device 1, whose samples come after the vector
+    late_id = env.new_record(start + 45, env.zero_table);
+    env.drop_device(late_id, 1);
+    env.rec_flag[late_id] = 1'b1;
+    for (int p = 0; p < 4; p++) begin
+      if (p != 1) begin
+        env.push_detection(p, late_id);
+      end
+    end
+    wait_vectors(46, 2000);
+    for (int c = 0; c < 48; c++) begin
+      env.push_foreign(1, start + 45, c);
+    end
+    wait_ports_empty(400);
+
+    // Idle for more than ten slot timeouts
+    csr_read(REG_HEAD, head_before);
+    if (head_before != 32'((start + 46) % 256)) begin
+      env.fail($sformatf("HEAD %0d after the timed-out vectors", head_before));
+    end
+    cycles(3400);
+    csr_expect(REG_HEAD, head_before);
+
+    // Next detection after the idle gap
+    ids.delete();
+    ids.push_back(env.new_record(start + 46, env.zero_table));
+    env.push_all_ports(ids, 1'b0, 8);
+    wait_vectors(47, 1500);
+    total = 47;
+
+    csr_read(REG_CNT_LATE, late_count);
+    csr_read(REG_CNT_STALE, stale_count);
+    env.note($sformatf("late samples: %0d counted late, %0d counted stale", late_count, stale_count));
+    if (late_count + stale_count != 32'd96 || late_count == 0 || stale_count < 32'd48) begin
+      env.fail($sformatf("CNT_LATE %0d and CNT_STALE %0d for 96 late samples", late_count, stale_count));
+    end
+    check_counters(0, -1, -1, 0, 0, 2, total);
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: rst_n alone during traffic
+  // ==========================================================================
+
+  task automatic run_reset();
+    int          ids[$];
+    int          start;
+    logic [31:0] data;
+    bit          error;
+    int          check_words[$];
+    power_on();
+    load_calibration();
+    load_steps();
+    start = env.random_below(256);
+    start_run(start);
+    env.make_records(start, 12, env.zero_table, ids);
+    env.push_all_ports(ids, 1'b1, 16);
+    wait_vectors(3, 2000);
+    cycles(20 + env.random_below(40));
+
+    // Access in flight when rst_n falls
+    fork
+      begin
+        csr_access(1'b0, REG_CNT_VECTORS, '0, data, error, 1'b1);
+        if (!error) begin
+          env.fail("access in flight at rst_n ended without csr_err");
+        end
+      end
+      begin
+        cfg_cycles(2);
+        assert_clk_reset();
+      end
+    join
+
+    // Accesses during reset
+    csr_expect(REG_ID, ID_VALUE);
+    csr_read(REG_CTRL, data, 1'b1);
+    csr_write(REG_START_SEQ, 32'h55, 1'b1);
+    csr_read(REG_HEAD, data, 1'b1);
+    csr_write(REG_CAL_ADDR, 32'h3, 1'b1);
+    cycles(5);
+
+    // First access right after the synchroniser releases
+    @(posedge cfg_clk);
+    #3;
+    release_clk_reset();
+    csr_end_time = $realtime;
+    csr_access(1'b0, REG_SLOT_TIMEOUT, '0, data, error);
+    if (error || data != 32'h4000) begin
+      env.fail($sformatf("first access after rst_n: csr_err %0d, SLOT_TIMEOUT %h", error, data));
+    end
+
+    // Reset state
+    csr_expect(REG_CTRL, 32'h0);
+    csr_expect(REG_STATUS, STATUS_IDLE);
+    csr_expect(REG_START_SEQ, 32'h0);
+    csr_expect(REG_REF_COUNT, 32'h8);
+    csr_expect(REG_FRAME_TIMEOUT, 32'h1_0000);
+    csr_expect(REG_CAL_ADDR, 32'h0);
+    csr_expect(REG_HEAD, 32'h0);
+    check_counters(0, 0, 0, 0, 0, 0, 0);
+    check_drift_registers(env.zero_table, 0);
+    for (int t = 0; t < 16; t++) begin
+      csr_expect(REG_MOTION_STEP0 + 8'(t), 32'h0);
+      env.step_image[t] = '0;
+    end
+
+    // Calibration kept
+    for (int n = 0; n < 6; n++) begin
+      check_words.push_back(64 * env.random_below(4) + env.random_below(48));
+    end
+    foreach (check_words[n]) begin
+      csr_write(REG_CAL_ADDR, 32'(check_words[n]));
+      csr_expect(REG_CAL_DATA, env.cal_image[check_words[n]]);
+    end
+
+    // Traffic offered before the restart must wait
+    start = env.random_below(256);
+    env.make_records(start, 8, env.zero_table, ids);
+    env.push_all_ports(ids, 1'b1, 8);
+    cycles(50);
+    foreach (ids[n]) begin
+      if (env.rec_sent[ids[n]] != 0) begin
+        env.fail("samples taken before RUN was set");
+      end
+    end
+    start_run(start);
+    csr_expect(REG_HEAD, 32'(start));
+    wait_vectors(8 + env.vectors_out, 3000);
+    check_counters(0, 0, 0, 0, 0, 0, 8);
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: repeated channels
+  // ==========================================================================
+
+  task automatic run_duplicate();
+    int ids[$];
+    int start;
+    int total;
+    logic [31:0] late_count;
+    logic [31:0] stale_count;
+    power_on();
+    load_calibration();
+    load_steps();
+    start = env.random_below(256);
+    start_run(start);
+    total = 38;
+    env.make_records(start, total, env.zero_table, ids);
+
+    // start+1: device 1 repeats channel 5 as a 49th sample before device 3 arrives
+    env.rec_flag[ids[1]] = 1'b1;
+
+    // start+3: device 2 repeats channel 7 in place of the lost channel 9
+    env.rec_defined[ids[3]][2][9] = 1'b0;
+
+    for (int n = 0; n < 5; n++) begin
+      for (int p = 0; p < 4; p++) begin
+        if (n == 1 && p == 3) begin
+          env.push_gap(3, 160);
+        end
+        if (n == 3 && p == 2) begin
+          for (int c = 0; c < 48; c++) begin
+            if (c != 9) begin
+              env.push_sample(2, ids[3], c);
+            end
+            if (c == 20) begin
+              env.push_repeat(2, ids[3], 7, 1'b0);
+            end
+          end
+          continue;
+        end
+        env.push_detection(p, ids[n]);
+        if (n == 1 && p == 1) begin
+          env.push_repeat(1, ids[1], 5, 1'b1);
+        end
+      end
+    end
+
+    // start+4 gets a 49th sample from device 0 after its read-out has begun
+    hold_vector(start + 4);
+    wait_hold(3000);
+    env.push_foreign(0, start + 4, env.random_below(48));
+    for (int p = 0; p < 4; p++) begin
+      env.push_stream(p, ids[5:total - 1], 1'b1);
+    end
+    cycles(12);
+    env.hold_seq = -1;
+    wait_vectors(total, total * 200);
+
+    csr_read(REG_CNT_LATE, late_count);
+    csr_read(REG_CNT_STALE, stale_count);
+    if (late_count + stale_count != 32'd1) begin
+      env.fail($sformatf("CNT_LATE %0d and CNT_STALE %0d for one late repeat", late_count, stale_count));
+    end
+    check_counters(0, -1, -1, 1, 0, 0, total);
+    finish_run();
+  endtask
+
+  task automatic run_drift();
+    int          ids[$];
+    int          frame_ids[MAX_FRAMES][$];
+    int          start;
+    int          base;
+    int          seq;
+    int          total;
+    int          counts[8];
+    table_t      tables[8];
+    table_t      last;
+    logic [3:0]  devices[8];
+    power_on();
+    load_calibration();
+    load_steps();
+    csr_write(REG_REF_COUNT, 32'd4);
+    csr_write(REG_FRAME_TIMEOUT, 32'd600);
+    start = env.random_below(256);
+    base  = env.random_below(256);
+    start_run(start);
+
+    // Frame plan: 3 lacks device 2, 4 lacks device 0, 5 has no detections
+    counts  = '{3, 3, 3, 3, 3, 0, 3, 2};
+    devices = '{4'b1111, 4'b1111, 4'b1111, 4'b1011, 4'b1110, 4'b1111, 4'b1111, 4'b1111};
+    last = env.zero_table;
+    seq  = start;
+    for (int f = 0; f < 8; f++) begin
+      env.frame_number[f]    = (base + f) % 256;
+      env.frame_first[f]     = seq % 256;
+      env.ref_first_cycle[f] = -1;
+      tables[f] = env.make_frame(f, devices[f], 4, last);
+      last = tables[f];
+      env.make_records(seq, counts[f], (f == 0) ? env.zero_table : tables[f - 1], ids);
+      frame_ids[f] = ids;
+      seq = seq + counts[f];
+    end
+    total = seq - start;
+
+    // Frames 0 to 2; devices 0 and 1 reach frame 1's detections late
+    for (int p = 0; p < 4; p++) begin
+      env.push_refs(p, 0, 4);
+      env.push_stream(p, frame_ids[0], 1'b0);
+      env.push_refs(p, 1, 4);
+      if (p < 2) begin
+        env.push_gap(p, 220);
+      end
+      env.push_stream(p, frame_ids[1], 1'b0);
+      env.push_refs(p, 2, 4);
+      env.push_stream(p, frame_ids[2], 1'b0);
+    end
+    wait_vectors(9, 4000);
+    cycles(50);
+    check_drift_registers(tables[1], env.frame_first[2]);
+
+    // Frame 3 without device 2's references
+    for (int p = 0; p < 4; p++) begin
+      if (p == 2) begin
+        env.push_gap(2, 40);
+      end else begin
+        env.push_refs(p, 3, 4);
+      end
+      env.push_stream(p, frame_ids[3], 1'b0);
+    end
+    wait_vectors(12, 3000);
+    while (env.cycle < env.ref_first_cycle[3] + 700) begin
+      cycles(1);
+    end
+    csr_expect(REG_STATUS, STATUS_PARTIAL);
+    csr_write(REG_STATUS, STATUS_KEPT);
+    csr_expect(REG_STATUS, STATUS_PARTIAL);
+    csr_write(REG_STATUS, STATUS_PARTIAL);
+    csr_expect(REG_STATUS, 32'h0);
+
+    // Frame 4 without device 0's references
+    for (int p = 0; p < 4; p++) begin
+      if (p == 0) begin
+        env.push_gap(0, 40);
+      end else begin
+        env.push_refs(p, 4, 4);
+      end
+      env.push_stream(p, frame_ids[4], 1'b0);
+    end
+    wait_vectors(15, 3000);
+    while (env.cycle < env.ref_first_cycle[4] + 700) begin
+      cycles(1);
+    end
+    csr_expect(REG_STATUS, STATUS_KEPT, STATUS_KEPT | STATUS_IDLE);
+    csr_write(REG_STATUS, STATUS_KEPT | STATUS_PARTIAL);
+    csr_expect(REG_STATUS, 32'h0);
+    check_drift_registers(tables[3], env.frame_first[4]);
+
+    // Frames 5 to 7; a fifth reference and an old frame number are dropped
+    for (int p = 0; p < 4; p++) begin
+      env.push_refs(p, 5, 4);
+      env.push_refs(p, 6, (p == 1) ? 5 : 4);
+      env.push_stream(p, frame_ids[6], 1'b0);
+      env.push_refs(p, 7, 4);
+      if (p == 3) begin
+        env.push_refs(p, 4, 1);
+      end
+      env.push_stream(p, frame_ids[7], 1'b0);
+    end
+    wait_vectors(total, 4000);
+    cycles(100);
+    check_drift_registers(tables[6], env.frame_first[7]);
+    check_counters(0, 0, 0, 0, 2, 0, total);
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: cfg_rst_n alone
+  // ==========================================================================
+
+  // Starts an access and resets the cfg_clk domain under it
+  task automatic interrupted_access(input bit write, input logic [7:0] address,
+                                    input logic [31:0] data, input int delay);
+    if ($realtime != csr_end_time) begin
+      @(posedge cfg_clk);
+      #1;
+    end
+    csr_req   = 1'b1;
+    csr_we    = write;
+    csr_addr  = address;
+    csr_wdata = data;
+    csr_busy  = 1'b1;
+    repeat (delay) @(posedge cfg_clk);
+    #5;
+    cfg_rst_n = 1'b0;
+    #1;
+    csr_busy  = 1'b0;
+
+    // Requests are ignored in reset
+    cfg_cycles(3);
+    csr_req   = 1'b0;
+    cfg_cycles(1);
+    #3;
+    cfg_rst_n = 1'b1;
+    repeat (2) @(posedge cfg_clk);
+    #1;
+    csr_end_time = $realtime;
+  endtask
+
+  task automatic run_cfg_reset();
+    int          ids[$];
+    int          start;
+    int          address;
+    logic [31:0] old_word;
+    logic [31:0] new_word;
+    logic [31:0] word;
+    logic [31:0] pointer;
+    logic [31:0] data;
+    bit          error;
+    int          done;
+    power_on();
+    load_calibration();
+    load_steps();
+
+    // Calibration writes cut by cfg_rst_n at each point of the access
+    done = 0;
+    for (int delay = 0; delay < 12; delay++) begin
+      address  = 64 * env.random_below(4) + env.random_below(48);
+      old_word = env.cal_image[address];
+      new_word = ~old_word;
+      csr_write(REG_CAL_ADDR, 32'(address));
+      interrupted_access(1'b1, REG_CAL_DATA, new_word, delay);
+      csr_access(1'b0, REG_CAL_ADDR, '0, pointer, error, 1'b1);
+      if (error) begin
+        env.fail("first access after cfg_rst_n ended with csr_err");
+      end
+      csr_write(REG_CAL_ADDR, 32'(address));
+      csr_read(REG_CAL_DATA, word);
+      if (word == new_word && pointer == 32'((address + 1) % 256)) begin
+        env.cal_image[address] = new_word;
+        done++;
+      end else if (word != old_word || pointer != 32'(address)) begin
+        env.fail($sformatf("cut write of %h: word %h (old %h new %h), CAL_ADDR %h", address, word,
+                       old_word, new_word, pointer));
+      end
+    end
+    env.note($sformatf("%0d of 12 cut calibration writes were done", done));
+
+    // Traffic on while the cfg_clk domain resets
+    start = env.random_below(256);
+    start_run(start);
+    env.make_records(start, 12, env.zero_table, ids);
+    env.push_all_ports(ids, 1'b1, 16);
+    wait_vectors(2, 2000);
+    for (int n = 0; n < 4; n++) begin
+      interrupted_access(1'b1, REG_SLOT_TIMEOUT, 32'(1000 + n), 1 + 2 * n);
+      csr_access(1'b0, REG_SLOT_TIMEOUT, '0, data, error, 1'b1);
+      if (error) begin
+        env.fail("first access after cfg_rst_n ended with csr_err");
+      end
+      if (data != 32'(1000 + n) && data != 32'h4000) begin
+        env.fail($sformatf("SLOT_TIMEOUT %h after a cut write", data));
+      end
+      csr_write(REG_SLOT_TIMEOUT, 32'h4000);
+      cycles(100);
+    end
+    csr_expect(REG_ID, ID_VALUE);
+    csr_expect(REG_STATUS, 32'h0);
+    wait_vectors(12, 3000);
+    check_counters(0, 0, 0, 0, 0, 0, 12);
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: stop, calibration reload and restart in the same slots
+  // ==========================================================================
+
+  task automatic run_stop();
+    int          ids[$];
+    int          start;
+    int          restart;
+    int          first;
+    logic [31:0] pointer;
+    logic [31:0] data;
+    power_on();
+    load_calibration();
+    load_steps();
+    csr_write(REG_SLOT_TIMEOUT, 32'h0);
+    start = env.random_below(256);
+    start_run(start);
+
+    // Calibration is closed while running
+    csr_write(REG_CAL_ADDR, 32'h21);
+    csr_read(REG_CAL_DATA, data, 1'b1);
+    csr_write(REG_CAL_DATA, 32'hDEAD_BEEF, 1'b1);
+    csr_write(REG_MOTION_STEP0 + 8'd3, 32'h123, 1'b1);
+    csr_expect(REG_MOTION_STEP0 + 8'd3, 32'(env.step_image[3]));
+    csr_expect(REG_CAL_ADDR, 32'h21);
+
+    // Six whole detections, then partial arrivals for the next two
+    env.make_records(start, 8, env.zero_table, ids);
+    env.push_all_ports(ids[0:5], 1'b1, 8);
+    for (int c = 0; c < 30; c++) begin
+      env.push_sample(0, ids[6], c);
+      env.push_sample(1, ids[6], c + 10);
+    end
+    for (int c = 0; c < 20; c++) begin
+      env.push_sample(2, ids[7], c);
+    end
+    hold_vector(start + 5);
+    wait_hold(3000);
+    wait_ports_empty(400);
+    cycles(20);
+
+    // Stop during the read-out of start+5
+    csr_write(REG_CTRL, 32'h0);
+    env.seq_record[(start + 6) % 256] = -1;
+    env.seq_record[(start + 7) % 256] = -1;
+    csr_expect(REG_STATUS, 32'h0);
+    csr_write(REG_CTRL, 32'h1, 1'b1);
+    csr_read(REG_CAL_DATA, data, 1'b1);
+    env.hold_seq = -1;
+    wait_vectors(6, 400);
+    wait_idle();
+    env.expected_seq = -1;
+    csr_expect(REG_CTRL, 32'h0);
+
+    // New calibration and steps
+    load_calibration();
+    load_steps();
+    csr_write(REG_CAL_ADDR, 32'h0);
+    csr_read(REG_CAL_DATA, data);
+    if (data != env.cal_image[0]) begin
+      env.fail($sformatf("calibration word 0 reads %h after reload, expected %h", data, env.cal_image[0]));
+    end
+    csr_expect(REG_CAL_ADDR, 32'h1);
+
+    // Restart in the slots of the partial detections
+    restart = start + 6 + 32;
+    first = env.vectors_out;
+    start_run(restart);
+    csr_expect(REG_HEAD, 32'(restart % 256));
+    env.make_records(restart, 4, env.zero_table, ids);
+    for (int p = 0; p < 4; p++) begin
+      for (int n = 0; n < 4; n++) begin
+        if (p == 0 && n < 2) begin
+          for (int c = 0; c < 48; c++) begin
+            if (c == 40) begin
+              env.push_gap(0, 200);
+            end
+            env.push_sample(0, ids[n], c);
+          end
+        end else begin
+          env.push_detection(p, ids[n]);
+        end
+      end
+    end
+    wait_vectors(first + 4, 3000);
+    check_counters(0, 0, 0, 0, 0, 0, 10);
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: window edges, wrap and bad channels
+  // ==========================================================================
+
+  task automatic run_window();
+    int          ids[$];
+    int          start;
+    int          head;
+    int          held_id;
+    int          held_chan;
+    int          port0_before;
+    int          blocked_from;
+    int          total;
+    power_on();
+    load_calibration();
+    load_steps();
+    start = 250;
+    start_run(start);
+    env.make_records(start, 36, env.zero_table, ids);
+
+    // Dist 31 on port 1 at once, dist 32 on port 2 after its first two detections
+    env.push_sample(1, ids[31], 0);
+    env.push_gap(3, 320);
+    for (int p = 0; p < 4; p++) begin
+      for (int n = 0; n < 36; n++) begin
+        if (p == 2 && n == 2) begin
+          env.push_sample(2, ids[32], 5);
+        end
+        if (p == 1 && n == 31) begin
+          for (int c = 1; c < 48; c++) begin
+            env.push_sample(1, ids[31], c);
+          end
+          continue;
+        end
+        if (p == 2 && n == 32) begin
+          for (int c = 0; c < 48; c++) begin
+            if (c != 5) begin
+              env.push_sample(2, ids[32], c);
+            end
+          end
+          continue;
+        end
+        env.push_detection(p, ids[n]);
+      end
+    end
+
+    // Port 2 waits for the window while port 0 flows
+    while (env.transfers[2] < 98) begin
+      cycles(1);
+    end
+    cycles(6);
+    blocked_from = env.last_transfer[2];
+    port0_before = env.transfers[0];
+    cycles(40);
+    if (env.transfers[3] == 0) begin
+      if (env.last_transfer[2] != blocked_from) begin
+        env.fail("port 2 went on past a sample 32 ahead of HEAD");
+      end
+      if (env.transfers[0] - port0_before < 15) begin
+        env.fail("port 0 held up by the other port of its lane");
+      end
+    end else begin
+      env.note("head released before the hold could be observed");
+    end
+    wait_vectors(36, 9000);
+    wait_ports_empty(400);
+    head = (start + 36) % 256;
+    csr_expect(REG_HEAD, 32'(head));
+
+    // Bad channels, with one stale sequence, and a stale sample
+    env.push_foreign(0, head, 48);
+    env.push_foreign(2, head + 200, 63);
+    env.push_foreign(1, head + 128, 3);
+    wait_ports_empty(100);
+    cycles(20);
+    check_counters(2, 1, 0, 0, 0, 0, 36);
+
+    // A sample 127 ahead on port 3 is held while empty heads time out
+    held_chan = env.random_below(48);
+    held_id   = env.new_record(head + 127, env.zero_table);
+    for (int d = 0; d < 4; d++) begin
+      for (int c = 0; c < 48; c++) begin
+        env.rec_defined[held_id][d][c] = 1'b0;
+      end
+    end
+    env.rec_defined[held_id][3][held_chan] = 1'b1;
+    env.rec_flag[held_id]   = 1'b1;
+    env.rec_needed[held_id] = 1;
+    env.push_sample(3, held_id, held_chan);
+    env.allow_empty = 1'b1;
+    csr_write(REG_SLOT_TIMEOUT, 32'd8);
+    wait_vectors(36 + 128, 128 * 120);
+    env.allow_empty = 1'b0;
+    csr_write(REG_SLOT_TIMEOUT, 32'h4000);
+
+    // A whole detection in the slot after
+    ids.delete();
+    ids.push_back(env.new_record(head + 128, env.zero_table));
+    env.push_all_ports(ids, 1'b0, 4);
+    wait_vectors(36 + 129, 1000);
+    total = 36 + 129;
+    csr_expect(REG_HEAD, 32'((head + 129) % 256));
+    check_counters(2, 1, 0, 0, 0, 128, total);
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: egress backpressure
+  // ==========================================================================
+
+  task automatic run_backpressure();
+    int ids[$];
+    int start;
+    int count;
+    int moved;
+    power_on();
+    load_calibration();
+    load_steps();
+    start = env.random_below(256);
+    start_run(start);
+    count = 48;
+    env.make_records(start, count, env.zero_table, ids);
+    env.push_all_ports(ids, 1'b1, 32);
+    for (int p = 0; p < 4; p++) begin
+      env.port_pause[p] = 5 * p;
+    end
+
+    // Random ready, then a long stall that fills the window
+    env.ready_percent = 40;
+    cycles(1200);
+    env.ready_percent = 0;
+    cycles(3400);
+    moved = env.transfers[0] + env.transfers[1] + env.transfers[2] + env.transfers[3];
+    cycles(200);
+    if (env.transfers[0] + env.transfers[1] + env.transfers[2] + env.transfers[3] != moved) begin
+      env.fail("ingress kept accepting with the window full");
+    end
+    if (!egr_tvalid) begin
+      env.fail("no beat waiting during the stall");
+    end
+    env.ready_percent = 70;
+    cycles(1500);
+    env.ready_percent = 100;
+    wait_vectors(count, 6000);
+
+    // Two detections with the egress free
+    for (int p = 0; p < 4; p++) begin
+      env.port_pause[p] = 0;
+    end
+    env.make_records(start + count, 2, env.zero_table, ids);
+    env.push_all_ports(ids, 1'b0, 4);
+    wait_vectors(count + 2, 1000);
+    check_counters(0, 0, 0, 0, 0, 0, count + 2);
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: register map
+  // ==========================================================================
+
+  task automatic run_registers();
+    int          ids[$];
+    int          start;
+    logic [31:0] data;
+    logic [31:0] words[3];
+    logic [7:0]  unmapped[$];
+    power_on();
+
+    // Reset values
+    csr_expect(REG_ID, ID_VALUE);
+    csr_expect(REG_CTRL, 32'h0);
+    csr_expect(REG_STATUS, STATUS_IDLE);
+    csr_expect(REG_START_SEQ, 32'h0);
+    csr_expect(REG_SLOT_TIMEOUT, 32'h4000);
+    csr_expect(REG_REF_COUNT, 32'h8);
+    csr_expect(REG_FRAME_TIMEOUT, 32'h1_0000);
+    csr_expect(REG_CAL_ADDR, 32'h0);
+    csr_expect(REG_HEAD, 32'h0);
+    check_counters(0, 0, 0, 0, 0, 0, 0);
+    check_drift_registers(env.zero_table, 0);
+    for (int t = 0; t < 16; t++) begin
+      csr_expect(REG_MOTION_STEP0 + 8'(t), 32'h0);
+    end
+
+    // Field widths
+    csr_write(REG_START_SEQ, 32'hFFFF_FFFF);
+    csr_expect(REG_START_SEQ, 32'hFF);
+    csr_write(REG_SLOT_TIMEOUT, 32'hFFFF_FFFF);
+    csr_expect(REG_SLOT_TIMEOUT, 32'hF_FFFF);
+    csr_write(REG_REF_COUNT, 32'hFFFF_FF5A);
+    csr_expect(REG_REF_COUNT, 32'h5A);
+    csr_write(REG_FRAME_TIMEOUT, 32'hFFF5_A5A5);
+    csr_expect(REG_FRAME_TIMEOUT, 32'h5_A5A5);
+    csr_write(REG_CAL_ADDR, 32'hFFFF_FF3C);
+    csr_expect(REG_CAL_ADDR, 32'h3C);
+    csr_write(REG_CTRL, 32'hFFFF_FFFE);
+    csr_expect(REG_CTRL, 32'h0);
+    csr_expect(REG_STATUS, STATUS_IDLE);
+    csr_write(REG_STATUS, 32'hFFFF_FFFF);
+    csr_expect(REG_STATUS, STATUS_IDLE);
+    for (int t = 0; t < 16; t++) begin
+      env.step_image[t] = 12'(env.random_word());
+      csr_write(REG_MOTION_STEP0 + 8'(t), {20'hFFFFF, env.step_image[t]});
+    end
+    for (int t = 0; t < 16; t++) begin
+      csr_expect(REG_MOTION_STEP0 + 8'(t), 32'(env.step_image[t]));
+    end
+
+    // Read-only and unmapped addresses
+    csr_write(REG_ID, 32'h0, 1'b1);
+    csr_write(REG_HEAD, 32'h12, 1'b1);
+    csr_write(REG_DRIFT0 + 8'd2, 32'h12, 1'b1);
+    csr_write(REG_DRIFT_START, 32'h12, 1'b1);
+    csr_expect(REG_ID, ID_VALUE);
+    csr_expect(REG_HEAD, 32'h0);
+    csr_expect(REG_DRIFT0 + 8'd2, 32'h0);
+    unmapped = '{8'h0A, 8'h0C, 8'h0F, 8'h17, 8'h1D, 8'h1F, 8'h30, 8'h41, 8'h80, 8'hFF};
+    foreach (unmapped[n]) begin
+      csr_read(unmapped[n], data, 1'b1);
+      csr_write(unmapped[n], 32'h1, 1'b1);
+    end
+    csr_expect(REG_CTRL, 32'h0);
+
+    // Calibration address wraps after 255
+    for (int n = 0; n < 3; n++) begin
+      words[n] = env.random_word();
+    end
+    csr_write(REG_CAL_ADDR, 32'd254);
+    for (int n = 0; n < 3; n++) begin
+      csr_write(REG_CAL_DATA, words[n]);
+    end
+    csr_expect(REG_CAL_ADDR, 32'd1);
+    csr_write(REG_CAL_ADDR, 32'd254);
+    for (int n = 0; n < 3; n++) begin
+      csr_expect(REG_CAL_DATA, words[n]);
+    end
+    csr_expect(REG_CAL_ADDR, 32'd1);
+
+    // Counters from dropped samples and references
+    load_calibration();
+    load_steps();
+    csr_write(REG_REF_COUNT, 32'h0);
+    csr_write(REG_SLOT_TIMEOUT, 32'h4000);
+    start = env.random_below(256);
+    start_run(start);
+    csr_expect(REG_HEAD, 32'(start));
+    csr_expect(REG_STATUS, 32'h0);
+    for (int n = 0; n < 5; n++) begin
+      env.push_foreign(n % 4, start + env.random_below(256), 48 + env.random_below(16));
+    end
+    for (int n = 0; n < 3; n++) begin
+      env.push_foreign(1, start + 128 + env.random_below(128), env.random_below(48));
+    end
+    env.push_item(2, env.random_word(), {8'(env.random_word()), 6'(env.random_word()), 9'(start), 1'b1}, -1, -1);
+    env.push_item(3, env.random_word(), {8'(env.random_word()), 6'(env.random_word()), 9'(start), 1'b1}, -1, -1);
+    wait_ports_empty(200);
+    cycles(20);
+    check_counters(5, 3, 0, 0, 2, 0, 0);
+    csr_write(REG_CNT_BAD_CHAN, 32'h0);
+    check_counters(0, 3, 0, 0, 2, 0, 0);
+    csr_write(REG_CNT_STALE, 32'hFFFF_FFFF);
+    csr_write(REG_CNT_REF_DROP, 32'h1);
+    check_counters(0, 0, 0, 0, 0, 0, 0);
+
+    // Settings closed while running
+    csr_write(REG_START_SEQ, 32'h11, 1'b1);
+    csr_write(REG_REF_COUNT, 32'h3, 1'b1);
+    csr_write(REG_MOTION_STEP0, 32'h7, 1'b1);
+    csr_write(REG_CAL_DATA, 32'h7, 1'b1);
+    csr_read(REG_CAL_DATA, data, 1'b1);
+    csr_write(REG_CTRL, 32'h1, 1'b1);
+    csr_expect(REG_START_SEQ, 32'(start));
+    csr_expect(REG_REF_COUNT, 32'h0);
+    csr_expect(REG_MOTION_STEP0, 32'(env.step_image[0]));
+    csr_write(REG_FRAME_TIMEOUT, 32'h777);
+    csr_expect(REG_FRAME_TIMEOUT, 32'h777);
+
+    // RUN refused while a stop waits for a held vector
+    env.make_records(start, 2, env.zero_table, ids);
+    env.push_all_ports(ids, 1'b0, 4);
+    hold_vector(start + 1);
+    wait_hold(2000);
+    csr_write(REG_CTRL, 32'h0);
+    csr_expect(REG_STATUS, 32'h0);
+    csr_write(REG_CTRL, 32'h1, 1'b1);
+    csr_write(REG_START_SEQ, 32'h22, 1'b1);
+    env.hold_seq = -1;
+    wait_vectors(2, 400);
+    wait_idle();
+    csr_expect(REG_CTRL, 32'h0);
+    csr_expect(REG_HEAD, 32'((start + 2) % 256));
+    check_counters(0, 0, 0, 0, 0, 0, 2);
+    csr_write(REG_CNT_VECTORS, 32'h0);
+    check_counters(0, 0, 0, 0, 0, 0, 0);
+
+    // Restart after the stop
+    start = env.random_below(256);
+    start_run(start);
+    env.make_records(start, 2, env.zero_table, ids);
+    env.push_all_ports(ids, 1'b0, 4);
+    wait_vectors(4, 1000);
+    stop_run();
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run selection
+  // ==========================================================================
+
+  task automatic run();
+    void'($value$plusargs("test=%s", env.test_name));
+    void'($value$plusargs("seed=%d", env.seed));
+    env.trace = $test$plusargs("trace");
+    env.rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(env.seed) << 17) ^ 64'(env.seed);
+    for (int n = 0; n < 8; n++) begin
+      void'(env.random_word());
+    end
+    for (int d = 0; d < 4; d++) begin
+      env.zero_table[d] = '0;
+    end
+    for (int a = 0; a < 256; a++) begin
+      env.cal_image[a] = '0;
+    end
+    for (int t = 0; t < 16; t++) begin
+      env.step_image[t] = '0;
+    end
+    for (int f = 0; f < MAX_FRAMES; f++) begin
+      env.ref_first_cycle[f] = -1;
+    end
+    env.forget_pending();
+    $display("run %s seed %0d clk %0.4f ns", env.test_name, env.seed, period_ns);
+    case (env.test_name)
+      "workload":     run_workload();
+      "timeout":      run_timeout();
+      "reset":        run_reset();
+      "duplicate":    run_duplicate();
+      "drift":        run_drift();
+      "cfgreset":     run_cfg_reset();
+      "stop":         run_stop();
+      "window":       run_window();
+      "backpressure": run_backpressure();
+      "registers":    run_registers();
+      default: begin
+        $display("unknown test %s", env.test_name);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endcase
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    run();
+  end
+
+  // Watchdog
+  initial begin
+    #3ms;
+    env.fail("watchdog expired");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
