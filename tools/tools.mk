@@ -35,8 +35,12 @@ KIT      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 LIB_SLOW  := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 LIB_TYP   := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 LIB_FAST  := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-TECH_LEF  := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
-CELL_LEF  := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+
+# Layouts are written with the flow platform's LEF, as sign-off reads them
+FLOW_HOME     ?= /opt/orfs/flow
+PLATFORM_LEF  := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+TECH_LEF      := $(PLATFORM_LEF)/sg13g2_tech.lef
+CELL_LEF      := $(PLATFORM_LEF)/sg13g2_stdcell.lef
 
 SRAMS          := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 SRAM_LIB_SLOW  := $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
@@ -104,5 +108,17 @@ $(EQ_DIR)/passed: $(EQ_DIR)/inputs.sha
 %_gates.v: %.def tools/def_to_verilog.tcl
 	LEF_FILES="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" DEF_FILE=$< VERILOG_FILE=$@ \
 	  $(OPENROAD) tools/def_to_verilog.tcl > $@.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Placed layout: macros, supplies and constraints
+# ----------------------------------------------------------------------------
+
+# Fails on a faulty macro or an open supply pin here, and on an unmatched
+# name or an unconstrained endpoint by the messages of the timer
+define check_placed_run
+	LEF_FILES="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" LIB_FILES="$(LIB_SLOW) $(SRAM_LIB_SLOW)" \
+	  DEF_FILE=$(1) SDC_FILE=$(SYNTH_SDC) $(OPENROAD) tools/check_placed.tcl 2>&1 | tee $(1).check.log
+	! grep -E 'not found|unconstrained endpoints|input ports missing|output ports missing' $(1).check.log
+endef
 
 endif
