@@ -61,10 +61,13 @@ SIGNOFF_FRONT  := lock,design,bench,mutants
 # A passing proof takes under a minute, so CI stops a search early
 CI_EQ_BUDGET := 600
 
-.PHONY: ci ci-signoff-front ci-eqcheck-placed ci-early
+.PHONY: ci ci-signoff-front ci-placed ci-eqcheck-placed ci-early
 
 ci-signoff-front:
 	signoff run signoff/vaa.toml --only $(SIGNOFF_FRONT)
+
+ci-placed: place
+	$(call check_placed_run,$(PLACED_DEF))
 
 ci-eqcheck-placed: place
 	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(PLACED_NETLIST) EQ_DIR=build/eqcheck_placed
@@ -72,7 +75,7 @@ ci-eqcheck-placed: place
 ci-early: place
 	signoff run signoff/vaa.toml --early $(PLACED_DEF)
 
-CI_STEPS := lint ci-signoff-front synth eqcheck place ci-eqcheck-placed ci-early check-floorplan
+CI_STEPS := lint ci-signoff-front synth eqcheck place ci-placed ci-eqcheck-placed ci-early check-floorplan
 
 # Every step runs; the summary counts them
 ci:
