@@ -29,9 +29,11 @@ header_end = text.index(";") + 1
 header = text[:header_end]
 body = text[header_end:]
 for port in args.remove_port:
-    header = re.sub(r"\s*,\s*\\?%s\b(?=\s*[,)])" % re.escape(port), "", header, count=1)
-    body = re.sub(r"^(\s*)output(\s+(?:\[[^\]]*\]\s*)?\\?%s\s*;)" % re.escape(port), r"\1wire\2", body,
-                  count=1, flags=re.M)
+    header, listed = re.subn(r"\s*,\s*\\?%s\b(?=\s*[,)])" % re.escape(port), "", header, count=1)
+    body, declared = re.subn(r"^(\s*)output(\s+(?:\[[^\]]*\]\s*)?\\?%s\s*;)" % re.escape(port), r"\1wire\2",
+                             body, count=1, flags=re.M)
+    if not (listed and declared):
+        raise SystemExit("eqcheck_job: output %s not found in %s" % (port, args.netlist))
 (inputs / "net.v").write_text(header + body)
 
 # Synthesis stages as search hints
