@@ -16,6 +16,14 @@ sdc  = ["constraints/vaa_func.sdc"]
 name = "shift"
 sdc  = ["constraints/vaa_shift.sdc"]
 
+# Scan ports in functional mode, where scan_en holds them inactive; the south
+# edge's egress budget is used, since they leave the block beside it
+[[timing.port]]
+name      = ["scan_en", "scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 4.25]
+output_ns = [0.0, 4.25]
+
 # Memories of the kit
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
