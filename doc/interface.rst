@@ -55,10 +55,10 @@ While ``rst_n`` is asserted, and until its synchroniser releases:
 
 The register port sees the ``clk`` domain's reset through a synchroniser of
 its own on ``cfg_clk``. It releases on the second rising edge of ``cfg_clk``
-after ``rst_n`` is deasserted, and an access sampled before that edge ends
-with ``csr_err`` = 1. An access sampled at that edge or later is served
-normally, because the ``clk`` domain has left reset two ``clk`` edges after
-``rst_n`` rose.
+after ``rst_n`` is deasserted. An access sampled at that edge or earlier ends
+with ``csr_err`` = 1, and one sampled at a later edge is served normally,
+because the ``clk`` domain has left reset two ``clk`` edges after ``rst_n``
+rose.
 
 After release the block is in the state of table 5 with ``RUN`` = 0 and
 ``IDLE`` = 1. Every setting holds its reset value, the drift tables are zero and
