@@ -61,26 +61,29 @@ module vaa_tracker
 
   logic [LANES-1:0]      late;
   logic [LANES-1:0]      accept;
-  logic [LANES-1:0]      counted;
-  logic [LANES-1:0]      extra;
   logic [LANES-1:0][4:0] lane_slot;
-  logic [LANES-1:0][5:0] lane_count;
+  logic [LANES-1:0]      extra_any [SLOTS];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_write
     logic [7:0] distance;
 
-    assign lane_slot[lane]  = wr[lane].seq[4:0];
-    assign lane_count[lane] = count[lane_slot[lane]][wr[lane].dev];
-    assign distance         = wr[lane].seq - head;
+    assign lane_slot[lane] = wr[lane].seq[4:0];
+    assign distance        = wr[lane].seq - head;
 
     // The head's own samples are late once its read-out has begun
-    assign late[lane]    = (distance[7:5] != 3'd0) | ((distance == 8'd0) & draining);
-    assign accept[lane]  = wr_valid[lane] & ~late[lane];
-    assign counted[lane] = accept[lane] & (lane_count[lane] != FULL);
-    assign extra[lane]   = accept[lane] & (lane_count[lane] == FULL);
+    assign late[lane]   = (distance[7:5] != 3'd0) | ((distance == 8'd0) & draining);
+    assign accept[lane] = wr_valid[lane] & ~late[lane];
 
-    assign ev_late[lane]  = wr_valid[lane] & late[lane];
-    assign ev_extra[lane] = extra[lane];
+    assign ev_late[lane] = wr_valid[lane] & late[lane];
+  end
+
+  // A 49th sample is found in its own slot, so no wide count mux sits in
+  // front of the count registers
+  always_comb begin
+    ev_extra = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      ev_extra = ev_extra | extra_any[slot];
+    end
   end
 
   // Bank 3d+s takes the writes of device d, channel mod 3 = s
@@ -98,7 +101,10 @@ module vaa_tracker
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     logic [LANES-1:0]        hit;
+    logic [LANES-1:0]        lane_counted;
+    logic [LANES-1:0]        lane_extra;
     logic [DEVICES-1:0]      bump;
+    logic [DEVICES-1:0]      over;
     logic                    extra_hit;
     logic                    first_valid;
     logic [8:0]              first_doppler;
@@ -113,20 +119,37 @@ module vaa_tracker
       assign hit[lane] = accept[lane] & (lane_slot[lane] == 5'(slot));
     end
 
+    // Counted below 48, written but not counted at 48
     for (genvar device = 0; device < DEVICES; device++) begin : g_bump
       localparam int LANE = device % LANES;
 
-      assign bump[device] = hit[LANE] & counted[LANE] & (wr[LANE].dev == 2'(device));
+      logic device_hit;
+      logic full;
+
+      assign device_hit   = hit[LANE] & (wr[LANE].dev == 2'(device));
+      assign full         = (slot_count[device] == FULL);
+      assign bump[device] = device_hit & ~full;
+      assign over[device] = device_hit & full;
     end
+
+    always_comb begin
+      lane_counted = '0;
+      lane_extra   = '0;
+      for (int device = 0; device < DEVICES; device++) begin
+        lane_counted[device % LANES] = lane_counted[device % LANES] | bump[device];
+        lane_extra[device % LANES]   = lane_extra[device % LANES] | over[device];
+      end
+    end
+
+    assign extra_hit       = |over;
+    assign extra_any[slot] = lane_extra;
 
     // Doppler of the first counted sample; lane 0 wins a tie
     always_comb begin
-      extra_hit     = 1'b0;
       first_valid   = 1'b0;
       first_doppler = wr[0].doppler;
       for (int lane = LANES - 1; lane >= 0; lane--) begin
-        extra_hit = extra_hit | (hit[lane] & extra[lane]);
-        if (hit[lane] & counted[lane]) begin
+        if (lane_counted[lane]) begin
           first_valid   = 1'b1;
           first_doppler = wr[lane].doppler;
         end
