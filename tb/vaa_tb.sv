@@ -369,6 +369,20 @@ module vaa_tb;
       end
     endfunction
 
+    // Samples that overtake everything still queued on a port
+    function automatic void push_late(int port, int seq);
+      item_t item;
+      for (int c = 47; c >= 0; c--) begin
+        item.kind   = ITEM_SAMPLE;
+        item.gap    = 0;
+        item.data   = random_word();
+        item.user   = detection_user(seq, c, 9'(random_word()));
+        item.record = -1;
+        item.frame  = -1;
+        port_queue[port].push_front(item);
+      end
+    endfunction
+
     // One device's samples of one detection in random channel order
     function automatic void push_detection(int port, int id);
       int order[48];
@@ -1183,9 +1197,7 @@ module vaa_tb;
     end
     hold_vector(head);
     wait_hold(6000);
-    for (int c = 0; c < 48; c++) begin
-      env.push_foreign(3, head, c);
-    end
+    env.push_late(3, head);
     for (int n = 36; n < 45; n++) begin
       env.push_detection(3, ids[n]);
     end
@@ -1541,6 +1553,7 @@ module vaa_tb;
     logic [31:0] old_word;
     logic [31:0] new_word;
     logic [31:0] word;
+    logic [31:0] next_word;
     logic [31:0] pointer;
     logic [31:0] data;
     bit          error;
@@ -1552,7 +1565,7 @@ module vaa_tb;
     // Calibration writes cut by cfg_rst_n at each point of the access
     done = 0;
     for (int delay = 0; delay < 12; delay++) begin
-      address  = 64 * env.random_below(4) + env.random_below(48);
+      address  = 64 * env.random_below(4) + env.random_below(47);
       old_word = env.cal_image[address];
       new_word = ~old_word;
       csr_write(REG_CAL_ADDR, 32'(address));
@@ -1563,13 +1576,21 @@ module vaa_tb;
       end
       csr_write(REG_CAL_ADDR, 32'(address));
       csr_read(REG_CAL_DATA, word);
+      csr_read(REG_CAL_DATA, next_word);
+      if (next_word != env.cal_image[address + 1]) begin
+        env.fail($sformatf("write of %h cut after %0d cycles also wrote %h at %h (was %h)", address, delay, next_word,
+                           address + 1, env.cal_image[address + 1]));
+        env.cal_image[address + 1] = next_word;
+      end
       if (word == new_word && pointer == 32'((address + 1) % 256)) begin
-        env.cal_image[address] = new_word;
         done++;
       end else if (word != old_word || pointer != 32'(address)) begin
         env.fail($sformatf("cut write of %h: word %h (old %h new %h), CAL_ADDR %h", address, word,
-                       old_word, new_word, pointer));
+                           old_word, new_word, pointer));
       end
+
+      // Later vectors are checked against what the memory holds
+      env.cal_image[address] = word;
     end
     env.note($sformatf("%0d of 12 cut calibration writes were done", done));
 
