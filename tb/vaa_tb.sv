@@ -2009,6 +2009,18 @@ module vaa_tb;
     env.make_records(start, 2, env.zero_table, ids);
     env.push_all_ports(ids, 1'b0, 4);
     wait_vectors(4, 1000);
+
+    // Counter stops at its maximum
+    for (int p = 0; p < 4; p++) begin
+      for (int n = 0; n < 16390; n++) begin
+        env.push_foreign(p, env.random_below(256), 48 + env.random_below(16));
+      end
+    end
+    wait_ports_empty(40000);
+    cycles(20);
+    check_counters(32'hFFFF, 0, 0, 0, 0, 0, 2);
+    csr_write(REG_CNT_BAD_CHAN, 32'h0);
+    csr_expect(REG_CNT_BAD_CHAN, 32'h0);
     stop_run();
     finish_run();
   endtask
