@@ -1,0 +1,227 @@
+.. ===========================================================================
+.. verification.rst : test plan of the top-level testbench
+.. ===========================================================================
+
+==========================================
+Virtual-array assembler: verification
+==========================================
+
+1 Testbench
+===========
+
+The top-level testbench ``vaa_tb`` is written from *Virtual-array assembler:
+interface* alone and does not look inside the design. It instantiates the
+block once as ``dut`` with its default parameters and drives every port: the
+four ingress streams, ``egr_tready``, the register port, both resets and a new
+random word on ``ftin_data`` in every ``clk`` cycle. Inputs change 1 ns after
+the rising edge of their clock, and outputs are sampled at the edge. The scan
+inputs are held at 0.
+
+The expected value of every egress word comes from the reference model
+``vaa_model_pkg``, which implements the arithmetic of the interface bit for
+bit: the quarter-wave sine table, the rotation with its 17-bit intermediate
+and the gain with saturation (section 3.3), the 24-bit sums and the vectoring
+CORDIC (section 3.6), and the formation of a drift table at the close of a
+frame (section 3.5). The bench keeps its own image of the calibration memory
+and the motion steps as written through the register port, computes the drift
+table that corrects each detection from the references it sends, and stores
+the expected word of every sample it sends.
+
+The bench is deterministic for a given ``+seed`` (default 1). It generates its
+stimulus itself and reads no data files.
+
+1.1 Checks made in every run
+----------------------------
+
+The following checks run on every cycle of every run.
+
+.. table:: Checks common to all runs
+
+   ==================================  ==================================================
+   Check                               Rule
+   ==================================  ==================================================
+   egress data                         every word of a vector equals the model's word for
+                                       the sample that was sent; for a vector with the
+                                       incomplete flag only the channels known to have
+                                       arrived are compared
+   egress order                        vectors leave in sequence order from ``START_SEQ``;
+                                       a vector the bench did not expect is an error
+   egress user and last                ``seq`` and ``doppler`` constant over a vector,
+                                       ``doppler`` of the detection (0 for an empty slot),
+                                       incomplete flag 0 before beat 47 and as expected
+                                       on beat 47, ``egr_tlast`` on beat 47 only
+   release point                       a vector expected complete starts only after all
+                                       of its samples were transferred at ingress
+   AXI4-Stream                         a beat that is not taken stays valid and unchanged
+   feedthrough                         ``ftout_data`` at edge n equals ``ftin_data`` at
+                                       edge n-2, from cycle 4 on, through every reset
+   reset outputs                       every ``ingN_tready`` and ``egr_tvalid`` is 0 while
+                                       ``rst_n`` is low, 0.2 ns after it falls, and until
+                                       the second edge after it rises
+   stopped ingress                     every ``ingN_tready`` is 0 from power-on, ``rst_n``
+                                       or a finished stop until ``RUN`` is written
+   register port                       ``csr_ack`` lasts one cycle, comes only for a
+                                       request, never during ``cfg_rst_n``, 4 to 16 cycles
+                                       after the sampling edge (3 to 16 are accepted);
+                                       ``csr_rdata`` is 0 for writes and errors
+   release latency                     at most 14 cycles, see section 1.2
+   ==================================  ==================================================
+
+1.2 Figures
+-----------
+
+Each run prints ``FIGURE head_latency_cycles X``, the largest number of cycles
+from the edge that transfers the last sample of a detection to the edge that
+takes its first beat. A vector counts only when it is released complete, its
+last sample arrived after the previous vector's last beat was taken, and
+``egr_tready`` was 1 at every edge in between. A run in which no vector
+qualifies fails. The workload run also prints ``FIGURE vector_cycles X``, the
+mean number of cycles between the first beats of successive vectors after the
+first four, which must not exceed 96.
+
+2 Runs
+======
+
+Each run is selected with ``+test=NAME``. The sign-off command adds
+``+period_ns`` last, and the bench takes its ``clk`` period from it (default
+8.5106 ns). ``cfg_clk`` runs at 25 ns. Every run loads the calibration words of
+all 192 channels and the 16 motion steps through the register port before it
+starts. The runs and their plusargs are listed below.
+
+.. table:: Runs of the testbench
+
+   ==========================  ==================================  ====================================================
+   Plusargs                    Interface rules and review cases    What the run does and checks
+   ==========================  ==================================  ====================================================
+   ``+test=workload``          2.1, 3.1, 3.3, 3.4; R1, R2, R13     40 detections on all four ports at full rate, each
+                                                                   port starting at a random offset, channels in random
+                                                                   order and detection boundaries crossed. Full-scale
+                                                                   samples (I = Q = 30000 rotated by -45 degrees at gain
+                                                                   0.5 gives +21197), gains up to 4095 with saturation.
+                                                                   Prints both figures; checks ``HEAD``, ``STATUS`` and
+                                                                   all counters.
+   ``+test=timeout``           3.4, 6; R3, R12                     Device 3's samples of one detection are missing. The
+                                                                   slot timeout (300 cycles) releases it as incomplete,
+                                                                   then 48 late samples overtake device 3's queue while
+                                                                   the read-out is held; detection head+32 in the same
+                                                                   slot must be exact. A second timed-out detection gets
+                                                                   its missing device after the vector (stale). Then
+                                                                   3400 idle cycles with ``HEAD`` unchanged and no
+                                                                   vector, and one normal detection. ``CNT_LATE`` +
+                                                                   ``CNT_STALE`` = 96, ``CNT_TIMEOUT`` = 2.
+   ``+test=reset``             1.1, 2.4, 4; R4, R15, R17           ``rst_n`` falls mid-cycle during traffic, with a
+                                                                   register read in flight (ends with ``csr_err``).
+                                                                   During reset ``ID`` reads normally and other
+                                                                   accesses fail. An access is sampled in the first
+                                                                   ``cfg_clk`` cycle after the ``clk`` synchroniser has
+                                                                   released and must succeed. Reset values of every
+                                                                   register, calibration words kept, traffic offered
+                                                                   before ``RUN`` is not taken, restart exact.
+   ``+test=duplicate``         3.4; R5                             A 49th sample written over its channel, not counted,
+                                                                   incomplete flag set, ``CNT_EXTRA`` = 1. A repeat that
+                                                                   stands in for a lost channel is released complete
+                                                                   with the repeat's word. A 49th sample after the
+                                                                   read-out began is late and head+32 stays exact.
+   ``+test=drift``             3.5, 3.6, 5; R6, R16                Eight frames with ``REF_COUNT`` = 4: devices 0 and 1
+                                                                   reach frame 1's detections after devices 2 and 3 have
+                                                                   opened frame 2; a frame without device 2's references
+                                                                   (``PARTIAL``); a frame without device 0's (``KEPT``);
+                                                                   a frame without detections; a fifth reference and an
+                                                                   old frame number dropped (``CNT_REF_DROP`` = 2).
+                                                                   ``DRIFT0``-``3``, ``DRIFT_START`` and the W1C bits
+                                                                   of ``STATUS`` are read back.
+   ``+test=cfgreset``          1.2, 6; R8                          Twelve calibration writes cut by ``cfg_rst_n`` from 0
+                                                                   to 11 cycles after the request: the word is old or
+                                                                   new as a whole, ``CAL_ADDR`` agrees with it and the
+                                                                   next word is untouched. The first access after each
+                                                                   release must succeed. Four register writes cut the
+                                                                   same way while traffic runs on.
+   ``+test=stop``              3.7, 2.3; R10, R14                  Calibration access while running fails. ``RUN`` is
+                                                                   cleared while two slots hold partial arrivals and a
+                                                                   vector's read-out is held: that vector comes out
+                                                                   whole, ``RUN`` = 1 is refused until ``IDLE``. New
+                                                                   calibration and steps, restart 32 detections on so
+                                                                   the same slots are reused; no old arrival may count.
+   ``+test=window``            3.2, 3.4                            ``START_SEQ`` = 250, so sequence numbers wrap. A
+                                                                   sample at dist 31 is accepted; one at dist 32 holds
+                                                                   port 2 while port 0 flows; bad channels 48 and 63
+                                                                   (one with a stale number) and a stale sample at dist
+                                                                   128 are counted; a sample at dist 127 holds port 3
+                                                                   while 127 empty heads time out (``SLOT_TIMEOUT`` = 8),
+                                                                   then is released in its own incomplete vector.
+   ``+test=backpressure``      2.2, 3.4, 6                         Random ``egr_tready`` (40 %, 70 %) and a stall of
+                                                                   4200 cycles with random gaps on the ports: no
+                                                                   transfer in the last 200 stalled cycles, a beat waits
+                                                                   valid, every vector exact afterwards.
+   ``+test=registers``         2.3, 5                              Reset values, field widths, read-only and unmapped
+                                                                   addresses, ``CAL_ADDR`` wrap from 255 to 1, counters
+                                                                   from dropped samples and references cleared by any
+                                                                   write, idle-only settings refused while running and
+                                                                   during a stop, ``RUN`` = 1 refused while not idle,
+                                                                   ``HEAD`` kept across a stop. 65560 bad-channel
+                                                                   samples stop ``CNT_BAD_CHAN`` at 0xFFFF.
+   ==========================  ==================================  ====================================================
+
+3 Build and sign-off entry
+==========================
+
+The bench consists of the files below, compiled after the RTL in this order.
+
+.. table:: Bench files
+
+   ============================  ============================================
+   File                          Contents
+   ============================  ============================================
+   ``model/vaa_model_pkg.sv``    reference model package
+   ``tb/vaa_tb.sv``              testbench module ``vaa_tb``
+   ============================  ============================================
+
+The sign-off entry of the bench takes ``vaa_tb`` as top, the two files above,
+no include directories or data, and one plusargs entry for each row of table
+2 (``+test=workload`` first). The SRAMs are simulated with the PDK's
+functional Verilog models (``FUNCTIONAL`` defined). The clock-gate cell has no
+model in the PDK's Verilog, so scratch runs use a latch-based stand-in outside
+the repository. All ten runs together take under 2 seconds of simulation on
+the current RTL.
+
+The bench keeps its stimulus and checking code in a class and every read or
+write of a design port in module-level processes. Class methods that touch
+the ports directly were seen to read stale combinational outputs, and
+functions at module level were expanded at every call, which made the
+generated model too large to compile.
+
+4 Results on the current RTL
+============================
+
+All ten runs were made on the RTL of the units as committed, with the bench
+built by the simulator under ``build/bench``. Eight pass. The two misses below
+stay in the bench as they are.
+
+.. table:: Listed misses
+
+   ==============  =============================================================
+   Run             Observation
+   ==============  =============================================================
+   ``reset``       The access sampled in the first ``cfg_clk`` cycle after the
+                   ``clk`` domain left reset ends with ``csr_err`` = 1, although
+                   section 1.1 limits errors to the time until that
+                   synchroniser releases.
+   ``cfgreset``    A calibration write cut by ``cfg_rst_n`` is done twice: the
+                   new word lands at ``CAL_ADDR`` and at the next address, and
+                   ``CAL_ADDR`` advances by two (three of twelve cuts with seed
+                   1), against section 1.2.
+   ==============  =============================================================
+
+5 Limits
+========
+
+The following is not checked by the bench:
+
+* the saturation at 0xFFFF of every counter but ``CNT_BAD_CHAN``;
+* the depth of the egress buffer (four beats) and the point at which reading
+  stops under backpressure;
+* the 24-bit saturation of the drift sums, which 255 references of 16 bits
+  cannot reach;
+* the first four cycles of the feedthrough and any behaviour in shift mode;
+* the words of channels that a vector with the incomplete flag did not
+  receive, which the interface leaves undefined.
