@@ -44,7 +44,7 @@ proc clock_source {iterm} {
     set master [[$inst getMaster] getName]
     if {[string match *lgcp* $master]} {
       set gated 1
-    } elseif {![regexp {_(buf|inv)_} $master]} {
+    } elseif {![regexp {_(buf|inv|dlygate\w*)_} $master]} {
       break
     }
     set input ""
