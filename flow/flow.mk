@@ -32,7 +32,7 @@ floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 place: $(LAYOUT_DIR)/3_place.odb
 cts: $(LAYOUT_DIR)/4_cts.odb
 groute: $(LAYOUT_DIR)/5_groute.odb
-route: $(LAYOUT_DIR)/6_route.odb
+route: $(LAYOUT_DIR)/6_repair.odb
 final: $(FINAL_DIR)/final.def $(FINAL_DIR)/final.v $(FINAL_DIR)/final_pins.txt
 gds: $(FINAL_DIR)/final.gds
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/vaa_$(corner).lib) $(VIEWS_DIR)/vaa.lef \
@@ -64,13 +64,20 @@ $(LAYOUT_DIR)/5_groute.odb: $(LAYOUT_DIR)/4_cts.odb $(BLOCK_SETUP) $(FLOW_LIB)/g
 $(LAYOUT_DIR)/6_route.odb: $(LAYOUT_DIR)/5_groute.odb $(BLOCK_SETUP) $(BLOCK_DIR)/supplies.tcl $(FLOW_LIB)/droute.tcl
 	$(LAYOUT_ENV) $(PNR) $(FLOW_LIB)/droute.tcl > $(LAYOUT_DIR)/6_route.log 2>&1
 
-$(LAYOUT_DIR)/7_final.odb: $(LAYOUT_DIR)/6_route.odb $(BLOCK_SETUP) $(FLOW_LIB)/final.tcl
+# One round of repair on the extracted routes, rerouted incrementally
+$(LAYOUT_DIR)/6_repair.odb: $(LAYOUT_DIR)/6_route.odb $(BLOCK_SETUP) $(BLOCK_DIR)/supplies.tcl \
+    $(FLOW_LIB)/eco.tcl $(BLOCK_DIR)/route_repair.tcl
+	$(LAYOUT_ENV) ECO_FROM=6_route ECO_TO=6_repair ECO_SCRIPT=$(BLOCK_DIR)/route_repair.tcl \
+	  $(PNR) $(FLOW_LIB)/eco.tcl > $(LAYOUT_DIR)/6_repair.log 2>&1
+
+$(LAYOUT_DIR)/7_final.odb: $(LAYOUT_DIR)/6_repair.odb $(BLOCK_SETUP) $(FLOW_LIB)/final.tcl
 	$(LAYOUT_ENV) $(PNR) $(FLOW_LIB)/final.tcl > $(LAYOUT_DIR)/7_final.log 2>&1
 
 # Metal and placement edit of the final block, from ECO_SCRIPT
 eco: $(LAYOUT_DIR)/7_final.odb $(ECO_SCRIPT) $(BLOCK_SETUP) $(FLOW_LIB)/eco.tcl
 	test -n "$(ECO_SCRIPT)"
-	$(LAYOUT_ENV) ECO_SCRIPT=$(ECO_SCRIPT) $(PNR) $(FLOW_LIB)/eco.tcl > $(LAYOUT_DIR)/8_eco.log 2>&1
+	$(LAYOUT_ENV) ECO_FROM=7_final ECO_TO=8_eco ECO_SCRIPT=$(ECO_SCRIPT) \
+	  $(PNR) $(FLOW_LIB)/eco.tcl > $(LAYOUT_DIR)/8_eco.log 2>&1
 
 # ----------------------------------------------------------------------------
 # Hand-off

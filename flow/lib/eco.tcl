@@ -1,14 +1,18 @@
 # ============================================================================
-# eco.tcl : incremental edit of the routed block
+# eco.tcl : incremental edit and reroute of a routed stage
 # ============================================================================
 
-# The edits come from the file in ECO_SCRIPT. It changes cells and
-# connections only, and appends every net whose pins it touched to
-# ::eco_nets, so that their old wires are taken out before rerouting.
+# The edits come from the file in ECO_SCRIPT, applied to the stage ECO_FROM
+# and saved as ECO_TO. They change cells and connections only, and may
+# append the nets whose pins they touched to ::eco_nets, so that their old
+# wires are taken out before rerouting. Edits made by the repair commands
+# are followed by the incremental global route itself.
 
 source $::env(FLOW_LIB)/common.tcl
 
-load_clocked_stage 7_final
+set from $::env(ECO_FROM)
+set to $::env(ECO_TO)
+load_clocked_stage $from
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 timing_summary "before the edit"
@@ -55,11 +59,10 @@ detailed_placement
 filler_placement $filler_cells
 source $::env(BLOCK_DIR)/supplies.tcl
 detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $max_signal_layer \
-  -output_drc $layout_dir/8_eco_drc.rpt -verbose 1
-check_antennas -report_file $layout_dir/8_eco_antenna.rpt
+  -output_drc $layout_dir/${to}_drc.rpt -verbose 1
+check_antennas -report_file $layout_dir/${to}_antenna.rpt
 
-save_stage 8_eco
-write_verilog -remove_cells $filler_cells $layout_dir/8_eco.v
+save_stage $to
 
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 timing_summary "after the edit, extracted"

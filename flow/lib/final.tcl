@@ -4,7 +4,7 @@
 
 source $::env(FLOW_LIB)/common.tcl
 
-load_clocked_stage 6_route
+load_clocked_stage 6_repair
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
 check_placement

@@ -138,6 +138,7 @@ set cts_delay_step_ns    0.6
 set cts_delay_steps      8
 
 set setup_margin         0.05
+set route_setup_margin   0.10
 set hold_margin          0.05
 set hold_uncertainty     0.05
 set sram_hold_margin     0.10
