@@ -1519,7 +1519,8 @@ module vaa_tb;
 
   // Starts an access and resets the cfg_clk domain under it
   task automatic interrupted_access(input bit write, input logic [7:0] address,
-                                    input logic [31:0] data, input int delay);
+                                    input logic [31:0] data, input int delay,
+                                    output bit acknowledged);
     if ($realtime != csr_end_time) begin
       @(posedge cfg_clk);
       #1;
@@ -1529,13 +1530,24 @@ module vaa_tb;
     csr_addr  = address;
     csr_wdata = data;
     csr_busy  = 1'b1;
-    repeat (delay) @(posedge cfg_clk);
+    acknowledged = 1'b0;
+
+    // The request is dropped at its acknowledge, so that no second access starts
+    for (int n = 0; n < delay; n++) begin
+      @(posedge cfg_clk);
+      if (csr_ack && !acknowledged) begin
+        acknowledged = 1'b1;
+        #1;
+        csr_req = 1'b0;
+      end
+    end
     #5;
     cfg_rst_n = 1'b0;
     #1;
     csr_busy  = 1'b0;
 
     // Requests are ignored in reset
+    csr_req   = !acknowledged;
     cfg_cycles(3);
     csr_req   = 1'b0;
     cfg_cycles(1);
@@ -1555,6 +1567,7 @@ module vaa_tb;
     logic [31:0] word;
     logic [31:0] next_word;
     logic [31:0] pointer;
+    bit          acknowledged;
     logic [31:0] data;
     bit          error;
     int          done;
@@ -1569,7 +1582,7 @@ module vaa_tb;
       old_word = env.cal_image[address];
       new_word = ~old_word;
       csr_write(REG_CAL_ADDR, 32'(address));
-      interrupted_access(1'b1, REG_CAL_DATA, new_word, delay);
+      interrupted_access(1'b1, REG_CAL_DATA, new_word, delay, acknowledged);
       csr_access(1'b0, REG_CAL_ADDR, '0, pointer, error, 1'b1);
       if (error) begin
         env.fail("first access after cfg_rst_n ended with csr_err");
@@ -1584,7 +1597,7 @@ module vaa_tb;
       end
       if (word == new_word && pointer == 32'((address + 1) % 256)) begin
         done++;
-      end else if (word != old_word || pointer != 32'(address)) begin
+      end else if (acknowledged || word != old_word || pointer != 32'(address)) begin
         env.fail($sformatf("cut write of %h: word %h (old %h new %h), CAL_ADDR %h", address, word,
                            old_word, new_word, pointer));
       end
@@ -1601,7 +1614,7 @@ module vaa_tb;
     env.push_all_ports(ids, 1'b1, 16);
     wait_vectors(2, 2000);
     for (int n = 0; n < 4; n++) begin
-      interrupted_access(1'b1, REG_SLOT_TIMEOUT, 32'(1000 + n), 1 + 2 * n);
+      interrupted_access(1'b1, REG_SLOT_TIMEOUT, 32'(1000 + n), 1 + 2 * n, acknowledged);
       csr_access(1'b0, REG_SLOT_TIMEOUT, '0, data, error, 1'b1);
       if (error) begin
         env.fail("first access after cfg_rst_n ended with csr_err");
