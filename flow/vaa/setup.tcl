@@ -138,7 +138,11 @@ set cts_delay_step_ns    0.6
 set cts_delay_steps      8
 
 set setup_margin         0.05
-set route_setup_margin   0.10
+
+# Sign-off's slow corner takes the maximum RC, about 11 % over the flow's
+# nominal extraction, which cost 0.3 ns of setup on the first routed netlist
+set route_setup_margin   0.35
+set route_limit_margin   20
 set hold_margin          0.05
 set hold_uncertainty     0.05
 set sram_hold_margin     0.10
