@@ -46,9 +46,10 @@ synth: $(SYNTH_NETLIST)
 
 eqcheck: $(EQ_DIR)/passed
 
+# Murphi models of the slot protocol, outside CI (each has a 5-minute limit)
 model:
-	@echo "model: the Murphi model run is not set up yet" >&2
-	@exit 1
+	MODEL_DIR=build/model model/murphi/check.sh model/murphi/slot_messages.m
+	MODEL_DIR=build/model model/murphi/check.sh model/murphi/tracker_pipeline.m
 
 # ----------------------------------------------------------------------------
 # CI
