@@ -4,7 +4,10 @@
 
 THREADS ?= 4
 
+# The top Makefile has read the tool commands already
+ifndef PNR
 -include tools/tools.mk
+endif
 
 LAYOUT_TOP     ?= vaa
 LAYOUT_DIR     ?= build/layout
