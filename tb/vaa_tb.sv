@@ -127,7 +127,7 @@ module vaa_tb;
   );
 
   // ==========================================================================
-  // Bench state, checks and runs
+  // Bench state and checks
   // ==========================================================================
 
   real period_ns  = 8.5106;
@@ -725,7 +725,7 @@ module vaa_tb;
     endfunction
 
     // ==========================================================================
-    // Run: drift estimator
+    // Reference frames
     // ==========================================================================
 
     int          frame_number [MAX_FRAMES];
@@ -1405,6 +1405,10 @@ module vaa_tb;
     finish_run();
   endtask
 
+  // ==========================================================================
+  // Run: drift estimator
+  // ==========================================================================
+
   task automatic run_drift();
     int          ids[$];
     int          frame_ids[MAX_FRAMES][$];
@@ -1424,6 +1428,7 @@ module vaa_tb;
     start = env.random_below(256);
     base  = env.random_below(256);
     start_run(start);
+    check_drift_registers(env.zero_table, start);
 
     // Frame plan: 3 lacks device 2, 4 lacks device 0, 5 has no detections
     counts  = '{3, 3, 3, 3, 3, 0, 3, 2};
@@ -1510,6 +1515,13 @@ module vaa_tb;
     cycles(100);
     check_drift_registers(tables[6], env.frame_first[7]);
     check_counters(0, 0, 0, 0, 2, 0, total);
+
+    // A stop clears both tables
+    stop_run();
+    start = env.random_below(256);
+    start_run(start);
+    check_drift_registers(env.zero_table, start);
+    stop_run();
     finish_run();
   endtask
 
