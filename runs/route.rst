@@ -168,7 +168,7 @@ at the west and east edges, stay within 0.06 ns of the register mean, and
 over the three stages, 581 of them in the repair on the extracted routes.
 
 5 Hand-off
-=========
+==========
 
 The final files are written by ``make final gds views`` and read by sign-off
 from the paths below.
