@@ -195,10 +195,11 @@ constraints without the driving cell.
 =============
 
 The sign-off figures come from ``signoff run signoff/vaa.toml --only
-slack,electrical,clocks``, run once a layout (6 to 8 minutes). Only timing,
-electrical limits and clocks were judged. DRC, LVS,
-antenna, grid, power and drop were not run on any of these layouts, and the
-GDS was only checked for a layout in every placed cell. The flow's own
+slack,electrical,clocks``, run once a layout (6 to 8 minutes). On run E,
+``--only placement,macros,grid,routing,antenna`` also passed in 6 minutes,
+with no router marker, open or short. DRC, LVS, power and drop were not run
+on any of these layouts, and the GDS was only checked for a layout in every
+placed cell. The flow's own
 extraction has one set of rules, so each corner's SPEF and timing view is
 built on nominal wires, while sign-off times the slow corner on maximum RC.
 The netlist is older than the tracker change of ``9aa7743``. With 59,631
