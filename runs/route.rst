@@ -85,8 +85,8 @@ by 0.148 ns on 57 endpoints (3.07 ns in all). Its worst path runs from lane
                                       -0.1480   slack (VIOLATED)
 
 Holding 60 % of the slew limit back in the same round buffered 351 more nets
-and gave +0.088 ns in the flow, but left 59,994 cells, six under the cell
-limit, so it was not taken and not judged by sign-off.
+and gave only +0.088 ns in the flow, so it was not taken and not judged by
+sign-off.
 
 A slew limit of 0.5 ns from the clock tree on, with 0.25 ns of setup margin
 at global route, was tried and dropped. It left 1,249 gcell edges short of
@@ -202,6 +202,9 @@ on any of these layouts, and the GDS was only checked for a layout in every
 placed cell. The flow's own
 extraction has one set of rules, so each corner's SPEF and timing view is
 built on nominal wires, while sign-off times the slow corner on maximum RC.
-The netlist is older than the tracker change of ``9aa7743``. With 59,631
-cells after repair the block stands 0.6 % under the cell limit of 60,000, and
-hold buffers (1,900) are the largest part of what the layout adds.
+The netlist is older than the tracker change of ``9aa7743``. The 60,000
+cells of the limits file are the specification's planned size, not a bar on
+the layout. Sign-off's only size bar is on the synthesised netlist, at 1.5
+times that figure (90,000 cells), which the 40,388 cells meet. Hold buffers
+(1,900) are the largest part of what the layout adds to the 59,631 cells
+after repair.
