@@ -210,6 +210,12 @@ every seed. The miss below stays in the bench as it is.
                    Every later access is served.
    ==============  =============================================================
 
+The sign-off bench check was also run from a scratch configuration that lists
+the ten runs of table 2. It passed 13 of its 14 items and failed only the reset
+run above, with ``bench_vector_cycles`` = 95.86 and
+``bench_head_latency_cycles`` = 13. Coverage, mutants and gate-level runs were
+not made.
+
 5 Limits
 ========
 

@@ -4,10 +4,10 @@
 
 package vaa_model_pkg;
 
-  localparam int SINE_SCALE = 2047;
-  localparam int TURN       = 4096;
-  localparam longint ACC_MAX = 8388607;
-  localparam longint ACC_MIN = -8388608;
+  localparam int     SINE_SCALE = 2047;
+  localparam int     TURN       = 4096;
+  localparam longint ACC_MAX    = 8388607;
+  localparam longint ACC_MIN    = -8388608;
 
   typedef logic [11:0] table_t [4];
 
