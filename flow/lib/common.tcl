@@ -48,8 +48,11 @@ proc load_clocked_stage {name} {
   set_propagated_clock [all_clocks]
 }
 
+# Repair and reports aim at sign-off's reading of setup, with the factors
+# of the block settings
 proc load_constraints {} {
   read_sdc $::env(LAYOUT_SDC)
+  set_signoff_aim {*}$::signoff_aim
   source $::platform_dir/setRC.tcl
   set_dont_use $::dont_use
 }

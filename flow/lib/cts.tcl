@@ -54,6 +54,7 @@ for {set step 0} {$step < $cts_delay_steps} {incr step} {
 # Port budgets follow the built tree from here on
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
+set_signoff_aim {*}$signoff_aim
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 timing_summary "after the tree"

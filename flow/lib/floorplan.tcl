@@ -17,9 +17,10 @@ source $::env(BLOCK_DIR)/floorplan.tcl
 # Scan cells ahead of the grid
 scan_swap
 
-# One tie cell per load
-repair_tie_fanout -separation 1 [get_lib_pins */sg13g2_tielo/L_LO]
-repair_tie_fanout -separation 1 [get_lib_pins */sg13g2_tiehi/L_HI]
+# Tie cells are split per load here and merged again by the first repair,
+# so that nearby loads share one
+repair_tie_fanout [get_lib_pins */sg13g2_tielo/L_LO]
+repair_tie_fanout [get_lib_pins */sg13g2_tiehi/L_HI]
 
 # Power grid
 source $::env(BLOCK_DIR)/pdn.tcl

@@ -18,6 +18,10 @@ read_db $layout_dir/7_final.odb
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 source $platform_dir/setRC.tcl
+
+# The sign-off aim is kept in the database. Views carry the tables' timing
+# alone, since the chip's own timing adds its factors on top.
+set_signoff_aim -off
 set_propagated_clock [all_clocks]
 
 # The kit's flow has one set of extraction rules, so every corner's view

@@ -139,9 +139,12 @@ set cts_delay_steps      8
 
 set setup_margin         0.05
 
-# Sign-off's slow corner takes the maximum RC, about 11 % over the flow's
-# nominal extraction, which cost 0.3 ns of setup on the first routed netlist
-set route_setup_margin   0.35
+# Sign-off's reading of setup, given to every stage after the constraints.
+# Its default coupling factor put the first routed netlist at -7.5 ns, where
+# sign-off read -0.148 ns. Without coupling and with 1 % on late data it read
+# -0.248 ns, which leaves a small margin for sign-off's maximum RC.
+set signoff_aim          {-share 1.01 -coupling 1}
+set route_setup_margin   0.10
 set route_limit_margin   20
 set hold_margin          0.05
 set hold_uncertainty     0.05
