@@ -59,7 +59,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=timeout",
+      "+test=reset",
+      "+test=duplicate",
+      "+test=drift",
+      "+test=cfgreset",
+      "+test=stop",
+      "+test=window",
+      "+test=backpressure",
+      "+test=registers"
     ]
   },
   "spec": "doc/interface.rst",
