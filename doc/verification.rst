@@ -213,8 +213,10 @@ every seed. The miss below stays in the bench as it is.
 The sign-off bench check was also run from a scratch configuration that lists
 the ten runs of table 2. It passed 13 of its 14 items and failed only the reset
 run above, with ``bench_vector_cycles`` = 95.86 and
-``bench_head_latency_cycles`` = 13. Coverage, mutants and gate-level runs were
-not made.
+``bench_head_latency_cycles`` = 13. The coverage check needs every run to
+pass, so it was run on the nine passing runs: 99.7 % of the RTL's lines (1576
+of 1581) and 99.6 % of its branches (1264 of 1269) were reached. Mutant and
+gate-level runs were not made.
 
 5 Limits
 ========
