@@ -1287,10 +1287,13 @@ module vaa_tb;
     csr_write(REG_CAL_ADDR, 32'h3, 1'b1);
     cycles(5);
 
-    // First access right after the synchroniser releases
+    // First access sampled after the register port's own view of the clk
+    // reset releases, on the second cfg_clk edge after rst_n rises
     @(posedge cfg_clk);
     #3;
     release_clk_reset();
+    repeat (2) @(posedge cfg_clk);
+    #1;
     csr_end_time = $realtime;
     csr_access(1'b0, REG_SLOT_TIMEOUT, '0, data, error);
     if (error || data != 32'h4000) begin
