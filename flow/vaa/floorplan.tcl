@@ -141,6 +141,9 @@ proc guide_region {name pattern x0 y0 x1 y1} {
   set group [odb::dbGroup_create $region $name]
   set count 0
   foreach inst [insts_matching $pattern] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
     $group addInst $inst
     incr count
   }
@@ -151,6 +154,35 @@ guide_region ft_west {^u_feedthrough\.u_stage1\.} \
   $core_x0 $ft_y0 [expr {$core_x0 + $ft_region_width}] $ft_y1
 guide_region ft_east {^u_feedthrough\.u_stage2\.} \
   [expr {$core_x1 - $ft_region_width}] $ft_y0 $core_x1 $ft_y1
+
+# ----------------------------------------------------------------------------
+# Bank registers
+# ----------------------------------------------------------------------------
+
+# Read data leaves a bank 7 ns after its clock at the slow corner, so the
+# bank's registers are fenced into the rows just outside its pin edge. Left
+# free, the placer drew some of them 1.4 mm east. Every region is closed to
+# other cells, so each one holds only three rows.
+set bank_fence_rows 3
+
+foreach inst [insts_matching {g_bank\[[0-9]+\]\.}] {
+  if {[[$inst getMaster] getName] ne $bank_macro} {
+    continue
+  }
+  regexp {g_bank\[([0-9]+)\]} [plain_name $inst] -> bank
+  set box [$inst getBBox]
+  set x0 [to_um [$box xMin]]
+  set x1 [to_um [$box xMax]]
+  set fence_height [expr {$bank_fence_rows * $row_height}]
+  if {$bank_orient([expr {$bank / 3}]) eq "R0"} {
+    set y1 [to_um [$box yMin]]
+    set y0 [snap_y [expr {$y1 - $macro_halo - $fence_height}]]
+  } else {
+    set y0 [to_um [$box yMax]]
+    set y1 [expr {[snap_y [expr {$y0 + $macro_halo + $row_height - 0.001}]] + $fence_height}]
+  }
+  guide_region bank_$bank "^g_bank\\\[$bank\\\]\\.u_bank\\." $x0 $y0 $x1 $y1
+}
 
 # ----------------------------------------------------------------------------
 # Pins
