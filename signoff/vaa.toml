@@ -38,6 +38,11 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in and stitched after placement"
 
+# The block has over 10,000 cells, so its DRC runs the kit's main rules
+# without the extra ones, as a release run does
+[decks]
+extra_rules = false
+
 # Supply feed at the crossings of the chip's TopMetal2 straps with the
 # block's TopMetal1 pins. The straps run west to east every 150 um, VDD at
 # 37.5 um and VSS at 112.5 um above the die's south edge (block settings,
