@@ -147,6 +147,10 @@ signoff-timing: final gds
 layout-picture: $(LAYOUT_DIR)/3_place.png
 route-picture: $(LAYOUT_DIR)/7_final.png
 
+# The record's picture of the routed block, cut to 32 colours to stay small
+runs/vaa_routed.png: $(LAYOUT_DIR)/7_final.png
+	convert $< -dither None -colors 32 PNG8:$@
+
 $(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.odb scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) LAYOUT_DEF=$(LAYOUT_DIR)/$*.def LAYOUT_PNG=$@ \
 	  $(OPENROAD) scripts/layout_picture.tcl > $(LAYOUT_DIR)/$*.png.log 2>&1
