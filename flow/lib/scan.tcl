@@ -333,7 +333,7 @@ proc scan_enable_tree {} {
       set group [lrange $order $first [expr {$first + $::scan_enable_fanout - 1}]]
       set name "scan_en_tree_${level}_$buffers"
       set buffer [odb::dbInst_create [block] $master $name]
-      set net [odb::dbNet_create [block] $name]
+      set net [odb::dbNet_create [block] "${name}_net"]
       set sum_x 0
       set sum_y 0
       foreach iterm $group {
