@@ -57,7 +57,7 @@ model:
 
 PLACED_DEF     = $(LAYOUT_DIR)/3_place.def
 PLACED_NETLIST = $(LAYOUT_DIR)/3_place_gates.v
-SIGNOFF_FRONT  := lock,design,bench,mutants
+SIGNOFF_FRONT  := lock,design,bench,coverage,mutants
 
 # A passing proof takes under a minute, so CI stops a search early
 CI_EQ_BUDGET := 600
