@@ -1,2 +1,11 @@
 run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 synth-lanes2,b9f2ee8,synth,-1.393,-215.943,,,,600370,40388,"LANES=2; slack from the path report without wires, layout estimate +0.05 ns; 39105 cells without buffers; 14 macros"
+synth-n2,9aa7743,synth,-1.601,-112.657,,,,594270,39565,"RTL after the tracker change; layout estimate +0.14 ns"
+F,f98ab01,groute,-0.594,-31.416,0.085,6664,,,58252,"flow of run E on the current netlist; overflow in gcells"
+G,d0accc3,groute,-0.224,-2.147,0.065,6681,,,53969,"sign-off aim in every stage, shared tie cells (4141 from 9010)"
+G,d0accc3,final,-0.044,-0.172,0.070,,0,820339,54665,"sign-off setup -0.189 on 3 tracker ends; 64 ports without buffer"
+H,5708323,groute,-0.481,-33.796,0.069,6495,,,53929,"ports buffered in both directions"
+H,5708323,final,-0.158,-3.440,0.102,,0,807820,54179,"sign-off setup -0.091 on 37 bank read ends; electrical pass"
+I,fced635,groute,-0.304,-0.321,0.057,6058,,,53547,"bank registers fenced beside their SRAM pins"
+I,fced635,final,0.151,0.000,0.087,,0,810173,54390,"sign-off setup +0.237 hold +0.051; slack, electrical, clocks pass"
+J,9fc8054,final,0.151,0.000,0.087,,0,810173,54390,"scan enable nets renamed; same layout as I; hand-off and full sign-off"
