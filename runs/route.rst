@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. route.rst : clock tree, routing and hand-off of the first netlist
+.. route.rst : clock tree, routing and hand-off of the block
 .. ===========================================================================
 
 ==========================================
@@ -208,3 +208,144 @@ the layout. Sign-off's only size bar is on the synthesised netlist, at 1.5
 times that figure (90,000 cells), which the 40,388 cells meet. Hold buffers
 (1,900) are the largest part of what the layout adds to the 59,631 cells
 after repair.
+
+7 Current netlist
+=================
+
+7.1 Runs
+--------
+
+The netlist of the current RTL (``build/synth/vaa.v`` of 18:27, 39,565
+cells, after the tracker change of ``9aa7743``) was laid out five times from
+one copy, with 4 threads. Runs F to J continue the letters of the first
+netlist.
+
+.. table:: Runs of the current netlist
+
+   ===  ========  =====================================================
+   Run  Commit    Change
+   ===  ========  =====================================================
+   F    f98ab01   flow of run E, taken to global route only
+   G    d0accc3   sign-off aim in every stage, shared tie cells
+   H    5708323   ports buffered in both directions under the aim
+   I    fced635   bank registers fenced beside their SRAM pins
+   J    9fc8054   scan enable nets renamed, hand-off
+   ===  ========  =====================================================
+
+7.2 Causes and fixes
+--------------------
+
+The tracker change removed the slot counter paths that run E missed. On run
+F the worst path at global route ran from the tracker's ``head`` pointer into
+the register file's event counters (-0.594 ns, 37 cells), and the bank read
+paths followed.
+
+The router can time every stage as sign-off reads it (``set_signoff_aim``).
+With its default coupling factor it read run E at -7.483 ns, where sign-off
+had read -0.148 ns, because it more than doubled the delay of the weak cells
+on the register bridge's crossing paths. Without coupling the aim came close
+to sign-off, as the table shows, so every stage now takes it after its
+constraints with 1 % on late data. The timing views are written without it.
+
+.. table:: Setup at the slow corner of run E, by reading
+
+   ===================================  ========
+   Reading                              WNS ns
+   ===================================  ========
+   flow, nominal extraction             +0.108
+   aim, default (share 1.04)            -7.483
+   aim, share 1.04, no coupling         -0.482
+   aim, share 1.01, no coupling         -0.248
+   sign-off, maximum RC                 -0.148
+   ===================================  ========
+
+The floorplan split the tie cells to one per load with a separation of 1 um,
+which also keeps repair from merging them again. Without the separation
+repair lets nearby loads share one, and tie cells fell from 9,010 to 4,141.
+Timed by one script under the aim, global route moved from -0.793 ns on run
+F to -0.232 ns on run G.
+
+Sign-off failed run G on two counts. Under the aim ``buffer_ports`` leaves
+out the ports whose delay and driver the constraints give, and 64 ports had
+no buffer. Setup missed by 0.189 ns on three ends, where a weak buffer on the
+tracker's slot summary drove 202 fF at maximum RC (183 fF in the flow)::
+
+   fail setup/func/slow_1p08V_125C: -0.18905 ns (at least 0),
+     u_tracker.g_slot[11].slot_count[20]$_SDFFE_PP0P_/Q to u_tracker.timer_run$_SDFF_PP0_/D
+
+Run H names both directions to ``buffer_ports`` and passed every electrical
+item. Its setup missed by 0.091 ns on 37 ends, all of them read paths of
+banks 0 and 6. Their registers had been placed at x = 1,487 to 1,772 um,
+while bank 0 spans 124 to 809 um, and the SRAM clock arrived 0.28 ns after
+the register clock. The flow's reading of the worst one::
+
+   2.365  g_bank[0].u_bank.u_sram.u_macro/B_CLK (clock network delay)
+   7.049  9.415 ^ g_bank[0].u_bank.u_sram.u_macro/B_DOUT[0]
+   0.116  0.110  9.524 v rebuffer22735/Y (sg13g2_inv_8)
+   0.161  0.110  9.634 ^ rebuffer22736/Y (sg13g2_inv_16)
+   2.090  g_bank[0].u_bank.rdata[0]$_DFFE_PP_/CLK (clock network delay)
+         -0.158   slack (VIOLATED)
+
+Run I fences the registers of each bank into the three rows just outside its
+pin edge. A region is closed to every other cell, and a fence of half the
+channel left the rest of the block short of rows::
+
+   [ERROR GPL-0301] Utilization 100.303 % exceeds 100% in region top-level.
+
+Three rows hold the 66 registers of a bank at about 57 % of their length.
+With the fences sign-off passed slack, electrical and clocks. The global
+router's overflow also fell, from 17,066 to 14,028 tracks.
+
+The full sign-off of run I stopped in its netlist checks, because each buffer
+of the scan enable tree had the name of the net it drove::
+
+   ERROR: Cannot add cell `\scan_en_tree_0_0' because a signal with the same
+   name was already created
+
+The nets now end in ``_net``. Run J starts from the floorplan of run I and
+gave the same placement, routes and figures.
+
+7.3 Results
+-----------
+
+The flow's figures below are read under the aim, so they run about 1 % late
+against the tables. Area is that of the standard cells, and cells leave out
+fill and the SRAMs.
+
+.. table:: Stage results, run J
+
+   ==============  ========  ========  ========  ==========  =====  ======  ========
+   Stage           WNS ns    TNS ns    Hold ns   Overflow    DRC    Cells   Area um2
+   ==============  ========  ========  ========  ==========  =====  ======  ========
+   Placement       -4.664    -2221.0   n/a       n/a         n/a    n/a     n/a
+   Clock tree      +0.066    0.000     +0.050    n/a         n/a    n/a     n/a
+   Global route    -0.304    -0.321    +0.057    6,058       n/a    53,547  n/a
+   Final           +0.151    0.000     +0.087    n/a         0      54,390  810,173
+   ==============  ========  ========  ========  ==========  =====  ======  ========
+
+Overflow counts the gcells over capacity in the congestion report. The one
+path left at global route ran from lane 0's calibration memory into
+``s2_step`` and was mended by the repair on the extracted routes.
+
+.. table:: Sign-off timing by run (slack, electrical and clocks)
+
+   ===  ==========  ==========  ============  ==========  ======
+   Run  Setup ns    Hold ns     Port buffers  Slew, cap   Clocks
+   ===  ==========  ==========  ============  ==========  ======
+   G    -0.189      not read    64 missing    pass        not read
+   H    -0.091      pass        pass          pass        not read
+   I    +0.237      +0.051      pass          pass        pass
+   ===  ==========  ==========  ============  ==========  ======
+
+On run I the worst hold is in shift mode at the fast corner, the clock skew
+is 0.343 ns and the skew between port paths 0.167 ns. The hand-off files of
+section 5 now hold run J, and the full sign-off run on them is recorded in
+the sign-off record.
+
+7.4 Not checked
+---------------
+
+Run J was not timed by itself, since its DEF differs from run I's only in the
+names of the scan enable nets. Runs F to I were each made once, so the spread
+between placements of one setting is unknown. The ECO stage was not needed
+and was not run on these layouts.
