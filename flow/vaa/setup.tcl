@@ -40,8 +40,10 @@ set dont_use     {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_decap_* sg1
 # Size
 # ----------------------------------------------------------------------------
 
-# Standard-cell area of the synthesized netlist without scan, in um2
-set cell_area_um2      650000.0
+# Standard-cell area of the routed base netlist, fill and decap excluded, in
+# um2: the first full pass gave 0.80 to 0.85 mm2 with scan, tree, ties and
+# repair, so the core takes 1.907 mm2 of macros plus twice this
+set cell_area_um2      820000.0
 set utilisation        0.50
 set aspect_ratio       2.0
 set die_margin_x       4.8
