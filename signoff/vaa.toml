@@ -2,10 +2,14 @@
 include = "signoff/vaa.limits.toml"
 design = "design.json"
 
+# Folder of the final layout; a trial layout is judged with -D final=FOLDER
+[vars]
+final = "build/vaa"
+
 [files]
 synth = "build/synth/vaa.v"
-def   = "build/vaa/final.def"
-gds   = "build/vaa/final.gds"
+def   = "$final/final.def"
+gds   = "$final/final.gds"
 
 # Modes
 [[mode]]
