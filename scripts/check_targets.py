@@ -369,10 +369,12 @@ def check_utilisation(synth_path, layout, target):
             placed += width * height
     if core <= macros:
         return failures + ["the macros fill the core"]
-    utilisation = cells / (core - macros)
-    print(f"utilisation: synthesized cells {cells / 1e6:.4f} mm2, core {core / 1e6:.4f} mm2, "
+    # The outline is sized for the layout's own standard cells, fill and
+    # decap excluded; the synthesized cells are printed for reference
+    utilisation = placed / (core - macros)
+    print(f"utilisation: layout cells {placed / 1e6:.4f} mm2, core {core / 1e6:.4f} mm2, "
           f"macros {macros / 1e6:.4f} mm2, utilisation {100 * utilisation:.1f} % "
-          f"(placed {100 * placed / (core - macros):.1f} %)")
+          f"(synthesized cells {100 * cells / (core - macros):.1f} %)")
     if abs(utilisation - target) > UTILISATION_TOLERANCE:
         failures.append(f"utilisation {100 * utilisation:.1f} % is not {100 * target:.0f} % "
                         f"within {100 * UTILISATION_TOLERANCE:.0f} points")
