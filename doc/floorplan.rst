@@ -20,9 +20,11 @@ so one changed setting moves every figure.
 1 Outline
 =========
 
-The core is sized so that the standard cells of the synthesized netlist,
-before scan insertion and without fill or decap, take 50 % of the core area
-less the macro area. The macro area is fixed by the kit.
+The core is sized so that the standard cells of the routed base netlist,
+fill and decap excluded, take 50 % of the core area less the macro area. That
+area includes the scan flip-flops, tie cells, clock tree and repair buffers,
+so it is taken from the first full pass rather than from synthesis. The macro
+area is fixed by the kit.
 
 .. table:: Macro area
 
@@ -38,22 +40,32 @@ With a cell area A, the core area is 1.907 + A / 0.5 mm2, and the core width
 is the square root of twice that area. The width is rounded up to the site
 width (0.48) and the height to the row height (3.78). The die adds 4.8 at the
 west and east and 3.78 at the south and north, so that the core's origin lies
-on both the site grid and the 0.42 track grid. The estimate of A is 0.65 mm2
-until the synthesized netlist sets it (setting ``cell_area_um2``).
+on both the site grid and the 0.42 track grid. A is the setting
+``cell_area_um2``.
 
-.. table:: Outline at the estimate
+The first full pass of the base netlist (synthesized area 0.594 mm2) routed
+with 0.80 to 0.85 mm2 of standard cells. A is therefore set to 0.82 mm2, which
+gives the outline below. The outline is frozen from here on.
+
+.. table:: Outline
 
    ======================  =====================
    Figure                  Value
    ======================  =====================
-   Cell area A             0.650 mm2
-   Core area               3.207 mm2
-   Core                    2532.96 x 1266.30
-   Die                     2542.56 x 1273.86
-   Rows                    335
-   Free area (core less    1.301 mm2
+   Cell area A             0.820 mm2
+   Core area               3.554 mm2
+   Core                    2663.52 x 1334.34
+   Die                     2673.12 x 1341.90
+   Die area                3.587 mm2
+   Rows                    353
+   Free area (core less    1.647 mm2
    macros)
    ======================  =====================
+
+The first outline, sized on an estimate of 0.65 mm2 for the synthesized cells,
+was 2542.56 x 1273.86. On it the routed netlist stood at about 65 %, and the
+global router found 6,058 gcells over capacity, against 598 on the outline
+above.
 
 2 Macro placement
 =================
@@ -69,7 +81,7 @@ the x axis (pins facing north). Devices 0 and 2 then face channel A, devices 1
 and 3 face channel B, and the backs of the device 2 and device 1 rows face the
 middle band. Every macro edge is snapped down to the row grid.
 
-The bands from north to south are listed below, at the estimate.
+The bands from north to south are listed below.
 
 .. table:: Horizontal bands
 
@@ -85,13 +97,13 @@ The bands from north to south are listed below, at the estimate.
    Device 1 row         (macro)     219.77      banks 3, 4, 5, pins south
    Channel B            70          71.29       lane 1 writes, device 1 and 3 reads
    Device 3 row         (macro)     219.77      banks 9, 10, 11, pins north
-   South band           remainder   30.24       egress, register port
+   South band           remainder   98.28       egress, register port
    ===================  ==========  ==========  =========================================
 
 The south band takes what is left, and the floorplan stops when it falls
 below 30. The gaps between the bank columns equal the side margins, that is a
-quarter of the width left beside three banks: (2532.96 - 3 x 685.49) / 4 =
-119.1 at the estimate.
+quarter of the width left beside three banks: (2663.52 - 3 x 685.49) / 4 =
+152.7.
 
 2.2 Calibration memories
 ------------------------
