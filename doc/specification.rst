@@ -19,9 +19,12 @@ its 48 channels. The behaviour at the ports and registers is defined in
 *Virtual-array assembler: interface*. This document gives the plan of the
 implementation and derives its main sizes.
 
-The block is built in IHP SG13G2 for a ``clk`` of 117.5 MHz. It holds about
-30,000 placed instances and 14 SRAM macros and is implemented flat, as one
-level with no hard sub-blocks. Two revisions share one floorplan. The base
+The block is built in IHP SG13G2 for a ``clk`` of 117.5 MHz. It was planned
+at about 30,000 placed instances and 14 SRAM macros and is implemented flat,
+as one level with no hard sub-blocks. The first synthesis gave 40,388 cells
+with two lanes, and the plan's size is corrected to that figure (section
+3.1). ``LANES`` stays at 2, because one lane cannot reach the vector period
+and three lanes give 50,471 cells. Two revisions share one floorplan. The base
 revision is the level ``vaa``. The final revision, the level ``vaa_final``,
 tracks the drift per receiver (section 11).
 
@@ -40,8 +43,8 @@ The main figures of the base revision are listed below.
                                 words
    SRAM macros                  12 two-port 512 x 32,           3
                                 2 single-port 256 x 32
-   Placed instances             about 30,000                    11
-   Core outline                 about 2,530 x 1,270 um          10
+   Synthesized cells            40,388 (LANES = 2)              3.1
+   Core outline                 2663.52 x 1334.34 um            10
    Standard-cell utilisation    50 % (final revision 54 %)      10, 11
    ===========================  ==============================  ==========
 
@@ -202,6 +205,32 @@ The calibration memory holds word 64 x device + ``chan`` for every device, so
 each lane keeps a full copy of 256 words. A calibration write goes to every
 copy in the same cycle, and a calibration access is served only while the block
 is stopped (``IDLE`` = 1). The lanes never wait for the register port.
+
+3.1 Size
+--------
+
+The plan put the block at about 30,000 placed instances. The first synthesis
+of the complete RTL, with the slow library and the registers kept by name,
+gave the counts below (run record *Virtual-array assembler: synthesis
+record*). The lanes with their sine tables and the slot state of the tracker
+account for more than half of the cells.
+
+.. table:: Synthesis by number of lanes
+
+   =====  =======  ======  ============  ====================================
+   LANES  Cells    Macros  Area (mm2)    Vector period
+   =====  =======  ======  ============  ====================================
+   1      30,592   13      0.480         192 cycles, over the limit of 96
+   2      40,388   14      0.600         96 cycles
+   3      50,471   15      0.722         96 cycles (two lanes' throughput)
+   =====  =======  ======  ============  ====================================
+
+One lane comes nearest to 30,000 cells but misses the throughput that the
+specification requires, so ``LANES`` = 2 is kept and the planned size is
+corrected to about 40,000 synthesized cells. The layout adds scan, tie cells,
+the clock tree and repair buffers, which brought the routed netlist of the
+first full pass to about 56,000 to 60,000 instances and 0.80 to 0.85 mm2 of
+standard cells. The outline is sized from that area.
 
 4 Reorder buffer and completion tracker
 =======================================
