@@ -61,7 +61,6 @@ sources.VDD = [
   ["TopMetal1", 492.300, 37.500],
   ["TopMetal1", 642.300, 37.500],
   ["TopMetal1", 792.300, 37.500],
-  ["TopMetal1", 845.060, 37.500],
   ["TopMetal1", 942.300, 37.500],
   ["TopMetal1", 1092.300, 37.500],
   ["TopMetal1", 1242.300, 37.500],
@@ -73,13 +72,13 @@ sources.VDD = [
   ["TopMetal1", 2142.300, 37.500],
   ["TopMetal1", 2292.300, 37.500],
   ["TopMetal1", 2442.300, 37.500],
+  ["TopMetal1", 2592.300, 37.500],
   ["TopMetal1", 42.300, 187.500],
   ["TopMetal1", 192.300, 187.500],
   ["TopMetal1", 342.300, 187.500],
   ["TopMetal1", 492.300, 187.500],
   ["TopMetal1", 642.300, 187.500],
   ["TopMetal1", 792.300, 187.500],
-  ["TopMetal1", 845.060, 187.500],
   ["TopMetal1", 942.300, 187.500],
   ["TopMetal1", 1092.300, 187.500],
   ["TopMetal1", 1242.300, 187.500],
@@ -91,13 +90,13 @@ sources.VDD = [
   ["TopMetal1", 2142.300, 187.500],
   ["TopMetal1", 2292.300, 187.500],
   ["TopMetal1", 2442.300, 187.500],
+  ["TopMetal1", 2592.300, 187.500],
   ["TopMetal1", 42.300, 337.500],
   ["TopMetal1", 192.300, 337.500],
   ["TopMetal1", 342.300, 337.500],
   ["TopMetal1", 492.300, 337.500],
   ["TopMetal1", 642.300, 337.500],
   ["TopMetal1", 792.300, 337.500],
-  ["TopMetal1", 845.060, 337.500],
   ["TopMetal1", 942.300, 337.500],
   ["TopMetal1", 1092.300, 337.500],
   ["TopMetal1", 1242.300, 337.500],
@@ -109,13 +108,13 @@ sources.VDD = [
   ["TopMetal1", 2142.300, 337.500],
   ["TopMetal1", 2292.300, 337.500],
   ["TopMetal1", 2442.300, 337.500],
+  ["TopMetal1", 2592.300, 337.500],
   ["TopMetal1", 42.300, 487.500],
   ["TopMetal1", 192.300, 487.500],
   ["TopMetal1", 342.300, 487.500],
   ["TopMetal1", 492.300, 487.500],
   ["TopMetal1", 642.300, 487.500],
   ["TopMetal1", 792.300, 487.500],
-  ["TopMetal1", 845.060, 487.500],
   ["TopMetal1", 942.300, 487.500],
   ["TopMetal1", 1092.300, 487.500],
   ["TopMetal1", 1242.300, 487.500],
@@ -127,13 +126,13 @@ sources.VDD = [
   ["TopMetal1", 2142.300, 487.500],
   ["TopMetal1", 2292.300, 487.500],
   ["TopMetal1", 2442.300, 487.500],
+  ["TopMetal1", 2592.300, 487.500],
   ["TopMetal1", 42.300, 637.500],
   ["TopMetal1", 192.300, 637.500],
   ["TopMetal1", 342.300, 637.500],
   ["TopMetal1", 492.300, 637.500],
   ["TopMetal1", 642.300, 637.500],
   ["TopMetal1", 792.300, 637.500],
-  ["TopMetal1", 845.060, 637.500],
   ["TopMetal1", 942.300, 637.500],
   ["TopMetal1", 1092.300, 637.500],
   ["TopMetal1", 1242.300, 637.500],
@@ -145,13 +144,13 @@ sources.VDD = [
   ["TopMetal1", 2142.300, 637.500],
   ["TopMetal1", 2292.300, 637.500],
   ["TopMetal1", 2442.300, 637.500],
+  ["TopMetal1", 2592.300, 637.500],
   ["TopMetal1", 42.300, 787.500],
   ["TopMetal1", 192.300, 787.500],
   ["TopMetal1", 342.300, 787.500],
   ["TopMetal1", 492.300, 787.500],
   ["TopMetal1", 642.300, 787.500],
   ["TopMetal1", 792.300, 787.500],
-  ["TopMetal1", 845.060, 787.500],
   ["TopMetal1", 942.300, 787.500],
   ["TopMetal1", 1092.300, 787.500],
   ["TopMetal1", 1242.300, 787.500],
@@ -163,13 +162,13 @@ sources.VDD = [
   ["TopMetal1", 2142.300, 787.500],
   ["TopMetal1", 2292.300, 787.500],
   ["TopMetal1", 2442.300, 787.500],
+  ["TopMetal1", 2592.300, 787.500],
   ["TopMetal1", 42.300, 937.500],
   ["TopMetal1", 192.300, 937.500],
   ["TopMetal1", 342.300, 937.500],
   ["TopMetal1", 492.300, 937.500],
   ["TopMetal1", 642.300, 937.500],
   ["TopMetal1", 792.300, 937.500],
-  ["TopMetal1", 845.060, 937.500],
   ["TopMetal1", 942.300, 937.500],
   ["TopMetal1", 1092.300, 937.500],
   ["TopMetal1", 1242.300, 937.500],
@@ -181,13 +180,13 @@ sources.VDD = [
   ["TopMetal1", 2142.300, 937.500],
   ["TopMetal1", 2292.300, 937.500],
   ["TopMetal1", 2442.300, 937.500],
+  ["TopMetal1", 2592.300, 937.500],
   ["TopMetal1", 42.300, 1087.500],
   ["TopMetal1", 192.300, 1087.500],
   ["TopMetal1", 342.300, 1087.500],
   ["TopMetal1", 492.300, 1087.500],
   ["TopMetal1", 642.300, 1087.500],
   ["TopMetal1", 792.300, 1087.500],
-  ["TopMetal1", 845.060, 1087.500],
   ["TopMetal1", 942.300, 1087.500],
   ["TopMetal1", 1092.300, 1087.500],
   ["TopMetal1", 1242.300, 1087.500],
@@ -199,6 +198,7 @@ sources.VDD = [
   ["TopMetal1", 2142.300, 1087.500],
   ["TopMetal1", 2292.300, 1087.500],
   ["TopMetal1", 2442.300, 1087.500],
+  ["TopMetal1", 2592.300, 1087.500],
   ["TopMetal1", 42.300, 1237.500],
   ["TopMetal1", 192.300, 1237.500],
   ["TopMetal1", 342.300, 1237.500],
@@ -216,6 +216,7 @@ sources.VDD = [
   ["TopMetal1", 2142.300, 1237.500],
   ["TopMetal1", 2292.300, 1237.500],
   ["TopMetal1", 2442.300, 1237.500],
+  ["TopMetal1", 2592.300, 1237.500],
 ]
 sources.VSS = [
   ["TopMetal1", 117.300, 112.500],
@@ -229,13 +230,13 @@ sources.VSS = [
   ["TopMetal1", 1317.300, 112.500],
   ["TopMetal1", 1467.300, 112.500],
   ["TopMetal1", 1617.300, 112.500],
-  ["TopMetal1", 1672.700, 112.500],
   ["TopMetal1", 1767.300, 112.500],
   ["TopMetal1", 1917.300, 112.500],
   ["TopMetal1", 2067.300, 112.500],
   ["TopMetal1", 2217.300, 112.500],
   ["TopMetal1", 2367.300, 112.500],
   ["TopMetal1", 2517.300, 112.500],
+  ["TopMetal1", 2667.300, 112.500],
   ["TopMetal1", 117.300, 262.500],
   ["TopMetal1", 267.300, 262.500],
   ["TopMetal1", 417.300, 262.500],
@@ -247,13 +248,13 @@ sources.VSS = [
   ["TopMetal1", 1317.300, 262.500],
   ["TopMetal1", 1467.300, 262.500],
   ["TopMetal1", 1617.300, 262.500],
-  ["TopMetal1", 1672.700, 262.500],
   ["TopMetal1", 1767.300, 262.500],
   ["TopMetal1", 1917.300, 262.500],
   ["TopMetal1", 2067.300, 262.500],
   ["TopMetal1", 2217.300, 262.500],
   ["TopMetal1", 2367.300, 262.500],
   ["TopMetal1", 2517.300, 262.500],
+  ["TopMetal1", 2667.300, 262.500],
   ["TopMetal1", 117.300, 412.500],
   ["TopMetal1", 267.300, 412.500],
   ["TopMetal1", 417.300, 412.500],
@@ -265,13 +266,13 @@ sources.VSS = [
   ["TopMetal1", 1317.300, 412.500],
   ["TopMetal1", 1467.300, 412.500],
   ["TopMetal1", 1617.300, 412.500],
-  ["TopMetal1", 1672.700, 412.500],
   ["TopMetal1", 1767.300, 412.500],
   ["TopMetal1", 1917.300, 412.500],
   ["TopMetal1", 2067.300, 412.500],
   ["TopMetal1", 2217.300, 412.500],
   ["TopMetal1", 2367.300, 412.500],
   ["TopMetal1", 2517.300, 412.500],
+  ["TopMetal1", 2667.300, 412.500],
   ["TopMetal1", 117.300, 562.500],
   ["TopMetal1", 267.300, 562.500],
   ["TopMetal1", 417.300, 562.500],
@@ -289,6 +290,7 @@ sources.VSS = [
   ["TopMetal1", 2217.300, 562.500],
   ["TopMetal1", 2367.300, 562.500],
   ["TopMetal1", 2517.300, 562.500],
+  ["TopMetal1", 2667.300, 562.500],
   ["TopMetal1", 117.300, 712.500],
   ["TopMetal1", 267.300, 712.500],
   ["TopMetal1", 417.300, 712.500],
@@ -300,13 +302,13 @@ sources.VSS = [
   ["TopMetal1", 1317.300, 712.500],
   ["TopMetal1", 1467.300, 712.500],
   ["TopMetal1", 1617.300, 712.500],
-  ["TopMetal1", 1672.700, 712.500],
   ["TopMetal1", 1767.300, 712.500],
   ["TopMetal1", 1917.300, 712.500],
   ["TopMetal1", 2067.300, 712.500],
   ["TopMetal1", 2217.300, 712.500],
   ["TopMetal1", 2367.300, 712.500],
   ["TopMetal1", 2517.300, 712.500],
+  ["TopMetal1", 2667.300, 712.500],
   ["TopMetal1", 117.300, 862.500],
   ["TopMetal1", 267.300, 862.500],
   ["TopMetal1", 417.300, 862.500],
@@ -324,6 +326,7 @@ sources.VSS = [
   ["TopMetal1", 2217.300, 862.500],
   ["TopMetal1", 2367.300, 862.500],
   ["TopMetal1", 2517.300, 862.500],
+  ["TopMetal1", 2667.300, 862.500],
   ["TopMetal1", 117.300, 1012.500],
   ["TopMetal1", 267.300, 1012.500],
   ["TopMetal1", 417.300, 1012.500],
@@ -335,13 +338,13 @@ sources.VSS = [
   ["TopMetal1", 1317.300, 1012.500],
   ["TopMetal1", 1467.300, 1012.500],
   ["TopMetal1", 1617.300, 1012.500],
-  ["TopMetal1", 1672.700, 1012.500],
   ["TopMetal1", 1767.300, 1012.500],
   ["TopMetal1", 1917.300, 1012.500],
   ["TopMetal1", 2067.300, 1012.500],
   ["TopMetal1", 2217.300, 1012.500],
   ["TopMetal1", 2367.300, 1012.500],
   ["TopMetal1", 2517.300, 1012.500],
+  ["TopMetal1", 2667.300, 1012.500],
   ["TopMetal1", 117.300, 1162.500],
   ["TopMetal1", 267.300, 1162.500],
   ["TopMetal1", 417.300, 1162.500],
@@ -359,4 +362,23 @@ sources.VSS = [
   ["TopMetal1", 2217.300, 1162.500],
   ["TopMetal1", 2367.300, 1162.500],
   ["TopMetal1", 2517.300, 1162.500],
+  ["TopMetal1", 2667.300, 1162.500],
+  ["TopMetal1", 117.300, 1312.500],
+  ["TopMetal1", 267.300, 1312.500],
+  ["TopMetal1", 417.300, 1312.500],
+  ["TopMetal1", 567.300, 1312.500],
+  ["TopMetal1", 717.300, 1312.500],
+  ["TopMetal1", 867.300, 1312.500],
+  ["TopMetal1", 1017.300, 1312.500],
+  ["TopMetal1", 1167.300, 1312.500],
+  ["TopMetal1", 1317.300, 1312.500],
+  ["TopMetal1", 1467.300, 1312.500],
+  ["TopMetal1", 1617.300, 1312.500],
+  ["TopMetal1", 1767.300, 1312.500],
+  ["TopMetal1", 1917.300, 1312.500],
+  ["TopMetal1", 2067.300, 1312.500],
+  ["TopMetal1", 2217.300, 1312.500],
+  ["TopMetal1", 2367.300, 1312.500],
+  ["TopMetal1", 2517.300, 1312.500],
+  ["TopMetal1", 2667.300, 1312.500],
 ]
