@@ -9,3 +9,5 @@ H,5708323,final,-0.158,-3.440,0.102,,0,807820,54179,"sign-off setup -0.091 on 37
 I,fced635,groute,-0.304,-0.321,0.057,6058,,,53547,"bank registers fenced beside their SRAM pins"
 I,fced635,final,0.151,0.000,0.087,,0,810173,54390,"sign-off setup +0.237 hold +0.051; slack, electrical, clocks pass"
 J,9fc8054,final,0.151,0.000,0.087,,0,810173,54390,"scan enable nets renamed; same layout as I; hand-off and full sign-off"
+K,dd7ada7,groute,0.297,0.000,0.083,598,,,53476,"outline sized for 0.82 mm2 of routed cells: die 2673.12 x 1341.90 um"
+K,dd7ada7,final,0.218,0.000,0.103,,0,804700,54142,"sign-off setup +0.325 hold +0.091; slack, electrical, clocks pass; utilisation 48.9 %"
