@@ -19,6 +19,10 @@ module vaa_tb;
   localparam int LATENCY_MAX = 14;
   localparam int VECTOR_MAX  = 96;
 
+  localparam int SWEEP_TIMEOUT = 64;
+  localparam int SWEEP_STEPS   = 64;
+  localparam int SWEEP_FIRST   = -24;
+
   localparam logic [7:0] REG_ID            = 8'h00;
   localparam logic [7:0] REG_CTRL          = 8'h01;
   localparam logic [7:0] REG_STATUS        = 8'h02;
@@ -213,6 +217,7 @@ module vaa_tb;
     int          rec_sent       [MAX_RECORDS];
     int          rec_last       [MAX_RECORDS];
     bit          rec_latency_ok [MAX_RECORDS];
+    bit          rec_either     [MAX_RECORDS];
 
     typedef struct {
       int          kind;
@@ -271,6 +276,7 @@ module vaa_tb;
       rec_sent[id]       = 0;
       rec_last[id]       = 0;
       rec_latency_ok[id] = 1'b1;
+      rec_either[id]     = 1'b0;
       for (int d = 0; d < 4; d++) begin
         for (int c = 0; c < 48; c++) begin
           rec_raw[id][d][c]      = random_sample();
@@ -295,6 +301,26 @@ module vaa_tb;
         rec_defined[id][device][c] = 1'b0;
       end
       rec_needed[id] = rec_needed[id] - 48;
+    endfunction
+
+    // A detection of one sample, which may be counted or late
+    function automatic int lone_record(int seq, int port, int chan);
+      int id;
+      id = new_record(seq, zero_table);
+      if (rec_doppler[id] == '0) begin
+        rec_doppler[id] = 9'h155;
+        rec_expected[id][port][chan] = expected_word(port, chan, rec_raw[id][port][chan], rec_doppler[id],
+                                                     zero_table);
+      end
+      for (int d = 0; d < 4; d++) begin
+        for (int c = 0; c < 48; c++) begin
+          rec_defined[id][d][c] = (d == port) && (c == chan);
+        end
+      end
+      rec_needed[id] = 0;
+      rec_flag[id]   = 1'b1;
+      rec_either[id] = 1'b1;
+      return id;
     endfunction
 
     function automatic void forget_pending();
@@ -466,6 +492,8 @@ module vaa_tb;
     int          first_beat_cycles [$];
     int          latency_max    = -1;
     int          latency_count  = 0;
+    int          either_counted = 0;
+    int          either_late    = 0;
 
     function automatic void on_transfer(int port);
       item_t item;
@@ -504,6 +532,24 @@ module vaa_tb;
         end
         if (vector_doppler != '0) begin
           fail($sformatf("empty vector %0d carries doppler %0d", vector_seq, vector_doppler));
+        end
+        return;
+      end
+
+      // A lone sample near the release is either counted or late
+      if (rec_either[vector_record]) begin
+        if (vector_doppler == rec_doppler[vector_record]) begin
+          either_counted++;
+        end else if (vector_doppler == '0) begin
+          either_late++;
+          for (int d = 0; d < 4; d++) begin
+            for (int c = 0; c < 48; c++) begin
+              rec_defined[vector_record][d][c] = 1'b0;
+            end
+          end
+        end else begin
+          fail($sformatf("vector %0d doppler %0d, expected %0d or 0", vector_seq, vector_doppler,
+                         rec_doppler[vector_record]));
         end
         return;
       end
@@ -1175,6 +1221,13 @@ module vaa_tb;
     logic [31:0] stale_count;
     logic [31:0] head_before;
     int          total;
+    int          sweep_seq;
+    int          lone_id;
+    int          full_id;
+    int          port;
+    int          chan;
+    int          target;
+    int          reference;
     power_on();
     load_calibration();
     load_steps();
@@ -1242,6 +1295,67 @@ module vaa_tb;
       env.fail($sformatf("CNT_LATE %0d and CNT_STALE %0d for 96 late samples", late_count, stale_count));
     end
     check_counters(0, -1, -1, 0, 0, 2, total);
+
+    // Empty heads that time out while the next detection waits complete.
+    // Each head's only sample is sent one cycle later than the last, so
+    // that one of them reaches its slot at the edge of the release.
+    csr_write(REG_SLOT_TIMEOUT, 32'(SWEEP_TIMEOUT));
+    csr_write(REG_CNT_LATE, 32'h0);
+    csr_write(REG_CNT_STALE, 32'h0);
+    csr_write(REG_CNT_TIMEOUT, 32'h0);
+    csr_write(REG_CNT_VECTORS, 32'h0);
+    sweep_seq = start + 47;
+    chan    = env.random_below(48);
+    lone_id = env.lone_record(sweep_seq, 0, chan);
+    env.push_sample(0, lone_id, chan);
+    for (int n = 1; n < 4; n += 2) begin
+      full_id = env.new_record(sweep_seq + n, env.zero_table);
+      for (int p = 0; p < 4; p++) begin
+        env.push_detection(p, full_id);
+      end
+    end
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
+      wait_vectors(total + 2 * step + 2, 1000);
+      if (env.trace && step > 0) begin
+        env.note($sformatf("sweep step %0d: sample %0d cycles after the reference, release after %0d",
+                           step - 1, target - reference, env.first_beat_cycles[total + 2 * step] - reference));
+      end
+      reference = env.last_beat_cycle;
+      wait_ports_empty(200);
+      port      = step % 4;
+      sweep_seq = sweep_seq + 2;
+      chan      = env.random_below(48);
+      lone_id   = env.lone_record(sweep_seq, port, chan);
+      target    = reference + SWEEP_TIMEOUT + SWEEP_FIRST + step;
+      if (env.cycle >= target) begin
+        env.fail($sformatf("bench: sweep step %0d starts late", step));
+      end
+      while (env.cycle < target) begin
+        cycles(1);
+      end
+      env.push_sample(port, lone_id, chan);
+      wait_ports_empty(50);
+
+      // The detection after the next head, so that the timer runs from its start
+      if (step + 1 < SWEEP_STEPS) begin
+        full_id = env.new_record(sweep_seq + 3, env.zero_table);
+        for (int p = 0; p < 4; p++) begin
+          env.push_detection(p, full_id);
+        end
+      end
+    end
+    wait_vectors(total + 2 * SWEEP_STEPS + 2, 1000);
+    env.note($sformatf("swept heads: %0d counted, %0d late", env.either_counted, env.either_late));
+    if (env.either_counted < 2 || env.either_late == 0) begin
+      env.fail("bench: the sweep did not cross the release edge");
+    end
+    csr_read(REG_CNT_LATE, late_count);
+    csr_read(REG_CNT_STALE, stale_count);
+    if (late_count + stale_count != 32'(env.either_late)) begin
+      env.fail($sformatf("CNT_LATE %0d and CNT_STALE %0d for %0d late head samples", late_count,
+                         stale_count, env.either_late));
+    end
+    check_counters(0, -1, -1, 0, 0, SWEEP_STEPS + 1, 2 * SWEEP_STEPS + 2);
     finish_run();
   endtask
 
@@ -1285,6 +1399,28 @@ module vaa_tb;
     csr_write(REG_START_SEQ, 32'h55, 1'b1);
     csr_read(REG_HEAD, data, 1'b1);
     csr_write(REG_CAL_ADDR, 32'h3, 1'b1);
+    cycles(5);
+
+    // Request raised just after a cfg_clk edge and rst_n released 2 ns later,
+    // so that the access is sampled at the first edge after rst_n rises
+    @(posedge cfg_clk);
+    #1;
+    csr_end_time = $realtime;
+    fork
+      begin
+        csr_access(1'b1, REG_START_SEQ, 32'h55, data, error);
+        if (!error) begin
+          env.fail("access sampled at the first cfg_clk edge after rst_n rose ended without csr_err");
+        end
+      end
+      begin
+        #2;
+        release_clk_reset();
+      end
+    join
+    csr_expect(REG_START_SEQ, 32'h0);
+    cycles(10);
+    assert_clk_reset();
     cycles(5);
 
     // First access sampled after the register port's own view of the clk
@@ -1351,6 +1487,8 @@ module vaa_tb;
     int total;
     logic [31:0] late_count;
     logic [31:0] stale_count;
+    int lagging[2 * 32 + 1];
+    int order[$];
     power_on();
     load_calibration();
     load_steps();
@@ -1405,6 +1543,36 @@ module vaa_tb;
       env.fail($sformatf("CNT_LATE %0d and CNT_STALE %0d for one late repeat", late_count, stale_count));
     end
     check_counters(0, -1, -1, 1, 0, 0, total);
+
+    // Two passes over the slots. In each detection one device lags by a
+    // whole detection and the other three send a 49th sample before it
+    // ends, so every device of every slot sees one before completion.
+    env.make_records(start + total, 2 * 32 + 1, env.zero_table, ids);
+    for (int n = 0; n < 2 * 32; n++) begin
+      lagging[n] = (n < 32) ? n % 4 : (n + 2) % 4;
+      env.rec_flag[ids[n]] = 1'b1;
+    end
+    lagging[2 * 32] = -1;
+    for (int p = 0; p < 4; p++) begin
+      order.delete();
+      for (int n = 0; n <= 2 * 32; n++) begin
+        if (lagging[n] == p) begin
+          order.push_back(n + 1);
+          order.push_back(n);
+          n++;
+        end else begin
+          order.push_back(n);
+        end
+      end
+      foreach (order[k]) begin
+        env.push_detection(p, ids[order[k]]);
+        if (lagging[order[k]] >= 0 && lagging[order[k]] != p) begin
+          env.push_repeat(p, ids[order[k]], env.random_below(48), 1'b1);
+        end
+      end
+    end
+    wait_vectors(total + 2 * 32 + 1, (2 * 32 + 1) * 300);
+    check_counters(0, -1, -1, 1 + 3 * 2 * 32, 0, 0, total + 2 * 32 + 1);
     finish_run();
   endtask
 
@@ -1851,6 +2019,11 @@ module vaa_tb;
     int start;
     int count;
     int moved;
+    int seq;
+    int id;
+    int total;
+    logic [31:0] ones;
+    logic [31:0] zeros;
     power_on();
     load_calibration();
     load_steps();
@@ -1888,7 +2061,42 @@ module vaa_tb;
     env.make_records(start + count, 2, env.zero_table, ids);
     env.push_all_ports(ids, 1'b0, 4);
     wait_vectors(count + 2, 1000);
-    check_counters(0, 0, 0, 0, 0, 0, count + 2);
+
+    // Channel 0 of one device ends each detection, so that its write meets
+    // the read of beat 0. Detections go on until every bit of that word has
+    // been seen at 0 and at 1.
+    seq   = start + count + 2;
+    total = count + 2;
+    for (int d = 0; d < 4; d++) begin
+      ones  = '0;
+      zeros = '0;
+      for (int n = 0; n < 24 && (ones != '1 || zeros != '1); n++) begin
+        id = env.new_record(seq, env.zero_table);
+        seq++;
+        env.rec_raw[id][d][0]      = env.random_word();
+        env.rec_expected[id][d][0] = env.expected_word(d, 0, env.rec_raw[id][d][0], env.rec_doppler[id],
+                                                       env.zero_table);
+        for (int p = 0; p < 4; p++) begin
+          if (p == d) begin
+            for (int c = 1; c < 48; c++) begin
+              env.push_sample(p, id, c);
+            end
+            env.push_gap(p, 40);
+            env.push_sample(p, id, 0);
+          end else begin
+            env.push_detection(p, id);
+          end
+        end
+        total++;
+        wait_vectors(total, 600);
+        ones  = ones | env.rec_expected[id][d][0];
+        zeros = zeros | ~env.rec_expected[id][d][0];
+      end
+      if (ones != '1 || zeros != '1) begin
+        env.fail($sformatf("bench: device %0d channel 0 bits not all toggled (%h %h)", d, ones, zeros));
+      end
+    end
+    check_counters(0, 0, 0, 0, 0, 0, total);
     finish_run();
   endtask
 
