@@ -52,6 +52,22 @@ model:
 	MODEL_DIR=build/model model/murphi/check.sh model/murphi/tracker_pipeline.m
 
 # ----------------------------------------------------------------------------
+# The project's own checks of the final layout
+# ----------------------------------------------------------------------------
+
+.PHONY: check-targets own-checks
+
+# Feedthrough stages, pin edges and order, utilisation, clock skew and delay
+check-targets: final
+	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=7_final > /dev/null
+	python3 scripts/check_targets.py --self-test
+	python3 scripts/check_targets.py --netlist $(FINAL_DIR)/final.v --def $(FINAL_DIR)/final.def \
+	  --pins $(FINAL_DIR)/final_pins.txt --synth $(SYNTH_NETLIST) --clocks $(LAYOUT_DIR)/7_final_clocks.rpt
+
+# Run by make signoff after the sign-off command
+own-checks: xcheck scan-shift check-targets
+
+# ----------------------------------------------------------------------------
 # CI
 # ----------------------------------------------------------------------------
 
