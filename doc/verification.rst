@@ -108,13 +108,24 @@ starts. The runs and their plusargs are listed below.
                                                                    its missing device after the vector (stale). Then
                                                                    3400 idle cycles with ``HEAD`` unchanged and no
                                                                    vector, and one normal detection. ``CNT_LATE`` +
-                                                                   ``CNT_STALE`` = 96, ``CNT_TIMEOUT`` = 2.
+                                                                   ``CNT_STALE`` = 96, ``CNT_TIMEOUT`` = 2. Then 65
+                                                                   empty heads (``SLOT_TIMEOUT`` = 64), each followed
+                                                                   by a complete detection that keeps the timer
+                                                                   running. The head's one sample is sent 40 cycles
+                                                                   after the previous vector's last beat, one cycle
+                                                                   later in each of 64 steps, so that one step meets
+                                                                   the release edge. Each head vector carries that
+                                                                   sample's ``doppler`` on all 48 beats with the
+                                                                   sample's word, or ``doppler`` 0 with the sample
+                                                                   counted late or stale. Both outcomes must occur.
    ``+test=reset``             1.1, 2.4, 4; R4, R15, R17           ``rst_n`` falls mid-cycle during traffic, with a
                                                                    register read in flight (ends with ``csr_err``).
                                                                    During reset ``ID`` reads normally and other
-                                                                   accesses fail. An access is sampled in the first
-                                                                   ``cfg_clk`` cycle after the ``clk`` synchroniser has
-                                                                   released and must succeed. Reset values of every
+                                                                   accesses fail. A write of ``START_SEQ`` sampled at
+                                                                   the first ``cfg_clk`` edge after ``rst_n`` rises
+                                                                   fails and leaves it 0. After a second reset, an
+                                                                   access sampled at the third edge after ``rst_n``
+                                                                   rises must succeed. Reset values of every
                                                                    register, calibration words kept, traffic offered
                                                                    before ``RUN`` is not taken, restart exact.
    ``+test=duplicate``         3.4; R5                             A 49th sample written over its channel, not counted,
@@ -122,6 +133,13 @@ starts. The runs and their plusargs are listed below.
                                                                    stands in for a lost channel is released complete
                                                                    with the repeat's word. A 49th sample after the
                                                                    read-out began is late and head+32 stays exact.
+                                                                   Then 65 detections, two passes over the 32 slots:
+                                                                   in each of the first 64 one device lags by a whole
+                                                                   detection and the other three send a 49th sample
+                                                                   first, so every device of every slot gets one. Each
+                                                                   vector is released on completion with the
+                                                                   incomplete flag, ``CNT_EXTRA`` = 193 and
+                                                                   ``CNT_TIMEOUT`` = 0.
    ``+test=drift``             3.5, 3.6, 5; R6, R16                Eight frames with ``REF_COUNT`` = 4: devices 0 and 1
                                                                    reach frame 1's detections after devices 2 and 3 have
                                                                    opened frame 2; a frame without device 2's references
@@ -153,7 +171,12 @@ starts. The runs and their plusargs are listed below.
    ``+test=backpressure``      2.2, 3.4, 6                         Random ``egr_tready`` (40 %, 70 %) and a stall of
                                                                    4200 cycles with random gaps on the ports: no
                                                                    transfer in the last 200 stalled cycles, a beat waits
-                                                                   valid, every vector exact afterwards.
+                                                                   valid, every vector exact afterwards. Then, with
+                                                                   ``egr_tready`` at 1, detections whose last sample is
+                                                                   channel 0 of device 0, 1, 2 and 3 in turn, sent 40
+                                                                   cycles after the rest, so that its write meets the
+                                                                   read of beat 0. Each device gets detections until
+                                                                   every bit of its beat-0 word has been 0 and 1.
    ``+test=registers``         2.3, 5                              Reset values, field widths, read-only and unmapped
                                                                    addresses, ``CAL_ADDR`` wrap from 255 to 1, counters
                                                                    from dropped samples and references cleared by any
@@ -220,6 +243,43 @@ a scratch configuration on the nine passing runs, gave line coverage of
 99.68 % and branch coverage of 99.61 %. Mutants and gate-level runs were not
 made.
 
+4.1 Runs added against surviving mutants
+----------------------------------------
+
+The sign-off mutant check left four changes of the RTL that no run detected.
+The reset, timeout, duplicate and backpressure runs were extended as listed
+in table 2, and the sign-off front end (lock, design, bench, coverage and
+mutants) was run again on the extended bench. All ten runs pass on the RTL
+for seeds 1 to 3 and take 1.7 s together. The outcome for each change is
+given below.
+
+.. table:: Mutants answered by the extended runs
+
+   ================================================  ==========  ======================
+   Change                                            Result      Run that catches it
+   ================================================  ==========  ======================
+   register port's view of the ``clk`` reset         caught      ``reset``
+   bypassed (``scan_mode`` stuck at 1)
+   49th sample counted in slot 4                     caught      ``duplicate``
+   bit 4 of bank 3's forwarded word stuck at 1       caught      ``backpressure``
+   Doppler of a sample counted at the release        survived    none
+   edge of an empty head lost
+   ================================================  ==========  ======================
+
+The mutant check caught 29 of 30 drawn changes over all modules and 20 of 20
+in control logic, with five proved equivalent. Coverage was 99.94 % of lines
+and 99.68 % of branches. The branch taken only in shift mode
+(``scan_mode`` = 1 in the reset synchroniser) is not reached, as before.
+
+The sweep of the timeout run gives, on every seed, 15 head vectors with the
+sample counted and 50 with it late, so the boundary lies between the steps
+that send it 53 and 54 cycles after the previous vector's last beat. The
+release of the head follows 66 cycles after that beat in every step. With
+the Doppler change in place the run still passes with the same split, so no
+step delivers the sample to its slot at the release edge. Why the arrival
+moves past that edge between two consecutive steps was not found, and this
+case remains unchecked.
+
 5 Limits
 ========
 
@@ -233,3 +293,5 @@ The following is not checked by the bench:
 * the first four cycles of the feedthrough and any behaviour in shift mode;
 * the words of channels that a vector with the incomplete flag did not
   receive, which the interface leaves undefined.
+* the Doppler of a head vector whose first sample is counted at the edge of
+  its timeout release (section 4.1).
