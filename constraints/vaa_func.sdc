@@ -80,14 +80,15 @@ set_output_delay {*}$clk_edge -min 0.0 [get_ports ftout_data*]
 # clk: scan ports
 # ----------------------------------------------------------------------------
 
-# Half a clk period each side. A chain on cfg_clk registers falls under the
-# crossing bound below instead, and its port keeps no hold check here.
-set scan_in_ports [get_ports {scan_en scan_in*}]
+# Half a clk period each side. Chains 0 to 6 run on clk; chain 7 runs on
+# cfg_clk and is timed against it in its own section below.
+set scan_in_ports  [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set scan_out_ports [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 
 set_input_delay  {*}$clk_edge -max 4.25 $scan_in_ports
 set_input_delay  {*}$clk_edge -min 0.0  $scan_in_ports
-set_output_delay {*}$clk_edge -max 4.25 [get_ports scan_out*]
-set_output_delay {*}$clk_edge -min 0.0  [get_ports scan_out*]
+set_output_delay {*}$clk_edge -max 4.25 $scan_out_ports
+set_output_delay {*}$clk_edge -min 0.0  $scan_out_ports
 
 # ----------------------------------------------------------------------------
 # cfg_clk: register port
@@ -100,6 +101,15 @@ set_input_delay  {*}$cfg_edge -max 10.0 $csr_in
 set_input_delay  {*}$cfg_edge -min 0.0  $csr_in
 set_output_delay {*}$cfg_edge -max 10.0 $csr_out
 set_output_delay {*}$cfg_edge -min 0.0  $csr_out
+
+# ----------------------------------------------------------------------------
+# cfg_clk: scan chain 7
+# ----------------------------------------------------------------------------
+
+set_input_delay  {*}$cfg_edge -max 4.25 [get_ports {scan_in[7]}]
+set_input_delay  {*}$cfg_edge -min 0.0  [get_ports {scan_in[7]}]
+set_output_delay {*}$cfg_edge -max 4.25 [get_ports {scan_out[7]}]
+set_output_delay {*}$cfg_edge -min 0.0  [get_ports {scan_out[7]}]
 
 # ----------------------------------------------------------------------------
 # Asynchronous resets
