@@ -28,6 +28,48 @@ modes     = ["func"]
 input_ns  = [0.0, 4.25]
 output_ns = [0.0, 4.25]
 
+# Crossings between the two clock domains and from the reset ports
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_csr.u_bridge.req_level", "u_csr.u_regfile.bridge_ack"]
+reason = "request and acknowledge levels of the four-phase register bridge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_csr.u_bridge.bridge_addr", "u_csr.u_bridge.bridge_wdata", "u_csr.u_bridge.bridge_we"]
+reason = "held while the request is high; the clk side reads them only behind the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_csr.u_regfile.bridge_rdata", "u_csr.u_regfile.bridge_err"]
+reason = "held until the next access; the cfg_clk side loads them only behind the synchronised acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_rst_clk.stage1", "u_rst_clk.stage2", "u_rst_clk_in_cfg.stage1", "u_rst_clk_in_cfg.stage2"]
+modes  = ["func"]
+reason = "outside pin, into the clk domain's synchroniser and the register port's view of it"
+
+[[crossing]]
+scheme = "reset"
+from   = ["cfg_rst_n"]
+to     = ["u_rst_cfg.stage1", "u_rst_cfg.stage2"]
+modes  = ["func"]
+reason = "outside pin, into the cfg_clk domain's synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_rst_clk_in_cfg.stage2"]
+reason = "the clk domain's reset as the register port sees it, asserted at once and released on cfg_clk"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_csr.u_bridge.local_access", "u_csr.u_bridge.local_err", "u_csr.u_bridge.req_level", "u_csr.u_regfile.u_req_sync.stage1"]
+modes  = ["func"]
+reason = "the register port's view of the clk reset asserts at once; a register that samples it as it asserts settles within the cycle and the next cycle sees it steady, so an access in flight ends with csr_err either way, and the clk side, itself in reset, ignores the request until it has seen it low"
+
 # Memories of the kit
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
