@@ -135,6 +135,7 @@ signoff: final gds views
 	signoff run signoff/vaa.toml --out build/signoff/vaa
 	$(PYTHON) scripts/check_floorplan.py --self-test
 	$(PYTHON) scripts/check_floorplan.py $(FINAL_DIR)/final.def
+	$(MAKE) --no-print-directory own-checks
 
 # Timing alone, the judge between layouts
 signoff-timing: final gds
