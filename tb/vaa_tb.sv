@@ -20,8 +20,8 @@ module vaa_tb;
   localparam int VECTOR_MAX  = 96;
 
   localparam int SWEEP_TIMEOUT = 64;
-  localparam int SWEEP_STEPS   = 64;
-  localparam int SWEEP_FIRST   = -24;
+  localparam int SWEEP_STEPS   = 16;
+  localparam int SWEEP_FIRST   = -18;
 
   localparam logic [7:0] REG_ID            = 8'h00;
   localparam logic [7:0] REG_CTRL          = 8'h01;
@@ -1228,6 +1228,11 @@ module vaa_tb;
     int          chan;
     int          target;
     int          reference;
+    int          counted_before;
+    int          sent_at    [SWEEP_STEPS];
+    int          release_at [SWEEP_STEPS];
+    bit          counted    [SWEEP_STEPS];
+    int          switch_step;
     power_on();
     load_calibration();
     load_steps();
@@ -1314,12 +1319,24 @@ module vaa_tb;
         env.push_detection(p, full_id);
       end
     end
-    for (int step = 0; step < SWEEP_STEPS; step++) begin
+    for (int step = 0; step <= SWEEP_STEPS; step++) begin
       wait_vectors(total + 2 * step + 2, 1000);
-      if (env.trace && step > 0) begin
-        env.note($sformatf("sweep step %0d: sample %0d cycles after the reference, release after %0d",
-                           step - 1, target - reference, env.first_beat_cycles[total + 2 * step] - reference));
+      if (step > 0) begin
+        release_at[step - 1] = env.first_beat_cycles[total + 2 * step] - reference;
+        counted[step - 1]    = (env.either_counted > counted_before);
+        if (env.trace) begin
+          env.note($sformatf("sweep step %0d: sample %0d cycles after the reference, release after %0d, %s",
+                             step - 1, sent_at[step - 1], release_at[step - 1],
+                             counted[step - 1] ? "counted" : "late"));
+        end
       end
+      if (step == SWEEP_STEPS) begin
+        break;
+      end
+      counted_before = env.either_counted;
+
+      // The next head's filler was sent a whole step ago, so both ports
+      // of every lane are idle when the swept sample arrives
       reference = env.last_beat_cycle;
       wait_ports_empty(200);
       port      = step % 4;
@@ -1335,6 +1352,7 @@ module vaa_tb;
       end
       env.push_sample(port, lone_id, chan);
       wait_ports_empty(50);
+      sent_at[step] = env.rec_last[lone_id] - reference;
 
       // The detection after the next head, so that the timer runs from its start
       if (step + 1 < SWEEP_STEPS) begin
@@ -1346,8 +1364,32 @@ module vaa_tb;
     end
     wait_vectors(total + 2 * SWEEP_STEPS + 2, 1000);
     env.note($sformatf("swept heads: %0d counted, %0d late", env.either_counted, env.either_late));
-    if (env.either_counted < 2 || env.either_late == 0) begin
+
+    // Every step one cycle later against a fixed release, and a single
+    // switch from counted to late. The last counted step is then the one
+    // whose sample was counted in the release edge itself.
+    switch_step = -1;
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
+      if (sent_at[step] != sent_at[0] + step) begin
+        env.fail($sformatf("bench: sweep step %0d sample sent %0d cycles after the reference", step,
+                           sent_at[step]));
+      end
+      if (release_at[step] != release_at[0]) begin
+        env.fail($sformatf("bench: sweep step %0d released %0d cycles after the reference, step 0 %0d",
+                           step, release_at[step], release_at[0]));
+      end
+      if (step > 0 && counted[step] && !counted[step - 1]) begin
+        env.fail($sformatf("sweep step %0d counted after a late step", step));
+      end
+      if (step > 0 && !counted[step] && counted[step - 1]) begin
+        switch_step = step - 1;
+      end
+    end
+    if (switch_step < 0) begin
       env.fail("bench: the sweep did not cross the release edge");
+    end else begin
+      env.note($sformatf("release edge: step %0d, sample sent %0d cycles after the reference, first beat after %0d",
+                         switch_step, sent_at[switch_step], release_at[switch_step]));
     end
     csr_read(REG_CNT_LATE, late_count);
     csr_read(REG_CNT_STALE, stale_count);
