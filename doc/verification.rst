@@ -104,20 +104,23 @@ starts. The runs and their plusargs are listed below.
                                                                    slot timeout (300 cycles) releases it as incomplete,
                                                                    then 48 late samples overtake device 3's queue while
                                                                    the read-out is held; detection head+32 in the same
-                                                                   slot must be exact. A second timed-out detection gets
-                                                                   its missing device after the vector (stale). Then
-                                                                   3400 idle cycles with ``HEAD`` unchanged and no
+                                                                   slot must be exact. A second timed-out detection
+                                                                   gets its missing device after the vector (stale).
+                                                                   Then 3400 idle cycles with ``HEAD`` unchanged and no
                                                                    vector, and one normal detection. ``CNT_LATE`` +
-                                                                   ``CNT_STALE`` = 96, ``CNT_TIMEOUT`` = 2. Then 65
+                                                                   ``CNT_STALE`` = 96, ``CNT_TIMEOUT`` = 2. Then 17
                                                                    empty heads (``SLOT_TIMEOUT`` = 64), each followed
-                                                                   by a complete detection that keeps the timer
-                                                                   running. The head's one sample is sent 40 cycles
-                                                                   after the previous vector's last beat, one cycle
-                                                                   later in each of 64 steps, so that one step meets
-                                                                   the release edge. Each head vector carries that
-                                                                   sample's ``doppler`` on all 48 beats with the
-                                                                   sample's word, or ``doppler`` 0 with the sample
-                                                                   counted late or stale. Both outcomes must occur.
+                                                                   by a complete detection, sent one step earlier, that
+                                                                   keeps the timer running. The head's one sample is
+                                                                   sent 46 to 61 cycles after the previous vector's
+                                                                   last beat, one cycle later in each of 16 steps. Each
+                                                                   head vector carries that sample's ``doppler`` on all
+                                                                   48 beats with the sample's word, or ``doppler`` 0
+                                                                   with the sample counted late or stale. The sample's
+                                                                   transfer must move by one cycle per step against a
+                                                                   fixed release, and the outcome must switch once from
+                                                                   counted to late. The last counted step is the one
+                                                                   whose sample is counted in the release edge.
    ``+test=reset``             1.1, 2.4, 4; R4, R15, R17           ``rst_n`` falls mid-cycle during traffic, with a
                                                                    register read in flight (ends with ``csr_err``).
                                                                    During reset ``ID`` reads normally and other
@@ -240,8 +243,8 @@ for every seed at first. The reset run missed, as listed below.
 With that change all ten runs pass (seed 1), with ``vector_cycles`` = 95.86
 and ``head_latency_cycles`` = 13. The sign-off bench check, run earlier from
 a scratch configuration on the nine passing runs, gave line coverage of
-99.68 % and branch coverage of 99.61 %. Mutants and gate-level runs were not
-made.
+99.68 % and branch coverage of 99.61 %. The mutant check is reported in
+section 4.1. Gate-level runs were not made.
 
 4.1 Runs added against surviving mutants
 ----------------------------------------
@@ -250,8 +253,8 @@ The sign-off mutant check left four changes of the RTL that no run detected.
 The reset, timeout, duplicate and backpressure runs were extended as listed
 in table 2, and the sign-off front end (lock, design, bench, coverage and
 mutants) was run again on the extended bench. All ten runs pass on the RTL
-for seeds 1 to 3 and take 1.7 s together. The outcome for each change is
-given below.
+for seeds 1 to 3 and take 1.3 s together for one seed. The outcome for each
+change is given below.
 
 .. table:: Mutants answered by the extended runs
 
@@ -271,14 +274,32 @@ in control logic, with five proved equivalent. Coverage was 99.94 % of lines
 and 99.68 % of branches. The branch taken only in shift mode
 (``scan_mode`` = 1 in the reset synchroniser) is not reached, as before.
 
-The sweep of the timeout run gives, on every seed, 15 head vectors with the
-sample counted and 50 with it late, so the boundary lies between the steps
-that send it 53 and 54 cycles after the previous vector's last beat. The
-release of the head follows 66 cycles after that beat in every step. With
-the Doppler change in place the run still passes with the same split, so no
-step delivers the sample to its slot at the release edge. Why the arrival
-moves past that edge between two consecutive steps was not found, and this
-case remains unchecked.
+The timeout sweep now makes 16 steps. Because each head's filler detection
+is sent a whole step before the head's sample, both ports of every lane are
+idle when that sample is transferred. On seeds 1 to 3 the sample is
+transferred 48 to 63 cycles after the previous vector's last beat, exactly
+one cycle later in each step, and the head's first beat follows 66 cycles
+after that beat in every step. Steps 0 to 7 are counted and steps 8 to 15
+late, so the sample of step 7 (transferred after 55 cycles) is counted in the
+release edge. Its vector carries the incomplete flag, the sample's word and
+its ``doppler`` on all 48 beats. The bench reaches this edge only by
+inference from the ports. A scratch copy of the bench that printed the
+tracker's write and release signals showed that sample at the slot in the
+release cycle, nine cycles after its transfer. The earlier 64-step sweep
+reached the same edge at its step 13, so the sample did not skip the edge as
+was assumed before. A copy of the bench with the window moved eight cycles
+later fails with "the sweep did not cross the release edge", as intended.
+
+The sign-off front end (lock, design, bench, coverage and mutants) was run
+again on this bench. It caught 29 of 30 drawn changes over all modules and
+20 of 20 in control logic, with four and one proved equivalent. Coverage was
+99.94 % of lines and 99.68 % of branches. The Doppler change still survives.
+Run with the changed design, the timeout run gives the same split, and the
+vector of step 7 shows the sample's ``doppler`` on all 48 beats, so in the
+simulation of the changed design the bypass term does not reach beat 0 at
+that edge. The cause was not found. It may lie in the order in which the
+gated slot clocks and the read-out register are evaluated in a zero-delay
+simulation, but this was not checked. The case remains unchecked.
 
 5 Limits
 ========
@@ -293,5 +314,6 @@ The following is not checked by the bench:
 * the first four cycles of the feedthrough and any behaviour in shift mode;
 * the words of channels that a vector with the incomplete flag did not
   receive, which the interface leaves undefined.
-* the Doppler of a head vector whose first sample is counted at the edge of
-  its timeout release (section 4.1).
+* the ``doppler`` of beat 0 of a head vector whose first sample is counted
+  in the edge of its timeout release, where the changed design passes
+  (section 4.1).
