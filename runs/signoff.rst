@@ -145,13 +145,58 @@ The figures below are those of the full run.
    Bench, head latency              13 cycles
    ===============================  ==============
 
-5 Not checked
+5 Run K
+=======
+
+Layout K, the routed block in the frozen outline of 2673.12 x 1341.90 um
+(outline record), was judged by a full run with
+``signoff run signoff/vaa.toml -D final=build/vaa-outline --record`` at
+commit ``cd5ed93``, with the crossings of the register bridge and the reset
+ports listed and scan chain 7's ports timed against ``cfg_clk``. It took 16
+minutes and ended::
+
+   SIGNOFF FAIL vaa (not signed off): 29 passed; failed: record; not
+   applicable: frozen, rebuilt, levels, faults
+   fail pending/run: nothing fails under the pending row vaa:record:run:
+   remove the row
+   note: 15 figures were written to runs/signoff.csv, not compared
+
+Every other check passed, gate-level simulation and crossings included. The
+record's only fault was its own pending row, which was then removed, and the
+figures it wrote were committed as ``runs/signoff.csv``. The table lists the
+figures of run K beside those of layout J.
+
+.. table:: Figures of the full runs
+
+   ===============================  ==============  ==============
+   Figure                           Layout J        Layout K
+   ===============================  ==============  ==============
+   Setup slack, worst               +0.237 ns       +0.325 ns
+   Hold slack, worst                +0.051 ns       +0.091 ns
+   Clock skew, all registers        0.343 ns        0.262 ns
+   Port skew                        0.167 ns        0.149 ns
+   Static IR drop, worst rail       0.29 %          0.13 %
+   DRC markers                      0               0
+   Placed cells                     54,390          54,142
+   Standard-cell area               0.810 mm2       0.805 mm2
+   Die area                         3.239 mm2       3.587 mm2
+   Wire length                      4.29 m          4.22 m
+   Power, typical corner            43.6 mW         44.1 mW
+   Lines, branches covered          99.9 %, 99.7 %  99.9 %, 99.7 %
+   Mutants caught, all / control    86.7 %, 100 %   96.7 %, 100 %
+   ===============================  ==============  ==============
+
+One mutant survives (``rtl/vaa_tracker.sv``, the Doppler of a vector that
+the slot timeout releases in the edge of its first counted sample). The
+bench reaches that edge, but the change does not show at the ports in the
+simulation; the verification plan lists the case.
+
+6 Not checked
 =============
 
-Layout J stands in the first outline, 2542.56 x 1273.86 um. The outline was
-later frozen at run K (2673.12 x 1341.90 um), and the feed points of the
-configuration now follow that outline. The layout checks of this record
-(placement to DRC, LVS, power and drop) hold for layout J only, and no full
-run was made of run K. DRC ran without the kit's extra rules. The bench,
-mutant and coverage results come from this run and were not repeated after
-the bench change, except for the gate-level simulation of section 3.1.
+DRC ran without the kit's extra rules and without density, as a block of
+over 10,000 cells may, and the SRAMs are black boxes to DRC and LVS. Of the
+rtl check's compare points, 287 rest on 20,000 random cycles rather than a
+proof. The crossing from ``rst_n`` into the register port's state is listed
+with a reason and not verified by the command. The figures of layout J in
+sections 1 to 4 hold for the first outline only.
