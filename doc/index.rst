@@ -22,4 +22,9 @@ the external behaviour.
    Virtual-array assembler: design review            failing cases found in the plan and their
                                                      fixes
    Virtual-array assembler: integration notes        what the chip provides and receives
+   Virtual-array assembler: floorplan                outline, macro rows, pins, grid and scan
+                                                     plan, with derived sizes
+   Virtual-array assembler: slot protocol            rules settled by the Murphi models
+   Virtual-array assembler: verification             bench runs, checks, figures and results
+   Virtual-array assembler: own checks               the project's own sign-off scripts
    ================================================  ==========================================
