@@ -186,6 +186,14 @@ figures of run K beside those of layout J.
    Mutants caught, all / control    86.7 %, 100 %   96.7 %, 100 %
    ===============================  ==============  ==============
 
+The run was repeated on the same layout at commit ``1fac84a``
+(``signoff run signoff/vaa.toml -D final=build/vaa-outline --out
+build/signoff/vaa-k2``), after the pending row was removed and the record
+committed. It took 18 minutes and ended::
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS vaa: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 One mutant survives (``rtl/vaa_tracker.sv``, the Doppler of a vector that
 the slot timeout releases in the edge of its first counted sample). The
 bench reaches that edge, but the change does not show at the ports in the
