@@ -12,10 +12,12 @@ It is built flat in IHP SG13G2 for a 117.5 MHz `clk`, with 14 SRAM macros.
 
 ## Status
 
-The base revision is routed, streamed to GDS and judged by the sign-off
-command, but it is **not signed off**: the last full sign-off run did not end
-in SIGNOFF PASS (see `signoff/pending` and the sign-off record in `runs/`). The figures
-below come from layout K at commit `cd5ed93` unless a row names another run.
+The base revision is routed and streamed to GDS. Its full sign-off run on
+layout K ended **SIGNOFF PASS** (30 checks passed, commit `1fac84a`, sign-off
+record in `runs/`). It is **not yet signed off** as the project defines it,
+because one of the project's own scripts still misses its aim (open items
+below, and `signoff/pending`). The figures below come from layout K at commit
+`cd5ed93` unless a row names another run.
 
 * **RTL freeze.** The RTL is frozen as of commit `9aa7743`, its last change.
   Later RTL changes need a reason from a report, a review or a failing test.
@@ -42,8 +44,9 @@ records):
   edge, but the change does not show at the ports in simulation.
 * DRC ran without the kit's extra rules and density rules, as the command
   allows for a block of this size; the SRAMs are black boxes to DRC and LVS.
-* The last full run ended SIGNOFF FAIL only on its own record row, which was
-  then removed; a clean rerun had not finished when this README was written.
+* `make signoff` was not run from a clean checkout in one piece. Layout K
+  was built stage by stage with the committed flow settings in folders of
+  its own and judged with `-D final=build/vaa-outline`.
 
 ## Targets and measured results
 
