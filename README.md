@@ -44,9 +44,12 @@ records):
   edge, but the change does not show at the ports in simulation.
 * DRC ran without the kit's extra rules and density rules, as the command
   allows for a block of this size; the SRAMs are black boxes to DRC and LVS.
-* `make signoff` was not run from a clean checkout in one piece. Layout K
-  was built stage by stage with the committed flow settings in folders of
-  its own and judged with `-D final=build/vaa-outline`.
+* `make signoff` was run once from a fresh clone at commit `d522009`. It
+  rebuilt synthesis, the layout, GDS and views in about 6 minutes, and the
+  sign-off command ended SIGNOFF PASS (29 passed, lock not applicable in that
+  folder; record 17 of 17 within 2 % of `runs/signoff.csv`) in 20 minutes in
+  all. The own checks that followed passed but for the clock-skew aim above
+  (0.220 ns there).
 
 ## Targets and measured results
 
