@@ -13,3 +13,4 @@ K,dd7ada7,groute,0.297,0.000,0.083,598,,,53476,"outline sized for 0.82 mm2 of ro
 K,dd7ada7,final,0.218,0.000,0.103,,0,804700,54142,"sign-off setup +0.325 hold +0.091; slack, electrical, clocks pass; utilisation 48.9 %"
 K,cd5ed93,signoff,0.325,0.000,0.091,,0,804910,54142,"full sign-off: 29 of 30 passed, record wrote runs/signoff.csv; IR drop 0.13 %"
 K,1fac84a,signoff,0.325,0.000,0.091,,0,804910,54142,"full sign-off repeated: SIGNOFF PASS, 30 passed"
+rebuild,d522009,signoff,0.337,0.000,0.085,,0,805245,54348,"make signoff from a fresh clone: SIGNOFF PASS, record within 2 %; own clock-skew aim missed (0.220 ns)"
