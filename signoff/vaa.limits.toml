@@ -81,3 +81,16 @@ max = 96.0
 [[goal]]
 figure = "bench_max_head_latency_cycles"
 max = 14.0
+
+# Outline fixed at RTL freeze: 2673.12 x 1341.90 um, sized so that the base
+# netlist's standard cells take 50 % of the core less the macros
+[[goal]]
+figure = "die_area_um2"
+min = 3587000.0
+max = 3587120.0
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.9
+max = 2.1
