@@ -145,7 +145,29 @@ for cases that still held. Each of them was fixed in the plan.
          assembler's reset.
    ====  ======================================  ========  ======================================  ==============================
 
-4 Status
+4 Review of the implementation
+==============================
+
+A review of the RTL after the freeze found one more case. It was fixed in
+the RTL of the register port.
+
+.. table:: Review of the implementation
+
+   ====  ======================================  ========  ======================================  ==============================
+   Id    Failing case                            Severity  Fix                                     Covered by
+   ====  ======================================  ========  ======================================  ==============================
+   R18   The register port's view of the clk     serious   The access logic reads the view         Bench reset run, with an
+         reset asserts asynchronously with                 through a two-stage synchroniser on     access in flight as ``rst_n``
+         ``rst_n`` and fed the D logic of three            ``cfg_clk``. The request is no longer   asserts at several offsets
+         registers. With an access in flight               gated by the view, because the clk      from the ``cfg_clk`` edge, and
+         and ``rst_n`` falling inside a                    side serves a request only once it has  the first access after the
+         ``cfg_clk`` edge's setup and hold                 seen it low since its reset.            clk domain leaves reset.
+         window, they could resolve                                                                Sign-off crossing check, in
+         differently or go metastable.                                                             which the view is a
+                                                                                                   synchroniser.
+   ====  ======================================  ========  ======================================  ==============================
+
+5 Status
 ========
 
 The last column names the run or check that shows each fix. Every bench run

@@ -48,17 +48,25 @@ While ``rst_n`` is asserted, and until its synchroniser releases:
 
 * every ``ingN_tready`` and ``egr_tvalid`` is 0;
 * an access to any register but ``ID`` ends with ``csr_err`` = 1 and has no
-  effect. An access in flight when ``rst_n`` asserts also ends with
-  ``csr_err`` = 1; a calibration write in that access may or may not have been
+  effect. An access in flight when ``rst_n`` asserts ends with ``csr_ack`` =
+  1 and ``csr_err`` = 1, unless the ``clk`` domain had already performed it
+  (see below). A calibration write in such an access may or may not have been
   done;
 * the feedthrough goes on (section 4).
 
-The register port sees the ``clk`` domain's reset through a synchroniser of
-its own on ``cfg_clk``. It releases on the second rising edge of ``cfg_clk``
-after ``rst_n`` is deasserted. An access sampled at that edge or earlier ends
-with ``csr_err`` = 1, and one sampled at a later edge is served normally,
-because the ``clk`` domain has left reset two ``clk`` edges after ``rst_n``
-rose.
+The register port sees the ``clk`` domain's reset through a reset
+synchroniser of its own on ``cfg_clk``, followed by a two-stage synchroniser,
+so that its access logic never samples ``rst_n`` directly. The view asserts
+within two rising edges of ``cfg_clk`` after ``rst_n`` is asserted, and
+releases on the fourth rising edge of ``cfg_clk`` after ``rst_n`` is
+deasserted. An access sampled at that edge or earlier ends with ``csr_err`` =
+1, and one sampled at a later edge is served normally, because the ``clk``
+domain has left reset two ``clk`` edges after ``rst_n`` rose. An access in
+flight ends with ``csr_err`` = 1 if the view asserts before the ``clk``
+domain's acknowledge has been seen. An access that the ``clk`` domain
+performed and acknowledged before ``rst_n`` asserted can instead end normally
+(``csr_err`` = 0); a read then returns the value from before the reset, and a
+write was done before the reset cleared it.
 
 After release the block is in the state of table 5 with ``RUN`` = 0 and
 ``IDLE`` = 1. Every setting holds its reset value, the drift tables are zero and

@@ -36,6 +36,7 @@ module vaa_csr_bridge (
   logic       req_level;
   logic [1:0] elapsed;
   logic       ack_sync;
+  logic       clk_alive;
   logic       clk_dead;
   logic       sample;
   logic       settled;
@@ -51,7 +52,17 @@ module vaa_csr_bridge (
     .q     (ack_sync)
   );
 
-  assign clk_dead    = !clk_alive_cfg_n;
+  // The clk domain's reset view asserts asynchronously with rst_n, so the
+  // access logic reads it only through this synchroniser. Not reset: the
+  // view must hold across a cfg_clk reset.
+  vaa_sync u_alive_sync (
+    .clk   (cfg_clk),
+    .rst_n (1'b1),
+    .d     (clk_alive_cfg_n),
+    .q     (clk_alive)
+  );
+
+  assign clk_dead    = !clk_alive;
   assign sample      = port_ready && csr_req && !active && !csr_ack;
   assign settled     = (elapsed == 2'd3);
   assign local_done  = active && local_access && settled;
@@ -124,9 +135,8 @@ module vaa_csr_bridge (
     end
   end
 
-  // The request falls as soon as the clk domain enters reset, so that the
-  // clk side never sees a stale request when it leaves reset. The gate
-  // cannot glitch because req_level is always low when clk_alive_cfg_n rises.
-  assign bridge_req = req_level && clk_alive_cfg_n;
+  // A request left high across a clk reset is not gated here. The clk side
+  // serves a request only after it has seen the level low since its reset.
+  assign bridge_req = req_level;
 
 endmodule
