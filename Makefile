@@ -52,6 +52,34 @@ model:
 	MODEL_DIR=build/model model/murphi/check.sh model/murphi/tracker_pipeline.m
 
 # ----------------------------------------------------------------------------
+# Final revision sources
+# ----------------------------------------------------------------------------
+
+# The final revision is the base RTL, model and testbench with the patches of
+# eco/ applied in name order, in a copy under build/. Its design file names
+# the copies.
+FINAL_SRC   := build/final/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+BASE_SRC    := design.json $(RTL) $(wildcard model/*.sv tb/*.sv)
+
+.PHONY: final-src
+final-src: $(FINAL_SRC)/design.json
+
+$(FINAL_SRC)/design.json: $(BASE_SRC) $(ECO_PATCHES)
+	rm -rf $(FINAL_SRC)
+	mkdir -p $(FINAL_SRC)
+	cp -r rtl model tb design.json $(FINAL_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -d $(FINAL_SRC) -p1 --no-backup-if-mismatch < $$patch; done
+	python3 -c "import json, sys; \
+	  d = json.load(open('$(FINAL_SRC)/design.json')); \
+	  prefix = lambda files: ['$(FINAL_SRC)/' + f for f in files]; \
+	  d['files'] = prefix(d['files']); \
+	  d['bench']['files'] = prefix(d['bench']['files']); \
+	  d['model'] = '$(FINAL_SRC)/' + d['model']; \
+	  json.dump(d, open('$(FINAL_SRC)/design.json.new', 'w'), indent=2)"
+	mv $(FINAL_SRC)/design.json.new $@
+
+# ----------------------------------------------------------------------------
 # The project's own checks of the final layout
 # ----------------------------------------------------------------------------
 
