@@ -18,6 +18,9 @@ SIM       := poppy
 EQCHECK   := eqcheck
 OPENROAD  := openroad -no_init -no_splash -exit -threads $(THREADS)
 VERILATOR := verilator
+
+# Router commands that the layout scripts reach through procs
+LAYOUT_HOOKS := tools/layout_hooks.tcl
 PYTHON    := python3
 
 # Versions go into the content stamps, so a new tool reruns its stage
