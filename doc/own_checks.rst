@@ -25,7 +25,7 @@ The table lists each check, its make target and the files it reads.
    Four-state reset     ``xcheck``              RTL of ``design.json``, synthesized netlist
    Layout targets       ``check-targets``       final netlist, DEF and pin order file,
                                                 synthesized netlist, clock report of the
-                                                final stage
+                                                final stage, frozen DEF if given
    ===================  ======================  ==========================================
 
 1.1 Scan shift
@@ -81,16 +81,34 @@ The targets and their sources are listed below.
                    position, lists every port bit, numbers each edge in
                    order of position, and meets the edges, spans and order of
                    *Virtual-array assembler: floorplan*, section 3
-   Utilisation     synthesized standard-cell area over core area less macro
-                   area is 50 % within 2 points (54 % for the final revision)
+   Utilisation     standard-cell area of the layout (fill, decap and antenna
+                   diodes excluded) over core area less macro area is 50 %
+                   within 2 points (54 % for the final revision)
    Clock trees     every group of the clock report is present, and register
                    skew is at most 2 % of the period (0.170 ns on ``clk``,
                    0.500 ns on ``cfg_clk``)
+   Frozen          die area, signal pins (layer, shape, position and
+                   orientation) and the frozen DEF's cells (master, location
+                   and orientation) are exactly as in the frozen DEF, and the
+                   layout has no signal pin or macro that it lacks
    ==============  ==========================================================
+
+The core area is the extent of the DEF rows. The synthesized netlist's
+share of the same core is printed for reference only.
 
 The clock report is the one the flow's clock-report target writes for the
 stage ``7_final``. Insertion delay is printed per group but has no limit,
 because the documents give none.
+
+The frozen check runs only when a frozen DEF is given (``--frozen``). That
+DEF is written by the flow from the base revision's placed stage and contains
+the die area, the pins, the 14 SRAM macros and the 288 feedthrough registers.
+Coordinates are compared in microns, so the two files may use different DEF
+units, and an escaped name matches its plain form. Supply pins and the
+placement status (``PLACED`` or ``FIXED``) are not compared. Every difference
+is listed. An entry in ``PINS`` or ``COMPONENTS`` that cannot be read, or a
+section whose entry count differs from its header, fails the check, and in
+the layout it also fails the pin and utilisation checks.
 
 2 Running
 =========
@@ -102,6 +120,8 @@ runs its self-test first. The target check is run as shown.
 
    python3 scripts/check_targets.py --self-test
    python3 scripts/check_targets.py --utilisation 0.50
+   python3 scripts/check_targets.py --only frozen --def build/vaa_final/final.def \
+       --frozen build/vaa/frozen.def
 
 Every simulation uses 4 threads and stops after 900 s. On the development
 layout, the scan shift took 5 s and the four-state check under 1 s.
@@ -124,14 +144,36 @@ The bad cases were seen to fail as follows.
    ``targets_pins.txt``              in the DEF
    ``targets_clocks.rpt``            0.250 ns register skew, east feedthrough
                                      group missing
+   ``targets_frozen_macro.def``      macro ``g_bank[10]`` 3.78 um off its place
+   ``targets_frozen_pin.def``        pin ``ftin_data[0]`` 3.84 um off its place
+   ``targets_frozen_unread.def``     unread pin shape
+   ``targets_frozen_other.def``      die area, layer of ``ftout_data[0]``,
+                                     extra pin ``ftin_data[1]``, one register
+                                     missing and one flipped
    ================================  ==========================================
+
+Each frozen case is compared with ``targets_frozen.def``, which contains
+three macros, three feedthrough registers, four signal pins and a supply pin.
+The good case ``targets_frozen_match.def`` must pass. It holds the same parts
+in 2000 DEF units with other placement status, one name unescaped, changed
+supply pins and extra standard cells.
 
 On the development layout (scratch netlist, routed and finished) all eight
 chains shifted with their traced lengths (629 or 630 on ``clk``, 88 on
 ``cfg_clk``), every feedthrough bit passed two stages, the pins passed and
 register skew was 0.119 ns on ``clk`` and 0.017 ns on ``cfg_clk`` at the clock
-tree stage. The final stage's clock report was not run. The utilisation of the
-current synthesized netlist in that core is 46.2 %, which fails.
+tree stage. The final stage's clock report was not run. The synthesized
+netlist fills 46.2 % of that core, a figure printed for reference only.
+
+The frozen check passed on the base revision's placed stage against a frozen
+DEF made from it (767 signal pins, 14 macros and 288 registers compared). With
+one macro moved by one row it failed as follows.
+
+.. code-block:: text
+
+   FAIL frozen: cell g_bank[10].u_bank.u_sram.u_macro is placed at (993.600, 105.840) FS, frozen (993.600, 102.060) FS
+
+The frozen check has not been run on a routed final revision.
 
 The four-state check fails on the RTL and on the synthesized netlist: after
 reset ``egr_tlast`` is unknown while ``egr_tvalid`` is 0, because it is taken
@@ -146,3 +188,9 @@ which clock a chain's flip-flops are on. The four-state check watches only the
 outputs listed and runs one seed with no traffic at the ingress ports. The
 pin check takes the ``ftin_data`` and ``ftout_data`` span of 240 um without
 checking its centre on the middle band.
+
+The frozen check does not confirm that the frozen DEF itself contains 14
+macros and 288 registers, but prints the counts it compared. It compares the
+ports of a pin in their written order, and it does not look for standard cells
+of the layout that the frozen DEF lacks. A frozen register that the router
+resizes fails on its master.

@@ -17,11 +17,11 @@ FLOW_LIB       := flow/lib
 BLOCK_DIR      := flow/$(LAYOUT_TOP)
 
 # Scan enable stays free in the layout, so shift paths are timed too
-LAYOUT_ENV = VAA_SCAN_FREE=1 LAYOUT_TOP=$(LAYOUT_TOP) LAYOUT_DIR=$(LAYOUT_DIR) \
+LAYOUT_ENV = VAA_SCAN_FREE=1 LAYOUT_TOP=$(LAYOUT_TOP) LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
              LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) \
              FLOW_LIB=$(FLOW_LIB) BLOCK_DIR=$(BLOCK_DIR)
 
-BLOCK_SETUP := $(BLOCK_DIR)/setup.tcl $(FLOW_LIB)/common.tcl
+BLOCK_SETUP := $(BLOCK_DIR)/setup.tcl $(FLOW_LIB)/common.tcl $(LAYOUT_HOOKS)
 
 # Hand-off files, read by sign-off and by the chip
 FINAL_DIR    ?= build/vaa

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_targets.py : feedthrough, pins, utilisation and clock tree targets
+# check_targets.py : feedthrough, pins, utilisation, clocks and frozen placement
 # ============================================================================
 
 import argparse
@@ -34,6 +34,10 @@ INVERTER = re.compile(r"^sg13g2_inv_\d+$")
 FLOP = re.compile(r"^sg13g2_s?dfrbpq?_\d+$")
 GATE = re.compile(r"^sg13g2_s?lgcp_\d+$")
 FILLER = re.compile(r"^sg13g2_(fill|decap)_\d+$")
+MACRO = re.compile(r"^RM_IHPSG13_")
+ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
+SUPPLY_USES = ("POWER", "GROUND")
+CHECKS = ["feedthrough", "pins", "utilisation", "clocks", "frozen"]
 
 
 # ----------------------------------------------------------------------------
@@ -64,56 +68,199 @@ def read_sizes(paths):
     return sizes
 
 
+def unescape(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def def_words(words):
+    for word in words:
+        if word.startswith("#"):
+            return
+        if len(word) > 1 and word.endswith(";") and not word.endswith("\\;"):
+            yield word[:-1]
+            yield ";"
+        else:
+            yield word
+
+
 class Layout:
     def __init__(self, path):
+        self.path = path
         self.scale = None
         self.die = None
+        self.outline = None
         self.rows = []
         self.components = {}
+        self.cells = {}
         self.pins = {}
+        self.ports = {}
         section = None
-        pin = None
-        for line in Path(path).read_text().splitlines():
+        declared = 0
+        entry = []
+        start = 0
+        for number, line in enumerate(Path(path).read_text().splitlines(), 1):
             words = line.split()
-            if not words:
+            if not words or words[0].startswith("#"):
                 continue
-            if words[0] == "UNITS":
+
+            # Pins and components, read entry by entry up to each semicolon
+            if section and words[:2] != ["END", section]:
+                for word in def_words(words):
+                    if not entry:
+                        start = number
+                    if word != ";":
+                        entry.append(word)
+                        continue
+                    try:
+                        self.read_entry(section, entry)
+                    except (ValueError, IndexError) as error:
+                        raise ValueError(f"{path} line {start}: unread {section} entry ({error}): "
+                                         f"{' '.join(entry)[:160]}") from None
+                    entry = []
+                continue
+            if section:
+                found = len(self.cells if section == "COMPONENTS" else self.ports)
+                if entry:
+                    raise ValueError(f"{path} line {start}: {section} entry has no closing semicolon")
+                if found != declared:
+                    raise ValueError(f"{path}: {section} declares {declared} entries, {found} read")
+                section = None
+
+            # Header and rows
+            elif words[0] == "UNITS":
                 self.scale = float(words[3])
             elif words[0] == "DIEAREA":
-                numbers = [float(v) / self.scale for v in re.findall(r"-?\d+", line)]
-                self.die = tuple(numbers[:4])
+                words = list(def_words(words))
+                if words[-1] != ";":
+                    raise ValueError(f"{path} line {number}: unread die area")
+                self.outline = self.points(words[1:-1])
+                xs = [x for x, _ in self.outline]
+                ys = [y for _, y in self.outline]
+                self.die = (min(xs), min(ys), max(xs), max(ys))
             elif words[0] == "ROW":
                 x, y = float(words[3]) / self.scale, float(words[4]) / self.scale
                 count, step = int(words[7]), float(words[11]) / self.scale
                 self.rows.append((x, y, x + count * step))
             elif words[0] in ("COMPONENTS", "PINS"):
                 section = words[0]
-            elif words[0] == "END" and len(words) > 1 and words[1] == section:
-                section = None
-            elif section == "COMPONENTS" and words[0] == "-":
-                self.components[words[1].replace("\\", "")] = words[2]
-            elif section == "PINS":
-                if words[0] == "-":
-                    pin = {"layer": None, "box": None, "at": None, "use": "SIGNAL"}
-                    self.pins[words[1].replace("\\", "")] = pin
-                    if "USE" in words:
-                        pin["use"] = words[words.index("USE") + 1]
-                elif words[:2] == ["+", "LAYER"] and pin and pin["layer"] is None:
-                    numbers = [float(v) / self.scale for v in re.findall(r"-?\d+", " ".join(words[3:]))]
-                    pin["layer"] = words[2]
-                    pin["box"] = numbers[:4]
-                elif words[0] == "+" and words[1] in ("PLACED", "FIXED") and pin:
-                    pin["at"] = (float(words[3]) / self.scale, float(words[4]) / self.scale)
-        if self.die is None or not self.rows:
-            raise ValueError(f"{path} has no die area or no rows")
+                declared = int(words[1])
+        if section:
+            raise ValueError(f"{path} ends inside {section}")
+        if self.die is None:
+            raise ValueError(f"{path} has no die area")
 
     def core(self):
+        if not self.rows:
+            raise ValueError(f"{self.path} has no rows")
         x0 = min(r[0] for r in self.rows)
         x1 = max(r[2] for r in self.rows)
         y0 = min(r[1] for r in self.rows)
         y1 = max(r[1] for r in self.rows)
         height = self.rows[0][1] - self.die[1]
         return (x0, y0, x1, y1 + height)
+
+    def points(self, words):
+        if self.scale is None:
+            raise ValueError("coordinates ahead of UNITS")
+        if not words or len(words) % 4:
+            raise ValueError("broken point list")
+        found = []
+        for index in range(0, len(words), 4):
+            if words[index] != "(" or words[index + 3] != ")":
+                raise ValueError("broken point")
+            found.append((int(words[index + 1]) / self.scale, int(words[index + 2]) / self.scale))
+        return tuple(found)
+
+    def placement(self, words):
+        if len(words) != 5 or words[4] not in ORIENTS:
+            raise ValueError("broken placement")
+        (point,) = self.points(words[:4])
+        return point + (words[4],)
+
+    def read_entry(self, section, words):
+        groups = [[]]
+        for word in words:
+            if word == "+":
+                groups.append([])
+            else:
+                groups[-1].append(word)
+        if not all(groups[1:]):
+            raise ValueError("empty option")
+        if section == "PINS":
+            self.read_pin(groups[0], groups[1:])
+        else:
+            self.read_component(groups[0], groups[1:])
+
+    def read_component(self, head, options):
+        if len(head) != 3 or head[0] != "-":
+            raise ValueError("no name and master")
+        place = None
+        for key, *rest in options:
+            if key in ("PLACED", "FIXED", "COVER"):
+                place = self.placement(rest)
+            elif key == "UNPLACED" and not rest:
+                place = None
+            elif key in ("SOURCE", "WEIGHT", "REGION", "EEQMASTER") and len(rest) == 1:
+                continue
+            else:
+                raise ValueError(f"option {key}")
+        name = unescape(head[1])
+        if name in self.cells:
+            raise ValueError("name given twice")
+        self.cells[name] = {"master": head[2], "place": place}
+        self.components[name] = head[2]
+
+    def read_pin(self, head, options):
+        if len(head) != 2 or head[0] != "-":
+            raise ValueError("no pin name")
+        use = "SIGNAL"
+        ports = []
+        for key, *rest in options:
+            if key in ("NET", "DIRECTION") and len(rest) == 1:
+                continue
+            if key == "SPECIAL" and not rest:
+                continue
+            if key == "USE" and len(rest) == 1:
+                use = rest[0]
+                continue
+            if key == "PORT" and not rest:
+                ports.append({"shapes": [], "place": None})
+                continue
+
+            # Shapes and placement, in an implicit port before DEF 5.7
+            if not ports:
+                ports.append({"shapes": [], "place": None})
+            port = ports[-1]
+            if key in ("PLACED", "FIXED", "COVER") and port["place"] is None:
+                port["place"] = self.placement(rest)
+            elif key in ("LAYER", "POLYGON", "VIA") and rest:
+                port["shapes"].append(self.shape(key, rest))
+            else:
+                raise ValueError(f"option {key}")
+        name = unescape(head[1])
+        if name in self.ports:
+            raise ValueError("name given twice")
+        self.ports[name] = {"use": use, "ports": ports}
+
+        # Summary of the first port for the pin order check
+        first = ports[0] if ports else {"shapes": [], "place": None}
+        boxes = [shape for shape in first["shapes"] if shape[0] == "LAYER"]
+        self.pins[name] = {"layer": boxes[0][1] if boxes else None,
+                           "box": [*boxes[0][3][0], *boxes[0][3][1]] if boxes else None,
+                           "at": first["place"][:2] if first["place"] else None, "use": use}
+
+    def shape(self, key, words):
+        name = words[0]
+        rules = []
+        index = 1
+        while index < len(words) and words[index] in ("MASK", "SPACING", "DESIGNRULEWIDTH"):
+            rules += words[index:index + 2]
+            index += 2
+        points = self.points(words[index:])
+        if (key == "LAYER" and len(points) != 2) or (key == "VIA" and len(points) != 1) \
+                or (key == "POLYGON" and len(points) < 3):
+            raise ValueError(f"{key} with {len(points)} points")
+        return (key, name, tuple(rules), points)
 
 
 # ----------------------------------------------------------------------------
@@ -430,6 +577,84 @@ def check_clocks(report_path):
 
 
 # ----------------------------------------------------------------------------
+# Frozen outline, pins and placement
+# ----------------------------------------------------------------------------
+
+def where(place):
+    if place is None:
+        return "unplaced"
+    return f"({place[0]:.3f}, {place[1]:.3f}) {place[2]}"
+
+
+def points_text(points):
+    return " ".join(f"({x:.3f}, {y:.3f})" for x, y in points)
+
+
+def shapes_text(shapes):
+    return ", ".join(f"{layer} {points_text(points)}" for _, layer, _, points in sorted(shapes))
+
+
+def pin_differences(name, frozen_ports, ports):
+    if len(ports) != len(frozen_ports):
+        return [f"pin {name} has {len(ports)} ports, the frozen DEF {len(frozen_ports)}"]
+    found = []
+    for frozen_port, port in zip(frozen_ports, ports):
+        frozen_layers = sorted({shape[1] for shape in frozen_port["shapes"]})
+        layers = sorted({shape[1] for shape in port["shapes"]})
+        if layers != frozen_layers:
+            found.append(f"pin {name} is on {', '.join(layers) or 'no layer'}, "
+                         f"frozen on {', '.join(frozen_layers) or 'no layer'}")
+        elif sorted(port["shapes"]) != sorted(frozen_port["shapes"]):
+            found.append(f"pin {name} shape is {shapes_text(port['shapes'])}, "
+                         f"frozen {shapes_text(frozen_port['shapes'])}")
+        if port["place"] != frozen_port["place"]:
+            found.append(f"pin {name} is placed at {where(port['place'])}, "
+                         f"frozen {where(frozen_port['place'])}")
+    return found
+
+
+def check_frozen(layout, frozen):
+    failures = []
+    if layout.outline != frozen.outline:
+        failures.append(f"die area is {points_text(layout.outline)}, frozen {points_text(frozen.outline)}")
+
+    # Signal pins both ways, supply pins left out
+    signals = {name: pin for name, pin in frozen.ports.items() if pin["use"] not in SUPPLY_USES}
+    for name, pin in sorted(signals.items()):
+        other = layout.ports.get(name)
+        if other is None:
+            failures.append(f"pin {name} is missing")
+        elif other["use"] in SUPPLY_USES:
+            failures.append(f"pin {name} is a {other['use'].lower()} pin, frozen as a signal pin")
+        else:
+            failures += pin_differences(name, pin["ports"], other["ports"])
+    for name, pin in sorted(layout.ports.items()):
+        if pin["use"] not in SUPPLY_USES and name not in signals:
+            failures.append(f"pin {name} is not a signal pin of the frozen DEF")
+
+    # Macros and registers of the frozen DEF
+    for name, cell in sorted(frozen.cells.items()):
+        other = layout.cells.get(name)
+        if other is None:
+            failures.append(f"cell {name} is missing")
+            continue
+        if other["master"] != cell["master"]:
+            failures.append(f"cell {name} is {other['master']}, frozen {cell['master']}")
+        if other["place"] != cell["place"]:
+            failures.append(f"cell {name} is placed at {where(other['place'])}, frozen {where(cell['place'])}")
+    for name, cell in sorted(layout.cells.items()):
+        if MACRO.match(cell["master"]) and name not in frozen.cells:
+            failures.append(f"macro {name} is not in the frozen DEF")
+
+    macros = sum(bool(MACRO.match(cell["master"])) for cell in frozen.cells.values())
+    if not signals or not frozen.cells:
+        failures.append(f"{frozen.path} holds {len(signals)} signal pins and {len(frozen.cells)} cells")
+    print(f"frozen: die area, {len(signals)} signal pins, {macros} macros and "
+          f"{len(frozen.cells) - macros} other cells compared with {frozen.path}")
+    return failures
+
+
+# ----------------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------------
 
@@ -449,11 +674,11 @@ def run_checks(args):
     layout = None
     if "feedthrough" in args.only:
         attempt("feedthrough", lambda: check_feedthrough(args.netlist, args.ft_width), args.netlist)
-    if {"pins", "utilisation"} & set(args.only):
+    if {"pins", "utilisation", "frozen"} & set(args.only):
         try:
             layout = Layout(args.def_file)
         except (OSError, ValueError, IndexError) as error:
-            for name in {"pins", "utilisation"} & set(args.only):
+            for name in {"pins", "utilisation", "frozen"} & set(args.only):
                 results[name] = [f"layout unread: {error}"]
     if "pins" in args.only and layout:
         attempt("pins", lambda: check_pins(args.pins, layout, args.netlist if args.port_list else None),
@@ -462,20 +687,28 @@ def run_checks(args):
         attempt("utilisation", lambda: check_utilisation(args.synth, layout, args.utilisation), args.synth)
     if "clocks" in args.only:
         attempt("clocks", lambda: check_clocks(args.clocks), args.clocks)
+    if "frozen" in args.only and layout:
+        if args.frozen:
+            attempt("frozen", lambda: check_frozen(layout, Layout(args.frozen)), args.frozen)
+        else:
+            results["frozen"] = ["no frozen DEF given (--frozen)"]
 
+    # Every frozen difference is listed, because each one must be undone
     failed = 0
     for name in args.only:
         failures = results.get(name, [f"{name} did not run"])
-        for failure in failures[:25]:
+        shown = failures if name == "frozen" else failures[:25]
+        for failure in shown:
             print(f"FAIL {name}: {failure}")
-        if len(failures) > 25:
-            print(f"FAIL {name}: ... {len(failures) - 25} more")
+        if len(failures) > len(shown):
+            print(f"FAIL {name}: ... {len(failures) - len(shown)} more")
         print(f"{name}: {'FAIL' if failures else 'PASS'}")
         failed += bool(failures)
     return failed
 
 
-# Each bad case must fail its own check with the message given
+# Each bad case must fail its own check with the message given, and a case
+# without a message must pass
 SELF_TESTS = [
     ("feedthrough", ["--netlist", "targets_feedthrough.v", "--ft-width", "4"], "1 register stages"),
     ("feedthrough", ["--netlist", "targets_feedthrough.v", "--ft-width", "4"], "sg13g2_inv_1"),
@@ -486,6 +719,22 @@ SELF_TESTS = [
     ("utilisation", ["--def", "targets_small.def", "--synth", "targets_feedthrough.v"], "utilisation"),
     ("clocks", ["--clocks", "targets_clocks.rpt"], "register skew"),
     ("clocks", ["--clocks", "targets_clocks.rpt"], "feedthrough_east: missing"),
+    ("frozen", ["--def", "targets_frozen_macro.def", "--frozen", "targets_frozen.def"],
+     "cell g_bank[10].u_bank.u_sram.u_macro is placed at"),
+    ("frozen", ["--def", "targets_frozen_pin.def", "--frozen", "targets_frozen.def"],
+     "pin ftin_data[0] is placed at"),
+    ("frozen", ["--def", "targets_frozen_match.def", "--frozen", "targets_frozen.def"], None),
+    ("frozen", ["--def", "targets_frozen_unread.def", "--frozen", "targets_frozen.def"],
+     "unread PINS entry"),
+    ("frozen", ["--def", "targets_frozen_other.def", "--frozen", "targets_frozen.def"], "die area is"),
+    ("frozen", ["--def", "targets_frozen_other.def", "--frozen", "targets_frozen.def"],
+     "pin ftout_data[0] is on Metal5, frozen on Metal3"),
+    ("frozen", ["--def", "targets_frozen_other.def", "--frozen", "targets_frozen.def"],
+     "pin ftin_data[1] is not a signal pin"),
+    ("frozen", ["--def", "targets_frozen_other.def", "--frozen", "targets_frozen.def"],
+     "cell u_feedthrough.u_stage1.q[1]$_DFF_P_ is missing"),
+    ("frozen", ["--def", "targets_frozen_other.def", "--frozen", "targets_frozen.def"],
+     "cell u_feedthrough.u_stage2.q[0]$_DFF_P_ is placed at (2628.960, 468.720) N, frozen"),
 ]
 
 
@@ -497,9 +746,18 @@ def self_test():
         for option in options:
             command.append(str(CASES / option) if option.startswith("targets_") else option)
         run = subprocess.run(command, capture_output=True, text=True, timeout=300)
-        seen = run.returncode == 1 and any(line.startswith(f"FAIL {check}:") and message in line
-                                           for line in run.stdout.splitlines())
-        print(f"self-test {check}: {'failed as expected' if seen else 'NOT CAUGHT'} ({message})")
+        lines = run.stdout.splitlines()
+        if message is None:
+            seen = run.returncode == 0 and f"{check}: PASS" in lines
+            cases = " ".join(option for option in options if option.startswith("targets_"))
+            print(f"self-test {check}: {'passed as expected' if seen else 'NOT PASSED'} ({cases})")
+        else:
+            seen = run.returncode == 1 and any(line.startswith(f"FAIL {check}:") and message in line
+                                               for line in lines)
+            print(f"self-test {check}: {'failed as expected' if seen else 'NOT CAUGHT'} ({message})")
+        if not seen:
+            for line in (lines + run.stderr.splitlines())[-10:]:
+                print(f"    {line}")
         failed += not seen
     return 1 if failed else 0
 
@@ -514,12 +772,19 @@ def main():
     parser.add_argument("--utilisation", type=float, default=0.50)
     parser.add_argument("--ft-width", type=int, default=FT_WIDTH)
     parser.add_argument("--no-port-list", dest="port_list", action="store_false")
-    parser.add_argument("--only", default="feedthrough,pins,utilisation,clocks")
+    parser.add_argument("--frozen", metavar="FROZEN_DEF")
+    parser.add_argument("--only", help=f"comma-separated list of {', '.join(CHECKS)}")
     parser.add_argument("--self-test", action="store_true")
     args = parser.parse_args()
     if args.self_test:
         return self_test()
-    args.only = args.only.split(",")
+    if args.only is None:
+        args.only = ["feedthrough", "pins", "utilisation", "clocks"] + (["frozen"] if args.frozen else [])
+    else:
+        args.only = args.only.split(",")
+        unknown = sorted(set(args.only) - set(CHECKS))
+        if unknown:
+            parser.error(f"unknown check {', '.join(unknown)}, choose from {', '.join(CHECKS)}")
     return 1 if run_checks(args) else 0
 
 

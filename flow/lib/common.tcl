@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(BLOCK_DIR)/setup.tcl
+source $::env(LAYOUT_HOOKS)
 
 set layout_dir $::env(LAYOUT_DIR)
 set_thread_count $threads
@@ -48,11 +49,11 @@ proc load_clocked_stage {name} {
   set_propagated_clock [all_clocks]
 }
 
-# Repair and reports aim at sign-off's reading of setup, with the factors
-# of the block settings
+# Repair and reports aim at sign-off's reading of setup, through the hook
+# of the tool layer
 proc load_constraints {} {
   read_sdc $::env(LAYOUT_SDC)
-  set_signoff_aim {*}$::signoff_aim
+  aim_timing_at_signoff
   source $::platform_dir/setRC.tcl
   set_dont_use $::dont_use
 }

@@ -5,7 +5,7 @@
 source $::env(FLOW_LIB)/common.tcl
 
 load_clocked_stage 5_groute
-set_routing_layers -signal $min_signal_layer-$max_signal_layer
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_trunk_layers
 
 # Fill goes in ahead of routing, so the router sees the rows as they stay.
 # Decap cells are left out, because they break Metal1 spacing (M1.b).
@@ -16,7 +16,7 @@ check_placement
 set options [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $max_signal_layer \
   -output_drc $layout_dir/6_route_drc.rpt -verbose 1]
 if {[info exists ::env(ROUTE_TIME_LIMIT)]} {
-  lappend options -droute_time_limit $::env(ROUTE_TIME_LIMIT)
+  lappend options {*}[route_time_limit_options $::env(ROUTE_TIME_LIMIT)]
 }
 detailed_route {*}$options
 

@@ -13,8 +13,8 @@ source $::env(FLOW_LIB)/common.tcl
 set from $::env(ECO_FROM)
 set to $::env(ECO_TO)
 load_clocked_stage $from
-set_routing_layers -signal $min_signal_layer-$max_signal_layer
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_trunk_layers
+extract_parasitics {*}[extraction_options] -ext_model_file $platform_dir/rcx_patterns.rules
 timing_summary "before the edit"
 
 remove_fillers
@@ -64,6 +64,6 @@ check_antennas -report_file $layout_dir/${to}_antenna.rpt
 
 save_stage $to
 
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics {*}[extraction_options] -ext_model_file $platform_dir/rcx_patterns.rules
 timing_summary "after the edit, extracted"
 report_worst_slack -min -digits 3

@@ -5,7 +5,7 @@
 source $::env(FLOW_LIB)/common.tcl
 
 load_clocked_stage 6_repair
-set_routing_layers -signal $min_signal_layer-$max_signal_layer
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_trunk_layers
 
 check_placement
 check_antennas -report_file $layout_dir/7_final_antenna.rpt
@@ -68,7 +68,7 @@ close $file
 # Timing on extracted wires
 # ----------------------------------------------------------------------------
 
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics {*}[extraction_options] -ext_model_file $platform_dir/rcx_patterns.rules
 timing_summary "routed, slow and fast corners, extracted"
 report_worst_slack -min -digits 3
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 3 \

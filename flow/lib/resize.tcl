@@ -10,10 +10,8 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer
 estimate_parasitics -placement
 timing_summary "before repair"
 
-# Every port that switches gets a buffer of its own. Both directions are
-# named, since under the sign-off aim buffer_ports alone leaves out the ports
-# whose delay and driver the constraints give. Inputs held by case analysis
-# are skipped too, so scan_mode is buffered by hand.
+# Every port that switches gets a buffer of its own, both directions named.
+# Inputs held by case analysis are skipped, so scan_mode is buffered by hand.
 buffer_ports -inputs -outputs
 insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects [get_ports scan_mode]] \
   -buffer_name scan_mode_buffer -net_name scan_mode_buffered

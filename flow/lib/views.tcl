@@ -21,7 +21,7 @@ source $platform_dir/setRC.tcl
 
 # The sign-off aim is kept in the database. Views carry the tables' timing
 # alone, since the chip's own timing adds its factors on top.
-set_signoff_aim -off
+aim_timing_off
 set_propagated_clock [all_clocks]
 
 # The kit's flow has one set of extraction rules, so every corner's view
