@@ -12,12 +12,14 @@ endif
 LAYOUT_TOP     ?= vaa
 LAYOUT_DIR     ?= build/layout
 LAYOUT_NETLIST ?= build/synth/vaa.v
+FROZEN_DEF     ?=
 LAYOUT_SDC     ?= constraints/vaa_func.sdc
 FLOW_LIB       := flow/lib
 BLOCK_DIR      := flow/$(LAYOUT_TOP)
 
 # Scan enable stays free in the layout, so shift paths are timed too
 LAYOUT_ENV = VAA_SCAN_FREE=1 LAYOUT_TOP=$(LAYOUT_TOP) LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+             FROZEN_DEF=$(FROZEN_DEF) \
              LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) \
              FLOW_LIB=$(FLOW_LIB) BLOCK_DIR=$(BLOCK_DIR)
 
@@ -28,7 +30,7 @@ FINAL_DIR    ?= build/vaa
 VIEWS_DIR    := $(FINAL_DIR)/views
 VIEW_CORNERS := slow typ fast
 
-.PHONY: floorplan place cts groute route final gds views eco signoff signoff-timing
+.PHONY: floorplan place cts groute route final gds views eco signoff-level signoff-timing
 .PHONY: layout-picture route-picture check-floorplan power-sources clock-report
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
@@ -38,8 +40,11 @@ groute: $(LAYOUT_DIR)/5_groute.odb
 route: $(LAYOUT_DIR)/6_repair.odb
 final: $(FINAL_DIR)/final.def $(FINAL_DIR)/final.v $(FINAL_DIR)/final_pins.txt
 gds: $(FINAL_DIR)/final.gds
+VIEW_MODES   := func shift
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/vaa_$(corner).lib) $(VIEWS_DIR)/vaa.lef \
-       $(VIEWS_DIR)/vaa_func.sdc $(VIEWS_DIR)/vaa_shift.sdc
+       $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/vaa_$(mode).sdc) \
+       $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/timing_$(mode)_$(corner).rpt)) \
+       $(VIEWS_DIR)/ir.rpt $(VIEWS_DIR)/vaa.v $(VIEWS_DIR)/vaa.gds $(VIEWS_DIR)/vaa_pins.txt
 
 # ----------------------------------------------------------------------------
 # Stages, each from the saved database of the one before
@@ -47,7 +52,7 @@ views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/vaa_$(corner).lib) $(VIEWS_
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(BLOCK_SETUP) \
     $(FLOW_LIB)/floorplan.tcl $(FLOW_LIB)/scan.tcl $(BLOCK_DIR)/floorplan.tcl $(BLOCK_DIR)/pdn.tcl \
-    $(BLOCK_DIR)/supplies.tcl
+    $(BLOCK_DIR)/supplies.tcl $(FROZEN_DEF) $(if $(FROZEN_DEF),$(FLOW_LIB)/freeze.tcl)
 	mkdir -p $(LAYOUT_DIR)
 	$(LAYOUT_ENV) $(PNR) $(FLOW_LIB)/floorplan.tcl > $(LAYOUT_DIR)/1_floorplan.log 2>&1
 
@@ -55,7 +60,7 @@ $(LAYOUT_DIR)/2_gplace.odb: $(LAYOUT_DIR)/1_floorplan.odb $(BLOCK_SETUP) \
     $(FLOW_LIB)/gplace.tcl $(FLOW_LIB)/scan.tcl
 	$(LAYOUT_ENV) $(PNR) $(FLOW_LIB)/gplace.tcl > $(LAYOUT_DIR)/2_gplace.log 2>&1
 
-$(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/2_gplace.odb $(BLOCK_SETUP) $(FLOW_LIB)/resize.tcl
+$(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/2_gplace.odb $(BLOCK_SETUP) $(FLOW_LIB)/resize.tcl $(BLOCK_DIR)/repeaters.tcl
 	$(LAYOUT_ENV) $(PNR) $(FLOW_LIB)/resize.tcl > $(LAYOUT_DIR)/3_place.log 2>&1
 
 $(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/3_place.odb $(BLOCK_SETUP) $(FLOW_LIB)/cts.tcl
@@ -81,6 +86,24 @@ eco: $(LAYOUT_DIR)/7_final.odb $(ECO_SCRIPT) $(BLOCK_SETUP) $(FLOW_LIB)/eco.tcl
 	test -n "$(ECO_SCRIPT)"
 	$(LAYOUT_ENV) ECO_FROM=7_final ECO_TO=8_eco ECO_SCRIPT=$(ECO_SCRIPT) \
 	  $(PNR) $(FLOW_LIB)/eco.tcl > $(LAYOUT_DIR)/8_eco.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Frozen base
+# ----------------------------------------------------------------------------
+
+# Outline, pins, macros and feedthrough registers of the base's placed
+# stage, the start of the final revision. A later revision's own make
+# names it as FROZEN_DEF and finds it built.
+BASE_FROZEN_DEF := build/vaa/frozen.def
+
+ifeq ($(FROZEN_DEF),)
+.PHONY: frozen-def
+frozen-def: $(BASE_FROZEN_DEF)
+
+$(BASE_FROZEN_DEF): $(LAYOUT_DIR)/3_place.odb $(BLOCK_SETUP) $(FLOW_LIB)/frozen_def.tcl
+	mkdir -p $(@D)
+	$(LAYOUT_ENV) FROZEN_DEF=$@ $(PNR) $(FLOW_LIB)/frozen_def.tcl > $(LAYOUT_DIR)/frozen_def.log 2>&1
+endif
 
 # ----------------------------------------------------------------------------
 # Hand-off
@@ -122,6 +145,29 @@ $(VIEWS_DIR)/vaa_%.lib: $(LAYOUT_DIR)/7_final.odb $(LAYOUT_DIR)/views.sdc $(BLOC
 
 $(VIEWS_DIR)/vaa.lef: $(VIEWS_DIR)/vaa_typ.lib
 
+# Setup and hold by mode and corner, on the corner's own parasitics
+$(VIEWS_DIR)/timing_%.rpt: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/vaa_$(corner).lib) $(FLOW_LIB)/timing_views.tcl
+	$(LAYOUT_ENV) VAA_SCAN_FREE=0 VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+	  VIEWS_DIR=$(VIEWS_DIR) $(PNR) $(FLOW_LIB)/timing_views.tcl > $(LAYOUT_DIR)/timing_$*.log 2>&1
+
+# Static drop of both rails, its log the report
+$(VIEWS_DIR)/ir.rpt: $(LAYOUT_DIR)/7_final.odb $(BLOCK_SETUP) $(FLOW_LIB)/ir_views.tcl
+	mkdir -p $(VIEWS_DIR)
+	$(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) $(PNR) $(FLOW_LIB)/ir_views.tcl > $@.log 2>&1
+	grep -v '^\[INFO ORD\|^read ' $@.log > $@
+
+$(VIEWS_DIR)/vaa.v: $(FINAL_DIR)/final.v
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/vaa.gds: $(FINAL_DIR)/final.gds
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/vaa_pins.txt: $(FINAL_DIR)/final_pins.txt
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
 $(VIEWS_DIR)/%.sdc: constraints/%.sdc
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
@@ -131,15 +177,17 @@ $(VIEWS_DIR)/%.sdc: constraints/%.sdc
 # ----------------------------------------------------------------------------
 
 # The whole run, then the project's own checks on the final layout
-signoff: final gds views
-	signoff run signoff/vaa.toml --out build/signoff/vaa
+SIGNOFF_NAME ?= vaa
+
+signoff-level: final gds views
+	signoff run signoff/$(SIGNOFF_NAME).toml --out build/signoff/$(SIGNOFF_NAME)
 	$(PYTHON) scripts/check_floorplan.py --self-test
 	$(PYTHON) scripts/check_floorplan.py $(FINAL_DIR)/final.def
 	$(MAKE) --no-print-directory own-checks
 
 # Timing alone, the judge between layouts
 signoff-timing: final gds
-	signoff run signoff/vaa.toml --only slack,electrical,clocks --out build/signoff/vaa-timing
+	signoff run signoff/$(SIGNOFF_NAME).toml --only slack,electrical,clocks --out build/signoff/$(SIGNOFF_NAME)-timing
 
 # ----------------------------------------------------------------------------
 # Views and checks

@@ -22,8 +22,8 @@ clock_tree_synthesis \
   -root_buf $cts_root_buffer \
   -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
-  -max_skew $cts_max_skew \
-  -apply_ndr none
+  -apply_ndr none \
+  {*}[clock_tree_options $cts_max_skew]
 
 # Scan shift runs both clocks from one tester clock, and times paths
 # between them. The cfg_clk tree is short, so delay cells at its root bring
@@ -54,7 +54,7 @@ for {set step 0} {$step < $cts_delay_steps} {incr step} {
 # Port budgets follow the built tree from here on
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
-set_signoff_aim {*}$signoff_aim
+aim_timing_at_signoff
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 timing_summary "after the tree"

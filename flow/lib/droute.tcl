@@ -5,7 +5,7 @@
 source $::env(FLOW_LIB)/common.tcl
 
 load_clocked_stage 5_groute
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_trunk_layers
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
 # Fill goes in ahead of routing, so the router sees the rows as they stay.
 # Decap cells are left out, because they break Metal1 spacing (M1.b).
@@ -19,5 +19,9 @@ if {[info exists ::env(ROUTE_TIME_LIMIT)]} {
   lappend options {*}[route_time_limit_options $::env(ROUTE_TIME_LIMIT)]
 }
 detailed_route {*}$options
+
+# The routed clock wires spread the register arrivals, so the tree is evened
+# out on the extracted routes and rerouted where it changed
+even_out_clock_tree $cts_max_skew $options [list -ext_model_file $platform_dir/rcx_patterns.rules]
 
 save_stage 6_route

@@ -13,7 +13,7 @@ source $::env(FLOW_LIB)/common.tcl
 set from $::env(ECO_FROM)
 set to $::env(ECO_TO)
 load_clocked_stage $from
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_trunk_layers
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
 extract_parasitics {*}[extraction_options] -ext_model_file $platform_dir/rcx_patterns.rules
 timing_summary "before the edit"
 

@@ -5,7 +5,7 @@
 source $::env(FLOW_LIB)/common.tcl
 
 load_clocked_stage 6_repair
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_trunk_layers
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
 check_placement
 check_antennas -report_file $layout_dir/7_final_antenna.rpt

@@ -13,12 +13,23 @@ timing_summary "before repair"
 # Every port that switches gets a buffer of its own, both directions named.
 # Inputs held by case analysis are skipped, so scan_mode is buffered by hand.
 buffer_ports -inputs -outputs
+
+# Repeaters that the floorplan places by hand
+source $::env(BLOCK_DIR)/repeaters.tcl
+
 insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects [get_ports scan_mode]] \
   -buffer_name scan_mode_buffer -net_name scan_mode_buffered
 
 repair_design
 detailed_placement
 check_placement
+
+# Cells that later revisions keep stay as they are from here on, in place
+# and size
+foreach inst [insts_matching $frozen_cells] {
+  $inst setPlacementStatus FIRM
+  $inst setDoNotTouch 1
+}
 
 estimate_parasitics -placement
 timing_summary "placed, slow corner"

@@ -24,9 +24,8 @@ source $platform_dir/setRC.tcl
 aim_timing_off
 set_propagated_clock [all_clocks]
 
-# The kit's flow has one set of extraction rules, so every corner's view
-# is timed on nominal wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# Wires at the corner's own extremes: maximum RC at slow, minimum at fast
+extract_parasitics -ext_model_file [dict get $corner_rc_rules $corner]
 write_spef $views_dir/vaa_$corner.spef
 read_spef $views_dir/vaa_$corner.spef
 

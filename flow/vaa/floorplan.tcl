@@ -112,7 +112,11 @@ set bank_orient(1) R0
 set bank_orient(2) MX
 set bank_orient(3) MX
 
-set column_gap [expr {($core_width - 3 * $bank_w) / 4.0}]
+# The two gaps between the columns carry the lanes' writes and the banks'
+# reads north to south, so they take the width that the side margins do not
+# need
+set column_gap [expr {($core_width - 2 * $side_margin - 3 * $bank_w) / 2.0}]
+puts [format "outline: side margins %.2f um, column gaps %.2f um" $side_margin $column_gap]
 foreach inst [insts_matching {g_bank\[[0-9]+\]\.}] {
   if {[[$inst getMaster] getName] ne $bank_macro} {
     continue
@@ -120,7 +124,7 @@ foreach inst [insts_matching {g_bank\[[0-9]+\]\.}] {
   regexp {g_bank\[([0-9]+)\]} [plain_name $inst] -> bank
   set device [expr {$bank / 3}]
   set column [expr {$bank % 3}]
-  set x [snap_x [expr {$core_x0 + $column_gap + $column * ($bank_w + $column_gap)}]]
+  set x [snap_x [expr {$core_x0 + $side_margin + $column * ($bank_w + $column_gap)}]]
   place_fixed $inst $x $bank_y($device) $bank_orient($device)
 }
 
@@ -205,11 +209,27 @@ foreach port {0 2 1 3} {
   incr slot
 }
 
-# Feedthrough across the middle band
-set ft_pin_lo [format %.2f [expr {$middle_y - $ft_pin_span / 2.0}]]
-set ft_pin_hi [format %.2f [expr {$middle_y + $ft_pin_span / 2.0}]]
-set_io_pin_constraint -pin_names [get_ports ftin_*] -region left:$ft_pin_lo-$ft_pin_hi
-set_io_pin_constraint -pin_names [get_ports ftout_*] -region right:$ft_pin_lo-$ft_pin_hi
+# Feedthrough bit k enters and leaves at the same height, in bit order from
+# the south, so that its inner hop can run straight on one Metal5 track over
+# a bank row instead of crowding the middle band. The lower half of the bus
+# runs over the row south of the band, the upper half over the row north of
+# it. Metal3 and Metal5 alternate at the pins.
+set ft_bits [llength [get_ports ftin_data*]]
+set ft_half [expr {$ft_bits / 2}]
+set ft_pin_pitch [expr {$ft_pin_span / $ft_bits}]
+set band_south [expr {$bank_y(1) + $bank_h}]
+set band_north $bank_y(2)
+for {set bit 0} {$bit < $ft_bits} {incr bit} {
+  if {$bit < $ft_half} {
+    set y [expr {$band_south - $ft_band_clearance - ($ft_half - $bit - 0.5) * $ft_pin_pitch}]
+  } else {
+    set y [expr {$band_north + $ft_band_clearance + ($bit - $ft_half + 0.5) * $ft_pin_pitch}]
+  }
+  set y [format %.2f $y]
+  set layer [lindex $pin_layers_we [expr {$bit % 2}]]
+  place_pin -pin_name "ftin_data\[$bit\]" -layer $layer -location [list 0 $y] -force_to_die_boundary
+  place_pin -pin_name "ftout_data\[$bit\]" -layer $layer -location [list $die_x1 $y] -force_to_die_boundary
+}
 
 # South edge: register port west, egress in the middle
 set_io_pin_constraint -pin_names [get_ports {csr_* cfg_clk cfg_rst_n}] -region bottom:[edge_span 0.04 0.20]

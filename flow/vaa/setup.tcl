@@ -36,6 +36,13 @@ set fast_libs [list \
 set site_name    CoreSite
 set dont_use     {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp}
 
+# Extraction rules of the kit by corner
+set rc_rules_dir    $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
+set corner_rc_rules [dict create \
+  slow $rc_rules_dir/ihp-sg13g2.max.magic.rules \
+  typ  $rc_rules_dir/ihp-sg13g2.nom.magic.rules \
+  fast $rc_rules_dir/ihp-sg13g2.min.magic.rules]
+
 # ----------------------------------------------------------------------------
 # Size
 # ----------------------------------------------------------------------------
@@ -58,6 +65,7 @@ set channel_a          70.0
 set middle_band        50.0
 set channel_b          70.0
 set south_band_min     30.0
+set side_margin        100.0
 
 # Keep-out around every macro, and the shortest row piece kept
 set macro_halo         10.0
@@ -65,8 +73,13 @@ set row_min_width      20.0
 
 # Feedthrough stage guides at the west and east edges
 set ft_region_width    60.0
-set ft_region_height   260.0
+set ft_region_height   360.0
 set ft_pin_span        240.0
+set ft_band_clearance  20.0
+set ft_repeater        sg13g2_buf_4
+
+# Feedthrough registers, whose places are frozen for later revisions
+set frozen_cells       {^u_feedthrough\.u_stage[12]\.q\[[0-9]+\][$]_DFF_P_$}
 
 # ----------------------------------------------------------------------------
 # Pins and routing
@@ -131,8 +144,9 @@ set cts_root_buffer      sg13g2_buf_16
 set cts_cluster_size     8
 set cts_cluster_diameter 100.0
 
-# Register skew at sign-off must stay within 2 % of the period (0.17)
-set cts_max_skew         0.15
+# Register skew aim of 2 % of the period (0.17 ns), of which the limit
+# given to the tree builder keeps some back for routing
+set cts_max_skew         0.12
 
 # Delay cells that align the cfg_clk tree with clk, and the delay of one
 set cts_delay_cell       sg13g2_dlygate4sd3_1
@@ -141,11 +155,6 @@ set cts_delay_steps      8
 
 set setup_margin         0.05
 
-# Sign-off's reading of setup, given to every stage after the constraints.
-# Its default coupling factor put the first routed netlist at -7.5 ns, where
-# sign-off read -0.148 ns. Without coupling and with 1 % on late data it read
-# -0.248 ns, which leaves a small margin for sign-off's maximum RC.
-set signoff_aim          {-share 1.01 -coupling 1}
 set route_setup_margin   0.10
 set route_limit_margin   20
 set hold_margin          0.05
