@@ -8,6 +8,11 @@ SHELL       := bash
 THREADS := 4
 LANES   ?= 2
 
+# Utilisation that the outline was sized for, and that the final revision's
+# added logic brings
+UTILISATION       ?= 0.50
+FINAL_UTILISATION := 0.54
+
 # RTL in the order of design.json
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
@@ -79,6 +84,35 @@ $(FINAL_SRC)/design.json: $(BASE_SRC) $(ECO_PATCHES)
 	  json.dump(d, open('$(FINAL_SRC)/design.json.new', 'w'), indent=2)"
 	mv $(FINAL_SRC)/design.json.new $@
 
+# Layout, views and sign-off of the final revision, made by make's own
+# recursion with the final revision's folders
+FINAL_RTL  = $(addprefix $(FINAL_SRC)/,$(RTL))
+FINAL_VARS = LAYOUT_DIR=build/layout_final BLOCK_DIR=flow/vaa_final FINAL_DIR=build/vaa_final \
+             SYNTH_DIR=build/synth_final LAYOUT_NETLIST=build/synth_final/vaa.v \
+             EQ_DIR=build/eqcheck_final FROZEN_DEF=build/vaa/frozen.def \
+             SIGNOFF_NAME=vaa_final UTILISATION=$(FINAL_UTILISATION) RTL="$(FINAL_RTL)"
+FINAL_MAKE = $(MAKE) --no-print-directory $(FINAL_VARS)
+
+.PHONY: final-synth final-place final-layout final-signoff signoff
+
+final-synth: final-src
+	$(FINAL_MAKE) synth
+
+final-place: final-synth frozen-def
+	$(FINAL_MAKE) place
+
+final-layout: final-synth frozen-def
+	$(FINAL_MAKE) final gds views
+
+final-signoff: final-synth frozen-def
+	$(FINAL_MAKE) signoff-level
+
+# Both revisions, the base first, since the final one starts from its
+# frozen DEF
+signoff:
+	$(MAKE) --no-print-directory signoff-level
+	$(MAKE) --no-print-directory final-signoff
+
 # ----------------------------------------------------------------------------
 # The project's own checks of the final layout
 # ----------------------------------------------------------------------------
@@ -90,7 +124,8 @@ check-targets: final
 	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=7_final > /dev/null
 	python3 scripts/check_targets.py --self-test
 	python3 scripts/check_targets.py --netlist $(FINAL_DIR)/final.v --def $(FINAL_DIR)/final.def \
-	  --pins $(FINAL_DIR)/final_pins.txt --synth $(SYNTH_NETLIST) --clocks $(LAYOUT_DIR)/7_final_clocks.rpt
+	  --pins $(FINAL_DIR)/final_pins.txt --synth $(SYNTH_NETLIST) --clocks $(LAYOUT_DIR)/7_final_clocks.rpt \
+	  --utilisation $(UTILISATION) $(if $(FROZEN_DEF),--frozen $(FROZEN_DEF))
 
 # Run by make signoff after the sign-off command
 own-checks: xcheck scan-shift check-targets
