@@ -44,3 +44,14 @@ proc extraction_options {} {
 proc route_time_limit_options {seconds} {
   return [list -droute_time_limit $seconds]
 }
+
+# ----------------------------------------------------------------------------
+# Routed clock tree
+# ----------------------------------------------------------------------------
+
+# Rounds are judged by skew alone. The skew limit given is the tree's aim;
+# a round that does not lower skew is undone.
+proc even_out_clock_tree {max_skew route_options extract_options} {
+  repair_clock_tree -max_skew $max_skew -judge_by skew -rounds 3 \
+    -route_args $route_options -extract_args [concat [extraction_options] $extract_options]
+}
