@@ -73,7 +73,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/vaa.v
 SYNTH_SDC     := constraints/vaa_func.sdc
 
 $(SYNTH_DIR)/inputs.sha: FORCE
-	$(call stamp,$(RTL) $(SYNTH_SDC) tools/synth.tcl,LANES=$(LANES) $(SYNTH_VERSION))
+	$(call stamp,$(RTL) $(SYNTH_SDC) tools/synth.tcl,LANES=$(LANES) threads=$(THREADS) $(SYNTH_VERSION))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	rm -rf $(SYNTH_DIR)/stages
