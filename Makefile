@@ -5,7 +5,7 @@
 SHELL       := bash
 .SHELLFLAGS := -eu -o pipefail -c
 
-THREADS := 4
+THREADS := 8
 LANES   ?= 2
 
 # Utilisation that the outline was sized for, and that the final revision's
@@ -155,7 +155,17 @@ ci-eqcheck-placed: place
 ci-early: place
 	signoff run signoff/vaa.toml --early $(PLACED_DEF)
 
-CI_STEPS := lint ci-signoff-front synth eqcheck place ci-placed ci-eqcheck-placed ci-early check-floorplan
+# Final revision: front end, and the early check on its placed layout
+.PHONY: ci-final-front ci-final-early
+
+ci-final-front: final-src
+	signoff run signoff/vaa_final.toml --only lock,design,bench --out build/signoff/vaa_final-front
+
+ci-final-early: final-place
+	signoff run signoff/vaa_final.toml --early build/layout_final/3_place.def --out build/signoff/vaa_final-early
+
+CI_STEPS := lint ci-signoff-front synth eqcheck place ci-placed ci-eqcheck-placed ci-early check-floorplan \
+            ci-final-front ci-final-early
 
 # Every step runs; the summary counts them
 ci:

@@ -2,7 +2,7 @@
 # flow.mk : layout stages of the vaa block
 # ============================================================================
 
-THREADS ?= 4
+THREADS ?= 8
 
 # The top Makefile has read the tool commands already
 ifndef PNR
@@ -50,35 +50,64 @@ views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/vaa_$(corner).lib) $(VIEWS_
 # Stages, each from the saved database of the one before
 # ----------------------------------------------------------------------------
 
-$(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(BLOCK_SETUP) \
-    $(FLOW_LIB)/floorplan.tcl $(FLOW_LIB)/scan.tcl $(BLOCK_DIR)/floorplan.tcl $(BLOCK_DIR)/pdn.tcl \
-    $(BLOCK_DIR)/supplies.tcl $(FROZEN_DEF) $(if $(FROZEN_DEF),$(FLOW_LIB)/freeze.tcl)
+# A stage is redone when the content of its scripts and settings changes, or
+# the stamp of the stage before it. The thread count is part of the settings,
+# since results differ with it.
+STAGE_SETTINGS = $(PNR_VERSION) threads=$(THREADS) trial=$(LAYOUT_TRIAL)
+STAGE_SCRIPTS  = $(BLOCK_SETUP) $(LAYOUT_TRIAL)
+
+$(LAYOUT_DIR)/1_floorplan.sha: FORCE
+	$(call stamp,$(LAYOUT_NETLIST) $(LAYOUT_SDC) $(STAGE_SCRIPTS) $(FLOW_LIB)/floorplan.tcl \
+	  $(FLOW_LIB)/scan.tcl $(BLOCK_DIR)/floorplan.tcl $(BLOCK_DIR)/pdn.tcl $(BLOCK_DIR)/supplies.tcl \
+	  $(FROZEN_DEF) $(if $(FROZEN_DEF),$(FLOW_LIB)/freeze.tcl),$(STAGE_SETTINGS))
+
+$(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/1_floorplan.sha
 	mkdir -p $(LAYOUT_DIR)
 	$(LAYOUT_ENV) $(PNR) $(FLOW_LIB)/floorplan.tcl > $(LAYOUT_DIR)/1_floorplan.log 2>&1
 
-$(LAYOUT_DIR)/2_gplace.odb: $(LAYOUT_DIR)/1_floorplan.odb $(BLOCK_SETUP) \
-    $(FLOW_LIB)/gplace.tcl $(FLOW_LIB)/scan.tcl
+$(LAYOUT_DIR)/2_gplace.sha: $(LAYOUT_DIR)/1_floorplan.sha FORCE
+	$(call stamp,$< $(STAGE_SCRIPTS) $(FLOW_LIB)/gplace.tcl $(FLOW_LIB)/scan.tcl,$(STAGE_SETTINGS))
+
+$(LAYOUT_DIR)/2_gplace.odb: $(LAYOUT_DIR)/2_gplace.sha | $(LAYOUT_DIR)/1_floorplan.odb
 	$(LAYOUT_ENV) $(PNR) $(FLOW_LIB)/gplace.tcl > $(LAYOUT_DIR)/2_gplace.log 2>&1
 
-$(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/2_gplace.odb $(BLOCK_SETUP) $(FLOW_LIB)/resize.tcl $(BLOCK_DIR)/repeaters.tcl
+$(LAYOUT_DIR)/3_place.sha: $(LAYOUT_DIR)/2_gplace.sha FORCE
+	$(call stamp,$< $(STAGE_SCRIPTS) $(FLOW_LIB)/resize.tcl $(BLOCK_DIR)/repeaters.tcl,$(STAGE_SETTINGS))
+
+$(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/3_place.sha | $(LAYOUT_DIR)/2_gplace.odb
 	$(LAYOUT_ENV) $(PNR) $(FLOW_LIB)/resize.tcl > $(LAYOUT_DIR)/3_place.log 2>&1
 
-$(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/3_place.odb $(BLOCK_SETUP) $(FLOW_LIB)/cts.tcl
+$(LAYOUT_DIR)/4_cts.sha: $(LAYOUT_DIR)/3_place.sha FORCE
+	$(call stamp,$< $(STAGE_SCRIPTS) $(FLOW_LIB)/cts.tcl,$(STAGE_SETTINGS))
+
+$(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/4_cts.sha | $(LAYOUT_DIR)/3_place.odb
 	$(LAYOUT_ENV) $(PNR) $(FLOW_LIB)/cts.tcl > $(LAYOUT_DIR)/4_cts.log 2>&1
 
-$(LAYOUT_DIR)/5_groute.odb: $(LAYOUT_DIR)/4_cts.odb $(BLOCK_SETUP) $(FLOW_LIB)/groute.tcl
+$(LAYOUT_DIR)/5_groute.sha: $(LAYOUT_DIR)/4_cts.sha FORCE
+	$(call stamp,$< $(STAGE_SCRIPTS) $(FLOW_LIB)/groute.tcl,$(STAGE_SETTINGS))
+
+$(LAYOUT_DIR)/5_groute.odb: $(LAYOUT_DIR)/5_groute.sha | $(LAYOUT_DIR)/4_cts.odb
 	$(LAYOUT_ENV) $(PNR) $(FLOW_LIB)/groute.tcl > $(LAYOUT_DIR)/5_groute.log 2>&1
 
-$(LAYOUT_DIR)/6_route.odb: $(LAYOUT_DIR)/5_groute.odb $(BLOCK_SETUP) $(BLOCK_DIR)/supplies.tcl $(FLOW_LIB)/droute.tcl
+$(LAYOUT_DIR)/6_route.sha: $(LAYOUT_DIR)/5_groute.sha FORCE
+	$(call stamp,$< $(STAGE_SCRIPTS) $(BLOCK_DIR)/supplies.tcl $(FLOW_LIB)/droute.tcl,$(STAGE_SETTINGS))
+
+$(LAYOUT_DIR)/6_route.odb: $(LAYOUT_DIR)/6_route.sha | $(LAYOUT_DIR)/5_groute.odb
 	$(LAYOUT_ENV) $(PNR) $(FLOW_LIB)/droute.tcl > $(LAYOUT_DIR)/6_route.log 2>&1
 
 # One round of repair on the extracted routes, rerouted incrementally
-$(LAYOUT_DIR)/6_repair.odb: $(LAYOUT_DIR)/6_route.odb $(BLOCK_SETUP) $(BLOCK_DIR)/supplies.tcl \
-    $(FLOW_LIB)/eco.tcl $(BLOCK_DIR)/route_repair.tcl
+$(LAYOUT_DIR)/6_repair.sha: $(LAYOUT_DIR)/6_route.sha FORCE
+	$(call stamp,$< $(STAGE_SCRIPTS) $(BLOCK_DIR)/supplies.tcl $(FLOW_LIB)/eco.tcl \
+	  $(BLOCK_DIR)/route_repair.tcl,$(STAGE_SETTINGS))
+
+$(LAYOUT_DIR)/6_repair.odb: $(LAYOUT_DIR)/6_repair.sha | $(LAYOUT_DIR)/6_route.odb
 	$(LAYOUT_ENV) ECO_FROM=6_route ECO_TO=6_repair ECO_SCRIPT=$(BLOCK_DIR)/route_repair.tcl \
 	  $(PNR) $(FLOW_LIB)/eco.tcl > $(LAYOUT_DIR)/6_repair.log 2>&1
 
-$(LAYOUT_DIR)/7_final.odb: $(LAYOUT_DIR)/6_repair.odb $(BLOCK_SETUP) $(FLOW_LIB)/final.tcl
+$(LAYOUT_DIR)/7_final.sha: $(LAYOUT_DIR)/6_repair.sha FORCE
+	$(call stamp,$< $(STAGE_SCRIPTS) $(FLOW_LIB)/final.tcl,$(STAGE_SETTINGS))
+
+$(LAYOUT_DIR)/7_final.odb: $(LAYOUT_DIR)/7_final.sha | $(LAYOUT_DIR)/6_repair.odb
 	$(LAYOUT_ENV) $(PNR) $(FLOW_LIB)/final.tcl > $(LAYOUT_DIR)/7_final.log 2>&1
 
 # Metal and placement edit of the final block, from ECO_SCRIPT

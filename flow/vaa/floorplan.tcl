@@ -128,6 +128,15 @@ foreach inst [insts_matching {g_bank\[[0-9]+\]\.}] {
   place_fixed $inst $x $bank_y($device) $bank_orient($device)
 }
 
+# The middle band between the bank rows is also the channel between the
+# column gaps. Below a density of 1 its rows are filled to that share only,
+# so that the cells placed there leave it horizontal tracks.
+if {$middle_band_density < 1.0} {
+  set band_box [list $core_x0 [expr {$bank_y(1) + $bank_h}] $core_x1 $bank_y(2)]
+  set band_blockage [odb::dbBlockage_create [block] {*}[lmap value $band_box {um $value}]]
+  $band_blockage setMaxDensity [expr {100.0 * $middle_band_density}]
+}
+
 # Keep-out around macros, no slivers of rows
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 

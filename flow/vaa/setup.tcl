@@ -63,6 +63,7 @@ set die_margin_y       3.78
 set cal_gap            40.0
 set channel_a          70.0
 set middle_band        50.0
+set middle_band_density 1.0
 set channel_b          70.0
 set south_band_min     30.0
 set side_margin        100.0
@@ -169,3 +170,8 @@ set antenna_diode        sg13g2_antennanp
 set antenna_margin       30
 set route_bottom_layer   Metal1
 set filler_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Settings of a trial layout, read last
+if {[info exists ::env(LAYOUT_TRIAL)]} {
+  source $::env(LAYOUT_TRIAL)
+}
