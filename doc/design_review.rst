@@ -148,8 +148,9 @@ for cases that still held. Each of them was fixed in the plan.
 4 Review of the implementation
 ==============================
 
-A review of the RTL after the freeze found one more case. It was fixed in
-the RTL of the register port.
+A review of the RTL after the freeze found one more case, and the bench run
+written for its fix found a second one. Both were fixed in the RTL of the
+register port.
 
 .. table:: Review of the implementation
 
@@ -165,6 +166,15 @@ the RTL of the register port.
          window, they could resolve                                                                Sign-off crossing check, in
          differently or go metastable.                                                             which the view is a
                                                                                                    synchroniser.
+   R19   With the view synchronised, an         serious   After its release the clk side serves   Bench reset run, with accesses
+         ``rst_n`` pulse of 10 ns just after an            a request only once it has seen the     cut by pulses of 10 ns at six
+         access was sampled let the clk side               request low for 10 cycles in a row.     offsets and four points of the
+         leave reset before the port's view                A request raised after a short pulse    access.
+         asserted. The clk side then performed             reaches it within 59 ns of its
+         the request that the port raised,                 release, and the first request after
+         while the port answered ``csr_err``.              a full release no sooner than 116 ns.
+         A settings write kept its value and a
+         calibration write landed on word 0.
    ====  ======================================  ========  ======================================  ==============================
 
 5 Status

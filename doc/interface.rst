@@ -66,7 +66,11 @@ flight ends with ``csr_err`` = 1 if the view asserts before the ``clk``
 domain's acknowledge has been seen. An access that the ``clk`` domain
 performed and acknowledged before ``rst_n`` asserted can instead end normally
 (``csr_err`` = 0); a read then returns the value from before the reset, and a
-write was done before the reset cleared it.
+write was done before the reset cleared it. These rules hold for an
+``rst_n`` pulse of any length. After its own release the ``clk`` domain
+serves a request only once it has seen the request low for 10 ``clk`` cycles
+in a row, so an access that the register port raised after a short pulse,
+before its view asserted, is not performed.
 
 After release the block is in the state of table 5 with ``RUN`` = 0 and
 ``IDLE`` = 1. Every setting holds its reset value, the drift tables are zero and
@@ -509,3 +513,121 @@ its outcome.
    egress backpressure                              beats wait; the lanes and ingress go on until the
                                                     window is full
    ===============================================  ==================================================
+
+7 Final revision
+================
+
+The final revision of the block (the level ``vaa_final``) tracks the LO drift
+of each receiver instead of each device. Its ports, clocks, resets, feedthrough
+and ingress and egress protocols are those of sections 1 to 4. Every rule of
+sections 1 to 6 that this section does not restate holds for it unchanged.
+
+7.1 Drift per receiver
+----------------------
+
+The estimator keeps one complex sum for each of the 16 receivers, 24 bits a
+component, in entry e = 4 x device + receiver. The device of a reference is
+the port it arrives on, and its receiver is ``tuser[11:10]`` (table *Ingress
+TUSER fields*). Each receiver sends ``REF_COUNT`` references at the start of
+every frame, so a device sends 4 x ``REF_COUNT``, in any order of receivers.
+
+A frame closes when all 16 receivers have ``REF_COUNT`` references in it, or
+when ``FRAME_TIMEOUT`` cycles (0 turns it off) have passed since it opened. At
+the close the angle a_e of each complete receiver's sum is computed as in
+section 3.6, and the table is formed as
+
+    D[0] = 0,    D[e] = (a_0 - a_e) mod 4096 for a complete receiver e
+
+A receiver e above 0 that did not complete keeps its previous entry. If
+receiver 0 of device 0 did not complete, every entry keeps its previous value.
+Entry 0 is always 0, so only ``STATUS.KEPT`` reports receiver 0 of device 0,
+and the status bits are set as below.
+
+.. table:: Status bits set at the close of a frame
+
+   ==============================================  ==================  ==================
+   Receivers without ``REF_COUNT`` references      ``STATUS.KEPT``     ``STATUS.PARTIAL``
+   ==============================================  ==================  ==================
+   none                                            unchanged           unchanged
+   receiver 0 of device 0 alone                    set                 unchanged
+   receivers above 0 only                          unchanged           set
+   receiver 0 of device 0 and receivers above 0    set                 set
+   ==============================================  ==================  ==================
+
+The angles of the complete receivers are computed one after the other, so the
+next frame opens later after a close than in the base revision. A reference
+held meanwhile is handled as in section 7.2.
+
+7.2 Reference handling
+----------------------
+
+The lanes hold the current table with its start number S and the previous
+table, each of 16 entries, and switch them as in section 3.5. A reference is
+handled as below, with F the open frame, or the frame that closed last when
+none is open, and r = (``seq`` - F) mod 256.
+
+.. table:: Handling of a reference sample in the final revision
+
+   =================================================  ===========================================
+   Condition                                          Outcome
+   =================================================  ===========================================
+   ``REF_COUNT`` = 0                                  dropped, ``CNT_REF_DROP`` + 1
+   no frame has been opened since ``RUN`` was set     opens frame ``seq`` (once the estimator is
+                                                      free) and is accumulated
+   frame F open, r = 0, receiver below ``REF_COUNT``  accumulated
+   frame F open, r = 0, receiver has ``REF_COUNT``    dropped, ``CNT_REF_DROP`` + 1
+   r from 1 to 127                                    held until F has closed and its table is
+                                                      computed, then opens frame ``seq``
+   frame F closed and r = 0, or r from 128 to 255     dropped, ``CNT_REF_DROP`` + 1
+   =================================================  ===========================================
+
+A held reference stays at the head of its port's buffer and holds up every
+sample behind it. A receiver whose reference of the next frame comes before
+the last references of the current frame from other receivers of the same
+device therefore keeps those references back. The frame then closes by its
+timeout without them, those receivers keep their entries, and their
+references are dropped as old once the next frame has opened. A receiver
+that runs ahead of receivers of other devices delays only its own port.
+
+7.3 Correction
+--------------
+
+The correction phase of a detection sample is
+
+    theta = (cal_phase + drift + (doppler x step)) mod 4096
+
+as in section 3.3, where ``drift`` is entry 4 x device + (``chan`` mod 4) of
+the table selected by ``seq``, that is the entry of the sample's own receiver.
+The release latency and the vector period of sections 3.1 and 3.4 are
+unchanged.
+
+7.4 Registers
+-------------
+
+The registers that differ from section 5 are listed below. ``DRIFT_RX0`` to
+``DRIFT_RX15`` are unmapped in the base revision.
+
+.. table:: Registers of the final revision that differ from the base
+
+   ==========  =====================  ======  =====  ============  =====================================
+   Address     Name                   Access  Idle   Reset         Fields
+   ==========  =====================  ======  =====  ============  =====================================
+   0x00        ``ID``                 RO      no     0x5641_4102   block code and revision 2
+   0x05        ``REF_COUNT``          RW      yes    8             [7:0] references per receiver and
+                                                                   frame
+   0x18-1B     ``DRIFT0``-``3``       RO      no     0             [11:0] entry 4 x N of the current
+                                                                   table (receiver 0 of device N)
+   0x30-3F     ``DRIFT_RX0``-``15``   RO      no     0             [11:0] entry N of the current table
+   ==========  =====================  ======  =====  ============  =====================================
+
+A write to ``DRIFT_RX0`` to ``DRIFT_RX15`` ends with ``csr_err`` = 1, as for
+every read-only register. ``STATUS``, ``DRIFT_START`` and every other register
+behave as in section 5.
+
+7.5 Stop and reset
+------------------
+
+A stop (section 3.7) and ``rst_n`` clear all 16 accumulators, the reference
+counts, the frame state and both tables. After ``RUN`` is set every entry is
+zero, S = ``START_SEQ``, and the first accepted reference opens a frame
+whatever its frame number.

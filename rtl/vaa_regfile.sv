@@ -71,8 +71,11 @@ module vaa_regfile
   // Request from the cfg_clk domain
   // ==========================================================================
 
+  localparam int ARM_CYCLES = 10;
+
   logic req_sync;
   logic armed;
+  logic [3:0] low_cycles;
   logic cal_wait;
   logic access;
 
@@ -83,13 +86,25 @@ module vaa_regfile
     .q     (req_sync)
   );
 
-  // After reset a request is served only once it has been seen low, so a
-  // request level caught while the domain entered reset is never performed.
+  // After reset a request is served only once it has been seen low for
+  // ARM_CYCLES cycles in a row. A request level caught while the domain
+  // entered reset is never performed, and neither is one that the register
+  // port raised after a short rst_n pulse but before its synchronised view
+  // of the reset asserted. With clk at 117.5 MHz and cfg_clk at 40 MHz such a
+  // request is seen here within 59 ns of this domain's release, and the
+  // first request after a full release no sooner than 116 ns after it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       armed <= 1'b0;
-    end else if (!req_sync) begin
-      armed <= 1'b1;
+      low_cycles <= '0;
+    end else if (!armed) begin
+      if (req_sync) begin
+        low_cycles <= '0;
+      end else if (low_cycles == 4'(ARM_CYCLES - 1)) begin
+        armed <= 1'b1;
+      end else begin
+        low_cycles <= low_cycles + 4'd1;
+      end
     end
   end
 
