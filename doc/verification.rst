@@ -121,14 +121,33 @@ starts. The runs and their plusargs are listed below.
                                                                    fixed release, and the outcome must switch once from
                                                                    counted to late. The last counted step is the one
                                                                    whose sample is counted in the release edge.
-   ``+test=reset``             1.1, 2.4, 4; R4, R15, R17           ``rst_n`` falls mid-cycle during traffic, with a
+   ``+test=reset``             1.1, 2.4, 4; R4, R15, R17, R18      ``rst_n`` falls mid-cycle during traffic, with a
                                                                    register read in flight (ends with ``csr_err``).
                                                                    During reset ``ID`` reads normally and other
                                                                    accesses fail. A write of ``START_SEQ`` sampled at
                                                                    the first ``cfg_clk`` edge after ``rst_n`` rises
-                                                                   fails and leaves it 0. After a second reset, an
-                                                                   access sampled at the third edge after ``rst_n``
-                                                                   rises must succeed. Reset values of every
+                                                                   fails and leaves it 0. Then 192 accesses are cut by
+                                                                   ``rst_n`` 0.1, 1, 6, 12.5, 19 and 24.9 ns after the
+                                                                   ``cfg_clk`` edge 0 to 3 cycles past the sampling
+                                                                   edge. Each point is cut with a read and a write of a
+                                                                   random setting and of ``CAL_DATA``, once with
+                                                                   ``rst_n`` held until the access ends and once with a
+                                                                   pulse of about 10 ns, after which the ``clk`` domain
+                                                                   leaves reset before the register port has seen it.
+                                                                   Each cut is placed at least 1.5 ns from the ``clk``
+                                                                   edges. The request rises at the edge after sampling
+                                                                   and the ``clk`` side answers no sooner than two
+                                                                   ``clk`` cycles later (four for ``CAL_DATA``), so an
+                                                                   access cut before that must end with ``csr_err``. A
+                                                                   later one may end without it, and a read then
+                                                                   returns the value from before the reset. After
+                                                                   release a cut setting holds its reset value,
+                                                                   ``CAL_ADDR`` is 0, word 0 is unchanged and the cut
+                                                                   word is old or new. A write and a ``CAL_DATA`` read
+                                                                   sampled at the fourth ``cfg_clk`` edge after
+                                                                   ``rst_n`` rises fail and have no effect. From the
+                                                                   fifth edge a write takes effect and the first read
+                                                                   returns the reset value. Reset values of every
                                                                    register, calibration words kept, traffic offered
                                                                    before ``RUN`` is not taken, restart exact.
    ``+test=duplicate``         3.4; R5                             A 49th sample written over its channel, not counted,

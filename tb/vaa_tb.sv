@@ -1039,17 +1039,42 @@ module vaa_tb;
     env.fail("IDLE never rose after RUN was cleared");
   endtask
 
+  // True when a time, now or later, is at least 1.5 ns from every clk edge
+  function automatic bit clear_of_clk(real at);
+    real since;
+    since = at - env.clk_edge_time;
+    since = since - period_ns * $floor(since / period_ns);
+    return since >= 1.5 && since <= period_ns - 1.5;
+  endfunction
+
   // Moves a time to at least 1 ns away from the clk edges
   task automatic away_from_clk();
-    real since;
-    since = $realtime - env.clk_edge_time;
-    if (since < 1.5 || since > period_ns - 1.5) begin
+    if (!clear_of_clk($realtime)) begin
       #3;
     end
   endtask
 
+  // Waits for a cfg_clk edge that puts the time delay later clear of clk edges
+  task automatic cfg_edge_clear_of_clk(real delay);
+    int count;
+    count = 0;
+    do begin
+      @(posedge cfg_clk);
+      count++;
+      if (count > 100) begin
+        env.fail($sformatf("no cfg_clk edge puts a time %0.1f ns later clear of clk", delay));
+        finish_run();
+      end
+    end while (!clear_of_clk($realtime + delay));
+  endtask
+
   task automatic assert_clk_reset();
     away_from_clk();
+    enter_clk_reset();
+  endtask
+
+  // Asserts rst_n at once. The caller keeps the time clear of clk edges.
+  task automatic enter_clk_reset();
     rst_n    = 1'b0;
     env.in_reset = 1'b1;
     env.expect_ready_low = 1'b1;
@@ -1076,6 +1101,31 @@ module vaa_tb;
     repeat (2) @(posedge clk);
     #0.5;
     env.in_reset = 1'b0;
+  endtask
+
+  int release_cycle = 0;
+
+  // Releases rst_n a set time after a cfg_clk edge and returns at once
+  task automatic release_after_cfg_edge(real offset);
+    cfg_edge_clear_of_clk(offset);
+    #(offset);
+    rst_n = 1'b1;
+    release_cycle = cfg_cycle;
+    fork
+      begin
+        repeat (2) @(posedge clk);
+        #0.5;
+        env.in_reset = 1'b0;
+      end
+    join_none
+  endtask
+
+  // Returns 1 ns after the given cfg_clk edge since rst_n rose
+  task automatic cfg_edges_since_release(int count);
+    while (cfg_cycle < release_cycle + count) begin
+      @(posedge cfg_clk);
+      #1;
+    end
   endtask
 
   task automatic power_on();
@@ -1229,6 +1279,8 @@ module vaa_tb;
     int          target;
     int          reference;
     int          counted_before;
+    int          counted_start;
+    int          late_start;
     int          sent_at    [SWEEP_STEPS];
     int          release_at [SWEEP_STEPS];
     bit          counted    [SWEEP_STEPS];
@@ -1303,101 +1355,111 @@ module vaa_tb;
 
     // Empty heads that time out while the next detection waits complete.
     // Each head's only sample is sent one cycle later than the last, so
-    // that one of them reaches its slot at the edge of the release.
+    // that one of them reaches its slot at the edge of the release. The
+    // sweep is made once from the ports of each lane, because each lane
+    // has its own path into the head's Doppler at that edge.
     csr_write(REG_SLOT_TIMEOUT, 32'(SWEEP_TIMEOUT));
-    csr_write(REG_CNT_LATE, 32'h0);
-    csr_write(REG_CNT_STALE, 32'h0);
-    csr_write(REG_CNT_TIMEOUT, 32'h0);
-    csr_write(REG_CNT_VECTORS, 32'h0);
     sweep_seq = start + 47;
-    chan    = env.random_below(48);
-    lone_id = env.lone_record(sweep_seq, 0, chan);
-    env.push_sample(0, lone_id, chan);
-    for (int n = 1; n < 4; n += 2) begin
-      full_id = env.new_record(sweep_seq + n, env.zero_table);
-      for (int p = 0; p < 4; p++) begin
-        env.push_detection(p, full_id);
-      end
-    end
-    for (int step = 0; step <= SWEEP_STEPS; step++) begin
-      wait_vectors(total + 2 * step + 2, 1000);
-      if (step > 0) begin
-        release_at[step - 1] = env.first_beat_cycles[total + 2 * step] - reference;
-        counted[step - 1]    = (env.either_counted > counted_before);
-        if (env.trace) begin
-          env.note($sformatf("sweep step %0d: sample %0d cycles after the reference, release after %0d, %s",
-                             step - 1, sent_at[step - 1], release_at[step - 1],
-                             counted[step - 1] ? "counted" : "late"));
-        end
-      end
-      if (step == SWEEP_STEPS) begin
-        break;
-      end
-      counted_before = env.either_counted;
-
-      // The next head's filler was sent a whole step ago, so both ports
-      // of every lane are idle when the swept sample arrives
-      reference = env.last_beat_cycle;
-      wait_ports_empty(200);
-      port      = step % 4;
-      sweep_seq = sweep_seq + 2;
-      chan      = env.random_below(48);
-      lone_id   = env.lone_record(sweep_seq, port, chan);
-      target    = reference + SWEEP_TIMEOUT + SWEEP_FIRST + step;
-      if (env.cycle >= target) begin
-        env.fail($sformatf("bench: sweep step %0d starts late", step));
-      end
-      while (env.cycle < target) begin
-        cycles(1);
-      end
-      env.push_sample(port, lone_id, chan);
-      wait_ports_empty(50);
-      sent_at[step] = env.rec_last[lone_id] - reference;
-
-      // The detection after the next head, so that the timer runs from its start
-      if (step + 1 < SWEEP_STEPS) begin
-        full_id = env.new_record(sweep_seq + 3, env.zero_table);
+    for (int lane = 0; lane < 2; lane++) begin
+      csr_write(REG_CNT_LATE, 32'h0);
+      csr_write(REG_CNT_STALE, 32'h0);
+      csr_write(REG_CNT_TIMEOUT, 32'h0);
+      csr_write(REG_CNT_VECTORS, 32'h0);
+      counted_start = env.either_counted;
+      late_start    = env.either_late;
+      chan    = env.random_below(48);
+      lone_id = env.lone_record(sweep_seq, lane, chan);
+      env.push_sample(lane, lone_id, chan);
+      for (int n = 1; n < 4; n += 2) begin
+        full_id = env.new_record(sweep_seq + n, env.zero_table);
         for (int p = 0; p < 4; p++) begin
           env.push_detection(p, full_id);
         end
       end
-    end
-    wait_vectors(total + 2 * SWEEP_STEPS + 2, 1000);
-    env.note($sformatf("swept heads: %0d counted, %0d late", env.either_counted, env.either_late));
+      for (int step = 0; step <= SWEEP_STEPS; step++) begin
+        wait_vectors(total + 2 * step + 2, 1000);
+        if (step > 0) begin
+          release_at[step - 1] = env.first_beat_cycles[total + 2 * step] - reference;
+          counted[step - 1]    = (env.either_counted > counted_before);
+          if (env.trace) begin
+            env.note($sformatf("lane %0d sweep step %0d: sample %0d cycles after the reference, release after %0d, %s",
+                               lane, step - 1, sent_at[step - 1], release_at[step - 1],
+                               counted[step - 1] ? "counted" : "late"));
+          end
+        end
+        if (step == SWEEP_STEPS) begin
+          break;
+        end
+        counted_before = env.either_counted;
 
-    // Every step one cycle later against a fixed release, and a single
-    // switch from counted to late. The last counted step is then the one
-    // whose sample was counted in the release edge itself.
-    switch_step = -1;
-    for (int step = 0; step < SWEEP_STEPS; step++) begin
-      if (sent_at[step] != sent_at[0] + step) begin
-        env.fail($sformatf("bench: sweep step %0d sample sent %0d cycles after the reference", step,
-                           sent_at[step]));
+        // The next head's filler was sent a whole step ago, so both ports
+        // of every lane are idle when the swept sample arrives
+        reference = env.last_beat_cycle;
+        wait_ports_empty(200);
+        port      = 2 * (step % 2) + lane;
+        sweep_seq = sweep_seq + 2;
+        chan      = env.random_below(48);
+        lone_id   = env.lone_record(sweep_seq, port, chan);
+        target    = reference + SWEEP_TIMEOUT + SWEEP_FIRST + step;
+        if (env.cycle >= target) begin
+          env.fail($sformatf("bench: lane %0d sweep step %0d starts late", lane, step));
+        end
+        while (env.cycle < target) begin
+          cycles(1);
+        end
+        env.push_sample(port, lone_id, chan);
+        wait_ports_empty(50);
+        sent_at[step] = env.rec_last[lone_id] - reference;
+
+        // The detection after the next head, so that the timer runs from its start
+        if (step + 1 < SWEEP_STEPS) begin
+          full_id = env.new_record(sweep_seq + 3, env.zero_table);
+          for (int p = 0; p < 4; p++) begin
+            env.push_detection(p, full_id);
+          end
+        end
       end
-      if (release_at[step] != release_at[0]) begin
-        env.fail($sformatf("bench: sweep step %0d released %0d cycles after the reference, step 0 %0d",
-                           step, release_at[step], release_at[0]));
+      wait_vectors(total + 2 * SWEEP_STEPS + 2, 1000);
+      env.note($sformatf("lane %0d swept heads: %0d counted, %0d late", lane, env.either_counted - counted_start,
+                         env.either_late - late_start));
+
+      // Every step one cycle later against a fixed release, and a single
+      // switch from counted to late. The last counted step is then the one
+      // whose sample was counted in the release edge itself.
+      switch_step = -1;
+      for (int step = 0; step < SWEEP_STEPS; step++) begin
+        if (sent_at[step] != sent_at[0] + step) begin
+          env.fail($sformatf("bench: lane %0d sweep step %0d sample sent %0d cycles after the reference", lane,
+                             step, sent_at[step]));
+        end
+        if (release_at[step] != release_at[0]) begin
+          env.fail($sformatf("bench: lane %0d sweep step %0d released %0d cycles after the reference, step 0 %0d",
+                             lane, step, release_at[step], release_at[0]));
+        end
+        if (step > 0 && counted[step] && !counted[step - 1]) begin
+          env.fail($sformatf("lane %0d sweep step %0d counted after a late step", lane, step));
+        end
+        if (step > 0 && !counted[step] && counted[step - 1]) begin
+          switch_step = step - 1;
+        end
       end
-      if (step > 0 && counted[step] && !counted[step - 1]) begin
-        env.fail($sformatf("sweep step %0d counted after a late step", step));
+      if (switch_step < 0) begin
+        env.fail($sformatf("bench: the sweep did not cross the release edge on lane %0d", lane));
+      end else begin
+        env.note($sformatf("lane %0d release edge: step %0d, port %0d, sample sent after %0d cycles, first beat after %0d",
+                           lane, switch_step, 2 * (switch_step % 2) + lane, sent_at[switch_step],
+                           release_at[switch_step]));
       end
-      if (step > 0 && !counted[step] && counted[step - 1]) begin
-        switch_step = step - 1;
+      csr_read(REG_CNT_LATE, late_count);
+      csr_read(REG_CNT_STALE, stale_count);
+      if (late_count + stale_count != 32'(env.either_late - late_start)) begin
+        env.fail($sformatf("CNT_LATE %0d and CNT_STALE %0d for %0d late head samples on lane %0d", late_count,
+                           stale_count, env.either_late - late_start, lane));
       end
+      check_counters(0, -1, -1, 0, 0, SWEEP_STEPS + 1, 2 * SWEEP_STEPS + 2);
+      total     = total + 2 * SWEEP_STEPS + 2;
+      sweep_seq = sweep_seq + 2;
     end
-    if (switch_step < 0) begin
-      env.fail("bench: the sweep did not cross the release edge");
-    end else begin
-      env.note($sformatf("release edge: step %0d, sample sent %0d cycles after the reference, first beat after %0d",
-                         switch_step, sent_at[switch_step], release_at[switch_step]));
-    end
-    csr_read(REG_CNT_LATE, late_count);
-    csr_read(REG_CNT_STALE, stale_count);
-    if (late_count + stale_count != 32'(env.either_late)) begin
-      env.fail($sformatf("CNT_LATE %0d and CNT_STALE %0d for %0d late head samples", late_count,
-                         stale_count, env.either_late));
-    end
-    check_counters(0, -1, -1, 0, 0, SWEEP_STEPS + 1, 2 * SWEEP_STEPS + 2);
     finish_run();
   endtask
 
@@ -1405,12 +1467,139 @@ module vaa_tb;
   // Run: rst_n alone during traffic
   // ==========================================================================
 
+  function automatic logic [31:0] reset_value(logic [7:0] address);
+    case (address)
+      REG_SLOT_TIMEOUT:  return 32'h4000;
+      REG_REF_COUNT:     return 32'h8;
+      REG_FRAME_TIMEOUT: return 32'h1_0000;
+      default:           return 32'h0;
+    endcase
+  endfunction
+
+  // A setting value other than the reset value and other than avoid
+  function automatic logic [31:0] setting_value(logic [7:0] address, logic [31:0] avoid);
+    logic [31:0] mask;
+    logic [31:0] value;
+    case (address)
+      REG_SLOT_TIMEOUT, REG_FRAME_TIMEOUT:        mask = 32'hF_FFFF;
+      REG_REF_COUNT, REG_START_SEQ, REG_CAL_ADDR: mask = 32'hFF;
+      default:                                    mask = 32'hFFF;
+    endcase
+    do begin
+      value = env.random_word() & mask;
+    end while (value == reset_value(address) || value == avoid);
+    return value;
+  endfunction
+
+  // Starts an access and asserts rst_n offset ns after the cfg_clk edge that
+  // follows the sampling edge by the given number of cycles. A pulse of 0
+  // leaves rst_n low for the caller to release.
+  task automatic cut_access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                            input int edges, input real offset, input real pulse,
+                            output logic [31:0] read_data, output bit error);
+    cfg_edge_clear_of_clk(cfg_period * real'(edges + 1) + offset);
+    #1;
+    csr_end_time = $realtime;
+    fork
+      csr_access(write, address, data, read_data, error);
+      begin
+        repeat (edges + 1) @(posedge cfg_clk);
+        #(offset);
+        enter_clk_reset();
+        if (pulse > 0.0) begin
+          #(pulse);
+          release_clk_reset();
+        end
+      end
+    join
+  endtask
+
+  // One access cut by rst_n, then the checks once the port serves again
+  task automatic cut_case(input bit write, input logic [7:0] address, input int edges, input real offset,
+                          input real pulse, output bit unanswered, output bit normal_end);
+    int          word;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] read_data;
+    logic [31:0] value;
+    bit          error;
+    string       label;
+
+    label = $sformatf("%s of %h cut %0d cycles and %0.1f ns after sampling, %s", write ? "write" : "read",
+                      address, edges, offset,
+                      (pulse > 0.0) ? $sformatf("rst_n pulse of %0.1f ns", pulse) : "rst_n held");
+
+    // Value before the reset and value written
+    if (address == REG_CAL_DATA) begin
+      word = 64 * env.random_below(4) + 1 + env.random_below(47);
+      csr_write(REG_CAL_ADDR, 32'(word));
+      old_value = env.cal_image[word];
+      new_value = ~old_value;
+    end else begin
+      old_value = setting_value(address, '0);
+      csr_write(address, old_value);
+      new_value = setting_value(address, old_value);
+    end
+
+    // The port raises the request one edge after sampling it, and the clk
+    // side answers no sooner than two clk cycles later (four for CAL_DATA).
+    unanswered = real'(edges) * cfg_period + offset
+                 < cfg_period + period_ns * ((address == REG_CAL_DATA) ? 4.0 : 2.0);
+
+    cut_access(write, address, new_value, edges, offset, pulse, read_data, error);
+    normal_end = !error;
+    if (!error && unanswered) begin
+      env.fail($sformatf("%s: no csr_err although the clk side had not answered", label));
+    end else if (!error && !write && read_data != old_value) begin
+      env.fail($sformatf("%s: read %h, not the value %h from before the reset", label, read_data, old_value));
+    end
+    if (pulse == 0.0) begin
+      release_clk_reset();
+    end
+    cfg_cycles(4);
+
+    // No effect once the port serves again
+    if (address == REG_CAL_DATA) begin
+      csr_read(REG_CAL_ADDR, value);
+      if (value != 32'h0) begin
+        env.fail($sformatf("%s: CAL_ADDR %h after release", label, value));
+      end
+      csr_write(REG_CAL_ADDR, 32'h0);
+      csr_read(REG_CAL_DATA, value);
+      if (value != env.cal_image[0]) begin
+        env.fail($sformatf("%s: word 0 changed from %h to %h", label, env.cal_image[0], value));
+        env.cal_image[0] = value;
+      end
+      csr_write(REG_CAL_ADDR, 32'(word));
+      csr_read(REG_CAL_DATA, value);
+      if (value != old_value && !(write && value == new_value)) begin
+        env.fail($sformatf("%s: word %h holds %h, written %h over %h", label, word, value, new_value, old_value));
+      end
+      env.cal_image[word] = value;
+    end else begin
+      csr_read(address, value);
+      if (value != reset_value(address)) begin
+        env.fail($sformatf("%s: %h after release, reset value %h", label, value, reset_value(address)));
+      end
+    end
+  endtask
+
   task automatic run_reset();
     int          ids[$];
     int          start;
     logic [31:0] data;
     bit          error;
     int          check_words[$];
+    real         cut_offsets[6] = '{0.1, 1.0, 6.0, 12.5, 19.0, 24.9};
+    real         cut_pulses[2]  = '{0.0, 10.0};
+    logic [7:0]  cut_targets[6] = '{REG_SLOT_TIMEOUT, REG_REF_COUNT, REG_FRAME_TIMEOUT, REG_START_SEQ,
+                                    REG_CAL_ADDR, REG_MOTION_STEP0};
+    logic [7:0]  target;
+    bit          unanswered;
+    bit          normal_end;
+    int          cuts;
+    int          early_cuts;
+    int          normal_ends;
     power_on();
     load_calibration();
     load_steps();
@@ -1462,16 +1651,75 @@ module vaa_tb;
     join
     csr_expect(REG_START_SEQ, 32'h0);
     cycles(10);
-    assert_clk_reset();
-    cycles(5);
 
-    // First access sampled after the register port's own view of the clk
-    // reset releases, on the second cfg_clk edge after rst_n rises
-    @(posedge cfg_clk);
-    #3;
-    release_clk_reset();
-    repeat (2) @(posedge cfg_clk);
-    #1;
+    // Accesses cut by rst_n at each point, on a setting and on CAL_DATA. The
+    // 10 ns pulse lets the clk domain leave reset before the port has seen it.
+    cuts        = 0;
+    early_cuts  = 0;
+    normal_ends = 0;
+    for (int edges = 0; edges < 4; edges++) begin
+      foreach (cut_offsets[n]) begin
+        for (int write = 0; write < 2; write++) begin
+          foreach (cut_pulses[p]) begin
+            target = cut_targets[env.random_below(6)];
+            if (target == REG_MOTION_STEP0) begin
+              target = target + 8'(env.random_below(16));
+            end
+            for (int side = 0; side < 2; side++) begin
+              cut_case(write != 0, (side == 0) ? target : REG_CAL_DATA, edges, cut_offsets[n], cut_pulses[p],
+                       unanswered, normal_end);
+              cuts++;
+              early_cuts  += unanswered;
+              normal_ends += normal_end;
+            end
+          end
+        end
+      end
+    end
+    env.note($sformatf("%0d cut accesses, %0d before the clk side could answer, %0d ended without csr_err",
+                       cuts, early_cuts, normal_ends));
+
+    // Accesses sampled at the fourth cfg_clk edge after rst_n rises. The
+    // releases fall at several points of the cfg_clk cycle.
+    assert_clk_reset();
+    cfg_cycles(3);
+    release_after_cfg_edge(22.0);
+    cfg_edges_since_release(3);
+    csr_end_time = $realtime;
+    csr_access(1'b1, REG_SLOT_TIMEOUT, 32'h777, data, error);
+    if (!error) begin
+      env.fail("write sampled at the fourth cfg_clk edge after rst_n rose ended without csr_err");
+    end
+    csr_expect(REG_SLOT_TIMEOUT, 32'h4000);
+
+    assert_clk_reset();
+    cfg_cycles(3);
+    release_after_cfg_edge(3.0);
+    cfg_edges_since_release(3);
+    csr_end_time = $realtime;
+    csr_access(1'b0, REG_CAL_DATA, '0, data, error);
+    if (!error) begin
+      env.fail("read sampled at the fourth cfg_clk edge after rst_n rose ended without csr_err");
+    end
+    csr_expect(REG_CAL_ADDR, 32'h0);
+
+    // Served from the fifth edge on
+    assert_clk_reset();
+    cfg_cycles(3);
+    release_after_cfg_edge(12.5);
+    cfg_edges_since_release(4);
+    csr_end_time = $realtime;
+    csr_access(1'b1, REG_SLOT_TIMEOUT, 32'h777, data, error);
+    if (error) begin
+      env.fail("write sampled at the fifth cfg_clk edge after rst_n rose ended with csr_err");
+    end
+    csr_expect(REG_SLOT_TIMEOUT, 32'h777);
+
+    // First access after release
+    assert_clk_reset();
+    cfg_cycles(3);
+    release_after_cfg_edge(3.0);
+    cfg_edges_since_release(4);
     csr_end_time = $realtime;
     csr_access(1'b0, REG_SLOT_TIMEOUT, '0, data, error);
     if (error || data != 32'h4000) begin
