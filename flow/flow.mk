@@ -56,7 +56,7 @@ views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/vaa_$(corner).lib) $(VIEWS_
 STAGE_SETTINGS = $(PNR_VERSION) threads=$(THREADS) trial=$(LAYOUT_TRIAL)
 STAGE_SCRIPTS  = $(BLOCK_SETUP) $(LAYOUT_TRIAL)
 
-$(LAYOUT_DIR)/1_floorplan.sha: FORCE
+$(LAYOUT_DIR)/1_floorplan.sha: $(LAYOUT_NETLIST) $(FROZEN_DEF) FORCE
 	$(call stamp,$(LAYOUT_NETLIST) $(LAYOUT_SDC) $(STAGE_SCRIPTS) $(FLOW_LIB)/floorplan.tcl \
 	  $(FLOW_LIB)/scan.tcl $(BLOCK_DIR)/floorplan.tcl $(BLOCK_DIR)/pdn.tcl $(BLOCK_DIR)/supplies.tcl \
 	  $(FROZEN_DEF) $(if $(FROZEN_DEF),$(FLOW_LIB)/freeze.tcl),$(STAGE_SETTINGS))

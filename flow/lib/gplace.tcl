@@ -13,6 +13,9 @@ set options [list -density $place_density -pad_left 1 -pad_right 1]
 if {$place_timing_driven} {
   lappend options -timing_driven
 }
+if {$place_routability_driven} {
+  lappend options -routability_driven {*}$place_routability_options
+}
 global_placement {*}$options
 
 # Chains by location, then placement again with the scan nets

@@ -132,6 +132,10 @@ set scan_enable_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 set place_density      0.60
 set place_timing_driven 1
+# Cells swell where global routes crowd, which spreads the mouths of the
+# column gaps
+set place_routability_driven 1
+set place_routability_options {}
 set port_buffer        sg13g2_buf_2
 set threads            4
 
