@@ -90,7 +90,8 @@ FINAL_RTL  = $(addprefix $(FINAL_SRC)/,$(RTL))
 FINAL_VARS = LAYOUT_DIR=build/layout_final BLOCK_DIR=flow/vaa_final FINAL_DIR=build/vaa_final \
              SYNTH_DIR=build/synth_final LAYOUT_NETLIST=build/synth_final/vaa.v \
              EQ_DIR=build/eqcheck_final FROZEN_DEF=build/vaa/frozen.def \
-             SIGNOFF_NAME=vaa_final UTILISATION=$(FINAL_UTILISATION) RTL="$(FINAL_RTL)"
+             SIGNOFF_NAME=vaa_final UTILISATION=$(FINAL_UTILISATION) RTL="$(FINAL_RTL)" \
+             BLOCK_BASE_FILES="$(wildcard flow/vaa/*.tcl)"
 FINAL_MAKE = $(MAKE) --no-print-directory $(FINAL_VARS)
 
 .PHONY: final-synth final-place final-layout final-signoff signoff

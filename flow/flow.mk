@@ -54,7 +54,7 @@ views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/vaa_$(corner).lib) $(VIEWS_
 # the stamp of the stage before it. The thread count is part of the settings,
 # since results differ with it.
 STAGE_SETTINGS = $(PNR_VERSION) threads=$(THREADS) trial=$(LAYOUT_TRIAL)
-STAGE_SCRIPTS  = $(BLOCK_SETUP) $(LAYOUT_TRIAL)
+STAGE_SCRIPTS  = $(BLOCK_SETUP) $(LAYOUT_TRIAL) $(BLOCK_BASE_FILES)
 
 $(LAYOUT_DIR)/1_floorplan.sha: $(LAYOUT_NETLIST) $(FROZEN_DEF) FORCE
 	$(call stamp,$(LAYOUT_NETLIST) $(LAYOUT_SDC) $(STAGE_SCRIPTS) $(FLOW_LIB)/floorplan.tcl \

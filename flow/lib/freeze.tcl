@@ -25,7 +25,7 @@ proc apply_frozen {path} {
   # Components
   regexp {\nCOMPONENTS \d+ ;(.*?)\nEND COMPONENTS} $text -> components
   set moved 0
-  foreach {- name master status x y orient} [regexp -all -inline \
+  foreach {- name master status x y orient} [regexp -all -inline -- \
       {- (\S+) (\S+) \+ (?:SOURCE \S+ \+ )?(PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)} $components] {
     set inst [[block] findInst [string map {\\ ""} $name]]
     if {$inst eq "NULL"} {
@@ -42,6 +42,7 @@ proc apply_frozen {path} {
       }
       $inst swapMaster $frozen_master
     }
+    $inst setPlacementStatus PLACED
     $inst setOrient [string map {N R0 S R180 FN MY FS MX} $orient]
     $inst setLocation 0 0
     set box [$inst getBBox]
@@ -53,11 +54,17 @@ proc apply_frozen {path} {
     incr moved
   }
 
-  # Pins, one shape each
+  # Signal pins, one shape each. Supply pins come with the grid.
   regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> pins
   set placed 0
-  foreach {- name layer dx0 dy0 dx1 dy1 x y} [regexp -all -inline \
-      {- (\S+) \+ NET \S+[^;]*?\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) N} $pins] {
+  foreach entry [split $pins ";"] {
+    if {![regexp {\S} $entry] || [regexp {USE (POWER|GROUND)} $entry]} {
+      continue
+    }
+    if {![regexp {^\s*- (\S+) \+ NET \S+.*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) N\s*$} \
+        $entry -> name layer dx0 dy0 dx1 dy1 x y]} {
+      error "frozen DEF pin entry not read: [string trim $entry]"
+    }
     set bterm [[block] findBTerm $name]
     if {$bterm eq "NULL"} {
       error "frozen pin $name is not a port here"

@@ -11,12 +11,18 @@ source $::env(FLOW_LIB)/common.tcl
 load_libraries
 read_db $layout_dir/3_place.odb
 
+# Nothing is kept from later repair here
+foreach net [[block] getNets] {
+  $net setDoNotTouch 0
+}
+
 set kept 0
 foreach inst [[block] getInsts] {
   if {[[$inst getMaster] isBlock] || [regexp -- $frozen_cells [plain_name $inst]]} {
     incr kept
     continue
   }
+  $inst setDoNotTouch 0
   odb::dbInst_destroy $inst
 }
 
