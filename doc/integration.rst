@@ -37,10 +37,14 @@ measured from the mean arrival of the clock at the block's registers.
 2 Resets and start-up
 =====================
 
-Both resets are active low and may be asserted at any time without regard to
-either clock. Each is synchronised inside the block and releases its domain on
-the second rising edge of its own clock after the port rises. The two resets
-need no order between them.
+Both resets are active low and may be asserted at any time and for any length
+without regard to either clock. Each is synchronised inside the block and
+releases its domain on the second rising edge of its own clock after the port
+rises. The register port sees the ``clk`` domain's reset through a further
+two-stage synchroniser on ``cfg_clk`` and serves the ``clk`` domain's
+registers from the fifth rising edge of ``cfg_clk`` after ``rst_n`` rises
+(*Virtual-array assembler: interface*, section 1.1). The two resets need no
+order between them.
 
 The ``clk`` domain is cleared at rising edges of ``clk``, so ``clk`` must run
 while ``rst_n`` is asserted and when it is released. ``ingN_tready`` and
@@ -60,8 +64,9 @@ followpins, horizontal Metal5 straps and the TopMetal1 straps, and its signals
 use Metal1 to Metal5 only. TopMetal2 is free above the whole block for the
 chip's own grid and wiring.
 
-The block is fed only where the chip's TopMetal2 straps cross its TopMetal1
-pins. Its static IR drop was planned for one VDD and one VSS strap every
+The chip must feed the block from TopMetal2 only, through vias onto the
+block's TopMetal1 pins. The block is fed only where the chip's TopMetal2
+straps cross its TopMetal1 pins. Its static IR drop was planned for one VDD and one VSS strap every
 150 um, running west to east across the block, with a via at every
 crossing. The drop is computed with exactly those crossings as sources and must
 stay within 3 % of the supply on each rail. A chip grid with a wider pitch, or
@@ -154,22 +159,51 @@ sent whole. Calibration and motion steps can be reloaded only while ``IDLE`` is
 7 Hand-off views
 ================
 
-Make builds the views below for each revision, the base level ``vaa`` and the
-final level ``vaa_final``, from the committed sources.
+Make builds the views below for each revision from the committed sources,
+the base level ``vaa`` in ``build/vaa/views`` and the final level
+``vaa_final`` in ``build/vaa_final/views``. No view is committed. Every view
+comes from the routed database of its revision's final stage.
 
 .. table:: Hand-off views
 
-   ================  ==========================================================
-   View              Contents
-   ================  ==========================================================
-   GDS               the block's layout with the SRAM macros merged in
-   netlist           gate-level Verilog of the routed block, with scan chains
-   LEF abstract      outline, pins on their edges, obstructions of Metal1 to
-                     Metal5, TopMetal1 supply pins
-   Liberty           timing of the block at its ports, slow and fast corners
-   SPEF              parasitics of the routed block
-   SDC               the block's functional and shift constraints
-   ================  ==========================================================
+   ============================  ====================================================
+   File                          Contents and how it is made
+   ============================  ====================================================
+   ``vaa.gds``                   the block's layout with the cell and SRAM layouts
+                                 merged in by KLayout from the routed DEF
+   ``vaa.v``                     gate-level Verilog of the routed block, with the
+                                 scan chains, fill cells left out
+   ``vaa.lef``                   abstract: outline, pins on their edges, obstructions
+                                 of Metal1 to Metal5, TopMetal1 supply pins
+   ``vaa_slow.lib``,             timing of the block at its ports, one corner a
+   ``vaa_typ.lib``,              session, each from that corner's cell views and
+   ``vaa_fast.lib``              parasitics, timed from an SDC without driving cells
+   ``vaa_slow.spef``,            parasitics extracted with the kit's extraction rules
+   ``vaa_typ.spef``,             of the corner: maximum RC at slow, nominal at
+   ``vaa_fast.spef``             typical, minimum RC at fast
+   ``vaa_func.sdc``,             the block's constraints of the functional and shift
+   ``vaa_shift.sdc``             modes
+   ``timing_MODE_CORNER.rpt``    worst and total setup and hold slack and the worst
+                                 paths of each mode (func, shift) at each corner
+                                 (slow, typ, fast), on that corner's parasitics
+   ``ir.rpt``                    static drop of VDD and VSS at the typical corner,
+                                 fed by a 150 um grid of sources, the pitch of the
+                                 chip's straps
+   ``vaa_pins.txt``              pin order: every pin with its edge, its order along
+                                 the edge, its layer and its position
+   ============================  ====================================================
+
+The IR report of the views approximates the feed by a regular grid. The
+sign-off IR check, which gives the figures of the README, uses the exact
+crossings of section 3.
+
+The two revisions have the same pins, pin order, outline, macro placement
+and feedthrough registers, so the chip takes either abstract in the same
+place. The final revision differs only in its registers, as listed in
+*Virtual-array assembler: interface*, section 7: ``ID`` reads 0x5641_4102,
+``REF_COUNT`` counts references per receiver, and ``DRIFT_RX0`` to
+``DRIFT_RX15`` at 0x30 to 0x3F return the 16 entries of the current drift
+table.
 
 8 Known limits
 ==============
