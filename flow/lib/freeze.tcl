@@ -48,9 +48,6 @@ proc apply_frozen {path} {
     set box [$inst getBBox]
     $inst setLocation [expr {$x - [$box xMin]}] [expr {$y - [$box yMin]}]
     $inst setPlacementStatus FIRM
-    if {![[$inst getMaster] isBlock]} {
-      $inst setDoNotTouch 1
-    }
     incr moved
   }
 

@@ -13,12 +13,18 @@ timing_summary "before repair"
 # Every port that switches gets a buffer of its own, both directions named.
 # Inputs held by case analysis are skipped, so scan_mode is buffered by hand.
 buffer_ports -inputs -outputs
+insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects [get_ports scan_mode]] \
+  -buffer_name scan_mode_buffer -net_name scan_mode_buffered
 
 # Repeaters that the floorplan places by hand
 source $::env(BLOCK_DIR)/repeaters.tcl
 
-insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects [get_ports scan_mode]] \
-  -buffer_name scan_mode_buffer -net_name scan_mode_buffered
+# Frozen cells that a base revision placed keep its sizes too
+foreach inst [insts_matching $frozen_cells] {
+  if {[$inst getPlacementStatus] eq "FIRM"} {
+    $inst setDoNotTouch 1
+  }
+}
 
 repair_design
 detailed_placement
