@@ -50,8 +50,10 @@ proc route_time_limit_options {seconds} {
 # ----------------------------------------------------------------------------
 
 # Rounds are judged by skew alone. The skew limit given is the tree's aim;
-# a round that does not lower skew is undone.
-proc even_out_clock_tree {max_skew route_options extract_options} {
-  repair_clock_tree -max_skew $max_skew -judge_by skew -rounds 3 \
+# a round that does not lower skew is undone. With more rounds, rounds that
+# are made again do not count.
+proc even_out_clock_tree {max_skew rounds route_options extract_options} {
+  set more [expr {$rounds > 3 ? "-more_rounds" : ""}]
+  repair_clock_tree -max_skew $max_skew -judge_by skew -rounds $rounds {*}$more \
     -route_args $route_options -extract_args [concat [extraction_options] $extract_options]
 }
