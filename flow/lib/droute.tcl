@@ -21,7 +21,11 @@ if {[info exists ::env(ROUTE_TIME_LIMIT)]} {
 detailed_route {*}$options
 
 # The routed clock wires spread the register arrivals, so the tree is evened
-# out on the extracted routes and rerouted where it changed
-even_out_clock_tree $cts_max_skew $options [list -ext_model_file $platform_dir/rcx_patterns.rules]
+# out on the extracted routes and rerouted where it changed. A second pass
+# from that tree, with a tighter limit and more rounds, takes the last few
+# early and late leaves.
+set rc_rules [list -ext_model_file $platform_dir/rcx_patterns.rules]
+even_out_clock_tree $cts_max_skew 3 $options $rc_rules
+even_out_clock_tree $clock_routed_skew 5 $options $rc_rules
 
 save_stage 6_route

@@ -152,6 +152,7 @@ set cts_cluster_diameter 100.0
 # Register skew aim of 2 % of the period (0.17 ns), of which the limit
 # given to the tree builder keeps some back for routing
 set cts_max_skew         0.12
+set clock_routed_skew    0.10
 
 # Delay cells that align the cfg_clk tree with clk, and the delay of one
 set cts_delay_cell       sg13g2_dlygate4sd3_1
