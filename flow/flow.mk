@@ -167,7 +167,23 @@ $(FINAL_DIR)/final.gds: $(FINAL_DIR)/final.def scripts/gds_merge.py
 $(LAYOUT_DIR)/views.sdc: $(LAYOUT_SDC)
 	grep -v set_driving_cell $< > $@
 
-$(VIEWS_DIR)/vaa_%.lib: $(LAYOUT_DIR)/7_final.odb $(LAYOUT_DIR)/views.sdc $(BLOCK_SETUP) $(FLOW_LIB)/views.tcl
+# Parasitics by corner: the nominal extraction scaled by the mean ratio of
+# the kit's maximum and minimum extraction rules to its nominal ones
+# (resistance 1.206 and 0.794, capacitance 1.189 and 0.811). Those rule
+# files themselves put the routed block 8 to 10 ns off its nominal timing
+# in the extractor, even the nominal one, so they are not used directly.
+RC_SCALE_slow := --res 1.206 --cap 1.189
+RC_SCALE_typ  := --res 1.0 --cap 1.0
+RC_SCALE_fast := --res 0.794 --cap 0.811
+
+$(VIEWS_DIR)/vaa_nominal.spef: $(LAYOUT_DIR)/7_final.odb $(BLOCK_SETUP) $(FLOW_LIB)/extract.tcl
+	mkdir -p $(VIEWS_DIR)
+	$(LAYOUT_ENV) SPEF_FILE=$@ $(PNR) $(FLOW_LIB)/extract.tcl > $(LAYOUT_DIR)/extract.log 2>&1
+
+$(VIEWS_DIR)/vaa_%.spef: $(VIEWS_DIR)/vaa_nominal.spef scripts/scale_spef.py
+	$(PYTHON) scripts/scale_spef.py $(RC_SCALE_$*) $< $@
+
+$(VIEWS_DIR)/vaa_%.lib: $(VIEWS_DIR)/vaa_%.spef $(LAYOUT_DIR)/views.sdc $(BLOCK_SETUP) $(FLOW_LIB)/views.tcl
 	mkdir -p $(VIEWS_DIR)
 	$(LAYOUT_ENV) VAA_SCAN_FREE=0 VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(LAYOUT_DIR)/views.sdc \
 	  $(PNR) $(FLOW_LIB)/views.tcl > $(LAYOUT_DIR)/views_$*.log 2>&1

@@ -2,6 +2,9 @@
 # timing_views.tcl : setup and hold reports of one mode and corner
 # ============================================================================
 
+# The mode's own SDC with its derates, on the corner's parasitics, read as
+# the tables and the SDC give them
+
 source $::env(FLOW_LIB)/common.tcl
 
 set corner $::env(VIEW_CORNER)
@@ -15,6 +18,7 @@ read_db $layout_dir/7_final.odb
 set ::clock_tree_built 1
 read_sdc constraints/vaa_$mode.sdc
 set_propagated_clock [all_clocks]
+aim_timing_off
 read_spef $views_dir/vaa_$corner.spef
 
 set report $views_dir/timing_${mode}_$corner.rpt

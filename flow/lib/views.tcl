@@ -24,9 +24,7 @@ source $platform_dir/setRC.tcl
 aim_timing_off
 set_propagated_clock [all_clocks]
 
-# Wires at the corner's own extremes: maximum RC at slow, minimum at fast
-extract_parasitics -ext_model_file [dict get $corner_rc_rules $corner]
-write_spef $views_dir/vaa_$corner.spef
+# Parasitics of the corner's own RC, scaled from the nominal extraction
 read_spef $views_dir/vaa_$corner.spef
 
 write_timing_model -library_name vaa_$corner -cell_name vaa $views_dir/vaa_$corner.lib

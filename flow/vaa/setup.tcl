@@ -36,13 +36,6 @@ set fast_libs [list \
 set site_name    CoreSite
 set dont_use     {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp}
 
-# Extraction rules of the kit by corner
-set rc_rules_dir    $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
-set corner_rc_rules [dict create \
-  slow $rc_rules_dir/ihp-sg13g2.max.magic.rules \
-  typ  $rc_rules_dir/ihp-sg13g2.nom.magic.rules \
-  fast $rc_rules_dir/ihp-sg13g2.min.magic.rules]
-
 # ----------------------------------------------------------------------------
 # Size
 # ----------------------------------------------------------------------------

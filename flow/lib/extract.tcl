@@ -1,0 +1,10 @@
+# ============================================================================
+# extract.tcl : nominal parasitics of the final stage
+# ============================================================================
+
+source $::env(FLOW_LIB)/common.tcl
+
+load_libraries
+read_db $layout_dir/7_final.odb
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(SPEF_FILE)
