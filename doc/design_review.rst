@@ -166,18 +166,60 @@ register port.
          window, they could resolve                                                                Sign-off crossing check, in
          differently or go metastable.                                                             which the view is a
                                                                                                    synchroniser.
-   R19   With the view synchronised, an         serious   After its release the clk side serves   Bench reset run, with accesses
-         ``rst_n`` pulse of 10 ns just after an            a request only once it has seen the     cut by pulses of 10 ns at six
-         access was sampled let the clk side               request low for 10 cycles in a row.     offsets and four points of the
-         leave reset before the port's view                A request raised after a short pulse    access.
-         asserted. The clk side then performed             reaches it within 59 ns of its
-         the request that the port raised,                 release, and the first request after
-         while the port answered ``csr_err``.              a full release no sooner than 116 ns.
-         A settings write kept its value and a
+   R19   With the view synchronised, a 10 ns     serious   After its release the clk side serves   Bench reset run, with accesses
+         ``rst_n`` pulse just after an access              a request only once it has seen the     cut by pulses of 10 ns at six
+         was sampled let the clk side leave                request low for 10 cycles in a row.     offsets and four points of the
+         reset before the port's view asserted.            A request raised after a short pulse    access.
+         The clk side then performed the                   reaches it within 59 ns of its
+         request that the port raised, while               release, and the first request after
+         the port answered ``csr_err``. A                  a full release no sooner than 116 ns.
+         settings write kept its value and a
          calibration write landed on word 0.
    ====  ======================================  ========  ======================================  ==============================
 
-5 Status
+5 Review of the final revision
+==============================
+
+The final revision (per-receiver drift, *Virtual-array assembler: design
+specification*, section 11) was reviewed in the same way, from the
+requirements and the changed plan. The select at G+1 was found to fit beside
+the calibration read with several ns to spare, the head latency stays at 13
+cycles, and a receiver running ahead, a device lagging by a frame and a stop
+during the close held. The rows below are the cases that failed.
+
+.. table:: Review of the final revision
+
+   ====  ======================================  ========  ======================================  ==============================
+   Id    Failing case                            Severity  Fix                                     Covered by
+   ====  ======================================  ========  ======================================  ==============================
+   R20   One receiver one reference short held   serious   A frame also closes once every device   Directed run of the final RTL:
+         frame f open until ``FRAME_TIMEOUT``              is complete or holds a reference of a   entry 14 one reference short,
+         (65,536 cycles). Every port stalled on            later frame at its port, since ports    ports held 272 cycles instead
+         its first frame f+1 reference for                 deliver in order. The timeout stays     of 50,665, vector period 97
+         about 56,000 cycles, and the vector               for a device that sends nothing.        cycles instead of 583.
+         period rose from 96 to about 658
+         cycles.
+   R21   A frame of more than 128 detections     minor     Limit stated: a frame holds at most     Stated in *interface*, section
+         takes the previous table from its                 128 detections, in both revisions.      3.5.
+         129th detection on, without a flag.
+   R22   The close of 16 entries takes 289       minor     Close time stated, and a frame must     Stated in *interface*, section
+         cycles, so at full load the next                  hold at least 3 detections at full      7.
+         frame's references wait when a frame              load to keep the vector period.
+         holds 1 or 2 detections.
+   R23   The utilisation of 54 % did not         minor     Derived again from the synthesized      Final revision's layout and
+         follow from the plan's own figures.               and routed sizes of both revisions.     own utilisation check.
+   R24   Reading the 16 ``DRIFT_RX`` registers   minor     Limit stated: software reads the table  Stated in *interface*, section
+         can straddle a table switch.                      only while no frame closes, or reads    7.
+                                                           it twice and compares.
+   R25   A receiver without references keeps     minor     Rule stated. The entry keeps its        Stated in *interface*, section
+         entry 0, and ``PARTIAL`` does not say             previous value, 0 after ``RUN``.        7.
+         which receiver.
+   R26   A W1C clear of ``STATUS`` meeting a     minor     A set wins over a clear in the same     Stated in *interface*, section
+         set at a frame close had no defined               cycle.                                  6.
+         order.
+   ====  ======================================  ========  ======================================  ==============================
+
+6 Status
 ========
 
 The last column names the run or check that shows each fix. Every bench run

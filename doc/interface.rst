@@ -103,35 +103,35 @@ ends in ``_n``.
 
 .. table:: Port list
 
-   =====================  =====  =====  ==========  =========================================
-   Port                   Dir    Width  Clock       Function
-   =====================  =====  =====  ==========  =========================================
-   ``ingN_tvalid``        in     1      ``clk``     ingress N (N = 0 to 3), AXI4-Stream
+   =====================  =====  =====  ===========  =========================================
+   Port                   Dir    Width  Clock        Function
+   =====================  =====  =====  ===========  =========================================
+   ``ingN_tvalid``        in     1      ``clk``      ingress N (N = 0 to 3), AXI4-Stream
    ``ingN_tready``        out    1      ``clk``
-   ``ingN_tdata``         in     32     ``clk``     Q in bits 31:16, I in bits 15:0
-   ``ingN_tuser``         in     24     ``clk``     table 2
-   ``egr_tvalid``         out    1      ``clk``     egress to the angle engine, AXI4-Stream
+   ``ingN_tdata``         in     32     ``clk``      Q in bits 31:16, I in bits 15:0
+   ``ingN_tuser``         in     24     ``clk``      table 2
+   ``egr_tvalid``         out    1      ``clk``      egress to the angle engine, AXI4-Stream
    ``egr_tready``         in     1      ``clk``
-   ``egr_tdata``          out    128    ``clk``     device d in bits 32d+31:32d
-   ``egr_tlast``          out    1      ``clk``     last beat (beat 47) of a vector
-   ``egr_tuser``          out    18     ``clk``     {incomplete, seq[7:0], doppler[8:0]}
-   ``ftin_data``          in     144    ``clk``     feedthrough from the capture interface
-   ``ftout_data``         out    144    ``clk``     feedthrough to the DSP cluster
-   ``csr_req``            in     1      ``cfg_clk`` register port request
-   ``csr_we``             in     1      ``cfg_clk`` 1 for a write
-   ``csr_addr``           in     8      ``cfg_clk`` word address
+   ``egr_tdata``          out    128    ``clk``      device d in bits 32d+31:32d
+   ``egr_tlast``          out    1      ``clk``      last beat (beat 47) of a vector
+   ``egr_tuser``          out    18     ``clk``      {incomplete, seq[7:0], doppler[8:0]}
+   ``ftin_data``          in     144    ``clk``      feedthrough from the capture interface
+   ``ftout_data``         out    144    ``clk``      feedthrough to the DSP cluster
+   ``csr_req``            in     1      ``cfg_clk``  register port request
+   ``csr_we``             in     1      ``cfg_clk``  1 for a write
+   ``csr_addr``           in     8      ``cfg_clk``  word address
    ``csr_wdata``          in     32     ``cfg_clk``
-   ``csr_ack``            out    1      ``cfg_clk`` one-cycle acknowledge
-   ``csr_err``            out    1      ``cfg_clk`` valid with ``csr_ack``
-   ``csr_rdata``          out    32     ``cfg_clk`` valid with ``csr_ack``
-   ``scan_en``            in     1      shift       scan enable
-   ``scan_mode``          in     1      shift       test mode (clock gates on, reset bypass)
-   ``scan_in``            in     8      shift       chain inputs
-   ``scan_out``           out    8      shift       chain outputs (0 in the RTL)
-   ``clk``, ``rst_n``     in     1                  section 1
-   ``cfg_clk``            in     1                  section 1
-   ``cfg_rst_n``          in     1                  section 1
-   =====================  =====  =====  ==========  =========================================
+   ``csr_ack``            out    1      ``cfg_clk``  one-cycle acknowledge
+   ``csr_err``            out    1      ``cfg_clk``  valid with ``csr_ack``
+   ``csr_rdata``          out    32     ``cfg_clk``  valid with ``csr_ack``
+   ``scan_en``            in     1      shift        scan enable
+   ``scan_mode``          in     1      shift        test mode (clock gates on, reset bypass)
+   ``scan_in``            in     8      shift        chain inputs
+   ``scan_out``           out    8      shift        chain outputs (0 in the RTL)
+   ``clk``, ``rst_n``     in     1                   section 1
+   ``cfg_clk``            in     1                   section 1
+   ``cfg_rst_n``          in     1                   section 1
+   =====================  =====  =====  ===========  =========================================
 
 2.1 Ingress sample
 ------------------
@@ -368,7 +368,9 @@ frame with first-detection number s is accepted, and a frame has closed since
 the last change of tables, the table of that frame becomes current with S = s,
 and the current one becomes previous.
 The table computed from frame f therefore corrects the detections of frame
-f+1, from that frame's first detection on. A frame without detections carries
+f+1, from that frame's first detection on. A frame may hold at most 128
+detections, because a detection with (``seq`` - S) mod 256 of 128 or more
+takes the previous table. A frame without detections carries
 the same first-detection number as the next one, so its table is replaced
 correctly. After ``RUN`` is set both tables are zero and S = ``START_SEQ``.
 
@@ -438,32 +440,32 @@ while ``IDLE`` = 1 (section 2.3).
 
 .. table:: Register map
 
-   =======  ================  ======  =====  ================  =====================================
-   Address  Name              Access  Idle   Reset             Fields
-   =======  ================  ======  =====  ================  =====================================
-   0x00     ``ID``            RO      no     0x5641_4101       block code and revision
-   0x01     ``CTRL``          RW      no     0                 [0] ``RUN``
-   0x02     ``STATUS``        mixed   no     0x1               [0] ``IDLE`` (RO), [1] ``PARTIAL``
-                                                               (W1C), [2] ``KEPT`` (W1C)
-   0x03     ``START_SEQ``     RW      yes    0                 [7:0] first detection of a run
-   0x04     ``SLOT_TIMEOUT``  RW      no     0x0_4000          [19:0] cycles, 0 = off
-   0x05     ``REF_COUNT``     RW      yes    8                 [7:0] references per device and frame
-   0x06     ``FRAME_TIMEOUT`` RW      no     0x1_0000          [19:0] cycles, 0 = off
-   0x07     ``CAL_ADDR``      RW      no     0                 [7:0] calibration word address
-   0x08     ``CAL_DATA``      RW      yes    (memory)          [31:0] word at ``CAL_ADDR``
-   0x09     ``HEAD``          RO      no     0                 [7:0] oldest unreleased detection
-   0x10     ``CNT_BAD_CHAN``  WC      no     0                 [15:0] saturating counter
-   0x11     ``CNT_STALE``     WC      no     0                 [15:0]
-   0x12     ``CNT_LATE``      WC      no     0                 [15:0]
-   0x13     ``CNT_EXTRA``     WC      no     0                 [15:0]
-   0x14     ``CNT_REF_DROP``  WC      no     0                 [15:0]
-   0x15     ``CNT_TIMEOUT``   WC      no     0                 [15:0]
-   0x16     ``CNT_VECTORS``   WC      no     0                 [15:0]
-   0x18-1B  ``DRIFT0``-``3``  RO      no     0                 [11:0] current drift table
-   0x1C     ``DRIFT_START``   RO      no     0                 [7:0] S of the current table
-   0x20-2F  ``MOTION_STEP``   RW      yes    0                 [11:0] phase step of transmit slot
-                                                               0 to 15 per Doppler bin
-   =======  ================  ======  =====  ================  =====================================
+   =======  =================  ======  =====  ================  =====================================
+   Address  Name               Access  Idle   Reset             Fields
+   =======  =================  ======  =====  ================  =====================================
+   0x00     ``ID``             RO      no     0x5641_4101       block code and revision
+   0x01     ``CTRL``           RW      no     0                 [0] ``RUN``
+   0x02     ``STATUS``         mixed   no     0x1               [0] ``IDLE`` (RO), [1] ``PARTIAL``
+                                                                (W1C), [2] ``KEPT`` (W1C)
+   0x03     ``START_SEQ``      RW      yes    0                 [7:0] first detection of a run
+   0x04     ``SLOT_TIMEOUT``   RW      no     0x0_4000          [19:0] cycles, 0 = off
+   0x05     ``REF_COUNT``      RW      yes    8                 [7:0] references per device and frame
+   0x06     ``FRAME_TIMEOUT``  RW      no     0x1_0000          [19:0] cycles, 0 = off
+   0x07     ``CAL_ADDR``       RW      no     0                 [7:0] calibration word address
+   0x08     ``CAL_DATA``       RW      yes    (memory)          [31:0] word at ``CAL_ADDR``
+   0x09     ``HEAD``           RO      no     0                 [7:0] oldest unreleased detection
+   0x10     ``CNT_BAD_CHAN``   WC      no     0                 [15:0] saturating counter
+   0x11     ``CNT_STALE``      WC      no     0                 [15:0]
+   0x12     ``CNT_LATE``       WC      no     0                 [15:0]
+   0x13     ``CNT_EXTRA``      WC      no     0                 [15:0]
+   0x14     ``CNT_REF_DROP``   WC      no     0                 [15:0]
+   0x15     ``CNT_TIMEOUT``    WC      no     0                 [15:0]
+   0x16     ``CNT_VECTORS``    WC      no     0                 [15:0]
+   0x18-1B  ``DRIFT0``-``3``   RO      no     0                 [11:0] current drift table
+   0x1C     ``DRIFT_START``    RO      no     0                 [7:0] S of the current table
+   0x20-2F  ``MOTION_STEP``    RW      yes    0                 [11:0] phase step of transmit slot
+                                                                0 to 15 per Doppler bin
+   =======  =================  ======  =====  ================  =====================================
 
 A read or write of ``CAL_DATA`` accesses the word at ``CAL_ADDR`` and then
 increments ``CAL_ADDR`` (modulo 256). A write goes to every lane's copy in the
@@ -512,6 +514,10 @@ its outcome.
    register access and ``cfg_rst_n``                done whole or not at all (section 1.2)
    egress backpressure                              beats wait; the lanes and ingress go on until the
                                                     window is full
+   a ``STATUS`` bit cleared by a write and set by   the set wins, and the bit reads 1
+   a frame close, in one cycle
+   a write to a counter and an event that it        the write wins; the counter reads 0 and that
+   counts, in one cycle                             event is not counted
    ===============================================  ==================================================
 
 7 Final revision
@@ -520,7 +526,7 @@ its outcome.
 The final revision of the block (the level ``vaa_final``) tracks the LO drift
 of each receiver instead of each device. Its ports, clocks, resets, feedthrough
 and ingress and egress protocols are those of sections 1 to 4. Every rule of
-sections 1 to 6 that this section does not restate holds for it unchanged.
+sections 1 to 6 that this section does not change holds for it as well.
 
 7.1 Drift per receiver
 ----------------------
