@@ -2,9 +2,9 @@
 .. closure.rst : register skew and global-route overflow of the base
 .. ===========================================================================
 
-==================================================================
+=====================================================================
 Virtual-array assembler: closure record of register skew and overflow
-==================================================================
+=====================================================================
 
 The base layout K signed off, but its register skew on ``clk`` read 0.225 ns
 against the flow's aim of 0.170 ns (2 % of the period), and it entered
@@ -63,7 +63,21 @@ stage.
 
 Run R, with that step, the tree settings of attempt 1 and the floorplan
 changes of section 2, read 0.167 ns at the final stage, inside the aim. The
-router's own measure fell from 0.227 to 0.215 ns in that step.
+router's own measure fell from 0.227 to 0.215 ns in that step. The same step
+gave 0.156 ns on run S (routability-driven placement, section 2) but 0.173 ns
+on run S2, whose netlist differs from S only by the register file's fix of
+review row R19. The step therefore lands within about 0.01 ns of the aim, and
+its result moves by that much with small netlist changes.
+
+Attempt 3 first tried to slow the early leaves by hand in the repair stage:
+every leaf buffer driving a register more than 0.160 ns ahead of the latest
+one was made one size smaller (22 buffers on S2). The skew grew to 0.200 ns,
+because the smaller buffers unloaded their parents, so that the sibling
+leaves arrived earlier (the earliest register moved from 2.181 to 2.156 ns).
+That step was taken out. A second pass of the router's clock repair, from
+the tree of the first pass, with a limit of 0.10 ns and five rounds, took S2
+from 0.173 to 0.168 ns. In the flow, both passes run in the detailed-route
+stage. Run V, the current base, reads 0.168 ns.
 
 .. table:: Register arrival on clk by run, final stage, in ns
 
@@ -75,6 +89,11 @@ router's own measure fell from 0.227 to 0.215 ns in that step.
    M with clock repair, by skew            2.217  2.396  0.179
    M with clock repair, without timing     2.231  2.438  0.207
    R (attempt 2 in the flow)               2.094  2.260  0.167
+   S (R with routability placement)        n/a    n/a    0.156
+   S2 (S with the register file fix)       2.181  2.355  0.173
+   S2 with leaves made smaller             2.156  2.356  0.200
+   S2 with a second clock pass             2.197  2.366  0.168
+   V (both passes in the flow)             2.197  2.366  0.168
    ======================================  =====  =====  =====
 
 2 Global-route overflow
@@ -116,6 +135,13 @@ tall.
    T1    R, register file guided into the south band          6202    n/a     n/a
    T2    R, band 72, channels A and B 60                      763     945     1306
    T3    R, routability-driven global placement               624     392     519
+   T4    T3, placement density 0.50 in place of 0.60          803     1103    1725
+   T5    T3, routability judged on global routes              624     392     519
+   T6    T3, the router's layer adjustments in placement      820     769     1254
+   S2    T3 with the register file fix (RTL of R19)           n/a     416     542
+   T7    S2, side margins 115                                 n/a     906     1428
+   T8    S2, feedthrough regions 40 wide                      n/a     1302    2733
+   V     S2 with the second clock pass (the new base)         n/a     393     515
    ====  ===================================================  ======  ======  ======
 
 Run L widened the band at the south band's cost and put clock trunks on the
@@ -129,3 +155,31 @@ margins and channels and overflowed there. Guiding the register file to its
 pins in the south band (T1) sent its settings to both lanes across the block
 and overflowed everywhere. Routability-driven placement (T3) spread the cells
 of the gap mouths and gave the lowest figures.
+Lower placement density (T4), or the router's own layer adjustments given to
+the placer (T6), made it worse, and judging routability on global routes
+(T5) changed nothing. Narrower feedthrough regions (T8) and wider side
+margins (T7) overflowed in the margins and gaps.
+
+2.3 Result
+----------
+
+The base enters detailed routing with 393 gcell edges over their adjusted
+capacity by 515 tracks in all, against 1,161 edges and 2,202 tracks for the
+rebuild of ``d522009``. It is not free of overflow. What remains lies where
+the middle band meets column gap 1 (x = 700 to 1000) and at the west end of
+the band, where lane 0's stage 2, the register file and the bridge are
+placed, and vertically in gap 2 and the east margin around the feedthrough's
+second stage. Every trial that moved cells out of those places made another
+place overflow more. The detailed router finishes every run with no
+violation, and sign-off's routing and DRC checks pass. The final revision
+adds about 15 % to the standard-cell area in the same outline, and its
+global route overflows more (section 3 of the final revision's record).
+
+3 Not checked
+=============
+
+Each run was made once, with the thread count pinned, and the flow repeats
+exactly for equal inputs (runs T3 and S gave equal global-route figures).
+The spread between seeds of one setting was not measured. Trials X1 to T8
+were stopped after global route.
+
