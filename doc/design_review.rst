@@ -163,9 +163,9 @@ register port.
          registers. With an access in flight               gated by the view, because the clk      from the ``cfg_clk`` edge, and
          and ``rst_n`` falling inside a                    side serves a request only once it has  the first access after the
          ``cfg_clk`` edge's setup and hold                 seen it low since its reset.            clk domain leaves reset.
-         window, they could resolve                                                                Sign-off crossing check, in
-         differently or go metastable.                                                             which the view is a
-                                                                                                   synchroniser.
+         window, they could resolve                                                                Sign-off crossing check, which
+         differently or go metastable.                                                             finds ``rst_n`` reaching only
+                                                                                                   the reset synchronisers.
    R19   With the view synchronised, a 10 ns     serious   After its release the clk side serves   Bench reset run, with accesses
          ``rst_n`` pulse just after an access              a request only once it has seen the     cut by pulses of 10 ns at six
          was sampled let the clk side leave                request low for 10 cycles in a row.     offsets and four points of the

@@ -49,7 +49,7 @@ scheme = "reset"
 from   = ["rst_n"]
 to     = ["u_rst_clk.stage1", "u_rst_clk.stage2", "u_rst_clk_in_cfg.stage1", "u_rst_clk_in_cfg.stage2"]
 modes  = ["func"]
-reason = "outside pin, into the clk domain's synchroniser and the register port's view of it"
+reason = "outside pin, into the clk domain's synchroniser and the register port's view of it; the port's access logic reads that view only behind a synchroniser on cfg_clk, which lies inside the cfg_clk domain"
 
 [[crossing]]
 scheme = "reset"
@@ -57,13 +57,6 @@ from   = ["cfg_rst_n"]
 to     = ["u_rst_cfg.stage1", "u_rst_cfg.stage2"]
 modes  = ["func"]
 reason = "outside pin, into the cfg_clk domain's synchroniser"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["rst_n", "u_rst_clk_in_cfg.stage2"]
-to     = ["u_csr.u_bridge.u_alive_sync.stage1"]
-modes  = ["func"]
-reason = "the clk domain's reset as the register port sees it asserts with rst_n; the access logic reads it only behind this synchroniser"
 
 # Memories of the kit
 [[macro]]
