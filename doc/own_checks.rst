@@ -80,7 +80,9 @@ The targets and their sources are listed below.
    Pins            the pin order file agrees with the DEF in layer and
                    position, lists every port bit, numbers each edge in
                    order of position, and meets the edges, spans and order of
-                   *Virtual-array assembler: floorplan*, section 3
+                   *Virtual-array assembler: floorplan*, section 3; feedthrough
+                   bit k enters and leaves at one height, in bit order from
+                   the south, within 360 um
    Utilisation     standard-cell area of the layout (fill, decap and antenna
                    diodes excluded) over core area less macro area is 50 %
                    within 2 points (54 % for the final revision)
@@ -142,6 +144,8 @@ The bad cases were seen to fail as follows.
                                      bit 2
    ``targets_small.def`` with        ingress port 1 west of port 2, a pin moved
    ``targets_pins.txt``              in the DEF
+   ``targets_small.def`` with        ``ftin_data[1]`` south of bit 0, and
+   ``targets_pins_feedthrough.txt``  leaving 4.2 um above where it enters
    ``targets_clocks.rpt``            0.250 ns register skew, east feedthrough
                                      group missing
    ``targets_frozen_macro.def``      macro ``g_bank[10]`` 3.78 um off its place
@@ -186,8 +190,9 @@ Every other watched output was known and every access was acknowledged.
 The scan shift drives both clock ports from one clock, so it does not show
 which clock a chain's flip-flops are on. The four-state check watches only the
 outputs listed and runs one seed with no traffic at the ingress ports. The
-pin check takes the ``ftin_data`` and ``ftout_data`` span of 240 um without
-checking its centre on the middle band.
+pin check takes the ``ftin_data`` and ``ftout_data`` span of 360 um (the
+height of the feedthrough regions) without checking its centre on the middle
+band.
 
 The frozen check does not confirm that the frozen DEF itself contains 14
 macros and 288 registers, but prints the counts it compared. It compares the

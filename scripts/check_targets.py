@@ -28,6 +28,7 @@ INGRESS_ORDER = [0, 2, 1, 3]
 CENTRE_PORTS = ["clk", "rst_n", "scan_en", "scan_mode"]
 CENTRE_PITCH = 1.92
 STRIP_TOLERANCE = 12.0
+FT_PIN_SPAN = 360.0
 
 BUFFER = re.compile(r"^sg13g2_(buf_\d+|dlygate\w+)$")
 INVERTER = re.compile(r"^sg13g2_inv_\d+$")
@@ -462,11 +463,21 @@ def check_pins(pin_path, layout, netlist_path):
         if high_a >= low_b:
             failures.append(f"ingress port {port_b} is not east of port {port_a}")
 
-    # Feedthrough bits within one span on each side
+    # Feedthrough bit k at one height on both sides, bits in order from the
+    # south, all within the height of the feedthrough regions
+    heights = {}
     for port in ("ftin_data", "ftout_data"):
-        ys = [r["y"] for r in signals if r["pin"].startswith(port + "[")]
-        if ys and max(ys) - min(ys) > 240.0:
-            failures.append(f"{port} pins spread over {max(ys) - min(ys):.1f} um, more than 240")
+        bits = {int(r["pin"][len(port) + 1:-1]): r["y"] for r in signals if r["pin"].startswith(port + "[")}
+        heights[port] = bits
+        ys = [bits[bit] for bit in sorted(bits)]
+        if ys and max(ys) - min(ys) > FT_PIN_SPAN:
+            failures.append(f"{port} pins spread over {max(ys) - min(ys):.1f} um, more than {FT_PIN_SPAN:.0f}")
+        if any(b <= a for a, b in zip(ys, ys[1:])):
+            failures.append(f"{port} pins are not in bit order from the south")
+    for bit, y in sorted(heights["ftin_data"].items()):
+        other = heights["ftout_data"].get(bit)
+        if other is not None and abs(other - y) > 0.01:
+            failures.append(f"feedthrough bit {bit} enters at {y:.2f} um and leaves at {other:.2f} um")
     print(f"pins: {len(signals)} signal pins and {len(rows) - len(signals)} supply rows, core width {width:.2f} um")
     return failures
 
@@ -716,6 +727,10 @@ SELF_TESTS = [
      "ingress port 1 is not east of port 2"),
     ("pins", ["--def", "targets_small.def", "--pins", "targets_pins.txt", "--no-port-list"],
      "lies at"),
+    ("pins", ["--def", "targets_small.def", "--pins", "targets_pins_feedthrough.txt", "--no-port-list"],
+     "ftin_data pins are not in bit order from the south"),
+    ("pins", ["--def", "targets_small.def", "--pins", "targets_pins_feedthrough.txt", "--no-port-list"],
+     "feedthrough bit 1 enters at"),
     ("utilisation", ["--def", "targets_small.def", "--synth", "targets_feedthrough.v"], "utilisation"),
     ("clocks", ["--clocks", "targets_clocks.rpt"], "register skew"),
     ("clocks", ["--clocks", "targets_clocks.rpt"], "feedthrough_east: missing"),
