@@ -108,19 +108,24 @@ starts. The runs and their plusargs are listed below.
                                                                    gets its missing device after the vector (stale).
                                                                    Then 3400 idle cycles with ``HEAD`` unchanged and no
                                                                    vector, and one normal detection. ``CNT_LATE`` +
-                                                                   ``CNT_STALE`` = 96, ``CNT_TIMEOUT`` = 2. Then 17
-                                                                   empty heads (``SLOT_TIMEOUT`` = 64), each followed
-                                                                   by a complete detection, sent one step earlier, that
+                                                                   ``CNT_STALE`` = 96, ``CNT_TIMEOUT`` = 2. Then, with
+                                                                   ``SLOT_TIMEOUT`` = 64, one sweep is made from each
+                                                                   port in turn, so that both lanes reach the release
+                                                                   edge. A sweep has 17 empty heads, each followed by a
+                                                                   complete detection, sent one step earlier, that
                                                                    keeps the timer running. The head's one sample is
-                                                                   sent 46 to 61 cycles after the previous vector's
-                                                                   last beat, one cycle later in each of 16 steps. Each
-                                                                   head vector carries that sample's ``doppler`` on all
-                                                                   48 beats with the sample's word, or ``doppler`` 0
-                                                                   with the sample counted late or stale. The sample's
-                                                                   transfer must move by one cycle per step against a
-                                                                   fixed release, and the outcome must switch once from
-                                                                   counted to late. The last counted step is the one
-                                                                   whose sample is counted in the release edge.
+                                                                   sent from the sweep's port 46 to 61 cycles after the
+                                                                   previous vector's last beat, one cycle later in each
+                                                                   of 16 steps. Each head vector carries that sample's
+                                                                   ``doppler`` on all 48 beats with the sample's word,
+                                                                   or ``doppler`` 0 with the sample counted late or
+                                                                   stale. In every sweep the sample's transfer must
+                                                                   move by one cycle per step against a fixed release,
+                                                                   and the outcome must switch once from counted to
+                                                                   late. The last counted step is the one whose sample
+                                                                   is counted in the release edge. The counters are
+                                                                   cleared before each sweep and checked after it
+                                                                   (``CNT_TIMEOUT`` = 17, ``CNT_VECTORS`` = 34).
    ``+test=reset``             1.1, 2.4, 4; R4, R15, R17, R18      ``rst_n`` falls mid-cycle during traffic, with a
                                                                    register read in flight (ends with ``csr_err``).
                                                                    During reset ``ID`` reads normally and other
@@ -227,8 +232,8 @@ no include directories or data, and one plusargs entry for each row of table
 2 (``+test=workload`` first). The SRAMs are simulated with the PDK's
 functional Verilog models (``FUNCTIONAL`` defined). The clock-gate cell has no
 model in the PDK's Verilog, so scratch runs use a latch-based stand-in outside
-the repository. All ten runs together take under 2 seconds of simulation on
-the current RTL.
+the repository. All ten runs together take 1.4 to 2.1 s of simulation for one
+seed on the current RTL, well inside the 40 s of the sign-off bench check.
 
 The bench keeps its stimulus and checking code in a class and every read or
 write of a design port in module-level processes. Class methods that touch
@@ -249,21 +254,38 @@ for every seed at first. The reset run missed, as listed below.
    Run             Observation and outcome
    ==============  =============================================================
    ``reset``       The access sampled in the first ``cfg_clk`` cycle after the
-                   ``clk`` domain's synchroniser released ended with
-                   ``csr_err`` = 1. The interface had not said which
-                   synchroniser bounds the error window. It now states, in
-                   section 1.1, that the register port judges by its own
-                   synchroniser on ``cfg_clk``, which releases on the second
-                   ``cfg_clk`` edge after ``rst_n`` rises. The run samples its
-                   first access at the edge after that and passes. No access
-                   sampled between the two releases is checked.
+                   ``clk`` domain's synchroniser released ended with ``csr_err``
+                   = 1. The interface had not said which synchroniser bounds the
+                   error window. Its section 1.1 now states that the register
+                   port judges by its own view of the ``clk`` reset. Since the
+                   change of the register port in rows R18 and R19 of
+                   *Virtual-array assembler: design review*, that view is a
+                   synchroniser on ``cfg_clk`` and releases on the fourth
+                   ``cfg_clk`` edge after ``rst_n`` rises. An access sampled at
+                   that edge or earlier ends with ``csr_err`` = 1, and one
+                   sampled later is served. The run checks accesses sampled at
+                   the first and fourth edges, which fail without effect, and at
+                   the fifth edge, which is served.
    ==============  =============================================================
 
-With that change all ten runs pass (seed 1), with ``vector_cycles`` = 95.86
-and ``head_latency_cycles`` = 13. The sign-off bench check, run earlier from
-a scratch configuration on the nine passing runs, gave line coverage of
-99.68 % and branch coverage of 99.61 %. The mutant check is reported in
-section 4.1. Gate-level runs were not made.
+On the current RTL, with the register port change and the timeout run of
+section 4.1, all ten runs pass for seeds 1, 2 and 3, and every run gives a
+``head_latency_cycles`` of 13. The workload run's figures are listed below.
+
+.. table:: Figures of the workload run
+
+   ====  =================  =======================
+   Seed  ``vector_cycles``  ``head_latency_cycles``
+   ====  =================  =======================
+   1     95.86              13
+   2     95.91              13
+   3     95.49              13
+   ====  =================  =======================
+
+The sign-off bench check, run earlier from a scratch configuration on the
+nine passing runs, gave line coverage of 99.68 % and branch coverage of
+99.61 %. The mutant check is reported in section 4.1. Gate-level runs were
+not made.
 
 4.1 Runs added against surviving mutants
 ----------------------------------------
@@ -271,54 +293,91 @@ section 4.1. Gate-level runs were not made.
 The sign-off mutant check left four changes of the RTL that no run detected.
 The reset, timeout, duplicate and backpressure runs were extended as listed
 in table 2, and the sign-off front end (lock, design, bench, coverage and
-mutants) was run again on the extended bench. All ten runs pass on the RTL
-for seeds 1 to 3 and take 1.3 s together for one seed. The outcome for each
-change is given below.
+mutants) was run again on the extended bench. The outcome for each change is
+given below.
 
 .. table:: Mutants answered by the extended runs
 
-   ================================================  ==========  ======================
-   Change                                            Result      Run that catches it
-   ================================================  ==========  ======================
-   register port's view of the ``clk`` reset         caught      ``reset``
+   ================================================  ======================  ======================
+   Change                                            Result                  Run that catches it
+   ================================================  ======================  ======================
+   register port's view of the ``clk`` reset         caught                  ``reset``
    bypassed (``scan_mode`` stuck at 1)
-   49th sample counted in slot 4                     caught      ``duplicate``
-   bit 4 of bank 3's forwarded word stuck at 1       caught      ``backpressure``
-   Doppler of a sample counted at the release        survived    none
-   edge of an empty head lost
-   ================================================  ==========  ======================
+   49th sample counted in slot 4                     caught                  ``duplicate``
+   bit 4 of bank 3's forwarded word stuck at 1       caught                  ``backpressure``
+   Doppler of a sample counted at the release        caught in scratch runs  ``timeout``
+   edge of an empty head lost (lane 0's term)
+   ================================================  ======================  ======================
 
 The mutant check caught 29 of 30 drawn changes over all modules and 20 of 20
 in control logic, with five proved equivalent. Coverage was 99.94 % of lines
 and 99.68 % of branches. The branch taken only in shift mode
 (``scan_mode`` = 1 in the reset synchroniser) is not reached, as before.
 
-The timeout sweep now makes 16 steps. Because each head's filler detection
-is sent a whole step before the head's sample, both ports of every lane are
-idle when that sample is transferred. On seeds 1 to 3 the sample is
-transferred 48 to 63 cycles after the previous vector's last beat, exactly
-one cycle later in each step, and the head's first beat follows 66 cycles
-after that beat in every step. Steps 0 to 7 are counted and steps 8 to 15
-late, so the sample of step 7 (transferred after 55 cycles) is counted in the
-release edge. Its vector carries the incomplete flag, the sample's word and
-its ``doppler`` on all 48 beats. The bench reaches this edge only by
-inference from the ports. A scratch copy of the bench that printed the
-tracker's write and release signals showed that sample at the slot in the
-release cycle, nine cycles after its transfer. The earlier 64-step sweep
-reached the same edge at its step 13, so the sample did not skip the edge as
-was assumed before. A copy of the bench with the window moved eight cycles
-later fails with "the sweep did not cross the release edge", as intended.
+The timeout sweep makes 16 steps. Because each head's filler detection is
+sent a whole step before the head's sample, both ports of every lane are idle
+when that sample is transferred. On seeds 1 to 3 the sample is transferred 48
+to 63 cycles after the previous vector's last beat, exactly one cycle later in
+each step, and the head's first beat follows 66 cycles after that beat in
+every step. Steps 0 to 7 are counted and steps 8 to 15 late, so the sample of
+step 7 (transferred after 55 cycles) is counted in the release edge. Its
+vector carries the incomplete flag, the sample's word and its ``doppler`` on
+all 48 beats. The bench reaches this edge only by inference from the ports. A
+scratch copy of the bench that printed the tracker's write and release
+signals showed that sample at the slot in the release cycle, nine cycles
+after its transfer.
 
-The sign-off front end (lock, design, bench, coverage and mutants) was run
-again on this bench. It caught 29 of 30 drawn changes over all modules and
-20 of 20 in control logic, with four and one proved equivalent. Coverage was
-99.94 % of lines and 99.68 % of branches. The Doppler change still survives.
-Run with the changed design, the timeout run gives the same split, and the
-vector of step 7 shows the sample's ``doppler`` on all 48 beats, so in the
-simulation of the changed design the bypass term does not reach beat 0 at
-that edge. The cause was not found. It may lie in the order in which the
-gated slot clocks and the read-out register are evaluated in a zero-delay
-simulation, but this was not checked. The case remains unchecked.
+A second front-end run on the 16-step sweep gave the same figures, with four
+and one changes proved equivalent, and still left the Doppler change
+undetected. That change sticks only the term of lane 0 at 0, because the loop
+of the head Doppler bypass is unrolled in the netlist that the sign-off
+mutant check simulates. The sweep then sent step s from port s mod 4, so the
+sample counted in the release edge (step 7) came from port 3 on lane 1, whose
+term is kept, and beat 0 showed its ``doppler`` in both designs. The order of
+the gated slot clocks plays no part.
+
+A directed run shows the difference at the ports. With ``SLOT_TIMEOUT`` =
+32, ``START_SEQ`` = 0, ``RUN`` = 1 and ``egr_tready`` at 1, port 1 sends a
+sample of detection 1 (``doppler`` 0x0AB) at the first ``clk`` edge after the
+acknowledge of the ``CTRL`` write. Port 0 sends the only sample of detection
+0 (channel 5, ``doppler`` 0x155) 34 edges later, and it reaches its slot in
+the release edge. Beat 0 of vector 0 carries ``egr_tuser`` 0x00155 in the
+original design and 0x00000 in the changed one.
+
+The timeout run now makes the sweep once from each port in turn, each sweep
+with its own counter checks and its own check that the release edge was
+crossed. On the current RTL every sweep switches from counted to late after
+step 7 for seeds 1 to 3, so the release edge is reached twice from each lane.
+The run was also built with three scratch copies of the tracker, in which the
+term is stuck at 0 for lane 0 only, for lane 1 only and for both lanes. The
+earlier sweep, with step s from port s mod 4, was run on the same copies for
+comparison. Every seed from 1 to 3 gave the results below.
+
+.. table:: Timeout run against the head Doppler bypass
+
+   =========================  =========================  ==================================
+   Tracker                    Earlier sweep              Sweep from each port
+   =========================  =========================  ==================================
+   as designed                pass                       pass
+   lane 0's term stuck at 0   pass                       fail, ports 0 and 2 (96 mismatches)
+   lane 1's term stuck at 0   fail (48 mismatches)       fail, ports 1 and 3 (96 mismatches)
+   both terms stuck at 0      not run                    fail, all ports (192 mismatches)
+   =========================  =========================  ==================================
+
+A failing sweep gives 48 mismatches. Beat 0 of the head vector of step 7
+carries ``doppler`` 0, so the bench takes that sample as late and finds the
+release edge at step 6. Beats 1 to 47 then carry the sample's ``doppler``,
+and the counters show the sample as counted, not late. Lines from the report
+of the lane 0 copy (seed 1, with the bench's limit of 40 printed mismatches
+raised) are given below::
+
+   MISMATCH t=122888655 cycle=14441: vector 103 beat 1 tuser 0cff5 changed within the vector
+   NOTE t=134738575 cycle=15833: port 0 release edge: step 6, sample sent after 54 cycles, first beat after 66
+   MISMATCH t=135041600 cycle=15869: CNT_LATE 8 and CNT_STALE 0 for 9 late head samples from port 0
+
+A copy of the bench with the sweep moved eight cycles later fails with "the
+sweep from port N did not cross the release edge" for every port, as
+intended. The sign-off mutant check has not been run again on this bench.
 
 5 Limits
 ========
@@ -331,8 +390,194 @@ The following is not checked by the bench:
 * the 24-bit saturation of the drift sums, which 255 references of 16 bits
   cannot reach;
 * the first four cycles of the feedthrough and any behaviour in shift mode;
+* register accesses sampled at the second and third ``cfg_clk`` edges after
+  ``rst_n`` rises, which must end with ``csr_err`` = 1;
 * the words of channels that a vector with the incomplete flag did not
   receive, which the interface leaves undefined.
-* the ``doppler`` of beat 0 of a head vector whose first sample is counted
-  in the edge of its timeout release, where the changed design passes
-  (section 4.1).
+
+6 Final revision
+================
+
+The final revision (level ``vaa_final``) is verified by the base testbench and
+model with the changes of this section. The changes are a patch in ``eco/``
+that make applies after the RTL patch, so the base bench stays as it is. The
+bench is written from *Virtual-array assembler: interface*, section 7.
+
+6.1 Model and bench
+-------------------
+
+The model holds a drift table of 16 entries. A detection is corrected with
+entry 4 x device + (``chan`` mod 4), the table is formed relative to entry 0,
+and every entry is kept when entry 0 is incomplete. The bench sends
+``REF_COUNT`` references for each receiver of a device, with the receiver in
+``tuser[11:10]`` and the receivers in random order within each round. Each
+receiver gets its own LO phase in every frame, at least 64 units of 4096 from
+every other, so the 16 entries of a table differ and a sample corrected with
+another receiver's entry gives a wrong word. Each check of the drift registers
+reads ``DRIFT_RX0`` to ``DRIFT_RX15``, ``DRIFT0`` to ``DRIFT3`` (entries 0, 4,
+8 and 12) and ``DRIFT_START``.
+
+The interface gives 289 cycles for the computation of a complete table. The
+bench allows 600 cycles for it wherever a detection or a status read depends
+on it, and the ``rxahead`` run measures it once.
+
+The base runs were adapted only where the final revision differs, as listed
+below. Every other check of the base runs is unchanged.
+
+.. table:: Base runs adapted to the final revision
+
+   ===============  ===========================================================
+   Run              Change
+   ===============  ===========================================================
+   every run        ``ID`` expected as 0x5641_4102, and every drift register
+                    check reads the 16 entries as well
+   ``drift``        ``REF_COUNT`` = 4 references per receiver, 16 per device
+                    and frame. The fifth reference and the one with an old
+                    frame number are single references of a random receiver.
+                    The wait before frame 3 grows from 50 to 600 cycles, and
+                    the status reads after a frame timeout wait 1800 cycles
+                    from the frame's first reference instead of 700.
+   ``registers``    0x30 is now mapped, so 0x40 is read as unmapped in its
+                    place. Writes to ``DRIFT_RX0``, ``DRIFT_RX9`` and
+                    ``DRIFT_RX15`` must fail, and they read 0.
+   ===============  ===========================================================
+
+The counter and drift register checks loop over a bound held in a variable.
+The simulator's compiler then keeps one copy of the register access for each
+check instead of one for each register, which brought the generated model of
+the final bench back to the size of the base bench's and its build time with
+three threads from 23 to 10 minutes. The registers and the order in which
+they are read are the same.
+
+6.2 Runs added
+--------------
+
+The runs below were added to the final bench. Each uses ``REF_COUNT`` = 3 and
+``FRAME_TIMEOUT`` = 500 unless stated, and reads ``ID`` first.
+
+.. table:: Runs of the final revision
+
+   =====================  ================  ====================================================
+   Plusargs               Interface rules   What the run does and checks
+   =====================  ================  ====================================================
+   ``+test=rxdrift``      7.1, 7.3, 7.4     ``REF_COUNT`` of 2 to 4 by seed, ``FRAME_TIMEOUT``
+                                            = 4000. Seven frames of three detections, frames 3
+                                            and 6 with references only. Every vector of frames
+                                            1, 2, 4 and 5 checks each receiver's own entry. The
+                                            drift registers are read once frames 3 and 6 have
+                                            opened, and ``STATUS`` and ``CNT_REF_DROP`` are 0
+                                            at the end.
+   ``+test=rxkept``       7.1; R16          Receiver 0 of device 0 sends no references in frame
+                                            2. The frame closes by its timeout with ``STATUS`` =
+                                            ``KEPT`` alone, and once frame 3 has opened the 16
+                                            entries read back equal frame 1's, which frame 3's
+                                            vectors use. In frame 4 that receiver sends one reference
+                                            short and a random receiver above 0 none, which
+                                            gives ``KEPT`` and ``PARTIAL``, every entry kept.
+   ``+test=rxpartial``    7.1               A random receiver above 0 sends no references in
+                                            frame 2 (``PARTIAL`` alone, only its entry kept,
+                                            the other 15 new), and another is one short in
+                                            frame 4 (``PARTIAL``).
+   ``+test=rxahead``      7.1, 7.2; R20     In frame 1 one random receiver sends all its
+                                            references of frame 2 right after its own of frame
+                                            1, while the other three ports send their last
+                                            round of frame 1 200 cycles late. Frame 1 closes
+                                            complete, frame 2 must open within 600 cycles of
+                                            frame 1's last reference (the time is printed),
+                                            and frame 2's table includes the early references.
+                                            Then ``FRAME_TIMEOUT`` = 20000, and in frame 5 a
+                                            receiver's first reference of frame 6 comes before
+                                            the last frame 5 reference of another receiver
+                                            above 0 of the same device. Every other device is
+                                            complete, so frame 5 must close without that
+                                            receiver and the port must move on within 1200
+                                            cycles. ``PARTIAL`` is set, only that entry is
+                                            kept, and the held back reference is dropped
+                                            (``CNT_REF_DROP`` = 1). Frames 8 and 9 follow
+                                            exact.
+   ``+test=rxclear``      7.5               ``FRAME_TIMEOUT`` = 0. Frame 2 is left open with
+                                            every receiver one reference short, ``STATUS``
+                                            stays 0 for 1200 cycles, and ``RUN`` is cleared.
+                                            After the restart every entry reads 0 with
+                                            ``DRIFT_START`` = ``START_SEQ``, and frame 3,
+                                            numbered as frame 2, must form its table from its
+                                            own references only. The same follows with
+                                            ``rst_n`` asserted during frame 6 and frame 7
+                                            under its number.
+   =====================  ================  ====================================================
+
+The five runs add 0.7 s of simulation for one seed, and all 15 runs together
+take 2.3 to 2.5 s, well within the 40 s of the sign-off bench check.
+
+6.3 Results
+-----------
+
+All 15 runs were made on the final sources as make builds them, the base RTL,
+model and bench with the current patches, for seeds 1, 2 and 3, with the
+bench built by the simulator. Every run passed for every seed. The figures of
+the workload run are given below, and every run gave a
+``head_latency_cycles`` of 13. In the ``rxahead`` run frame 2 opened 292
+cycles after the transfer of frame 1's last reference for every seed, the 289
+cycles of the table and three more.
+
+.. table:: Figures of the final revision
+
+   ====  =================  =======================
+   Seed  ``vector_cycles``  ``head_latency_cycles``
+   ====  =================  =======================
+   1     95.86              13
+   2     95.91              13
+   3     95.49              13
+   ====  =================  =======================
+
+An earlier build of the final sources, made from a base RTL without the
+register file change of review row R19, failed the reset run for every seed.
+Accesses cut 0 cycles after sampling by an ``rst_n`` pulse of 10 ns took
+effect after the release: a setting held the written value instead of its
+reset value, ``CAL_ADDR`` read 1 after a ``CAL_DATA`` access, and a cut
+``CAL_DATA`` write overwrote calibration word 0. That is the case R19
+settles, and the run passes on the current sources.
+
+6.4 Check against a changed design
+----------------------------------
+
+Scratch copies of the final RTL were changed in the lane's drift select and
+run with the final bench for seeds 1 to 3. The ``rxahead`` run was also made
+on the earlier build of the final sources, whose estimator closed a frame
+only when complete or by its timeout.
+
+.. table:: Changed designs
+
+   ===================================  ====================================  ==============================
+   Change                               Runs that fail (every seed)           Check that fires
+   ===================================  ====================================  ==============================
+   receiver = (``chan`` div 4) mod 4    ``rxdrift``, ``rxkept``,              egress data, first at beat 1
+                                        ``rxpartial``, ``rxahead``,           of the first vector corrected
+                                        ``rxclear``, ``drift``                by a table that is not zero
+   entries 1 and 2 swapped              the same six                          egress data, device 0 at beats
+                                                                              1 and 2
+   close on completion or timeout only  ``rxahead`` (earlier build)           "frame 5 still open 1200 cycles
+                                                                              after a port holds frame 6",
+                                                                              then vectors released
+                                                                              incomplete by the slot timeout
+   ===================================  ====================================  ==============================
+
+The workload and registers runs pass with both changes of the lane, because
+their tables are zero, and the register checks cannot see a change in the
+lanes.
+
+6.5 Limits
+----------
+
+The following is not checked for the final revision:
+
+* the time from a close to the table being formed, except once in the
+  ``rxahead`` run, since elsewhere the bench only allows 600 cycles;
+* the exact cycle at which a frame closes by its timeout;
+* a frame closed because several devices hold references of a later frame,
+  since the ``rxahead`` run has only one such device;
+* ``REF_COUNT`` above 8 per receiver;
+* ``STATUS.PARTIAL`` in the drift run's frame without device 0, which stays
+  masked as in the base run (the ``rxkept`` run checks it);
+* the sign-off bench, coverage and mutant checks, and gate-level runs, which
+  were not made on the final revision.

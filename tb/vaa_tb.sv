@@ -1356,11 +1356,11 @@ module vaa_tb;
     // Empty heads that time out while the next detection waits complete.
     // Each head's only sample is sent one cycle later than the last, so
     // that one of them reaches its slot at the edge of the release. The
-    // sweep is made once from the ports of each lane, because each lane
-    // has its own path into the head's Doppler at that edge.
+    // sweep is made from each port in turn, because each lane has its own
+    // path into the head's Doppler at that edge.
     csr_write(REG_SLOT_TIMEOUT, 32'(SWEEP_TIMEOUT));
     sweep_seq = start + 47;
-    for (int lane = 0; lane < 2; lane++) begin
+    for (port = 0; port < 4; port++) begin
       csr_write(REG_CNT_LATE, 32'h0);
       csr_write(REG_CNT_STALE, 32'h0);
       csr_write(REG_CNT_TIMEOUT, 32'h0);
@@ -1368,8 +1368,8 @@ module vaa_tb;
       counted_start = env.either_counted;
       late_start    = env.either_late;
       chan    = env.random_below(48);
-      lone_id = env.lone_record(sweep_seq, lane, chan);
-      env.push_sample(lane, lone_id, chan);
+      lone_id = env.lone_record(sweep_seq, port, chan);
+      env.push_sample(port, lone_id, chan);
       for (int n = 1; n < 4; n += 2) begin
         full_id = env.new_record(sweep_seq + n, env.zero_table);
         for (int p = 0; p < 4; p++) begin
@@ -1382,8 +1382,8 @@ module vaa_tb;
           release_at[step - 1] = env.first_beat_cycles[total + 2 * step] - reference;
           counted[step - 1]    = (env.either_counted > counted_before);
           if (env.trace) begin
-            env.note($sformatf("lane %0d sweep step %0d: sample %0d cycles after the reference, release after %0d, %s",
-                               lane, step - 1, sent_at[step - 1], release_at[step - 1],
+            env.note($sformatf("port %0d sweep step %0d: sample %0d cycles after the reference, release after %0d, %s",
+                               port, step - 1, sent_at[step - 1], release_at[step - 1],
                                counted[step - 1] ? "counted" : "late"));
           end
         end
@@ -1396,13 +1396,12 @@ module vaa_tb;
         // of every lane are idle when the swept sample arrives
         reference = env.last_beat_cycle;
         wait_ports_empty(200);
-        port      = 2 * (step % 2) + lane;
         sweep_seq = sweep_seq + 2;
         chan      = env.random_below(48);
         lone_id   = env.lone_record(sweep_seq, port, chan);
         target    = reference + SWEEP_TIMEOUT + SWEEP_FIRST + step;
         if (env.cycle >= target) begin
-          env.fail($sformatf("bench: lane %0d sweep step %0d starts late", lane, step));
+          env.fail($sformatf("bench: port %0d sweep step %0d starts late", port, step));
         end
         while (env.cycle < target) begin
           cycles(1);
@@ -1420,7 +1419,7 @@ module vaa_tb;
         end
       end
       wait_vectors(total + 2 * SWEEP_STEPS + 2, 1000);
-      env.note($sformatf("lane %0d swept heads: %0d counted, %0d late", lane, env.either_counted - counted_start,
+      env.note($sformatf("port %0d swept heads: %0d counted, %0d late", port, env.either_counted - counted_start,
                          env.either_late - late_start));
 
       // Every step one cycle later against a fixed release, and a single
@@ -1429,32 +1428,31 @@ module vaa_tb;
       switch_step = -1;
       for (int step = 0; step < SWEEP_STEPS; step++) begin
         if (sent_at[step] != sent_at[0] + step) begin
-          env.fail($sformatf("bench: lane %0d sweep step %0d sample sent %0d cycles after the reference", lane,
+          env.fail($sformatf("bench: port %0d sweep step %0d sample sent %0d cycles after the reference", port,
                              step, sent_at[step]));
         end
         if (release_at[step] != release_at[0]) begin
-          env.fail($sformatf("bench: lane %0d sweep step %0d released %0d cycles after the reference, step 0 %0d",
-                             lane, step, release_at[step], release_at[0]));
+          env.fail($sformatf("bench: port %0d sweep step %0d released %0d cycles after the reference, step 0 %0d",
+                             port, step, release_at[step], release_at[0]));
         end
         if (step > 0 && counted[step] && !counted[step - 1]) begin
-          env.fail($sformatf("lane %0d sweep step %0d counted after a late step", lane, step));
+          env.fail($sformatf("port %0d sweep step %0d counted after a late step", port, step));
         end
         if (step > 0 && !counted[step] && counted[step - 1]) begin
           switch_step = step - 1;
         end
       end
       if (switch_step < 0) begin
-        env.fail($sformatf("bench: the sweep did not cross the release edge on lane %0d", lane));
+        env.fail($sformatf("bench: the sweep from port %0d did not cross the release edge", port));
       end else begin
-        env.note($sformatf("lane %0d release edge: step %0d, port %0d, sample sent after %0d cycles, first beat after %0d",
-                           lane, switch_step, 2 * (switch_step % 2) + lane, sent_at[switch_step],
-                           release_at[switch_step]));
+        env.note($sformatf("port %0d release edge: step %0d, sample sent after %0d cycles, first beat after %0d", port,
+                           switch_step, sent_at[switch_step], release_at[switch_step]));
       end
       csr_read(REG_CNT_LATE, late_count);
       csr_read(REG_CNT_STALE, stale_count);
       if (late_count + stale_count != 32'(env.either_late - late_start)) begin
-        env.fail($sformatf("CNT_LATE %0d and CNT_STALE %0d for %0d late head samples on lane %0d", late_count,
-                           stale_count, env.either_late - late_start, lane));
+        env.fail($sformatf("CNT_LATE %0d and CNT_STALE %0d for %0d late head samples from port %0d", late_count,
+                           stale_count, env.either_late - late_start, port));
       end
       check_counters(0, -1, -1, 0, 0, SWEEP_STEPS + 1, 2 * SWEEP_STEPS + 2);
       total     = total + 2 * SWEEP_STEPS + 2;
