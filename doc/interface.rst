@@ -537,15 +537,21 @@ the port it arrives on, and its receiver is ``tuser[11:10]`` (table *Ingress
 TUSER fields*). Each receiver sends ``REF_COUNT`` references at the start of
 every frame, so a device sends 4 x ``REF_COUNT``, in any order of receivers.
 
-A frame closes when all 16 receivers have ``REF_COUNT`` references in it, or
-when ``FRAME_TIMEOUT`` cycles (0 turns it off) have passed since it opened. At
-the close the angle a_e of each complete receiver's sum is computed as in
-section 3.6, and the table is formed as
+A frame closes when every device either has ``REF_COUNT`` references of each
+of its four receivers in it, or holds a reference of a later frame (r from 1
+to 127, section 7.2) at the head of its port's buffer. It also closes when
+``FRAME_TIMEOUT`` cycles (0 turns it off) have passed since it opened. Because
+a port delivers its samples in order, a device that holds a later reference
+cannot complete the frame, so the frame closes without waiting for the
+timeout. A device that sends no references keeps the frame open until the
+timeout. At the close the angle a_e of each complete receiver's sum is
+computed as in section 3.6, and the table is formed as
 
     D[0] = 0,    D[e] = (a_0 - a_e) mod 4096 for a complete receiver e
 
-A receiver e above 0 that did not complete keeps its previous entry. If
-receiver 0 of device 0 did not complete, every entry keeps its previous value.
+A receiver e above 0 that did not complete keeps its previous entry, which is
+0 if it has completed no frame since ``RUN`` was set. If receiver 0 of device
+0 did not complete, every entry keeps its previous value.
 Entry 0 is always 0, so only ``STATUS.KEPT`` reports receiver 0 of device 0,
 and the status bits are set as below.
 
@@ -560,9 +566,12 @@ and the status bits are set as below.
    receiver 0 of device 0 and receivers above 0    set                 set
    ==============================================  ==================  ==================
 
-The angles of the complete receivers are computed one after the other, so the
-next frame opens later after a close than in the base revision. A reference
-held meanwhile is handled as in section 7.2.
+The angles of the complete receivers are computed one after the other. With
+all 16 complete the table is formed 289 cycles after the close, and only
+then can the next frame open. A reference of the next frame waits meanwhile
+(section 7.2), and so do the samples behind it on its port. At full load a
+frame must therefore hold at least 3 detections (288 cycles) to keep the
+vector period of 96 cycles.
 
 7.2 Reference handling
 ----------------------
@@ -590,10 +599,10 @@ none is open, and r = (``seq`` - F) mod 256.
 A held reference stays at the head of its port's buffer and holds up every
 sample behind it. A receiver whose reference of the next frame comes before
 the last references of the current frame from other receivers of the same
-device therefore keeps those references back. The frame then closes by its
-timeout without them, those receivers keep their entries, and their
-references are dropped as old once the next frame has opened. A receiver
-that runs ahead of receivers of other devices delays only its own port.
+device therefore keeps those references back. The frame closes without them
+(section 7.1), those receivers keep their entries, and their references are
+dropped as old once the next frame has opened. A receiver that runs ahead of
+receivers of other devices delays only its own port.
 
 7.3 Correction
 --------------
@@ -628,7 +637,9 @@ The registers that differ from section 5 are listed below. ``DRIFT_RX0`` to
 
 A write to ``DRIFT_RX0`` to ``DRIFT_RX15`` ends with ``csr_err`` = 1, as for
 every read-only register. ``STATUS``, ``DRIFT_START`` and every other register
-behave as in section 5.
+behave as in section 5. The 16 entries are read one access at a time, so a
+read of the whole table can straddle a change of tables. Software reads the
+table while no frame closes, or reads it twice and compares.
 
 7.5 Stop and reset
 ------------------

@@ -532,15 +532,66 @@ revision as follows:
   decides ``STATUS.KEPT``
 * a 16-way drift select in each lane at G+1, chosen by the device and the
   receiver (``chan`` mod 4) of the sample
+* 16 read-only registers that return the entries of the current table
 * about 2,500 more instances
 
 At the base revision's average of about 22 um2 an instance, the added
 instances take about 0.05 mm2, which raises the utilisation from 50 % to about
 54 %.
 
+11.1 Drift estimator
+--------------------
+
+Entry e = 4 x device + receiver holds the sum of one receiver's references,
+24 bits a component as in section 6. The receiver of a reference is
+``tuser[11:10]``, and its device is the port it arrives on. ``REF_COUNT`` now
+counts references per receiver and frame. A frame closes when all 16
+receivers have ``REF_COUNT`` references in it, or when ``FRAME_TIMEOUT``
+cycles have passed since it opened, as in the base revision. It also closes
+once every device is complete or holds a reference of a later frame at the
+head of its port's buffer (review row R20). A port delivers in order, so such
+a device cannot complete the frame, and waiting for the timeout would stall
+every port for up to ``FRAME_TIMEOUT`` cycles.
+
+At the close the single CORDIC computes the angle a_e of each complete
+receiver's sum, one entry after the other, and the table is formed as D[0] =
+0 and D[e] = (a_0 - a_e) mod 4096. A receiver e above 0 that did not complete
+keeps its previous entry and sets ``STATUS.PARTIAL``. If receiver 0 of device
+0 did not complete, every entry keeps its previous value and ``STATUS.KEPT``
+is set, which is review row R16 applied to that receiver.
+
+Up to 16 angles are now computed before the next frame can open, 289 cycles
+for a complete table, so a reference of the next frame is held for longer
+than in the base revision. A frame of at least 3 detections covers that time
+at full load (review row R22).
+
+The current and previous tables and their start number S are kept and
+selected as in the base revision, with 16 entries each. A stop and ``rst_n``
+clear all 16 accumulators and both tables.
+
+11.2 Lane
+---------
+
+At G+1 each lane selects entry 4 x device + (``chan`` mod 4) from each of the
+two tables, a 16-way select in place of the base revision's 4-way select, and
+then takes the current or the previous entry by ``seq``. The phase sum at G+2
+is unchanged, so the lane latency and the latency budget of section 5 stay as
+they are, with the head latency within the limit of 14 cycles.
+
+11.3 Registers
+--------------
+
+``ID`` reads 0x5641_4102 (revision 2). The registers ``DRIFT_RX0`` to
+``DRIFT_RX15``, at word addresses 0x30 to 0x3F, return the 16 entries of the
+current table, and ``DRIFT0`` to ``DRIFT3`` return entries 0, 4, 8 and 12,
+receiver 0 of each device. The rest of the register map is unchanged.
+
+11.4 Implementation
+-------------------
+
 The outline, the pins and their order, the macro placement and the feedthrough
 are frozen at the base revision. The change is a patch in ``eco/`` that make
 applies to a copy of the base RTL, which gives the level ``vaa_final``. The
-final revision has its own sign-off configuration. How the 16 entries are read
-back through the register port is not yet fixed in *Virtual-array assembler:
-interface*.
+final revision has its own sign-off configuration. Every difference at the
+ports and registers is stated in *Virtual-array assembler: interface*,
+section 7.

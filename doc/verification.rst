@@ -554,8 +554,8 @@ only when complete or by its timeout.
    receiver = (``chan`` div 4) mod 4    ``rxdrift``, ``rxkept``,              egress data, first at beat 1
                                         ``rxpartial``, ``rxahead``,           of the first vector corrected
                                         ``rxclear``, ``drift``                by a table that is not zero
-   entries 1 and 2 swapped              the same six                          egress data, device 0 at beats
-                                                                              1 and 2
+   entries 1 and 2 swapped              the same six                          egress data, device 0 only, at
+                                                                              beats k with k mod 4 = 1 or 2
    close on completion or timeout only  ``rxahead`` (earlier build)           "frame 5 still open 1200 cycles
                                                                               after a port holds frame 6",
                                                                               then vectors released
