@@ -12,8 +12,11 @@
 # delay cell is put ahead of their reset pins here.
 set reset_delay_cell sg13g2_dlygate4sd1_1
 set reset_loads {}
-foreach inst [insts_matching {^u_rst_cfg\.stage[12][$]}] {
-  lappend reset_loads [get_pins -of_objects [get_cells [$inst getName]] -filter "name == RESET_B"]
+foreach inst [insts_matching {^u_rst_cfg\.stage[12][$]_DFF_PN0_$}] {
+  lappend reset_loads {*}[get_pins -of_objects [get_cells [$inst getName]] -filter "name == RESET_B"]
+}
+if {[llength $reset_loads] != 2} {
+  error "cfg_clk reset synchroniser: [llength $reset_loads] reset pins found, 2 expected"
 }
 set reset_net [get_full_name [get_nets -of_objects [lindex $reset_loads 0]]]
 insert_buffer -buffer_cell $reset_delay_cell -load_pins $reset_loads \
