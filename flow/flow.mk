@@ -235,6 +235,25 @@ signoff-timing: final gds
 	signoff run signoff/$(SIGNOFF_NAME).toml --only slack,electrical,clocks --out build/signoff/$(SIGNOFF_NAME)-timing
 
 # ----------------------------------------------------------------------------
+# Kit DRC with its extra rules
+# ----------------------------------------------------------------------------
+
+# The full deck of the kit, extra rules and density included, which the
+# sign-off command leaves out at this size. It takes about an hour, so it
+# runs outside make signoff and its markers are counted by rule.
+KIT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+
+.PHONY: drc-extra
+drc-extra: $(FINAL_DIR)/drc_extra/summary.txt
+
+$(FINAL_DIR)/drc_extra/summary.txt: $(FINAL_DIR)/final.gds scripts/count_markers.py
+	rm -rf $(FINAL_DIR)/drc_extra
+	mkdir -p $(FINAL_DIR)/drc_extra
+	$(KLAYOUT_PYTHON) $(KIT_DRC) --path=$< --topcell=$(LAYOUT_TOP) --run_dir=$(FINAL_DIR)/drc_extra \
+	  --mp=$(THREADS) > $(FINAL_DIR)/drc_extra/run.log 2>&1
+	$(PYTHON) scripts/count_markers.py $(FINAL_DIR)/drc_extra > $@
+
+# ----------------------------------------------------------------------------
 # Views and checks
 # ----------------------------------------------------------------------------
 

@@ -14,3 +14,11 @@ K,dd7ada7,final,0.218,0.000,0.103,,0,804700,54142,"sign-off setup +0.325 hold +0
 K,cd5ed93,signoff,0.325,0.000,0.091,,0,804910,54142,"full sign-off: 29 of 30 passed, record wrote runs/signoff.csv; IR drop 0.13 %"
 K,1fac84a,signoff,0.325,0.000,0.091,,0,804910,54142,"full sign-off repeated: SIGNOFF PASS, 30 passed"
 rebuild,d522009,signoff,0.337,0.000,0.085,,0,805245,54348,"make signoff from a fresh clone: SIGNOFF PASS, record within 2 %; own clock-skew aim missed (0.220 ns)"
+M,1115ce8+,final,0.283,0.000,0.102,690,0,,,"feedthrough pins in bit order, tree without spent skew; register skew 0.226 ns"
+P,1115ce8+,groute,,,,669,,,,"wider column gaps (203.5 um) and 100 um side margins; 702 edges and 1123 tracks after repair rounds"
+R,1115ce8+,final,0.188,0.000,0.107,669,0,,,"routed clock repair in the flow; register skew 0.167 ns; 620 edges and 916 tracks after repair rounds"
+T3,d7ea531-,groute,0.186,0.000,0.083,624,,,,"routability-driven global placement; 392 edges and 519 tracks after repair rounds"
+S2,d7ea531,final,0.178,0.000,0.104,,0,,,"T3 with the register file fix; 416 edges and 542 tracks; register skew 0.173 ns"
+V,7764fa7,final,0.155,0.000,0.108,,0,805980,,"second routed clock pass; register skew 0.168 ns; 393 edges and 515 tracks after repair rounds"
+W,4774869+,signoff,0.098,0.000,0.053,,0,805980,,"V with the cfg_clk reset delay; full sign-off 29 passed, record out of date (layout K's figures); own checks pass"
+F1,4774869,final,0.181,0.000,0.105,,0,,,"first final-revision layout in the frozen base outline; 1345 edges and 1880 tracks; register skew 0.189 ns; utilisation 57.1 %"
