@@ -94,7 +94,7 @@ FINAL_VARS = LAYOUT_DIR=build/layout_final BLOCK_DIR=flow/vaa_final FINAL_DIR=bu
              BLOCK_BASE_FILES="$(wildcard flow/vaa/*.tcl)"
 FINAL_MAKE = $(MAKE) --no-print-directory $(FINAL_VARS)
 
-.PHONY: final-synth final-place final-layout final-signoff signoff
+.PHONY: final-synth final-place final-layout final-signoff final-drc-extra signoff
 
 final-synth: final-src
 	$(FINAL_MAKE) synth
@@ -107,6 +107,9 @@ final-layout: final-synth frozen-def
 
 final-signoff: final-synth frozen-def
 	$(FINAL_MAKE) signoff-level
+
+final-drc-extra: final-synth frozen-def
+	$(FINAL_MAKE) drc-extra
 
 # Both revisions, the base first, since the final one starts from its
 # frozen DEF
