@@ -101,9 +101,12 @@ The bands from north to south are listed below.
    ===================  ==========  ==========  =========================================
 
 The south band takes what is left, and the floorplan stops when it falls
-below 30. The gaps between the bank columns equal the side margins, that is a
-quarter of the width left beside three banks: (2663.52 - 3 x 685.49) / 4 =
-152.7.
+below 30. The side margins are 100 wide, and the two gaps between the bank
+columns share the rest of the width beside three banks: (2663.52 - 2 x 100 -
+3 x 685.49) / 2 = 203.5. The gaps carry the lanes' writes and the banks'
+reads from north to south, and with equal gaps and margins of 152.7 their
+mouths on the middle band overflowed at global route (*Virtual-array
+assembler: closure record of register skew and overflow*).
 
 2.2 Calibration memories
 ------------------------
@@ -136,8 +139,11 @@ belongs to the chip.
    ================================  ======  =============================================
    ``ing0_*``, ``ing2_*``,           north   four equal spans between the calibration
    ``ing1_*``, ``ing3_*``                    memories, in that order from west to east
-   ``ftin_data``                     west    240 centred on the middle band
-   ``ftout_data``                    east    240 centred on the middle band
+   ``ftin_data``                     west    bit order from the south, 72 bits in 120
+                                             below the middle band and 72 above it,
+                                             each half 20 clear of the band
+   ``ftout_data``                    east    as ``ftin_data``, bit k at the height of
+                                             ``ftin_data`` bit k
    ``csr_*``, ``cfg_clk``,           south   4 % to 20 % of the width
    ``cfg_rst_n``
    ``scan_in[7]``, ``scan_out[7]``   south   22 % of the width, beside the register port
@@ -153,10 +159,16 @@ belongs to the chip.
 =============
 
 The two register stages of the capture bus are held in placement regions at
-the side edges, 60 wide and 260 tall and centred on the middle band. Stage 1
+the side edges, 60 wide and 360 tall and centred on the middle band. Stage 1
 is placed in the west region next to ``ftin_data`` and stage 2 in the east
-region next to ``ftout_data``, so the middle hop crosses the block once in
-the middle band on Metal3 and Metal5. Other cells may also use the regions.
+region next to ``ftout_data``. Bit k enters and leaves at one height, so its
+hop runs straight on one Metal5 track over a bank row. Each hop gets one
+``sg13g2_buf_4`` repeater in each column gap at its height, placed by the
+flow and kept from later repair. Repair left alone put the repeaters into
+the middle band, and all 144 bits then crossed the block in that band. The
+feedthrough registers are fixed, in place and size, once placed, and the
+final revision takes them from the base. Other cells may also use the
+regions.
 
 5 Power grid
 ============
@@ -238,8 +250,10 @@ when the ports are joined to the last flop of each chain.
 7 Placement
 ===========
 
-Global placement runs timing-driven at a target density of 0.60 with one site
-of padding on each side of every cell. It is repeated incrementally after
+Global placement runs timing-driven and routability-driven at a target
+density of 0.60 with one site of padding on each side of every cell. The
+routability mode swells cells where global routes crowd, which spread the
+cells at the mouths of the column gaps and halved the global-route excess. It is repeated incrementally after
 stitching, followed by electrical repair, legalisation and an estimate of
 timing at the slow corner (1.08 V, 125 C) with the functional constraints and
 scan enable left free. Global routing then holds back 65 % of Metal2, 50 % of
