@@ -449,76 +449,134 @@ the final bench back to the size of the base bench's and its build time with
 three threads from 23 to 10 minutes. The registers and the order in which
 they are read are the same.
 
-6.2 Runs added
---------------
+6.2 Runs
+--------
 
-The runs below were added to the final bench. Each uses ``REF_COUNT`` = 3 and
-``FRAME_TIMEOUT`` = 500 unless stated, and reads ``ID`` first.
+The sign-off bench check accepts at most 12 runs for a design, and the final
+bench has exactly 12. The ten base runs of section 2 are kept, with the
+changes of section 6.1, and the per-receiver checks are made in two runs of
+several parts each. The runs are listed below.
 
 .. table:: Runs of the final revision
 
-   =====================  ================  ====================================================
-   Plusargs               Interface rules   What the run does and checks
-   =====================  ================  ====================================================
-   ``+test=rxdrift``      7.1, 7.3, 7.4     ``REF_COUNT`` of 2 to 4 by seed, ``FRAME_TIMEOUT``
-                                            = 4000. Seven frames of three detections, frames 3
-                                            and 6 with references only. Every vector of frames
-                                            1, 2, 4 and 5 checks each receiver's own entry. The
-                                            drift registers are read once frames 3 and 6 have
-                                            opened, and ``STATUS`` and ``CNT_REF_DROP`` are 0
-                                            at the end.
-   ``+test=rxkept``       7.1; R16          Receiver 0 of device 0 sends no references in frame
-                                            2. The frame closes by its timeout with ``STATUS`` =
-                                            ``KEPT`` alone, and once frame 3 has opened the 16
-                                            entries read back equal frame 1's, which frame 3's
-                                            vectors use. In frame 4 that receiver sends one reference
-                                            short and a random receiver above 0 none, which
-                                            gives ``KEPT`` and ``PARTIAL``, every entry kept.
-   ``+test=rxpartial``    7.1               A random receiver above 0 sends no references in
-                                            frame 2 (``PARTIAL`` alone, only its entry kept,
-                                            the other 15 new), and another is one short in
-                                            frame 4 (``PARTIAL``).
-   ``+test=rxahead``      7.1, 7.2; R20     In frame 1 one random receiver sends all its
-                                            references of frame 2 right after its own of frame
-                                            1, while the other three ports send their last
-                                            round of frame 1 200 cycles late. Frame 1 closes
-                                            complete, frame 2 must open within 600 cycles of
-                                            frame 1's last reference (the time is printed),
-                                            and frame 2's table includes the early references.
-                                            Then ``FRAME_TIMEOUT`` = 20000, and in frame 5 a
-                                            receiver's first reference of frame 6 comes before
-                                            the last frame 5 reference of another receiver
-                                            above 0 of the same device. Every other device is
-                                            complete, so frame 5 must close without that
-                                            receiver and the port must move on within 1200
-                                            cycles. ``PARTIAL`` is set, only that entry is
-                                            kept, and the held back reference is dropped
-                                            (``CNT_REF_DROP`` = 1). Frames 8 and 9 follow
-                                            exact.
-   ``+test=rxclear``      7.5               ``FRAME_TIMEOUT`` = 0. Frame 2 is left open with
-                                            every receiver one reference short, ``STATUS``
-                                            stays 0 for 1200 cycles, and ``RUN`` is cleared.
-                                            After the restart every entry reads 0 with
-                                            ``DRIFT_START`` = ``START_SEQ``, and frame 3,
-                                            numbered as frame 2, must form its table from its
-                                            own references only. The same follows with
-                                            ``rst_n`` asserted during frame 6 and frame 7
-                                            under its number.
-   =====================  ================  ====================================================
+   =========================  =========================================================
+   Plusargs                   Content
+   =========================  =========================================================
+   ``+test=workload``         base run
+   ``+test=timeout``          base run
+   ``+test=reset``            base run
+   ``+test=duplicate``        base run
+   ``+test=drift``            base run, adapted as in section 6.1
+   ``+test=cfgreset``         base run
+   ``+test=stop``             base run
+   ``+test=window``           base run
+   ``+test=backpressure``     base run
+   ``+test=registers``        base run, adapted as in section 6.1
+   ``+test=rxdrift``          parts ``rxdrift``, ``rxkept`` and ``rxpartial``
+   ``+test=rxahead``          parts ``rxahead`` and ``rxclear``
+   =========================  =========================================================
 
-The five runs add 0.7 s of simulation for one seed, and all 15 runs together
-take 2.3 to 2.5 s, well within the 40 s of the sign-off bench check.
+Each part was a run of its own in the earlier, 15-run version of the final
+bench, and its lines carry that run's name. A part starts with a power-on
+reset of both domains and a new bench state, as the run did. It loads the
+calibration words and motion steps, writes its own settings and numbers its
+frames and detections afresh, and its cycle and vector counts start at 0. Only
+the random stream and the mismatch count carry over from the part before. A
+part ends with the end-of-run checks (every detection out, no vector cut
+short) and prints its own ``head_latency_cycles`` figure and summary line. The
+verdict follows the last part.
+
+The parts are described below. Each uses ``REF_COUNT`` = 3 and
+``FRAME_TIMEOUT`` = 500 unless stated, and reads ``ID`` first.
+
+.. table:: Parts of the per-receiver runs
+
+   =============  =============  ===============  ====================================================
+   Run and part   Former run     Interface rules  What the part does and checks
+   =============  =============  ===============  ====================================================
+   ``rxdrift`` 1  ``rxdrift``    7.1, 7.3, 7.4    ``REF_COUNT`` of 2 to 4 by seed, ``FRAME_TIMEOUT``
+                                                  = 4000. Seven frames of three detections, frames 3
+                                                  and 6 with references only. Every vector of frames
+                                                  1, 2, 4 and 5 checks each receiver's own entry. The
+                                                  drift registers are read once frames 3 and 6 have
+                                                  opened, and ``STATUS`` and ``CNT_REF_DROP`` are 0
+                                                  at the end.
+   ``rxdrift`` 2  ``rxkept``     7.1; R16         Receiver 0 of device 0 sends no references in frame
+                                                  2. The frame closes by its timeout with ``STATUS`` =
+                                                  ``KEPT`` alone, and once frame 3 has opened the 16
+                                                  entries read back equal frame 1's, which frame 3's
+                                                  vectors use. In frame 4 that receiver sends one
+                                                  reference short and a random receiver above 0 none,
+                                                  which gives ``KEPT`` and ``PARTIAL``, every entry
+                                                  kept.
+   ``rxdrift`` 3  ``rxpartial``  7.1              A random receiver above 0 sends no references in
+                                                  frame 2 (``PARTIAL`` alone, only its entry kept,
+                                                  the other 15 new), and another is one short in
+                                                  frame 4 (``PARTIAL``).
+   ``rxahead`` 1  ``rxahead``    7.1, 7.2; R20    In frame 1 one random receiver sends all its
+                                                  references of frame 2 right after its own of frame
+                                                  1, while the other three ports send their last
+                                                  round of frame 1 200 cycles late. Frame 1 closes
+                                                  complete, frame 2 must open within 600 cycles of
+                                                  frame 1's last reference (the time is printed),
+                                                  and frame 2's table includes the early references.
+                                                  Then ``FRAME_TIMEOUT`` = 20000, and in frame 5 a
+                                                  receiver's first reference of frame 6 comes before
+                                                  the last frame 5 reference of another receiver
+                                                  above 0 of the same device. Every other device is
+                                                  complete, so frame 5 must close without that
+                                                  receiver and the port must move on within 1200
+                                                  cycles. ``PARTIAL`` is set, only that entry is
+                                                  kept, and the held back reference is dropped
+                                                  (``CNT_REF_DROP`` = 1). Frames 8 and 9 follow
+                                                  exact.
+   ``rxahead`` 2  ``rxclear``    7.5              ``FRAME_TIMEOUT`` = 0. Frame 2 is left open with
+                                                  every receiver one reference short, ``STATUS``
+                                                  stays 0 for 1200 cycles, and ``RUN`` is cleared.
+                                                  After the restart every entry reads 0 with
+                                                  ``DRIFT_START`` = ``START_SEQ``, and frame 3,
+                                                  numbered as frame 2, must form its table from its
+                                                  own references only. The same follows with
+                                                  ``rst_n`` asserted during frame 6 and frame 7
+                                                  under its number.
+   =============  =============  ===============  ====================================================
+
+A wait that times out in a part ends the run at once with ``BENCH FAIL``, so
+the later parts of that run are not made. Because sign-off keeps the last
+value of a figure printed twice, it reports the ``head_latency_cycles`` of
+the last part, and each part fails by itself above 14 cycles.
+
+The two per-receiver runs take 0.76 to 0.80 s of processor time for one
+seed, and all 12 runs together 2.9 to 3.0 s, well within the 40 s that the
+sign-off bench check aims at.
 
 6.3 Results
 -----------
 
-All 15 runs were made on the final sources as make builds them, the base RTL,
+All 12 runs were made on the final sources as make builds them, the base RTL,
 model and bench with the current patches, for seeds 1, 2 and 3, with the
 bench built by the simulator. Every run passed for every seed. The figures of
-the workload run are given below, and every run gave a
-``head_latency_cycles`` of 13. In the ``rxahead`` run frame 2 opened 292
+the workload run are given below, and every run and every part gave a
+``head_latency_cycles`` of 13. In the ``rxahead`` part frame 2 opened 292
 cycles after the transfer of frame 1's last reference for every seed, the 289
-cycles of the table and three more.
+cycles of the table and three more. The ``rxdrift`` part drew ``REF_COUNT`` =
+3 for seeds 1 and 2 and 4 for seed 3.
+
+The first part of each per-receiver run gave the same cycle count as the
+former run. A later part starts at another phase of ``clk`` against
+``cfg_clk``, so its register accesses fall on other ``clk`` cycles, and its
+count is a few cycles lower. The counts are listed below, with that of the
+former run, which was the same for every seed.
+
+.. table:: Cycle counts of the later parts
+
+   =============  ==========  ======  ======  ======
+   Part           Former run  Seed 1  Seed 2  Seed 3
+   =============  ==========  ======  ======  ======
+   ``rxkept``     12428       12424   12406   12415
+   ``rxpartial``  12428       12415   12406   12415
+   ``rxclear``    12325       12321   12321   12321
+   =============  ==========  ======  ======  ======
 
 .. table:: Figures of the final revision
 
@@ -544,7 +602,9 @@ settles, and the run passes on the current sources.
 Scratch copies of the final RTL were changed in the lane's drift select and
 run with the final bench for seeds 1 to 3. The ``rxahead`` run was also made
 on the earlier build of the final sources, whose estimator closed a frame
-only when complete or by its timeout.
+only when complete or by its timeout. These runs were made with the 15-run
+version of the bench and were not repeated with the 12 runs, so the names
+below are those of the former runs, now parts (section 6.2).
 
 .. table:: Changed designs
 
@@ -572,12 +632,13 @@ lanes.
 The following is not checked for the final revision:
 
 * the time from a close to the table being formed, except once in the
-  ``rxahead`` run, since elsewhere the bench only allows 600 cycles;
+  ``rxahead`` part, since elsewhere the bench only allows 600 cycles;
 * the exact cycle at which a frame closes by its timeout;
 * a frame closed because several devices hold references of a later frame,
   since the ``rxahead`` run has only one such device;
 * ``REF_COUNT`` above 8 per receiver;
 * ``STATUS.PARTIAL`` in the drift run's frame without device 0, which stays
-  masked as in the base run (the ``rxkept`` run checks it);
+  masked as in the base run (the ``rxkept`` part checks it);
+* ``REF_COUNT`` = 2 in the ``rxdrift`` part, which seeds 1 to 3 do not draw;
 * the sign-off bench, coverage and mutant checks, and gate-level runs, which
   were not made on the final revision.

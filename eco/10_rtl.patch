@@ -1,6 +1,6 @@
 diff -ruN a/rtl/vaa.sv b/rtl/vaa.sv
---- a/rtl/vaa.sv
-+++ b/rtl/vaa.sv
+--- a/rtl/vaa.sv	2026-12-21 00:42:39.202979248 +0000
++++ b/rtl/vaa.sv	2026-12-21 00:42:39.213473236 +0000
 @@ -288,7 +288,7 @@
        .rdata     (lane_cal_word[lane])
      );
@@ -11,8 +11,8 @@ diff -ruN a/rtl/vaa.sv b/rtl/vaa.sv
        .rst_n       (clk_rst_n),
        .test_en     (scan_en),
 diff -ruN a/rtl/vaa_csr_bridge.sv b/rtl/vaa_csr_bridge.sv
---- a/rtl/vaa_csr_bridge.sv
-+++ b/rtl/vaa_csr_bridge.sv
+--- a/rtl/vaa_csr_bridge.sv	2026-12-21 00:42:39.203662919 +0000
++++ b/rtl/vaa_csr_bridge.sv	2026-12-21 00:42:39.212427211 +0000
 @@ -27,7 +27,7 @@
  );
  
@@ -23,8 +23,8 @@ diff -ruN a/rtl/vaa_csr_bridge.sv b/rtl/vaa_csr_bridge.sv
    logic       port_ready;
    logic       active;
 diff -ruN a/rtl/vaa_drift.sv b/rtl/vaa_drift.sv
---- a/rtl/vaa_drift.sv
-+++ b/rtl/vaa_drift.sv
+--- a/rtl/vaa_drift.sv	2026-12-21 00:42:39.203722055 +0000
++++ b/rtl/vaa_drift.sv	2026-12-21 00:42:39.212709823 +0000
 @@ -44,6 +44,7 @@
    logic [ENTRIES-1:0]       complete;
    logic [ENTRIES-1:0][7:0]  count;
@@ -169,8 +169,8 @@ diff -ruN a/rtl/vaa_drift.sv b/rtl/vaa_drift.sv
      .done  (cordic_done),
      .angle (cordic_angle)
 diff -ruN a/rtl/vaa_lane.sv b/rtl/vaa_lane.sv
---- a/rtl/vaa_lane.sv
-+++ b/rtl/vaa_lane.sv
+--- a/rtl/vaa_lane.sv	2026-12-21 00:42:39.204104097 +0000
++++ b/rtl/vaa_lane.sv	2026-12-21 00:42:39.212762191 +0000
 @@ -4,7 +4,10 @@
  
  module vaa_lane
@@ -226,8 +226,8 @@ diff -ruN a/rtl/vaa_lane.sv b/rtl/vaa_lane.sv
    det_t        s2_det;
    logic [11:0] s2_phase;
 diff -ruN a/rtl/vaa_pkg.sv b/rtl/vaa_pkg.sv
---- a/rtl/vaa_pkg.sv
-+++ b/rtl/vaa_pkg.sv
+--- a/rtl/vaa_pkg.sv	2026-12-21 00:42:39.205827921 +0000
++++ b/rtl/vaa_pkg.sv	2026-12-21 00:42:39.212990941 +0000
 @@ -10,7 +10,7 @@
    localparam int SLOTS         = 32;
    localparam int BANKS         = 12;
@@ -238,9 +238,9 @@ diff -ruN a/rtl/vaa_pkg.sv b/rtl/vaa_pkg.sv
    // Detection sample from an ingress buffer to a lane
    typedef struct packed {
 diff -ruN a/rtl/vaa_regfile.sv b/rtl/vaa_regfile.sv
---- a/rtl/vaa_regfile.sv
-+++ b/rtl/vaa_regfile.sv
-@@ -102,6 +102,7 @@
+--- a/rtl/vaa_regfile.sv	2026-12-21 00:42:39.206513200 +0000
++++ b/rtl/vaa_regfile.sv	2026-12-21 00:42:39.213077244 +0000
+@@ -117,6 +117,7 @@
  
    logic        is_counter;
    logic        is_drift;
@@ -248,7 +248,7 @@ diff -ruN a/rtl/vaa_regfile.sv b/rtl/vaa_regfile.sv
    logic        is_motion;
    logic        mapped;
    logic        read_only;
-@@ -123,6 +124,7 @@
+@@ -138,6 +139,7 @@
  
    assign is_counter  = (bridge_addr[7:3] == 5'b00010) && (bridge_addr[2:0] != 3'd7);
    assign is_drift    = (bridge_addr[7:2] == 6'b000110);
@@ -256,7 +256,7 @@ diff -ruN a/rtl/vaa_regfile.sv b/rtl/vaa_regfile.sv
    assign is_motion   = (bridge_addr[7:4] == 4'h2);
    assign is_cal_data = (bridge_addr == ADDR_CAL_DATA);
  
-@@ -158,7 +160,11 @@
+@@ -173,7 +175,11 @@
          if (is_counter) begin
            read_data[15:0] = counter[bridge_addr[2:0]];
          end else if (is_drift) begin

@@ -1,23 +1,20 @@
 diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-20 23:33:20.119937664 +0000
-+++ b/design.json	2026-12-20 23:33:20.132219169 +0000
-@@ -68,7 +68,12 @@
+--- a/design.json	2026-12-21 00:27:58.736402347 +0000
++++ b/design.json	2026-12-21 00:27:58.748085020 +0000
+@@ -68,7 +68,9 @@
        "+test=stop",
        "+test=window",
        "+test=backpressure",
 -      "+test=registers"
 +      "+test=registers",
 +      "+test=rxdrift",
-+      "+test=rxkept",
-+      "+test=rxpartial",
-+      "+test=rxahead",
-+      "+test=rxclear"
++      "+test=rxahead"
      ]
    },
    "spec": "doc/interface.rst",
 diff -ruN a/model/vaa_model_pkg.sv b/model/vaa_model_pkg.sv
---- a/model/vaa_model_pkg.sv	2026-12-20 23:33:20.112288831 +0000
-+++ b/model/vaa_model_pkg.sv	2026-12-20 23:33:20.123881124 +0000
+--- a/model/vaa_model_pkg.sv	2026-12-21 00:27:58.724372507 +0000
++++ b/model/vaa_model_pkg.sv	2026-12-21 00:27:58.739984552 +0000
 @@ -9,7 +9,10 @@
    localparam longint ACC_MAX    = 8388607;
    localparam longint ACC_MIN    = -8388608;
@@ -66,8 +63,8 @@ diff -ruN a/model/vaa_model_pkg.sv b/model/vaa_model_pkg.sv
      end
      return next;
 diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
---- a/tb/vaa_tb.sv	2026-12-20 23:33:20.115995291 +0000
-+++ b/tb/vaa_tb.sv	2026-12-20 23:33:20.127886170 +0000
+--- a/tb/vaa_tb.sv	2026-12-21 00:27:58.729647475 +0000
++++ b/tb/vaa_tb.sv	2026-12-21 00:27:58.743892124 +0000
 @@ -19,6 +19,12 @@
    localparam int LATENCY_MAX = 14;
    localparam int VECTOR_MAX  = 96;
@@ -209,12 +206,10 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
          end
 -        angles[d] = angle(sum_x[d], sum_y[d]);
 +        angles[e] = angle(sum_x[e], sum_y[e]);
-       end
--      return form_table(last, devices, angles);
++      end
 +      return form_table(last, receivers, angles);
-     endfunction
- 
--    function automatic void push_refs(int port, int index, int count);
++    endfunction
++
 +    // Frame index numbered number: its references, the table at its close,
 +    // and count detections from seq, corrected by the previous frame's table
 +    function automatic void plan_frame(int index, int number, int seq, int count,
@@ -228,12 +223,14 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
 +      ref_last_cycle[index]  = -1;
 +      for (int p = 0; p < 4; p++) begin
 +        ref_taken[index][p] = 0;
-+      end
+       end
+-      return form_table(last, devices, angles);
 +      frame_table[index] = make_frame(index, receivers, ref_count, last);
 +      make_records(seq, count, last, ids);
 +      frame_records[index] = ids;
-+    endfunction
-+
+     endfunction
+ 
+-    function automatic void push_refs(int port, int index, int count);
 +    // Reference k of one receiver
 +    function automatic void push_ref(int port, int index, int receiver, int k);
        logic [23:0] user;
@@ -326,7 +323,39 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
    endtask
  
    // ==========================================================================
-@@ -1898,7 +2011,7 @@
+@@ -1203,7 +1316,8 @@
+     end
+   endtask
+ 
+-  task automatic finish_run();
++  // Checks and summary at the end of a run or of one part of it
++  task automatic close_run();
+     cycles(20);
+     for (int s = 0; s < 256; s++) begin
+       if (env.seq_record[s] >= 0) begin
+@@ -1218,6 +1332,9 @@
+     end
+     $display("run %s seed %0d: %0d vectors, %0d cycles, %0d mismatches", env.test_name, env.seed,
+              env.vectors_out, env.cycle, env.errors);
++  endtask
++
++  task automatic print_verdict();
+     if (env.errors == 0) begin
+       $display("BENCH PASS");
+     end else begin
+@@ -1226,6 +1343,11 @@
+     $finish;
+   endtask
+ 
++  task automatic finish_run();
++    close_run();
++    print_verdict();
++  endtask
++
+   // ==========================================================================
+   // Run: sustained traffic at full rate
+   // ==========================================================================
+@@ -1898,7 +2020,7 @@
        env.frame_number[f]    = (base + f) % 256;
        env.frame_first[f]     = seq % 256;
        env.ref_first_cycle[f] = -1;
@@ -335,7 +364,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
        last = tables[f];
        env.make_records(seq, counts[f], (f == 0) ? env.zero_table : tables[f - 1], ids);
        frame_ids[f] = ids;
-@@ -1908,18 +2021,18 @@
+@@ -1908,18 +2030,18 @@
  
      // Frames 0 to 2; devices 0 and 1 reach frame 1's detections late
      for (int p = 0; p < 4; p++) begin
@@ -358,7 +387,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
      check_drift_registers(tables[1], env.frame_first[2]);
  
      // Frame 3 without device 2's references
-@@ -1927,12 +2040,12 @@
+@@ -1927,12 +2049,12 @@
        if (p == 2) begin
          env.push_gap(2, 40);
        end else begin
@@ -373,7 +402,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
        cycles(1);
      end
      csr_expect(REG_STATUS, STATUS_PARTIAL);
-@@ -1946,12 +2059,12 @@
+@@ -1946,12 +2068,12 @@
        if (p == 0) begin
          env.push_gap(0, 40);
        end else begin
@@ -388,7 +417,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
        cycles(1);
      end
      csr_expect(REG_STATUS, STATUS_KEPT, STATUS_KEPT | STATUS_IDLE);
-@@ -1961,12 +2074,15 @@
+@@ -1961,12 +2083,15 @@
  
      // Frames 5 to 7; a fifth reference and an old frame number are dropped
      for (int p = 0; p < 4; p++) begin
@@ -408,7 +437,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
        end
        env.push_stream(p, frame_ids[7], 1'b0);
      end
-@@ -1985,6 +2101,390 @@
+@@ -1985,6 +2110,426 @@
    endtask
  
    // ==========================================================================
@@ -503,7 +532,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
 +    check_drift_registers(env.frame_table[5], env.frame_first[6]);
 +    check_status(32'h0);
 +    check_counters(0, 0, 0, 0, 0, 0, 15);
-+    finish_run();
++    close_run();
 +  endtask
 +
 +  // Receivers that lose their references at a frame timeout. With kept set,
@@ -585,7 +614,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
 +    check_drift_registers(env.frame_table[5], env.frame_first[6]);
 +    check_status(32'h0);
 +    check_counters(0, 0, 0, 0, 0, 0, 12);
-+    finish_run();
++    close_run();
 +  endtask
 +
 +  // One receiver's references of the next frame before the other
@@ -709,7 +738,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
 +    check_drift_registers(env.frame_table[8], env.frame_first[9]);
 +    check_status(32'h0);
 +    check_counters(0, 0, 0, 0, 0, 0, 14);
-+    finish_run();
++    close_run();
 +  endtask
 +
 +  // Stop and rst_n during an open frame, with the frame timeout off
@@ -792,14 +821,50 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
 +    check_drift_registers(env.frame_table[8], env.frame_first[9]);
 +    check_status(32'h0);
 +    check_counters(0, 0, 0, 0, 0, 0, 4);
-+    finish_run();
++    close_run();
++  endtask
++
++  // Next part of a run, from a new bench object as in a run of its own.
++  // The random stream and the mismatch count carry over, so the verdict
++  // covers every part.
++  task automatic start_part(string name);
++    bench last;
++    last = env;
++    env  = new;
++    env.test_name = name;
++    env.seed      = last.seed;
++    env.trace     = last.trace;
++    env.rng_state = last.rng_state;
++    env.errors    = last.errors;
++    clear_images();
++    $display("run %s seed %0d clk %0.4f ns", env.test_name, env.seed, period_ns);
++  endtask
++
++  // Former runs rxdrift, rxkept and rxpartial. The lost-reference task is
++  // called from one place in a loop, because the simulator's compiler
++  // inlines every call and a second copy would lengthen the bench build.
++  task automatic run_rx_drift_parts();
++    run_rx_drift();
++    for (int part = 0; part < 2; part++) begin
++      start_part((part == 0) ? "rxkept" : "rxpartial");
++      run_rx_lost(part == 0);
++    end
++    print_verdict();
++  endtask
++
++  // Former runs rxahead and rxclear
++  task automatic run_rx_ahead_parts();
++    run_rx_ahead();
++    start_part("rxclear");
++    run_rx_clear();
++    print_verdict();
 +  endtask
 +
 +  // ==========================================================================
    // Run: cfg_rst_n alone
    // ==========================================================================
  
-@@ -2445,10 +2945,15 @@
+@@ -2445,10 +2990,15 @@
      csr_write(REG_HEAD, 32'h12, 1'b1);
      csr_write(REG_DRIFT0 + 8'd2, 32'h12, 1'b1);
      csr_write(REG_DRIFT_START, 32'h12, 1'b1);
@@ -816,18 +881,27 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
      foreach (unmapped[n]) begin
        csr_read(unmapped[n], data, 1'b1);
        csr_write(unmapped[n], 32'h1, 1'b1);
-@@ -2561,8 +3066,8 @@
-     for (int n = 0; n < 8; n++) begin
-       void'(env.random_word());
-     end
+@@ -2553,16 +3103,9 @@
+   // Run selection
+   // ==========================================================================
+ 
+-  task automatic run();
+-    void'($value$plusargs("test=%s", env.test_name));
+-    void'($value$plusargs("seed=%d", env.seed));
+-    env.trace = $test$plusargs("trace");
+-    env.rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(env.seed) << 17) ^ 64'(env.seed);
+-    for (int n = 0; n < 8; n++) begin
+-      void'(env.random_word());
+-    end
 -    for (int d = 0; d < 4; d++) begin
 -      env.zero_table[d] = '0;
++  function automatic void clear_images();
 +    for (int e = 0; e < DRIFT_ENTRIES; e++) begin
 +      env.zero_table[e] = '0;
      end
      for (int a = 0; a < 256; a++) begin
        env.cal_image[a] = '0;
-@@ -2572,6 +3077,9 @@
+@@ -2572,8 +3115,22 @@
      end
      for (int f = 0; f < MAX_FRAMES; f++) begin
        env.ref_first_cycle[f] = -1;
@@ -836,15 +910,26 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
 +      end
      end
      env.forget_pending();
++  endfunction
++
++  task automatic run();
++    void'($value$plusargs("test=%s", env.test_name));
++    void'($value$plusargs("seed=%d", env.seed));
++    env.trace = $test$plusargs("trace");
++    env.rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(env.seed) << 17) ^ 64'(env.seed);
++    for (int n = 0; n < 8; n++) begin
++      void'(env.random_word());
++    end
++    clear_images();
      $display("run %s seed %0d clk %0.4f ns", env.test_name, env.seed, period_ns);
-@@ -2586,6 +3094,10 @@
+     case (env.test_name)
+       "workload":     run_workload();
+@@ -2586,6 +3143,8 @@
        "window":       run_window();
        "backpressure": run_backpressure();
        "registers":    run_registers();
-+      "rxdrift":      run_rx_drift();
-+      "rxkept", "rxpartial": run_rx_lost(env.test_name == "rxkept");
-+      "rxahead":      run_rx_ahead();
-+      "rxclear":      run_rx_clear();
++      "rxdrift":      run_rx_drift_parts();
++      "rxahead":      run_rx_ahead_parts();
        default: begin
          $display("unknown test %s", env.test_name);
          $display("BENCH FAIL");
