@@ -94,7 +94,7 @@ FINAL_VARS = LAYOUT_DIR=build/layout_final BLOCK_DIR=flow/vaa_final FINAL_DIR=bu
              BLOCK_BASE_FILES="$(wildcard flow/vaa/*.tcl)"
 FINAL_MAKE = $(MAKE) --no-print-directory $(FINAL_VARS)
 
-.PHONY: final-synth final-place final-layout final-signoff final-drc-extra final-own-checks signoff
+.PHONY: final-synth final-place final-layout final-signoff final-drc-extra final-own-checks final-picture signoff
 
 final-synth: final-src
 	$(FINAL_MAKE) synth
@@ -113,6 +113,9 @@ final-drc-extra: final-synth frozen-def
 
 final-own-checks: final-synth frozen-def
 	$(FINAL_MAKE) own-checks
+
+final-picture: final-synth frozen-def
+	$(FINAL_MAKE) runs/vaa_final_routed.png
 
 # Both revisions, the base first, since the final one starts from its
 # frozen DEF

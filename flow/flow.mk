@@ -13,6 +13,7 @@ LAYOUT_TOP     ?= vaa
 LAYOUT_DIR     ?= build/layout
 LAYOUT_NETLIST ?= build/synth/vaa.v
 FROZEN_DEF     ?=
+SIGNOFF_NAME   ?= vaa
 LAYOUT_SDC     ?= constraints/vaa_func.sdc
 FLOW_LIB       := flow/lib
 BLOCK_DIR      := flow/$(LAYOUT_TOP)
@@ -222,8 +223,6 @@ $(VIEWS_DIR)/%.sdc: constraints/%.sdc
 # ----------------------------------------------------------------------------
 
 # The whole run, then the project's own checks on the final layout
-SIGNOFF_NAME ?= vaa
-
 signoff-level: final gds views
 	signoff run signoff/$(SIGNOFF_NAME).toml --out build/signoff/$(SIGNOFF_NAME)
 	$(PYTHON) scripts/check_floorplan.py --self-test
@@ -261,7 +260,7 @@ layout-picture: $(LAYOUT_DIR)/3_place.png
 route-picture: $(LAYOUT_DIR)/7_final.png
 
 # The record's picture of the routed block, cut to 32 colours to stay small
-runs/vaa_routed.png: $(LAYOUT_DIR)/7_final.png
+runs/$(SIGNOFF_NAME)_routed.png: $(LAYOUT_DIR)/7_final.png
 	convert $< -dither None -colors 32 PNG8:$@
 
 $(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.odb scripts/layout_picture.tcl
