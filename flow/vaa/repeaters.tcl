@@ -62,4 +62,7 @@ foreach inst [insts_matching {^u_feedthrough\.u_stage2\.q\[[0-9]+\][$]_DFF_P_$}]
 foreach object $kept {
   $object setDoNotTouch 1
 }
+
+# Supplies of the new repeaters
+global_connect
 puts "feedthrough: [expr {[llength $kept] / 2}] repeaters in [llength $gap_x] gaps"
