@@ -529,7 +529,13 @@ The parts are described below. Each uses ``REF_COUNT`` = 3 and
                                                   cycles. ``PARTIAL`` is set, only that entry is
                                                   kept, and the held back reference is dropped
                                                   (``CNT_REF_DROP`` = 1). Frames 8 and 9 follow
-                                                  exact.
+                                                  exact. Frame 10 then completes on every port,
+                                                  and frame 11 is sent once its vectors are out
+                                                  and 600 more cycles have passed. Each port's
+                                                  first reference of frame 11 must leave the
+                                                  ingress buffer within 8 cycles of being
+                                                  presented (see below), and the waits are
+                                                  printed.
    ``rxahead`` 2  ``rxclear``    7.5              ``FRAME_TIMEOUT`` = 0. Frame 2 is left open with
                                                   every receiver one reference short, ``STATUS``
                                                   stays 0 for 1200 cycles, and ``RUN`` is cleared.
@@ -541,13 +547,20 @@ The parts are described below. Each uses ``REF_COUNT`` = 3 and
                                                   under its number.
    =============  =============  ===============  ====================================================
 
+The ingress buffer of a port holds two samples, so the bench cannot see at
+the pins when a reference leaves it. It counts a port's first reference of
+frame 11 as taken when the third sample of that frame is transferred on the
+port, and the wait runs from the cycle in which the first reference was
+presented to that transfer. A port whose reference is taken at once waits 3
+cycles.
+
 A wait that times out in a part ends the run at once with ``BENCH FAIL``, so
 the later parts of that run are not made. Because sign-off keeps the last
 value of a figure printed twice, it reports the ``head_latency_cycles`` of
 the last part, and each part fails by itself above 14 cycles.
 
-The two per-receiver runs take 0.76 to 0.80 s of processor time for one
-seed, and all 12 runs together 2.9 to 3.0 s, well within the 40 s that the
+The two per-receiver runs take 0.81 to 0.89 s of elapsed time for one
+seed, and all 12 runs together 3.0 to 3.1 s, well within the 40 s that the
 sign-off bench check aims at.
 
 6.3 Results
@@ -559,13 +572,16 @@ bench built by the simulator. Every run passed for every seed. The figures of
 the workload run are given below, and every run and every part gave a
 ``head_latency_cycles`` of 13. In the ``rxahead`` part frame 2 opened 292
 cycles after the transfer of frame 1's last reference for every seed, the 289
-cycles of the table and three more. The ``rxdrift`` part drew ``REF_COUNT`` =
-3 for seeds 1 and 2 and 4 for seed 3.
+cycles of the table and three more. Frame 11 of that part was presented 852
+cycles after the transfer of frame 10's last reference, and every port took
+its first reference of frame 11 after 3 cycles, for every seed. The
+``rxdrift`` part drew ``REF_COUNT`` = 3 for seeds 1 and 2 and 4 for seed 3.
 
-The first part of each per-receiver run gave the same cycle count as the
-former run. A later part starts at another phase of ``clk`` against
-``cfg_clk``, so its register accesses fall on other ``clk`` cycles, and its
-count is a few cycles lower. The counts are listed below, with that of the
+The ``rxdrift`` part gave the same cycle count as the former run. The
+``rxahead`` part, which now ends with frames 10 and 11, took 13353 cycles for
+every seed against 11088 before. A later part starts at another phase of
+``clk`` against ``cfg_clk``, so its register accesses fall on other ``clk``
+cycles, and its count is a few cycles lower. The counts are listed below, with that of the
 former run, which was the same for every seed.
 
 .. table:: Cycle counts of the later parts
@@ -604,7 +620,11 @@ run with the final bench for seeds 1 to 3. The ``rxahead`` run was also made
 on the earlier build of the final sources, whose estimator closed a frame
 only when complete or by its timeout. These runs were made with the 15-run
 version of the bench and were not repeated with the 12 runs, so the names
-below are those of the former runs, now parts (section 6.2).
+below are those of the former runs, now parts (section 6.2). The last change
+of the table was made on a scratch copy of the final RTL with the 12-run
+bench. In it the estimator's completion term of a device is stuck at 0, so a
+complete frame closes only when every port holds a reference of a later
+frame, or by its timeout. It was run with the 12 runs for seeds 1 to 3.
 
 .. table:: Changed designs
 
@@ -620,11 +640,26 @@ below are those of the former runs, now parts (section 6.2).
                                                                               after a port holds frame 6",
                                                                               then vectors released
                                                                               incomplete by the slot timeout
+   no close on completion, a device     ``rxahead`` (12-run bench)            "port p held the first reference
+   is done only once it holds a                                               of frame 11 for 293 cycles,
+   later frame's reference                                                    frame 10 complete 852 cycles
+                                                                              before", once for each port
    ===================================  ====================================  ==============================
 
 The workload and registers runs pass with both changes of the lane, because
 their tables are zero, and the register checks cannot see a change in the
 lanes.
+
+With the completion term at 0 every other run and part passes, because the
+bench allows 600 cycles wherever a reference may wait for a table. In the
+``rxahead`` part frame 2 then opened 485 cycles after frame 1's last
+reference instead of 292, which is within that allowance. Only the frame 11
+check of section 6.2 fails, with the message below for each port and seed.
+
+.. code-block:: text
+
+   NOTE t=118856915 cycle=13967: frame 11 presented 852 cycles after frame 10's last reference, first reference taken after 293 293 293 293 cycles
+   MISMATCH t=118856915 cycle=13967: port 0 held the first reference of frame 11 for 293 cycles, frame 10 complete 852 cycles before
 
 6.5 Limits
 ----------
@@ -636,6 +671,10 @@ The following is not checked for the final revision:
 * the exact cycle at which a frame closes by its timeout;
 * a frame closed because several devices hold references of a later frame,
   since the ``rxahead`` run has only one such device;
+* the wait of a first reference after a complete frame, except at frame 11
+  of the ``rxahead`` part, where all four ports present it in the same cycle
+  and the bench sees the reference leave the ingress buffer only through the
+  third sample of the frame;
 * ``REF_COUNT`` above 8 per receiver;
 * ``STATUS.PARTIAL`` in the drift run's frame without device 0, which stays
   masked as in the base run (the ``rxkept`` part checks it);

@@ -1,6 +1,6 @@
 diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-21 00:27:58.736402347 +0000
-+++ b/design.json	2026-12-21 00:27:58.748085020 +0000
+--- a/design.json	2026-12-21 01:35:24.871662182 +0000
++++ b/design.json	2026-12-21 01:35:24.879314481 +0000
 @@ -68,7 +68,9 @@
        "+test=stop",
        "+test=window",
@@ -13,8 +13,8 @@ diff -ruN a/design.json b/design.json
    },
    "spec": "doc/interface.rst",
 diff -ruN a/model/vaa_model_pkg.sv b/model/vaa_model_pkg.sv
---- a/model/vaa_model_pkg.sv	2026-12-21 00:27:58.724372507 +0000
-+++ b/model/vaa_model_pkg.sv	2026-12-21 00:27:58.739984552 +0000
+--- a/model/vaa_model_pkg.sv	2026-12-21 01:35:24.859937755 +0000
++++ b/model/vaa_model_pkg.sv	2026-12-21 01:35:24.874223244 +0000
 @@ -9,7 +9,10 @@
    localparam longint ACC_MAX    = 8388607;
    localparam longint ACC_MIN    = -8388608;
@@ -63,9 +63,9 @@ diff -ruN a/model/vaa_model_pkg.sv b/model/vaa_model_pkg.sv
      end
      return next;
 diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
---- a/tb/vaa_tb.sv	2026-12-21 00:27:58.729647475 +0000
-+++ b/tb/vaa_tb.sv	2026-12-21 00:27:58.743892124 +0000
-@@ -19,6 +19,12 @@
+--- a/tb/vaa_tb.sv	2026-12-21 01:35:24.863809211 +0000
++++ b/tb/vaa_tb.sv	2026-12-21 01:35:24.876742453 +0000
+@@ -19,6 +19,15 @@
    localparam int LATENCY_MAX = 14;
    localparam int VECTOR_MAX  = 96;
  
@@ -75,10 +75,13 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
 +  localparam int RX_REF_COUNT     = 3;
 +  localparam int RX_FRAME_TIMEOUT = 500;
 +
++  // Wait of a port's first reference when the last frame closed long before
++  localparam int REF_WAIT_MAX = 8;
++
    localparam int SWEEP_TIMEOUT = 64;
    localparam int SWEEP_STEPS   = 16;
    localparam int SWEEP_FIRST   = -18;
-@@ -43,8 +49,9 @@
+@@ -43,8 +52,9 @@
    localparam logic [7:0] REG_DRIFT0        = 8'h18;
    localparam logic [7:0] REG_DRIFT_START   = 8'h1C;
    localparam logic [7:0] REG_MOTION_STEP0  = 8'h20;
@@ -89,7 +92,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
  
    localparam logic [31:0] STATUS_IDLE    = 32'h1;
    localparam logic [31:0] STATUS_PARTIAL = 32'h2;
-@@ -162,6 +169,12 @@
+@@ -162,6 +172,12 @@
      bit          trace      = 1'b0;
      logic [63:0] rng_state;
  
@@ -102,7 +105,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
      function automatic logic [31:0] random_word();
        rng_state = rng_state ^ (rng_state << 13);
        rng_state = rng_state ^ (rng_state >> 7);
-@@ -252,7 +265,8 @@
+@@ -252,7 +268,8 @@
                                                    logic [8:0] doppler, table_t drift);
        logic [31:0] cal_word;
        cal_word = cal_image[64 * device + chan];
@@ -112,16 +115,17 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
      endfunction
  
      function automatic int new_record(int seq, table_t drift);
-@@ -467,6 +481,8 @@
+@@ -467,6 +484,9 @@
      int          transfers  [4]    = '{default: 0};
      int          last_transfer [4] = '{default: 0};
      int          ref_first_cycle [MAX_FRAMES];
 +    int          ref_last_cycle [MAX_FRAMES];
 +    int          ref_taken [MAX_FRAMES][4];
++    int          ref_shown_cycle [MAX_FRAMES][4];
      logic [143:0] ft_history [4];
  
      // Egress ready policy
-@@ -508,6 +524,8 @@
+@@ -508,6 +528,8 @@
          if (ref_first_cycle[item.frame] < 0) begin
            ref_first_cycle[item.frame] = cycle;
          end
@@ -130,7 +134,17 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
        end
        port_busy[port] = 1'b0;
      endfunction
-@@ -776,42 +794,125 @@
+@@ -673,6 +695,9 @@
+             end else begin
+               port_item[p] = item;
+               port_busy[p] = 1'b1;
++              if (item.frame >= 0 && item.frame < MAX_FRAMES && ref_shown_cycle[item.frame][p] < 0) begin
++                ref_shown_cycle[item.frame][p] = cycle;
++              end
+             end
+           end
+         end
+@@ -776,42 +801,126 @@
  
      int          frame_number [MAX_FRAMES];
      int          frame_first  [MAX_FRAMES];
@@ -206,10 +220,12 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
          end
 -        angles[d] = angle(sum_x[d], sum_y[d]);
 +        angles[e] = angle(sum_x[e], sum_y[e]);
-+      end
+       end
+-      return form_table(last, devices, angles);
 +      return form_table(last, receivers, angles);
-+    endfunction
-+
+     endfunction
+ 
+-    function automatic void push_refs(int port, int index, int count);
 +    // Frame index numbered number: its references, the table at its close,
 +    // and count detections from seq, corrected by the previous frame's table
 +    function automatic void plan_frame(int index, int number, int seq, int count,
@@ -222,15 +238,14 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
 +      ref_first_cycle[index] = -1;
 +      ref_last_cycle[index]  = -1;
 +      for (int p = 0; p < 4; p++) begin
-+        ref_taken[index][p] = 0;
-       end
--      return form_table(last, devices, angles);
++        ref_taken[index][p]       = 0;
++        ref_shown_cycle[index][p] = -1;
++      end
 +      frame_table[index] = make_frame(index, receivers, ref_count, last);
 +      make_records(seq, count, last, ids);
 +      frame_records[index] = ids;
-     endfunction
- 
--    function automatic void push_refs(int port, int index, int count);
++    endfunction
++
 +    // Reference k of one receiver
 +    function automatic void push_ref(int port, int index, int receiver, int k);
        logic [23:0] user;
@@ -280,7 +295,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
        end
      endfunction
  
-@@ -1174,20 +1275,32 @@
+@@ -1174,20 +1283,32 @@
  
    task automatic check_counters(int bad_chan, int stale, int late, int extra, int ref_drop,
                                  int timeouts, int vectors);
@@ -323,7 +338,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
    endtask
  
    // ==========================================================================
-@@ -1203,7 +1316,8 @@
+@@ -1203,7 +1324,8 @@
      end
    endtask
  
@@ -333,7 +348,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
      cycles(20);
      for (int s = 0; s < 256; s++) begin
        if (env.seq_record[s] >= 0) begin
-@@ -1218,6 +1332,9 @@
+@@ -1218,6 +1340,9 @@
      end
      $display("run %s seed %0d: %0d vectors, %0d cycles, %0d mismatches", env.test_name, env.seed,
               env.vectors_out, env.cycle, env.errors);
@@ -343,7 +358,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
      if (env.errors == 0) begin
        $display("BENCH PASS");
      end else begin
-@@ -1226,6 +1343,11 @@
+@@ -1226,6 +1351,11 @@
      $finish;
    endtask
  
@@ -355,7 +370,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
    // ==========================================================================
    // Run: sustained traffic at full rate
    // ==========================================================================
-@@ -1898,7 +2020,7 @@
+@@ -1898,7 +2028,7 @@
        env.frame_number[f]    = (base + f) % 256;
        env.frame_first[f]     = seq % 256;
        env.ref_first_cycle[f] = -1;
@@ -364,7 +379,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
        last = tables[f];
        env.make_records(seq, counts[f], (f == 0) ? env.zero_table : tables[f - 1], ids);
        frame_ids[f] = ids;
-@@ -1908,18 +2030,18 @@
+@@ -1908,18 +2038,18 @@
  
      // Frames 0 to 2; devices 0 and 1 reach frame 1's detections late
      for (int p = 0; p < 4; p++) begin
@@ -387,7 +402,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
      check_drift_registers(tables[1], env.frame_first[2]);
  
      // Frame 3 without device 2's references
-@@ -1927,12 +2049,12 @@
+@@ -1927,12 +2057,12 @@
        if (p == 2) begin
          env.push_gap(2, 40);
        end else begin
@@ -402,7 +417,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
        cycles(1);
      end
      csr_expect(REG_STATUS, STATUS_PARTIAL);
-@@ -1946,12 +2068,12 @@
+@@ -1946,12 +2076,12 @@
        if (p == 0) begin
          env.push_gap(0, 40);
        end else begin
@@ -417,7 +432,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
        cycles(1);
      end
      csr_expect(REG_STATUS, STATUS_KEPT, STATUS_KEPT | STATUS_IDLE);
-@@ -1961,12 +2083,15 @@
+@@ -1961,12 +2091,15 @@
  
      // Frames 5 to 7; a fifth reference and an old frame number are dropped
      for (int p = 0; p < 4; p++) begin
@@ -437,7 +452,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
        end
        env.push_stream(p, frame_ids[7], 1'b0);
      end
-@@ -1985,6 +2110,426 @@
+@@ -1985,6 +2118,466 @@
    endtask
  
    // ==========================================================================
@@ -628,6 +643,8 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
 +    int ahead;
 +    int blocked;
 +    int entry;
++    int idle;
++    int waited [4];
 +    start_receiver_run(RX_REF_COUNT, RX_FRAME_TIMEOUT, start);
 +    number = env.random_below(256);
 +    seq    = start;
@@ -738,6 +755,44 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
 +    check_drift_registers(env.frame_table[8], env.frame_first[9]);
 +    check_status(32'h0);
 +    check_counters(0, 0, 0, 0, 0, 0, 14);
++
++    // Frame 10 complete on every port, frame 11 long after its close
++    for (int f = 10; f < 12; f++) begin
++      env.plan_frame(f, number + f, seq, 2, '1, RX_REF_COUNT);
++      seq += 2;
++    end
++    env.push_frame(10);
++    settle(16);
++    env.push_frame(11);
++
++    // The ingress buffer holds two samples, so a port's first reference has
++    // left it once the third sample of the frame is transferred
++    waited = '{default: -1};
++    while (waited[0] < 0 || waited[1] < 0 || waited[2] < 0 || waited[3] < 0) begin
++      cycles(1);
++      for (int p = 0; p < 4; p++) begin
++        if (waited[p] < 0 && env.ref_taken[11][p] >= 3) begin
++          waited[p] = env.cycle - env.ref_shown_cycle[11][p];
++        end
++      end
++      if (env.ref_shown_cycle[11][0] >= 0 && env.cycle - env.ref_shown_cycle[11][0] > TABLE_CYCLES) begin
++        env.fail("frame 11 references still held 600 cycles after they were presented");
++        break;
++      end
++    end
++    idle = env.ref_shown_cycle[11][0] - env.ref_last_cycle[10];
++    env.note($sformatf("frame 11 presented %0d cycles after frame 10's last reference, first reference taken after %0d %0d %0d %0d cycles",
++                       idle, waited[0], waited[1], waited[2], waited[3]));
++    for (int p = 0; p < 4; p++) begin
++      if (waited[p] > REF_WAIT_MAX) begin
++        env.fail($sformatf("port %0d held the first reference of frame 11 for %0d cycles, frame 10 complete %0d cycles before",
++                           p, waited[p], idle));
++      end
++    end
++    settle(18);
++    check_drift_registers(env.frame_table[10], env.frame_first[11]);
++    check_status(32'h0);
++    check_counters(0, 0, 0, 0, 0, 0, 18);
 +    close_run();
 +  endtask
 +
@@ -864,7 +919,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
    // Run: cfg_rst_n alone
    // ==========================================================================
  
-@@ -2445,10 +2990,15 @@
+@@ -2445,10 +3038,15 @@
      csr_write(REG_HEAD, 32'h12, 1'b1);
      csr_write(REG_DRIFT0 + 8'd2, 32'h12, 1'b1);
      csr_write(REG_DRIFT_START, 32'h12, 1'b1);
@@ -881,7 +936,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
      foreach (unmapped[n]) begin
        csr_read(unmapped[n], data, 1'b1);
        csr_write(unmapped[n], 32'h1, 1'b1);
-@@ -2553,16 +3103,9 @@
+@@ -2553,16 +3151,9 @@
    // Run selection
    // ==========================================================================
  
@@ -901,7 +956,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
      end
      for (int a = 0; a < 256; a++) begin
        env.cal_image[a] = '0;
-@@ -2572,8 +3115,22 @@
+@@ -2572,8 +3163,22 @@
      end
      for (int f = 0; f < MAX_FRAMES; f++) begin
        env.ref_first_cycle[f] = -1;
@@ -924,7 +979,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
      $display("run %s seed %0d clk %0.4f ns", env.test_name, env.seed, period_ns);
      case (env.test_name)
        "workload":     run_workload();
-@@ -2586,6 +3143,8 @@
+@@ -2586,6 +3191,8 @@
        "window":       run_window();
        "backpressure": run_backpressure();
        "registers":    run_registers();
