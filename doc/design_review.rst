@@ -223,12 +223,15 @@ during the close held. The rows below are the cases that failed.
 ========
 
 The last column names the run or check that shows each fix. Every bench run
-named there passed on the committed RTL (seeds 1 to 3), with a vector period
-of 95.86 cycles and a head latency of 13 cycles. Both Murphi models ran
-without error. The full sign-off of layout K passed slack on the bank read
-path (R2), the static drop at the chip's feed points (R11, 0.13 %), and the
-floorplan check and congestion report of the frozen outline (R7). R9 is
-recorded in the synthesis record.
+named there passed on the committed RTL of its revision (seeds 1 to 3), with
+a vector period of 95.86 cycles and a head latency of 13 cycles. Both Murphi
+models ran without error in the first pass and were not run again. The full
+sign-off of the current base layout passed slack on the bank read path (R2),
+the static drop at the chip's feed points (R11, 1.44 % on VSS), the crossing
+check (R18) and the bench (R19); that of the final revision passed the same
+and its frozen check. R9 is recorded in the synthesis record. R20 rests on a
+directed run and on the final bench's ``rxahead`` run; R21 to R26 are
+settled by the stated rules and limits.
 
 Two rows rest on more than a run. R15 rests on the structure of the RTL,
 because a simulation cannot show the electrical hazard of an address that

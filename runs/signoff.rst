@@ -200,7 +200,7 @@ bench reaches that edge, but the change does not show at the ports in the
 simulation; the verification plan lists the case.
 
 6 Base layout after the closure runs
-===================================
+====================================
 
 The base was laid out again after the changes of the closure record (column
 gaps, feedthrough pins and repeaters, routability-driven placement, both
@@ -242,6 +242,48 @@ The own checks that follow in ``make signoff`` passed on this layout: the
 four-state check on RTL and netlist, the scan shift through eight chains,
 the feedthrough, pins, utilisation (48.9 %) and the clock check (register
 skew 0.168 ns on ``clk``).
+
+7 Release 1.0
+=============
+
+7.1 Runs
+--------
+
+@@REL@@
+
+7.2 Kit DRC with its extra rules
+--------------------------------
+
+The kit's full deck (``make drc-extra`` and ``make final-drc-extra``, the
+kit's ``run_drc.py`` with its extra rules and density) was run once on each
+revision's layout, the GDS of the working tree (sha256 ``7964d9f5`` for the
+base, ``87b74bd3`` for the final revision), in the background beside the
+release runs. The machine was loaded at about 25 on 15 cores, and both runs
+were stopped at 01:50 so that the release runs could finish. The tables that
+had completed by then are counted below. The deck of extra rules
+(``sg13g2_maximal``) had not finished on either revision (95 minutes on the
+final revision, 70 on the base), so its result is not known. On the base the
+angle, offgrid and pin tables had not finished either.
+
+.. table:: Markers of the completed tables
+
+   ======================  ======  =======  ================================================
+   Rule                    Base    Final    Meaning
+   ======================  ======  =======  ================================================
+   M1.j to M5.j            1 each  1 each   minimum density of Metal1 to Metal5 over the
+                                            block, which has no metal fill
+   TM1.c, TM2.c            1 each  1 each   minimum density of TopMetal1 and TopMetal2
+   M5Fil.h                 18      18       a Metal5 fill rule of the deck
+   metal1_pin_Offgrid      not     512      Metal1 pin shapes off the grid
+                           run
+   other completed tables  0       0
+   ======================  ======  =======  ================================================
+
+The density markers are those of a block without metal fill, which the chip
+adds. The M5Fil.h and off-grid markers were counted but not looked at
+further. The block's own pins lie on Metal2 to Metal5, so the Metal1 pin
+shapes belong to the cell layouts that the GDS merge copies in. The
+extra-rule deck remains to be run on an unloaded machine.
 
 8 Not checked
 =============
