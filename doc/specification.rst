@@ -533,11 +533,15 @@ revision as follows:
 * a 16-way drift select in each lane at G+1, chosen by the device and the
   receiver (``chan`` mod 4) of the sample
 * 16 read-only registers that return the entries of the current table
-* about 2,500 more instances
+* 5,877 more synthesised cells (45,382 against 39,505), of which 1,118 are
+  flip-flops of the accumulators, the three 16-entry tables and the counts
 
-At the base revision's average of about 22 um2 an instance, the added
-instances take about 0.05 mm2, which raises the utilisation from 50 % to about
-54 %.
+The plan expected about 2,500 instances and a utilisation near 54 %. The
+synthesised standard-cell area grows by 15.6 %, and the routed standard
+cells take 0.940 mm2 against the base's 0.806 mm2, that is 57.1 % of the
+core less the macros against the base's 48.9 % (review row R23). The
+requirements' 54 % is kept as the target of the own utilisation check,
+which the final revision misses.
 
 11.1 Drift estimator
 --------------------
