@@ -120,8 +120,10 @@ final-picture: final-synth frozen-def
 # Both revisions, the base first, since the final one starts from its
 # frozen DEF
 signoff:
-	$(MAKE) --no-print-directory signoff-level
-	$(MAKE) --no-print-directory final-signoff
+	status=0; \
+	$(MAKE) --no-print-directory signoff-level || status=1; \
+	$(MAKE) --no-print-directory final-signoff || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # The project's own checks of the final layout

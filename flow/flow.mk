@@ -223,11 +223,15 @@ $(VIEWS_DIR)/%.sdc: constraints/%.sdc
 # ----------------------------------------------------------------------------
 
 # The whole run, then the project's own checks on the final layout
+# Every check runs even when one before it fails, and the level fails if any
+# did
 signoff-level: final gds views
-	signoff run signoff/$(SIGNOFF_NAME).toml --out build/signoff/$(SIGNOFF_NAME)
-	$(PYTHON) scripts/check_floorplan.py --self-test
-	$(PYTHON) scripts/check_floorplan.py $(FINAL_DIR)/final.def
-	$(MAKE) --no-print-directory own-checks
+	status=0; \
+	signoff run signoff/$(SIGNOFF_NAME).toml --out build/signoff/$(SIGNOFF_NAME) || status=1; \
+	$(PYTHON) scripts/check_floorplan.py --self-test || status=1; \
+	$(PYTHON) scripts/check_floorplan.py $(FINAL_DIR)/final.def || status=1; \
+	$(MAKE) -k --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # Timing alone, the judge between layouts
 signoff-timing: final gds
