@@ -45,6 +45,7 @@ VIEW_MODES   := func shift
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/vaa_$(corner).lib) $(VIEWS_DIR)/vaa.lef \
        $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/vaa_$(mode).sdc) \
        $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/timing_$(mode)_$(corner).rpt)) \
+       $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/vaa_$(corner).spef) \
        $(VIEWS_DIR)/ir.rpt $(VIEWS_DIR)/vaa.v $(VIEWS_DIR)/vaa.gds $(VIEWS_DIR)/vaa_pins.txt
 
 # ----------------------------------------------------------------------------
