@@ -36,7 +36,10 @@ foreach inst [insts_matching {^cfg_rst_removal}] {
 # ----------------------------------------------------------------------------
 
 # Coupling on the detailed routes loads some weak cells with far more than
-# the global routes showed, so one round of repair follows the router
+# the global routes showed, so one round of repair follows the router. On
+# the egress outputs sign-off read up to 0.13 ns less slack than this stage,
+# so setup is repaired to a wider margin here.
+set repair_setup_margin 0.25
 repair_design -slew_margin $route_limit_margin -cap_margin $route_limit_margin
-repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -setup -setup_margin $repair_setup_margin
 repair_hold
