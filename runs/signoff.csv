@@ -7,14 +7,14 @@ vaa,die_area_um2,3.58706e+06
 vaa,die_aspect,1.99204
 vaa,excepted_endpoints,950
 vaa,exceptions,10
-vaa,hold_slack_ns,0.053377
+vaa,hold_slack_ns,0.033834
 vaa,max_delays_ns,8.5
 vaa,period_ns,8.5106
 vaa,power_mw,44.0838
-vaa,setup_slack_ns,0.098457
+vaa,setup_slack_ns,0.312665
 vaa,synth_cells,39505
 vaa,timed_endpoints,25167
-vaa,wire_length_um,4.39489e+06
+vaa,wire_length_um,4.33452e+06
 vaa_final,bench_head_latency_cycles,13
 vaa_final,bench_vector_cycles,95.86
 vaa_final,cell_area_um2,940173
