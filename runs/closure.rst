@@ -77,7 +77,10 @@ leaves arrived earlier (the earliest register moved from 2.181 to 2.156 ns).
 That step was taken out. A second pass of the router's clock repair, from
 the tree of the first pass, with a limit of 0.10 ns and five rounds, took S2
 from 0.173 to 0.168 ns. In the flow, both passes run in the detailed-route
-stage. Run V, the current base, reads 0.168 ns.
+stage. Run V, the current base, reads 0.168 ns. The release build, in which the
+feedthrough repeaters take their supplies at placement, reads 0.185 ns with
+the same clock steps, so the result moves by about 0.02 ns with small
+placement changes (sign-off record, section 7).
 
 .. table:: Register arrival on clk by run, final stage, in ns
 

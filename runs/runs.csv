@@ -22,3 +22,8 @@ S2,d7ea531,final,0.178,0.000,0.104,,0,,,"T3 with the register file fix; 416 edge
 V,7764fa7,final,0.155,0.000,0.108,,0,805980,,"second routed clock pass; register skew 0.168 ns; 393 edges and 515 tracks after repair rounds"
 W,4774869+,signoff,0.098,0.000,0.053,,0,805980,,"V with the cfg_clk reset delay; full sign-off 29 passed, record out of date (layout K's figures); own checks pass"
 F1,4774869,final,0.181,0.000,0.105,,0,,,"first final-revision layout in the frozen base outline; 1345 edges and 1880 tracks; register skew 0.189 ns; utilisation 57.1 %"
+X,eaacda5,signoff,0.098,0.000,0.053,393,0,805980,,"full sign-off with --record: SIGNOFF PASS, 29 passed; own checks pass (skew 0.168 ns)"
+F3,436175a-,signoff,0.229,0.000,0.010,1345,0,940170,,"final revision, full sign-off with --record: SIGNOFF PASS, 30 passed; own utilisation 57.1 % and skew 0.214 ns miss"
+release-vaa,436175a,signoff,-0.011,-0.011,,,0,,,"release run from a clean checkout: SIGNOFF FAIL, 29 passed, output setup egr_tdata[99]; own skew 0.185 ns"
+release-vaa_final,436175a,signoff,,,-0.019,,,,,"release run from a clean checkout: SIGNOFF FAIL, hold in shift mode at fast, 12 bridge_wdata to cal_wdata paths"
+Y,f78cb84,timing,0.313,0.000,0.034,,,,,"base rebuilt with setup repaired to 0.25 ns on the routed block: slack, electrical, clocks pass; skew 0.185 ns"

@@ -249,7 +249,46 @@ skew 0.168 ns on ``clk``).
 7.1 Runs
 --------
 
-@@REL@@
+The release was built in a clean checkout of commit ``436175a`` beside the
+project's shared folders, with an empty ``build`` folder, by ``make
+signoff``, and judged there by ``signoff run --release`` on both
+configurations. The machine was loaded at about 22 to 26 on 15 cores
+throughout.
+
+.. table:: Release runs
+
+   ============================  ======================================================
+   Run                           Result
+   ============================  ======================================================
+   ``vaa``, ``--release``        SIGNOFF FAIL, 29 passed, slack failed: output setup at
+                                 slow, ``g_bank[9].u_bank.rdata[3]`` to
+                                 ``egr_tdata[99]``, -0.011 ns, 1 of 338 endpoints
+   ``vaa``, ``make signoff``     SIGNOFF FAIL, 28 passed, slack failed as above, and
+                                 DRC ended with an error, because the stop of the
+                                 separate kit DRC runs (section 7.2) also ended this
+                                 run's well check; the release run passed DRC
+   ``vaa``, own checks           four-state, scan shift, feedthrough, pins and
+                                 utilisation passed; register skew 0.185 ns against
+                                 the aim of 0.170 ns failed
+   ``vaa_final``, ``--release``  @@FREL@@
+   ``vaa_final``, ``make         @@FSIGN@@
+   signoff``
+   ============================  ======================================================
+
+The base's output path ran 0.13 ns worse at sign-off than at the flow's
+repair stage, which had repaired setup to a margin of 0.10 ns. The flow now
+repairs setup on the routed block to 0.25 ns (the commit after the
+release). The base rebuilt with it read +0.313 ns of setup and +0.034 ns of
+hold at sign-off's slack, electrical and clock checks, which passed, and
+those checks' figures were recorded again. The full run was not repeated
+on that build, and its register skew reads 0.185 ns as at the release.
+
+The release build differs from the builds of sections 6 and the final
+revision's record in one step: the feedthrough repeaters take their supplies
+when they are placed, which the placed layout's supply check in CI asked
+for. That moved the placement slightly, and with it the register skew of the
+base (0.168 to 0.185 ns) and the timing of the paths above.
+
 
 7.2 Kit DRC with its extra rules
 --------------------------------
