@@ -270,9 +270,15 @@ throughout.
    ``vaa``, own checks           four-state, scan shift, feedthrough, pins and
                                  utilisation passed; register skew 0.185 ns against
                                  the aim of 0.170 ns failed
-   ``vaa_final``, ``--release``  @@FREL@@
-   ``vaa_final``, ``make         @@FSIGN@@
-   signoff``
+   ``vaa_final``, ``--release``  SIGNOFF FAIL, 30 passed (frozen, record and goals
+                                 among them), slack failed: hold in shift mode at fast,
+                                 ``u_csr.u_bridge.bridge_wdata`` to
+                                 ``u_csr.u_regfile.cal_wdata``, -0.019 ns, 12 of
+                                 14,485 endpoints
+   ``vaa_final``, ``make         SIGNOFF FAIL, the same result; the release's make
+   signoff``                     stopped at that failure, so the final revision's own
+                                 checks were not run in the release build (make now
+                                 runs every check of a level whatever fails)
    ============================  ======================================================
 
 The base's output path ran 0.13 ns worse at sign-off than at the flow's
@@ -283,8 +289,12 @@ hold at sign-off's slack, electrical and clock checks, which passed, and
 those checks' figures were recorded again. The full run was not repeated
 on that build, and its register skew reads 0.185 ns as at the release.
 
-The release build differs from the builds of sections 6 and the final
-revision's record in one step: the feedthrough repeaters take their supplies
+The final revision's failing paths run from the register port's held write
+data to the register file, which are asynchronous in the functional mode
+and timed on the one tester clock in shift mode. The flow repairs hold in
+the functional mode only, so they were not repaired. The release build
+differs from the builds of section 6 and the final revision's record in one
+step: the feedthrough repeaters take their supplies
 when they are placed, which the placed layout's supply check in CI asked
 for. That moved the placement slightly, and with it the register skew of the
 base (0.168 to 0.185 ns) and the timing of the paths above.
