@@ -58,6 +58,8 @@ The table gives each target of the specification against the figures of
 the full sign-off runs in the working tree that wrote the record
 `runs/signoff.csv` (base: sources of commit `eaacda5`, SIGNOFF PASS; final
 revision: commit `436175a`, SIGNOFF PASS), unless a row says otherwise. The
+base's slack, routing and electrical figures in the record were written
+again after the repair-margin fix. The
 release build's figures differ where the release column of
 `runs/signoff.rst`, section 7, says so.
 
