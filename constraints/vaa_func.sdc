@@ -134,6 +134,14 @@ set_false_path -hold -from $reset_ports
 set_max_delay 8.5 -ignore_clock_latency -from [get_clocks clk]     -to [get_clocks cfg_clk]
 set_max_delay 8.5 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
 
-# The two clocks have no phase relation, so no hold check applies
-set_false_path -hold -from [get_clocks clk]     -to [get_clocks cfg_clk]
-set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
+# The two clocks have no phase relation, so no hold check applies in the
+# functional mode. Scan shift runs both from one tester clock and checks hold
+# on these paths at the same edge, so the layout flow (VAA_SCAN_FREE=1) holds
+# them to a zero-cycle hold relation, and repairs their hold with the rest.
+if {[info exists ::env(VAA_SCAN_FREE)] && $::env(VAA_SCAN_FREE) == 1} {
+  set_min_delay 0.0 -from [get_clocks clk]     -to [get_clocks cfg_clk]
+  set_min_delay 0.0 -from [get_clocks cfg_clk] -to [get_clocks clk]
+} else {
+  set_false_path -hold -from [get_clocks clk]     -to [get_clocks cfg_clk]
+  set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
+}
