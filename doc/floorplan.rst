@@ -260,3 +260,25 @@ scan enable left free. Global routing then holds back 65 % of Metal2, 50 % of
 Metal3 and 15 % of Metal4 and Metal5, which keeps Metal2 free for pin access.
 Each stage saves a database and a DEF, so a change reruns only that stage and
 those after it.
+
+The floorplan gives every constant input its own tie cell, and the first
+electrical repair merges the ties of neighbouring flip-flops' reset pins.
+The ties of SRAM inputs (the unused port's data and mask inputs and the test
+inputs) are not merged by the repair, which leaves one tie cell a pin. The
+flow can share them (``macro_tie_fanout``: up to that many neighbouring pins
+of one macro that carry the same constant take one tie cell, after global
+placement, kept whole by ``dont_touch``, since the repair would otherwise
+split them again), but both revisions keep one tie cell a pin: on the final
+revision sharing by eight removed 2,866 tie cells (20,800 um2), yet its
+utilisation came out only 0.2 points lower (56.2 % against 56.4 %), since
+the later repairs added more buffers and hold delay cells, and the repair
+warned on every shared net. The trials are in the record of the final
+revision's layout.
+
+The layout flow times the functional constraints with scan enable left free.
+The crossings between ``clk`` and ``cfg_clk`` have no hold check in the
+functional mode, but scan shift runs both clocks from one tester clock and
+checks them at the same edge. The flow therefore holds them to a zero-cycle
+hold relation (a minimum delay of 0 with the clock latencies counted), so
+that their hold is repaired with the rest at both corners; sign-off's
+functional mode keeps them without a hold check.

@@ -74,7 +74,7 @@ $(LAYOUT_DIR)/2_gplace.odb: $(LAYOUT_DIR)/2_gplace.sha | $(LAYOUT_DIR)/1_floorpl
 	$(LAYOUT_ENV) $(PNR) $(FLOW_LIB)/gplace.tcl > $(LAYOUT_DIR)/2_gplace.log 2>&1
 
 $(LAYOUT_DIR)/3_place.sha: $(LAYOUT_DIR)/2_gplace.sha FORCE
-	$(call stamp,$< $(STAGE_SCRIPTS) $(FLOW_LIB)/resize.tcl $(BLOCK_DIR)/repeaters.tcl,$(STAGE_SETTINGS))
+	$(call stamp,$< $(STAGE_SCRIPTS) $(FLOW_LIB)/resize.tcl $(FLOW_LIB)/ties.tcl $(BLOCK_DIR)/repeaters.tcl,$(STAGE_SETTINGS))
 
 $(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/3_place.sha | $(LAYOUT_DIR)/2_gplace.odb
 	$(LAYOUT_ENV) $(PNR) $(FLOW_LIB)/resize.tcl > $(LAYOUT_DIR)/3_place.log 2>&1

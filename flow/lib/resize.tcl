@@ -19,6 +19,12 @@ insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects [get_ports sc
 # Repeaters that the floorplan places by hand
 source $::env(BLOCK_DIR)/repeaters.tcl
 
+# Shared tie cells on the SRAM inputs, where the block asks for them
+source $::env(FLOW_LIB)/ties.tcl
+if {$macro_tie_fanout > 1} {
+  share_macro_ties $macro_tie_fanout
+}
+
 # Frozen cells that a base revision placed keep its sizes too
 foreach inst [insts_matching $frozen_cells] {
   if {[$inst getPlacementStatus] eq "FIRM"} {

@@ -72,6 +72,11 @@ set ft_pin_span        240.0
 set ft_band_clearance  20.0
 set ft_repeater        sg13g2_buf_4
 
+# Tie cells on SRAM inputs: loads that one tie cell may share, in pin order
+# along the macro's edge. One tie cell a pin: sharing by eight gained less
+# than a point of utilisation on the final revision (layout record).
+set macro_tie_fanout   1
+
 # Feedthrough registers, whose places are frozen for later revisions
 set frozen_cells       {^u_feedthrough\.u_stage[12]\.q\[[0-9]+\][$]_DFF_P_$}
 
