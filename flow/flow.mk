@@ -226,9 +226,11 @@ $(VIEWS_DIR)/%.sdc: constraints/%.sdc
 # The whole run, then the project's own checks on the final layout
 # Every check runs even when one before it fails, and the level fails if any
 # did
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
+SIGNOFF_FLAGS ?=
 signoff-level: final gds views
 	status=0; \
-	signoff run signoff/$(SIGNOFF_NAME).toml --out build/signoff/$(SIGNOFF_NAME) || status=1; \
+	signoff run signoff/$(SIGNOFF_NAME).toml $(SIGNOFF_FLAGS) --out build/signoff/$(SIGNOFF_NAME) || status=1; \
 	$(PYTHON) scripts/check_floorplan.py --self-test || status=1; \
 	$(PYTHON) scripts/check_floorplan.py $(FINAL_DIR)/final.def || status=1; \
 	$(MAKE) -k --no-print-directory own-checks || status=1; \
