@@ -27,3 +27,8 @@ F3,436175a-,signoff,0.229,0.000,0.010,1345,0,940170,,"final revision, full sign-
 release-vaa,436175a,signoff,-0.011,-0.011,,,0,,,"release run from a clean checkout: SIGNOFF FAIL, 29 passed, output setup egr_tdata[99]; own skew 0.185 ns"
 release-vaa_final,436175a,signoff,,,-0.019,,,,,"release run from a clean checkout: SIGNOFF FAIL, hold in shift mode at fast, 12 bridge_wdata to cal_wdata paths"
 Y,f78cb84,timing,0.313,0.000,0.034,,,,,"base rebuilt with setup repaired to 0.25 ns on the routed block: slack, electrical, clocks pass; skew 0.185 ns"
+Z,6d60c40,timing,0.229,0.000,0.092,421,,,,"base with the flow's zero-cycle hold relation on the clk/cfg_clk crossings; sign-off slack, electrical and clock checks pass; register skew 0.192 ns; GR figures are edges after the repair rounds"
+F4,6d60c40+,route,-0.158,-0.346,,5898,,,,"final, SRAM ties shared before global placement: lane 1 placed far from its calibration memory, -0.288 ns after the tree repair; GR figure is the first count of gcells; stopped in the last repair stage"
+F5,6d60c40+,final,0.205,0.000,0.105,1164,,939000,,"final, SRAM ties shared after global placement: the repair split them again; utilisation 57.0 %; register skew 0.176 ns; GR figure is the first count of gcells"
+F6,6d60c40+,final,-0.023,-0.119,0.067,933,,926300,,"final, shared SRAM ties kept under dont_touch: utilisation 56.2 %, more repair buffers and hold cells; worst path scan_en to cfg_clk flops, a flow-only path; register skew 0.182 ns"
+F7,6d60c40+,final,0.176,0.000,0.109,1353,,928800,,"final with the crossings' hold relation, ties as committed (one a pin): utilisation 56.4 %, register skew 0.172 ns"
