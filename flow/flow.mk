@@ -245,8 +245,10 @@ signoff-timing: final gds
 # ----------------------------------------------------------------------------
 
 # The full deck of the kit, extra rules and density included, which the
-# sign-off command leaves out at this size. It takes about an hour, so it
-# runs outside make signoff and its markers are counted by rule.
+# sign-off command leaves out at this size. It takes over an hour, so it
+# runs outside make signoff and its markers are counted by rule. The extra
+# rules' deck and the density deck take their thread count from
+# --density_thr, else every core.
 KIT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 
 .PHONY: drc-extra
@@ -256,7 +258,7 @@ $(FINAL_DIR)/drc_extra/summary.txt: $(FINAL_DIR)/final.gds scripts/count_markers
 	rm -rf $(FINAL_DIR)/drc_extra
 	mkdir -p $(FINAL_DIR)/drc_extra
 	$(KLAYOUT_PYTHON) $(KIT_DRC) --path=$< --topcell=$(LAYOUT_TOP) --run_dir=$(FINAL_DIR)/drc_extra \
-	  --mp=$(THREADS) > $(FINAL_DIR)/drc_extra/run.log 2>&1
+	  --mp=$(THREADS) --density_thr=$(THREADS) > $(FINAL_DIR)/drc_extra/run.log 2>&1
 	$(PYTHON) scripts/count_markers.py $(FINAL_DIR)/drc_extra > $@
 
 # ----------------------------------------------------------------------------
