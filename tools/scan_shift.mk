@@ -4,8 +4,9 @@
 
 -include tools/tools.mk
 
-SCAN_DIR     ?= build/checks/scan
-SCAN_NETLIST ?= build/vaa/final.v
+SCAN_DIR     ?= build/checks/$(SIGNOFF_NAME)/scan
+# The revision's own routed netlist
+SCAN_NETLIST ?= $(FINAL_DIR)/final.v
 SCAN_CASE    := tests/cases/scan_broken_chain.v
 SCAN_TIMEOUT ?= 900
 SCAN_SCRIPT  := scripts/scan_shift_sim.py

@@ -4,12 +4,14 @@
 
 -include tools/tools.mk
 
-XCHECK_DIR     ?= build/checks/xcheck
+XCHECK_DIR     ?= build/checks/$(SIGNOFF_NAME)/xcheck
 XCHECK_TB      := tools/xcheck/xcheck_tb.sv
 XCHECK_CASE    := tests/cases/xcheck_unreset_ack.sv
 XCHECK_SEED    ?= 1
 XCHECK_TIMEOUT ?= 900
-XCHECK_RTL     := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+# The revision's own RTL: the top Makefile's list, which the final
+# revision's make replaces with its patched copies
+XCHECK_RTL     ?= $(RTL)
 XCHECK_NETLIST ?= $(SYNTH_NETLIST)
 
 # Kit models are read where they lie, never as tops
