@@ -538,8 +538,9 @@ revision as follows:
 
 The plan expected about 2,500 instances and a utilisation near 54 %. The
 synthesised standard-cell area grows by 15.6 %, and the routed standard
-cells take 0.940 mm2 against the base's 0.806 mm2, that is 57.1 % of the
-core less the macros against the base's 48.9 % (review row R23). The
+cells of the release 1.1 build take 0.929 mm2 against the base's 0.802 mm2,
+that is 56.4 % of the core less the macros against the base's 48.7 %
+(review row R23; 57.1 % and 48.9 % in the first layouts). The
 requirements' 54 % is kept as the target of the own utilisation check,
 which the final revision misses.
 

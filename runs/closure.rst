@@ -97,7 +97,14 @@ placement changes (sign-off record, section 7).
    S2 with leaves made smaller             2.156  2.356  0.200
    S2 with a second clock pass             2.197  2.366  0.168
    V (both passes in the flow)             2.197  2.366  0.168
+   Release 1.1 build (5910845)             2.152  2.344  0.192
    ======================================  =====  =====  =====
+
+The release 1.1 build adds the flow's zero-cycle hold relation on the
+crossings between ``clk`` and ``cfg_clk``. With it the routed clock repair
+treats the two trees as joined (its log reports the skew between them with
+that of ``clk``): it kept two rounds of the first pass (256 to 228 ps by its
+own measure) and none of the second, and the register skew reads 0.192 ns.
 
 2 Global-route overflow
 =======================

@@ -38,7 +38,7 @@ only by that step and the rerouting it caused.
 
 Runs F4 to F7 were made in working copies of commit ``6d60c40`` (the
 crossings' zero-cycle hold relation of the flow) with the changes that
-section 6 gives; F7 is that commit's flow as committed after them. F4 was
+section 5 gives; F7 is that commit's flow as committed after them. F4 was
 stopped in its last repair stage, so its setup figure is that stage's; its
 register skew and utilisation were not measured. F5's global-route log was
 overwritten by F6 in the same folder before its figures after the repair
@@ -56,10 +56,11 @@ Synthesis gives 45,396 cells against the base's 39,505, and 15.6 % more
 standard-cell area. The added logic is mostly the 1,118 added flip-flops of
 the 16 accumulators, the three 16-entry drift tables and the reference
 counts, with their enables and the selects. In the frozen outline the
-layout's standard cells take 0.940 mm2, 57.1 % of the core less the macros,
-against the 54 % that the requirements expect and the own check asks for
-within 2 points. The check fails, and the miss is listed in the open items
-of the sign-off configuration.
+layout's standard cells took 0.940 mm2 in runs F1 and F3, 57.1 % of the
+core less the macros, and 0.929 mm2 (56.4 %) in run F7 and the release 1.1
+build, against the 54 % that the requirements expect and the own check asks
+for within 2 points. The check fails, and the miss is listed in the open
+items of the sign-off configuration with three trials (section 5).
 
 3 Congestion and clock tree
 ===========================
@@ -74,7 +75,9 @@ The register skew on ``clk`` reads 0.214 ns in run F3 against the aim of
 layout (the repair's own measure stayed at 0.256 ns), so the tree stays as
 the tree builder left it after routing. The miss is listed in the open
 items. Sign-off's clock check, which bounds the registers on port paths,
-passes.
+passes. In run F7 and the release 1.1 build the register skew reads
+0.172 ns, and global route leaves 1,353 edges over capacity by 1,824
+tracks; the detailed router again finished with no violation.
 
 4 Frozen items
 ==============
