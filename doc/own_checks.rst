@@ -21,8 +21,12 @@ The table lists each check, its make target and the files it reads.
    ===================  ======================  ==========================================
    Check                Make target             Reads
    ===================  ======================  ==========================================
-   Scan shift           ``scan-shift``          final netlist (``build/vaa/final.v``)
-   Four-state reset     ``xcheck``              RTL of ``design.json``, synthesized netlist
+   Scan shift           ``scan-shift``          the revision's routed netlist
+                                                (``build/vaa/final.v``,
+                                                ``build/vaa_final/final.v``)
+   Four-state reset     ``xcheck``              the revision's RTL (the base's from
+                                                ``design.json``, the final revision's
+                                                patched copies), synthesized netlist
    Layout targets       ``check-targets``       final netlist, DEF and pin order file,
                                                 synthesized netlist, clock report of the
                                                 final stage, frozen DEF if given
@@ -177,12 +181,19 @@ one macro moved by one row it failed as follows.
 
    FAIL frozen: cell g_bank[10].u_bank.u_sram.u_macro is placed at (993.600, 105.840) FS, frozen (993.600, 102.060) FS
 
-The frozen check has not been run on a routed final revision.
+In the release 1.1 build (clean checkout of commit ``5910845``) the frozen
+check passed on the routed final revision (die area, 767 signal pins, 14
+macros and 288 other cells compared).
 
-The four-state check fails on the RTL and on the synthesized netlist: after
-reset ``egr_tlast`` is unknown while ``egr_tvalid`` is 0, because it is taken
-from the unreset beat register of the egress when the output buffer is empty.
-Every other watched output was known and every access was acknowledged.
+The first runs of the four-state check failed on the RTL and on the
+synthesized netlist: after reset ``egr_tlast`` was unknown while
+``egr_tvalid`` was 0, because it was taken from the unreset beat register of
+the egress when the output buffer was empty. In the release 1.1 build the
+check passed on the RTL and the synthesized netlist of both revisions, and
+the scan shift passed through all eight chains of both (5,727 and 6,849
+flip-flops). The final revision's two checks were run again at commit
+``92bc2da`` on that build, because until then they read the base's RTL and
+routed netlist under the final revision's make as well.
 
 4 Limits
 ========
