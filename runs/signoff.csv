@@ -17,17 +17,17 @@ vaa,timed_endpoints,25167
 vaa,wire_length_um,4.33452e+06
 vaa_final,bench_head_latency_cycles,13
 vaa_final,bench_vector_cycles,95.86
-vaa_final,cell_area_um2,940173
+vaa_final,cell_area_um2,928886
 vaa_final,core_area_um2,3.55404e+06
 vaa_final,die_area_um2,3.58706e+06
 vaa_final,die_aspect,1.99204
 vaa_final,excepted_endpoints,950
 vaa_final,exceptions,10
-vaa_final,hold_slack_ns,0.0095
+vaa_final,hold_slack_ns,0.099215
 vaa_final,max_delays_ns,8.5
 vaa_final,period_ns,8.5106
-vaa_final,power_mw,49.6696
-vaa_final,setup_slack_ns,0.2293
+vaa_final,power_mw,48.3555
+vaa_final,setup_slack_ns,0.26317
 vaa_final,synth_cells,45382
 vaa_final,timed_endpoints,29679
-vaa_final,wire_length_um,4.74035e+06
+vaa_final,wire_length_um,4.73004e+06
