@@ -261,6 +261,21 @@ $(FINAL_DIR)/drc_extra/summary.txt: $(FINAL_DIR)/final.gds scripts/count_markers
 	  --mp=$(THREADS) --density_thr=$(THREADS) > $(FINAL_DIR)/drc_extra/run.log 2>&1
 	$(PYTHON) scripts/count_markers.py $(FINAL_DIR)/drc_extra > $@
 
+# The same deck on a copy of the GDS whose SRAM layouts are emptied, as the
+# sign-off command's DRC treats them: the block's own cells and wiring alone.
+.PHONY: drc-extra-logic
+drc-extra-logic: $(FINAL_DIR)/drc_extra_logic/summary.txt
+
+$(FINAL_DIR)/drc_extra_logic/summary.txt: $(FINAL_DIR)/final.gds scripts/gds_blackbox.py scripts/count_markers.py
+	rm -rf $(FINAL_DIR)/drc_extra_logic
+	mkdir -p $(FINAL_DIR)/drc_extra_logic/run
+	$(KLAYOUT_PYTHON) scripts/gds_blackbox.py --in $< --out $(FINAL_DIR)/drc_extra_logic/$(LAYOUT_TOP)_logic.gds \
+	  --prefix RM_IHPSG13_
+	$(KLAYOUT_PYTHON) $(KIT_DRC) --path=$(FINAL_DIR)/drc_extra_logic/$(LAYOUT_TOP)_logic.gds --topcell=$(LAYOUT_TOP) \
+	  --run_dir=$(FINAL_DIR)/drc_extra_logic/run --mp=$(THREADS) --density_thr=$(THREADS) \
+	  > $(FINAL_DIR)/drc_extra_logic/run.log 2>&1
+	$(PYTHON) scripts/count_markers.py $(FINAL_DIR)/drc_extra_logic/run > $@
+
 # ----------------------------------------------------------------------------
 # Views and checks
 # ----------------------------------------------------------------------------
