@@ -94,7 +94,7 @@ FINAL_VARS = LAYOUT_DIR=build/layout_final BLOCK_DIR=flow/vaa_final FINAL_DIR=bu
              BLOCK_BASE_FILES="$(wildcard flow/vaa/*.tcl)"
 FINAL_MAKE = $(MAKE) --no-print-directory $(FINAL_VARS)
 
-.PHONY: final-synth final-place final-layout final-signoff final-drc-extra final-drc-extra-logic final-own-checks final-picture signoff
+.PHONY: final-synth final-place final-layout final-signoff final-drc-extra final-drc-tiles final-own-checks final-picture signoff
 
 final-synth: final-src
 	$(FINAL_MAKE) synth
@@ -111,8 +111,8 @@ final-signoff: final-synth frozen-def
 final-drc-extra: final-synth frozen-def
 	$(FINAL_MAKE) drc-extra
 
-final-drc-extra-logic: final-synth frozen-def
-	$(FINAL_MAKE) drc-extra-logic
+final-drc-tiles: final-synth frozen-def
+	$(FINAL_MAKE) drc-tiles
 
 final-own-checks: final-synth frozen-def
 	$(FINAL_MAKE) own-checks

@@ -261,20 +261,20 @@ $(FINAL_DIR)/drc_extra/summary.txt: $(FINAL_DIR)/final.gds scripts/count_markers
 	  --mp=$(THREADS) --density_thr=$(THREADS) > $(FINAL_DIR)/drc_extra/run.log 2>&1
 	$(PYTHON) scripts/count_markers.py $(FINAL_DIR)/drc_extra > $@
 
-# The same deck on a copy of the GDS whose SRAM layouts are emptied, as the
-# sign-off command's DRC treats them: the block's own cells and wiring alone.
-.PHONY: drc-extra-logic
-drc-extra-logic: $(FINAL_DIR)/drc_extra_logic/summary.txt
+# The extra-rule deck alone, in its flat mode, over a grid of windows with
+# a margin, in parallel; each marker is kept in the window that holds its
+# centre. The whole-block run of that deck had not finished after hours.
+KIT_MAXIMAL := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_maximal.drc
 
-$(FINAL_DIR)/drc_extra_logic/summary.txt: $(FINAL_DIR)/final.gds scripts/gds_blackbox.py scripts/count_markers.py
-	rm -rf $(FINAL_DIR)/drc_extra_logic
-	mkdir -p $(FINAL_DIR)/drc_extra_logic/run
-	$(KLAYOUT_PYTHON) scripts/gds_blackbox.py --in $< --out $(FINAL_DIR)/drc_extra_logic/$(LAYOUT_TOP)_logic.gds \
-	  --prefix RM_IHPSG13_
-	$(KLAYOUT_PYTHON) $(KIT_DRC) --path=$(FINAL_DIR)/drc_extra_logic/$(LAYOUT_TOP)_logic.gds --topcell=$(LAYOUT_TOP) \
-	  --run_dir=$(FINAL_DIR)/drc_extra_logic/run --mp=$(THREADS) --density_thr=$(THREADS) \
-	  > $(FINAL_DIR)/drc_extra_logic/run.log 2>&1
-	$(PYTHON) scripts/count_markers.py $(FINAL_DIR)/drc_extra_logic/run > $@
+.PHONY: drc-tiles
+drc-tiles: $(FINAL_DIR)/drc_tiles/summary.txt
+
+$(FINAL_DIR)/drc_tiles/summary.txt: $(FINAL_DIR)/final.gds scripts/drc_tiles.py
+	rm -rf $(FINAL_DIR)/drc_tiles $(FINAL_DIR)/drc_tiles_self_test
+	$(KLAYOUT_PYTHON) scripts/drc_tiles.py self-test --deck $(KIT_MAXIMAL) --out $(FINAL_DIR)/drc_tiles_self_test
+	$(KLAYOUT_PYTHON) scripts/drc_tiles.py run --gds $< --topcell $(LAYOUT_TOP) --deck $(KIT_MAXIMAL) \
+	  --out $(FINAL_DIR)/drc_tiles --cols 6 --rows 4 --margin 40 --workers $(THREADS) \
+	  > $(FINAL_DIR)/drc_tiles.log 2>&1 || { tail -5 $(FINAL_DIR)/drc_tiles.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Views and checks
