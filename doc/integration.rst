@@ -177,10 +177,21 @@ comes from the routed database of its revision's final stage.
                                  of Metal1 to Metal5, TopMetal1 supply pins
    ``vaa_slow.lib``,             timing of the block at its ports, one corner a
    ``vaa_typ.lib``,              session, each from that corner's cell views and
-   ``vaa_fast.lib``              parasitics, timed from an SDC without driving cells
-   ``vaa_slow.spef``,            parasitics extracted with the kit's extraction rules
-   ``vaa_typ.spef``,             of the corner: maximum RC at slow, nominal at
-   ``vaa_fast.spef``             typical, minimum RC at fast
+   ``vaa_fast.lib``              parasitics, timed from an SDC without driving
+                                 cells; with several corners loaded in one session
+                                 the fast view would take the slow clock-to-output.
+                                 Read on the release 1.1 build: ``egr_tvalid``
+                                 leaves 3.648, 2.149 and 1.310 ns after ``clk`` at
+                                 the smallest load in the base's slow, typical and
+                                 fast views
+   ``vaa_slow.spef``,            parasitics of the corner: the extraction with the
+   ``vaa_typ.spef``,             kit's nominal rules, scaled by the ratios of the
+   ``vaa_fast.spef``             kit's maximum and minimum rule files (resistance
+                                 1.206 and 0.794, capacitance 1.189 and 0.811):
+                                 maximum RC at slow, nominal at typical, minimum RC
+                                 at fast. The corner rule files themselves put the
+                                 block 8 to 10 ns off in the extractor, so they are
+                                 not used directly
    ``vaa_func.sdc``,             the block's constraints of the functional and shift
    ``vaa_shift.sdc``             modes
    ``timing_MODE_CORNER.rpt``    worst and total setup and hold slack and the worst

@@ -9,7 +9,9 @@ Virtual-array assembler: own checks
 Three checks cover targets that the sign-off run does not measure. Each has a
 bad case under ``tests/cases`` and a self-test that must see it fail, and any
 check that cannot run (a missing file, report section or tool, an unparsed
-line, a crash or a time-out) fails.
+line, a crash or a time-out) fails. A fourth script runs the kit's
+extra-rule DRC deck in windows (section 1.4); it counts the deck's markers
+and sets no limit of its own.
 
 1 Checks
 ========
@@ -116,6 +118,29 @@ is listed. An entry in ``PINS`` or ``COMPONENTS`` that cannot be read, or a
 section whose entry count differs from its header, fails the check, and in
 the layout it also fails the pin and utilisation checks.
 
+1.4 Kit's extra rules in windows
+--------------------------------
+
+``scripts/drc_tiles.py`` (make targets ``drc-tiles`` and
+``final-drc-tiles``) runs the kit's extra-rule deck (``sg13g2_maximal``)
+on the revision's merged GDS. The deck in its default hierarchical mode
+had not finished on the whole block after two hours on one core. The
+script cuts the layout into 6 x 4 windows of 445.5 x 335.5 um, each cut out
+with a 40 um margin, runs the deck in its flat mode on each cut-out (one
+core each, eight at a time), and keeps a marker only in the window whose
+inside holds the centre of the marker's box. Clipping makes false markers
+at a cut-out's edge; they lie in the margin and are dropped, and a marker
+in the overlap of two cut-outs is counted once. The script fails if a
+window's run fails, if its log does not report the deck completed, or if
+a marker cannot be read or lies in a cell other than the top cell; the
+markers themselves are reported, not judged.
+
+Its self-test lays out two windows of 100 x 100 um with a 20 um margin, a
+0.2 x 0.2 um Metal1 shape (under the deck's minimum area) on the west side of
+the windows' common edge, and a legal shape that the west cut-out clips to
+0.05 um2. It passes only if the west cut-out reports both as area markers
+and the result keeps the first once, in the west window.
+
 2 Running
 =========
 
@@ -159,6 +184,12 @@ The bad cases were seen to fail as follows.
                                      extra pin ``ftin_data[1]``, one register
                                      missing and one flipped
    ================================  ==========================================
+
+The windowed DRC's self-test (built by the script, not a file under
+``tests/cases``) reported its Metal1 area fault in both cut-outs and the
+cut-short shape in the west one, and kept the fault once. On the release
+1.1 GDS of both revisions every window finished with no marker kept
+(*Virtual-array assembler: sign-off record*, section 8.5).
 
 Each frozen case is compared with ``targets_frozen.def``, which contains
 three macros, three feedthrough registers, four signal pins and a supply pin.
@@ -210,3 +241,10 @@ macros and 288 registers, but prints the counts it compared. It compares the
 ports of a pin in their written order, and it does not look for standard cells
 of the layout that the frozen DEF lacks. A frozen register that the router
 resizes fails on its master.
+
+The windowed DRC judges a rule whose context reaches further than the 40 um
+margin across a window's edge (a shape wider than the margin, or a longer
+distance) on clipped shapes near that edge. The deck's longest distances
+are 20 um (LU.a) and 30 um (Slt.c). The deck's flat mode was compared with
+its hierarchical mode on one 50 x 50 um cut-out only (the same inner result:
+no marker further than 5 um from the cut-out's edge).

@@ -32,3 +32,12 @@ F4,6d60c40+,route,-0.158,-0.346,,5898,,,,"final, SRAM ties shared before global 
 F5,6d60c40+,final,0.205,0.000,0.105,1164,,939000,,"final, SRAM ties shared after global placement: the repair split them again; utilisation 57.0 %; register skew 0.176 ns; GR figure is the first count of gcells"
 F6,6d60c40+,final,-0.023,-0.119,0.067,933,,926300,,"final, shared SRAM ties kept under dont_touch: utilisation 56.2 %, more repair buffers and hold cells; worst path scan_en to cfg_clk flops, a flow-only path; register skew 0.182 ns"
 F7,6d60c40+,final,0.176,0.000,0.109,1353,,928800,,"final with the crossings' hold relation, ties as committed (one a pin): utilisation 56.4 %, register skew 0.172 ns"
+rel11-vaa-make,5910845,signoff,0.229,0.000,0.092,421,0,802600,,"release 1.1 build, clean checkout, make signoff: SIGNOFF PASS, 30 passed; own checks pass but register skew 0.192 ns"
+rel11-vaa-release,5910845,signoff,0.229,0.000,0.092,421,0,802600,,"signoff run --release on the release 1.1 build: SIGNOFF PASS, 30 passed"
+rel11-final-make,5910845,signoff,0.263,0.000,0.099,1353,0,928886,,"release 1.1 build, make signoff: SIGNOFF FAIL, 30 passed, record failed (power 2.6 % off run F3's figure); own utilisation 56.4 % and skew 0.172 ns miss"
+rel11-final-record,5910845,signoff,0.263,0.000,0.099,1353,0,928886,,"full run with --record on the release 1.1 build: SIGNOFF PASS, 30 passed; figures committed in 4a1d8be"
+rel11-final-release,4a1d8be,signoff,0.263,0.000,0.099,1353,0,928886,,"signoff run --release on the release 1.1 build after the record commit: SIGNOFF PASS, 31 passed"
+rel11b-vaa-make,4a1d8be,signoff,0.229,0.000,0.092,421,0,802600,,"rebuild of release 1.1 on a second machine, clean checkout, empty build, make signoff: SIGNOFF PASS, 30 passed; own checks pass but register skew 0.192 ns; figures equal the first machine's"
+rel11b-final-make,4a1d8be,signoff,0.263,0.000,0.099,1353,0,928890,,"same make signoff: SIGNOFF PASS, 31 passed (frozen, record); own utilisation 56.4 % and skew 0.172 ns miss"
+rel11b-vaa-release,4a1d8be,signoff,0.229,0.000,0.092,421,0,802600,,"signoff run --release on the rebuild: SIGNOFF PASS, 30 passed"
+rel11b-final-release,4a1d8be,signoff,0.263,0.000,0.099,1353,0,928890,,"signoff run --release on the rebuild: SIGNOFF PASS, 31 passed"

@@ -401,12 +401,184 @@ spends less area on repair (928,886 um2 of cells against 940,170). The
 record was renewed from this build by a full run with ``--record``
 (section 8.3).
 
+8.3 Record and release runs after it
+------------------------------------
+
+A full run of the final revision with ``--record`` on the same build
+(SIGNOFF PASS, 30 passed) renewed its figures in ``runs/signoff.csv``
+(commit ``4a1d8be``). The checkout was then moved to that commit, which
+changed no build input, and the final revision's release run and a second
+``make signoff`` were made there; no stage was rebuilt.
+
+.. table:: Runs at 4a1d8be on the release 1.1 build
+
+   ============================  ======================================================
+   Run                           Result
+   ============================  ======================================================
+   ``vaa_final``, ``--release``  SIGNOFF PASS, 31 passed (frozen and record among
+                                 them): setup +0.263 ns, hold +0.099 ns, shift-mode
+                                 hold at fast +0.099 ns, IR drop 1.17 % (VSS), DRC 0,
+                                 LVS pass, mutants 30 of 30, coverage 99.94 % of lines
+                                 and 99.69 % of branches
+   ``vaa``, ``make signoff``     SIGNOFF PASS, 30 passed; own checks as in 8.2
+                                 (register skew 0.192 ns failed, the rest passed)
+   ``vaa_final``, ``make         no result: the machine was shut down while the
+   signoff``                     final revision's sign-off command ran
+   ============================  ======================================================
+
+The base's release run of section 8.2 was made at ``5910845`` in the same
+checkout before the move, on the same build. The second ``make signoff``
+was made again on another machine (section 8.4).
+
+8.4 Rebuild on another machine
+------------------------------
+
+The build folder went with the first machine. On its replacement, a clean
+checkout of ``4a1d8be`` with an empty ``build`` folder ran ``make signoff``
+once more (2026-12-21, 09:22 to 10:41, 78.5 minutes, with the kit's DRC of
+section 8.5 beside it at a load of 8 to 19 on 15 cores), and then ``signoff
+run --release`` on both configurations on that build.
+
+.. table:: Runs at 4a1d8be, rebuilt on the second machine
+
+   ============================  ======================================================
+   Run                           Result
+   ============================  ======================================================
+   ``vaa``, ``make signoff``     SIGNOFF PASS, 30 passed (record among them): setup
+                                 +0.229 ns, hold +0.092 ns, power 44.19 mW, cell area
+                                 802,600 um2
+   ``vaa``, own checks           four-state (RTL and netlist), scan shift through eight
+                                 chains (5,727 flip-flops), floorplan, feedthrough,
+                                 pins and utilisation (48.7 %) passed; register skew
+                                 0.192 ns failed
+   ``vaa_final``, ``make         SIGNOFF PASS, 31 passed (frozen and record among
+   signoff``                     them): setup +0.263 ns, hold +0.099 ns, power
+                                 48.36 mW, cell area 928,890 um2
+   ``vaa_final``, own checks     four-state on the final RTL and netlist, scan shift
+                                 through eight chains (6,849 flip-flops), floorplan,
+                                 feedthrough, pins and frozen passed; utilisation
+                                 56.4 % and register skew 0.172 ns failed
+   ``vaa``, ``--release``        SIGNOFF PASS, 30 passed (10:41 to 11:08): setup
+                                 +0.229 ns, hold +0.092 ns, IR drop 1.42 % (VSS),
+                                 DRC 0, LVS pass, mutants 30 of 30, coverage 99.94 %
+                                 of lines and 99.69 % of branches
+   ``vaa_final``, ``--release``  SIGNOFF PASS, 31 passed (11:08 to 11:38; frozen and
+                                 record among them): setup +0.263 ns, hold
+                                 +0.099 ns, IR drop 1.17 % (VSS), DRC 0, LVS pass,
+                                 mutants 30 of 30, coverage 99.94 % of lines and
+                                 99.69 % of branches
+   ============================  ======================================================
+
+Every figure above equals that of the release 1.1 build on the first
+machine (sections 8.2 and 8.3), the base's clock insertion delays of 2.152
+to 2.344 ns among them, so the flow repeated the layouts of both revisions
+from the committed files on another machine. The files themselves were not
+compared, since the first build is gone.
+
+The hand-off timing views were read for the corner of each: the
+clock-to-output of ``egr_tvalid`` at the smallest load and slew is 3.648,
+2.149 and 1.310 ns in the base's slow, typical and fast Liberty (final
+revision 3.281, 1.967 and 1.232 ns), so the fast view carries the fast
+corner's delays, as each view is written in a session with that corner
+alone loaded.
+
+8.5 Kit DRC with its extra rules
+--------------------------------
+
+The kit's full deck (its ``run_drc.py`` with the arguments of ``make
+drc-extra``: eight table workers, eight threads for the density and
+extra-rule decks) was run once on each revision's release 1.1 GDS on the
+first machine, on a copy of the file, in the background beside the runs of
+sections 8.2 and 8.3, at a load of 15 to 32 on 15 cores. Every table
+finished on both revisions; the extra-rule deck (``sg13g2_maximal``) had not
+finished on either when that machine was shut down (the base's after more
+than 2.5 hours of processor time).
+
+On the second machine the full deck ran again on copies of the rebuilt GDS
+of section 8.4, with four table workers and four threads (``--mp=4
+--density_thr=4``, niced beside the runs of section 8.4). Every table
+finished again on both revisions with the same markers. The extra-rule deck
+was stopped unfinished after 1 hour 59 minutes (base, 2 hours 17 minutes of
+processor time) and 1 hour 16 minutes (final revision): it runs in the
+kit's hierarchical mode on about one core, and on one 400 x 400 um cut-out
+of the base it had not finished after 13 minutes. Stopped, it printed the
+rules it had finished: 235 of its 292 on the base and 231 on the final
+revision, with one rule marked on both, M2.c1 (Metal2 endcap enclosure of
+Via1, 0.05 um), 4 markers in the kit's SRAM row decoder cell
+``RM_IHPSG13_2P_ROWDEC7`` (two in each of its two orientations), and no
+other marker. A run on a copy of the base's GDS with the SRAM layouts
+emptied (a make target since replaced) was stopped as well, since the SRAM
+layouts are only 1 MB of the 69 MB GDS.
+
+.. table:: Markers of the kit's tables, release 1.1 GDS of each revision,
+   the same on both machines and both revisions
+
+   ======================  ======  ======================================================
+   Rule                    Count   Meaning
+   ======================  ======  ======================================================
+   M1.j to M5.j            1 each  minimum density of Metal1 to Metal5 over the block,
+                                   which has no metal fill
+   TM1.c, TM2.c            1 each  minimum density of TopMetal1 and TopMetal2
+   M5Fil.h                 18      Metal5 and Metal5 fill coverage under 25 % in
+                                   800 x 800 um windows
+   metal1_pin_Offgrid      512     Metal1 pin shapes off the 5 nm grid, all in the
+                                   kit's ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+   other tables            0
+   ======================  ======  ======================================================
+
+The density and coverage markers are those of a block without metal fill,
+which the chip adds. The report database places all 512 off-grid markers in
+the kit's single-port SRAM cell, in that cell's own coordinates; read alone,
+the kit's layout of that SRAM holds 128 Metal1 pin shapes off the 5 nm grid
+(for example x = 170.071 um), so the markers come from the macro's layout
+that the GDS merge copies in, not from the block's cells or wiring.
+
+The extra-rule deck was then run in its flat mode over 24 windows of
+445.5 x 335.5 um, each cut out with a 40 um margin (``scripts/drc_tiles.py``
+of commit ``f3ffc58``, the make target ``drc-tiles``; *Virtual-array
+assembler: own checks*, section 1.4), on the same GDS copies, one core a
+window: the base six windows at a time (102 minutes, 534 minutes of
+processor time) and the final revision eight at a time (82 minutes, 553
+minutes), side by side. The script's self-test passed first. Each window
+took 19 to 30 minutes and every window finished.
+
+.. table:: Extra-rule deck in windows, release 1.1 GDS
+
+   ==================  =============  =============  ==================================
+   Revision            Windows run    Markers kept   Markers in the cut-outs' margins
+   ==================  =============  =============  ==================================
+   ``vaa``             24 of 24       0              107,091 (874 to 8,376 a window)
+   ``vaa_final``       24 of 24       0              109,620 (904 to 8,745 a window)
+   ==================  =============  =============  ==================================
+
+No marker lies inside a window on either revision; the markers of the raw
+reports all lie in the margins, where clipping cuts shapes short. The 4
+markers of M2.c1 that the hierarchical mode put in the SRAM row decoder
+cell are not reported in flat mode at any of that cell's 24 placements in
+the block. The shape is the same in both (a Metal2 finger that ends
+0.035 um beyond its Via1, against the rule's 0.05 um for an end), so the
+deck's two modes judge it differently; it lies in the kit's SRAM layout.
+The flat mode was compared with the hierarchical mode on one 50 x 50 um
+cut-out only, where neither reported a marker further than 5 um from its
+edge.
+
+8.6 CI
+------
+
+CI on a fresh clone of ``12b2a0e`` (outside the shared folders, an empty
+HOME, ``.ci/run``) passed: 11 passed, 0 failed, in 31 minutes, beside the
+release build on a machine loaded at up to 29 on 15 cores. The aim of 20
+minutes was not met under that load.
+
 9 Not checked
 =============
 
-DRC ran without the kit's extra rules and without density, as a block of
-over 10,000 cells may, and the SRAMs are black boxes to DRC and LVS. Of the
-rtl check's compare points, 287 rest on 20,000 random cycles rather than a
-proof. The crossing from ``rst_n`` into the register port's state is listed
-with a reason and not verified by the command. The figures of layout J in
-sections 1 to 4 hold for the first outline only.
+Sign-off's DRC ran without the kit's extra rules and without density, as a
+block of over 10,000 cells may, and the SRAMs are black boxes to its DRC and
+LVS. The kit's full deck ran outside it (section 8.5); its extra-rule deck
+ran only in windows, where a rule whose context crosses a window's edge by
+more than the 40 um margin is judged on clipped shapes. In the
+rtl check of the release 1.1 build, the next states of 289 of 5,727
+registers (base) and 288 of 6,849 (final revision) rest on 64 random runs of
+20,000 cycles rather than a proof. The figures of layout J in sections 1 to
+4 hold for the first outline only.
