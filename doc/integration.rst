@@ -204,6 +204,14 @@ comes from the routed database of its revision's final stage.
                                  the edge, its layer and its position
    ============================  ====================================================
 
+The GDS has no metal fill. The kit's full DRC deck, run on the release
+1.1 GDS of both revisions, marks only the minimum-density rules of Metal1 to
+Metal5, TopMetal1 and TopMetal2 and the Metal5 coverage rule (M5Fil.h, 18
+windows of 800 um) for that reason, and 512 Metal1 pin shapes off the 5 nm
+grid inside the kit's single-port SRAM layout. The chip adds fill over the
+block. The kit's extra-rule deck, run in windows, kept no marker
+(*Virtual-array assembler: sign-off record*, section 8.5).
+
 The IR report of the views approximates the feed by a regular grid. The
 sign-off IR check, which gives the figures of the README, uses the exact
 crossings of section 3.
