@@ -41,6 +41,8 @@ LIB_FAST  := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 
 # Layouts are written with the flow platform's LEF, as sign-off reads them
 FLOW_HOME     ?= /opt/orfs/flow
+# The layout scripts read both from the environment
+export PDK_ROOT FLOW_HOME
 PLATFORM_LEF  := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 TECH_LEF      := $(PLATFORM_LEF)/sg13g2_tech.lef
 CELL_LEF      := $(PLATFORM_LEF)/sg13g2_stdcell.lef
