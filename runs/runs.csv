@@ -41,3 +41,5 @@ rel11b-vaa-make,4a1d8be,signoff,0.229,0.000,0.092,421,0,802600,,"rebuild of rele
 rel11b-final-make,4a1d8be,signoff,0.263,0.000,0.099,1353,0,928890,,"same make signoff: SIGNOFF PASS, 31 passed (frozen, record); own utilisation 56.4 % and skew 0.172 ns miss"
 rel11b-vaa-release,4a1d8be,signoff,0.229,0.000,0.092,421,0,802600,,"signoff run --release on the rebuild: SIGNOFF PASS, 30 passed"
 rel11b-final-release,4a1d8be,signoff,0.263,0.000,0.099,1353,0,928890,,"signoff run --release on the rebuild: SIGNOFF PASS, 31 passed"
+ci-f3ffc58,f3ffc58,ci,,,,,,,,"fresh clone, environment cleared but for PATH, PDK_ROOT and PYTHON_EXE, empty HOME: 5 passed, 6 failed (layout steps stopped at the floorplan without FLOW_HOME)"
+ci-b31d0af,b31d0af,ci,,,,,,,,"the same on a fresh clone after FLOW_HOME and PDK_ROOT are exported by make: 11 passed, 0 failed, 26.8 minutes on an idle machine"

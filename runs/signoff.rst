@@ -570,6 +570,13 @@ HOME, ``.ci/run``) passed: 11 passed, 0 failed, in 31 minutes, beside the
 release build on a machine loaded at up to 29 on 15 cores. The aim of 20
 minutes was not met under that load.
 
+On the second machine, CI on a fresh clone of ``f3ffc58`` with the
+environment cleared but for ``PATH``, ``PDK_ROOT`` and ``PYTHON_EXE`` failed
+6 of its 11 steps: the layout scripts read ``FLOW_HOME`` from the
+environment. After commit ``b31d0af`` exported it from make, the same run on
+a fresh clone of ``b31d0af`` passed, 11 passed and 0 failed, in 26.8
+minutes with nothing else running; the aim of 20 minutes was not met.
+
 9 Not checked
 =============
 

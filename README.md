@@ -126,9 +126,12 @@ figure and cause.
   file's counters) and by 0.004 ns on the final revision; hold passes in
   both modes (+0.086 and +0.072 ns at fast). Sign-off, which scales
   capacitance by 1.12 and 0.88, passes.
-* **CI time.** CI on a fresh clone of `12b2a0e` with an empty HOME passed
-  (11 passed, 0 failed) in 31 minutes on a machine loaded at up to 29 on 15
-  cores, against the aim of 20 minutes.
+* **CI time.** CI on a fresh clone of `b31d0af` with an empty HOME and the
+  environment cleared but for `PATH`, `PDK_ROOT` and `PYTHON_EXE` passed (11
+  passed, 0 failed) in 26.8 minutes with nothing else running, against the
+  aim of 20 minutes (31 minutes for `12b2a0e` on a loaded machine). Before
+  `b31d0af` such a run stopped at the floorplan without `FLOW_HOME`
+  (`tools/README.rst`).
 * **Kit DRC with extra rules.** The kit's full deck ran on each
   revision's release 1.1 GDS on both machines. Every table finished: the
   minimum-density rules of Metal1 to Metal5 and the top metals and the
