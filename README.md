@@ -25,8 +25,9 @@ the own checks' make rules only. On another machine, a clean checkout of
 both revisions with the same figures, and `signoff run --release` ran on
 both configurations of that build (results below). Commits after
 `4a1d8be` add a make target that runs the kit's extra-rule DRC deck in
-windows (`make drc-tiles`), documents and records; they change no stage of
-the build. The figures below come from the builds of `5910845` and
+windows (`make drc-tiles`), make's export of `PDK_ROOT` and `FLOW_HOME` with
+their defaults (the values the builds ran with), documents and records;
+they change no stage's inputs. The figures below come from the builds of `5910845` and
 `4a1d8be`; the windowed DRC ran with the script of `f3ffc58` on the GDS of
 the rebuild. Release
 1.1 replaces release 1.0 (commit `436175a`), which neither revision passed.
