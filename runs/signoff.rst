@@ -473,7 +473,9 @@ Every figure above equals that of the release 1.1 build on the first
 machine (sections 8.2 and 8.3), the base's clock insertion delays of 2.152
 to 2.344 ns among them, so the flow repeated the layouts of both revisions
 from the committed files on another machine. The files themselves were not
-compared, since the first build is gone.
+compared, since the first build is gone. The checkout of this rebuild, moved
+to commit ``1c867e0`` afterwards, found every stage of both revisions up to
+date (``make final gds views`` and ``make final-layout`` rebuilt nothing).
 
 The hand-off timing views were read for the corner of each: the
 clock-to-output of ``egr_tvalid`` at the smallest load and slew is 3.648,
