@@ -249,8 +249,8 @@ skew 0.168 ns on ``clk``).
 7.1 Runs
 --------
 
-The release was built in a clean checkout of commit ``436175a`` beside the
-project's shared folders, with an empty ``build`` folder, by ``make
+The release was built in a clean checkout of commit ``436175a``,
+with an empty ``build`` folder, by ``make
 signoff``, and judged there by ``signoff run --release`` on both
 configurations. The machine was loaded at about 22 to 26 on 15 cores
 throughout.
@@ -358,8 +358,8 @@ and patches of ``eco/`` are those of release 1.0.
 8.2 Runs
 --------
 
-Release 1.1 was built in a clean checkout of commit ``5910845`` beside the
-project's shared folders, with an empty ``build`` folder, by one ``make
+Release 1.1 was built in a clean checkout of commit ``5910845``,
+with an empty ``build`` folder, by one ``make
 signoff`` (04:18 to 05:44), and judged there by ``signoff run --release``.
 The machine was loaded at 6 to 29 on 15 cores, with CI and the kit's DRC
 running beside it.
@@ -567,7 +567,7 @@ edge.
 8.6 CI
 ------
 
-CI on a fresh clone of ``12b2a0e`` (outside the shared folders, an empty
+CI on a fresh clone of ``12b2a0e`` (an empty
 HOME, ``.ci/run``) passed: 11 passed, 0 failed, in 31 minutes, beside the
 release build on a machine loaded at up to 29 on 15 cores. The aim of 20
 minutes was not met under that load.
