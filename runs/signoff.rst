@@ -437,7 +437,8 @@ The build folder went with the first machine. On its replacement, a clean
 checkout of ``4a1d8be`` with an empty ``build`` folder ran ``make signoff``
 once more (2026-12-21, 09:22 to 10:41, 78.5 minutes, with the kit's DRC of
 section 8.5 beside it at a load of 8 to 19 on 15 cores), and then ``signoff
-run --release`` on both configurations on that build.
+run --release`` on both configurations on that build. Every one of these
+runs compared the locked limits (lock passed).
 
 .. table:: Runs at 4a1d8be, rebuilt on the second machine
 
