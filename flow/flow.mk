@@ -18,8 +18,15 @@ LAYOUT_SDC     ?= constraints/vaa_func.sdc
 FLOW_LIB       := flow/lib
 BLOCK_DIR      := flow/$(LAYOUT_TOP)
 
+# RC corners of the hand-off views, resistance then capacitance on the
+# nominal extraction: the mean ratio of the kit's maximum and minimum
+# extraction rules to its nominal ones. The routed repair times setup at
+# slow and hold at fast on them.
+RC_SLOW := 1.206 1.189
+RC_FAST := 0.794 0.811
+
 # Scan enable stays free in the layout, so shift paths are timed too
-LAYOUT_ENV = VAA_SCAN_FREE=1 LAYOUT_TOP=$(LAYOUT_TOP) LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+LAYOUT_ENV = RC_SLOW="$(RC_SLOW)" RC_FAST="$(RC_FAST)" VAA_SCAN_FREE=1 LAYOUT_TOP=$(LAYOUT_TOP) LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
              FROZEN_DEF=$(FROZEN_DEF) \
              LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) \
              FLOW_LIB=$(FLOW_LIB) BLOCK_DIR=$(BLOCK_DIR)
@@ -55,7 +62,7 @@ views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/vaa_$(corner).lib) $(VIEWS_
 # A stage is redone when the content of its scripts and settings changes, or
 # the stamp of the stage before it. The thread count is part of the settings,
 # since results differ with it.
-STAGE_SETTINGS = $(PNR_VERSION) threads=$(THREADS) trial=$(LAYOUT_TRIAL)
+STAGE_SETTINGS = $(PNR_VERSION) threads=$(THREADS) trial=$(LAYOUT_TRIAL) rc=$(RC_SLOW)/$(RC_FAST)
 STAGE_SCRIPTS  = $(BLOCK_SETUP) $(LAYOUT_TRIAL) $(BLOCK_BASE_FILES)
 
 $(LAYOUT_DIR)/1_floorplan.sha: $(LAYOUT_NETLIST) $(FROZEN_DEF) FORCE
@@ -100,14 +107,14 @@ $(LAYOUT_DIR)/6_route.odb: $(LAYOUT_DIR)/6_route.sha | $(LAYOUT_DIR)/5_groute.od
 # One round of repair on the extracted routes, rerouted incrementally
 $(LAYOUT_DIR)/6_repair.sha: $(LAYOUT_DIR)/6_route.sha FORCE
 	$(call stamp,$< $(STAGE_SCRIPTS) $(BLOCK_DIR)/supplies.tcl $(FLOW_LIB)/eco.tcl \
-	  $(BLOCK_DIR)/route_repair.tcl,$(STAGE_SETTINGS))
+	  $(BLOCK_DIR)/route_repair.tcl scripts/scale_spef.py,$(STAGE_SETTINGS))
 
 $(LAYOUT_DIR)/6_repair.odb: $(LAYOUT_DIR)/6_repair.sha | $(LAYOUT_DIR)/6_route.odb
 	$(LAYOUT_ENV) ECO_FROM=6_route ECO_TO=6_repair ECO_SCRIPT=$(BLOCK_DIR)/route_repair.tcl \
 	  $(PNR) $(FLOW_LIB)/eco.tcl > $(LAYOUT_DIR)/6_repair.log 2>&1
 
 $(LAYOUT_DIR)/7_final.sha: $(LAYOUT_DIR)/6_repair.sha FORCE
-	$(call stamp,$< $(STAGE_SCRIPTS) $(FLOW_LIB)/final.tcl,$(STAGE_SETTINGS))
+	$(call stamp,$< $(STAGE_SCRIPTS) $(FLOW_LIB)/final.tcl scripts/scale_spef.py,$(STAGE_SETTINGS))
 
 $(LAYOUT_DIR)/7_final.odb: $(LAYOUT_DIR)/7_final.sha | $(LAYOUT_DIR)/6_repair.odb
 	$(LAYOUT_ENV) $(PNR) $(FLOW_LIB)/final.tcl > $(LAYOUT_DIR)/7_final.log 2>&1
@@ -169,14 +176,13 @@ $(FINAL_DIR)/final.gds: $(FINAL_DIR)/final.def scripts/gds_merge.py
 $(LAYOUT_DIR)/views.sdc: $(LAYOUT_SDC)
 	grep -v set_driving_cell $< > $@
 
-# Parasitics by corner: the nominal extraction scaled by the mean ratio of
-# the kit's maximum and minimum extraction rules to its nominal ones
-# (resistance 1.206 and 0.794, capacitance 1.189 and 0.811). Those rule
-# files themselves put the routed block 8 to 10 ns off its nominal timing
-# in the extractor, even the nominal one, so they are not used directly.
-RC_SCALE_slow := --res 1.206 --cap 1.189
+# Parasitics by corner: the nominal extraction scaled as RC_SLOW and
+# RC_FAST say. The kit's corner rule files themselves put the routed block
+# 8 to 10 ns off its nominal timing in the extractor, even the nominal one,
+# so they are not used directly (integration notes).
+RC_SCALE_slow := --res $(word 1,$(RC_SLOW)) --cap $(word 2,$(RC_SLOW))
 RC_SCALE_typ  := --res 1.0 --cap 1.0
-RC_SCALE_fast := --res 0.794 --cap 0.811
+RC_SCALE_fast := --res $(word 1,$(RC_FAST)) --cap $(word 2,$(RC_FAST))
 
 $(VIEWS_DIR)/vaa_nominal.spef: $(LAYOUT_DIR)/7_final.odb $(BLOCK_SETUP) $(FLOW_LIB)/extract.tcl
 	mkdir -p $(VIEWS_DIR)

@@ -91,6 +91,24 @@ proc insts_matching {pattern} {
   return $found
 }
 
+# Parasitics of the hand-off views' corners: the nominal extraction, scaled
+# to the maximum RC for setup at slow and the minimum RC for hold at fast.
+# Nets that a repair changes later are estimated at nominal RC.
+proc read_corner_parasitics {label} {
+  set nominal $::layout_dir/${label}_nominal.spef
+  extract_parasitics {*}[extraction_options] -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $nominal
+  foreach corner {slow fast} variable {RC_SLOW RC_FAST} {
+    lassign $::env($variable) res cap
+    set spef $::layout_dir/${label}_$corner.spef
+    exec python3 scripts/scale_spef.py --res $res --cap $cap $nominal $spef
+    read_spef -corner $corner $spef
+    file delete $spef
+  }
+  file delete $nominal
+  puts "== parasitics: slow at RC $::env(RC_SLOW), fast at RC $::env(RC_FAST)"
+}
+
 proc timing_summary {label} {
   puts "== $label"
   report_worst_slack -max -digits 3

@@ -14,8 +14,9 @@ set from $::env(ECO_FROM)
 set to $::env(ECO_TO)
 load_clocked_stage $from
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
-extract_parasitics {*}[extraction_options] -ext_model_file $platform_dir/rcx_patterns.rules
-timing_summary "before the edit"
+read_corner_parasitics $from
+timing_summary "before the edit, at the views' RC corners"
+report_worst_slack -min -digits 3
 
 remove_fillers
 global_route -start_incremental
@@ -64,6 +65,6 @@ check_antennas -report_file $layout_dir/${to}_antenna.rpt
 
 save_stage $to
 
-extract_parasitics {*}[extraction_options] -ext_model_file $platform_dir/rcx_patterns.rules
-timing_summary "after the edit, extracted"
+read_corner_parasitics $to
+timing_summary "after the edit, at the views' RC corners"
 report_worst_slack -min -digits 3

@@ -68,8 +68,8 @@ close $file
 # Timing on extracted wires
 # ----------------------------------------------------------------------------
 
-extract_parasitics {*}[extraction_options] -ext_model_file $platform_dir/rcx_patterns.rules
-timing_summary "routed, slow and fast corners, extracted"
+read_corner_parasitics 7_final
+timing_summary "routed, slow and fast corners at the views' RC corners"
 report_worst_slack -min -digits 3
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 3 \
   > $layout_dir/7_final_paths.rpt

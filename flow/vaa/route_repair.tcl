@@ -36,10 +36,11 @@ foreach inst [insts_matching {^cfg_rst_removal}] {
 # ----------------------------------------------------------------------------
 
 # Coupling on the detailed routes loads some weak cells with far more than
-# the global routes showed, so one round of repair follows the router. On
-# the egress outputs sign-off read up to 0.13 ns less slack than this stage,
-# so setup is repaired to a wider margin here.
-set repair_setup_margin 0.25
+# the global routes showed, so one round of repair follows the router, on
+# the hand-off views' RC corners. The small margin covers the nets that the
+# repair changes, which are estimated at nominal RC until the next
+# extraction; this stage reads setup about 0.2 ns below the views' tables.
+set repair_setup_margin 0.05
 repair_design -slew_margin $route_limit_margin -cap_margin $route_limit_margin
 repair_timing -setup -setup_margin $repair_setup_margin
 repair_hold
