@@ -142,8 +142,17 @@ check-targets: final
 	  --pins $(FINAL_DIR)/final_pins.txt --synth $(SYNTH_NETLIST) --clocks $(LAYOUT_DIR)/7_final_clocks.rpt \
 	  --utilisation $(UTILISATION) $(if $(FROZEN_DEF),--frozen $(FROZEN_DEF))
 
+# Worst setup and hold of the hand-off views, every mode and corner
+.PHONY: view-check
+view-check: views
+	python3 scripts/view_summary.py --self-test
+	status=0; \
+	python3 scripts/view_summary.py --label $(SIGNOFF_NAME) $(VIEWS_DIR) > $(VIEWS_DIR)/summary.txt || status=1; \
+	cat $(VIEWS_DIR)/summary.txt; \
+	exit $$status
+
 # Run by make signoff after the sign-off command
-own-checks: xcheck scan-shift check-targets
+own-checks: xcheck scan-shift check-targets view-check
 
 # ----------------------------------------------------------------------------
 # CI

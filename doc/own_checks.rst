@@ -6,11 +6,12 @@
 Virtual-array assembler: own checks
 ==========================================
 
-Three checks cover targets that the sign-off run does not measure. Each has a
-bad case under ``tests/cases`` and a self-test that must see it fail, and any
+Four checks cover targets that the sign-off run does not measure. Each has a
+bad case, under ``tests/cases`` or built by its script, and a self-test that
+must see it fail, and any
 check that cannot run (a missing file, report section or tool, an unparsed
-line, a crash or a time-out) fails. A fourth script runs the kit's
-extra-rule DRC deck in windows (section 1.4); it counts the deck's markers
+line, a crash or a time-out) fails. A fifth script runs the kit's
+extra-rule DRC deck in windows (section 1.5); it counts the deck's markers
 and sets no limit of its own.
 
 1 Checks
@@ -32,6 +33,8 @@ The table lists each check, its make target and the files it reads.
    Layout targets       ``check-targets``       final netlist, DEF and pin order file,
                                                 synthesized netlist, clock report of the
                                                 final stage, frozen DEF if given
+   Hand-off timing      ``view-check``          the timing reports of the hand-off views,
+                                                one per mode and corner
    ===================  ======================  ==========================================
 
 1.1 Scan shift
@@ -118,7 +121,19 @@ is listed. An entry in ``PINS`` or ``COMPONENTS`` that cannot be read, or a
 section whose entry count differs from its header, fails the check, and in
 the layout it also fails the pin and utilisation checks.
 
-1.4 Kit's extra rules in windows
+1.4 Hand-off timing
+-------------------
+
+The hand-off views carry a setup and hold report for each mode (``func``,
+``shift``) and corner (slow, typ, fast), timed on that corner's parasitics
+from the view's own Liberty tables and SDC (*Virtual-array assembler:
+integration notes*, section 7). ``scripts/view_summary.py`` reads the worst
+setup and hold slack of each report, checks that the report's first path of
+each type carries that slack, and writes the worst start and end points to
+``views/summary.txt``. It fails if any of the twelve worst slacks is
+negative, or if a report is missing or a line it needs cannot be read.
+
+1.5 Kit's extra rules in windows
 --------------------------------
 
 ``scripts/drc_tiles.py`` (make targets ``drc-tiles`` and
@@ -184,6 +199,13 @@ The bad cases were seen to fail as follows.
                                      extra pin ``ftin_data[1]``, one register
                                      missing and one flipped
    ================================  ==========================================
+
+The hand-off timing check's self-test builds twelve small reports for each
+case. It passed a clean set and failed a set with a negative setup slack at
+slow, one with a negative hold slack at fast, one with an unread path type
+and one with a report missing. On the views of the release 1.1 build it
+failed the base (setup -0.065 ns in ``func`` at slow, ``counter[59]`` of the
+register file) and the final revision (-0.004 ns).
 
 The windowed DRC's self-test (built by the script, not a file under
 ``tests/cases``) reported its Metal1 area fault in both cut-outs and the
