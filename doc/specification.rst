@@ -324,6 +324,17 @@ estimator report that they hold nothing. It then clears every slot count,
 incomplete flag and Doppler value and all estimator state in one cycle, and
 sets ``IDLE``. A vector whose read-out has begun is sent whole before that.
 
+4.7 Event counters
+------------------
+
+The seven event counters of *Virtual-array assembler: interface*, section 5,
+are kept in the register file. Each cycle's events are registered there
+before they are added, so a counter shows an event one cycle after it. The
+tracker decides its late and extra events in the slot window, which spans the
+south band, and these reached the counters' adders only at the end of the
+cycle. A write to a counter clears it and also drops the events registered in
+that cycle, so the write wins as section 6 of the interface states.
+
 5 Lane pipeline and latency budget
 ==================================
 

@@ -301,6 +301,8 @@ module vaa_regfile
   // ==========================================================================
 
   logic [COUNTERS-1:0][2:0] increment;
+  logic [COUNTERS-1:0][2:0] increment_q;
+  logic [COUNTERS-1:0]      counter_write;
 
   assign increment[0] = 3'($countones(ev_bad_chan));
   assign increment[1] = 3'($countones(ev_stale));
@@ -310,15 +312,31 @@ module vaa_regfile
   assign increment[5] = {2'b00, ev_timeout};
   assign increment[6] = {2'b00, ev_vector};
 
+  // The late and extra events come from the tracker's slot window, which
+  // spans the south band, and reached the counters' adders at the end of the
+  // cycle (the slowest path of the block at the hand-off corner), so every
+  // event is registered here and counted one cycle later. An event in the
+  // cycle of a write to its counter is dropped: the write wins (interface,
+  // section 6).
   for (genvar k = 0; k < COUNTERS; k++) begin : g_counter
     logic [16:0] sum;
 
-    assign sum = {1'b0, counter[k]} + 17'(increment[k]);
+    assign counter_write[k] = write && is_counter && bridge_addr[2:0] == 3'(k);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || counter_write[k]) begin
+        increment_q[k] <= '0;
+      end else begin
+        increment_q[k] <= increment[k];
+      end
+    end
+
+    assign sum = {1'b0, counter[k]} + 17'(increment_q[k]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         counter[k] <= '0;
-      end else if (write && is_counter && bridge_addr[2:0] == 3'(k)) begin
+      end else if (counter_write[k]) begin
         counter[k] <= '0;
       end else if (sum[16]) begin
         counter[k] <= 16'hFFFF;

@@ -61,8 +61,13 @@ Its runs are in `runs/signoff.rst`, section 8.
   since, each for a reason from review (rows R18 and R19 of *Virtual-array
   assembler: design review*): the register port reads its view of the `clk`
   reset through a synchroniser, and the `clk` side serves a request only
-  after seeing it low for 10 cycles after its reset. The final revision's
-  RTL, model and testbench changes are the patches in `eco/`.
+  after seeing it low for 10 cycles after its reset. For release 1.2 it
+  was changed once more, for timing: the register file registers each
+  cycle's events before its counters add them, because the tracker's late
+  and extra events reached the counters at the end of the cycle and gave
+  the base's hand-off view at slow its worst path (-0.065 ns,
+  `runs/corners.rst`). The final revision's RTL, model and testbench changes
+  are the patches in `eco/`.
 * **Outline.** Frozen: die 2673.12 x 1341.90 um (3,587,060 um2, aspect
   1.992), core 2663.52 x 1334.34 um, sized so that the base's routed
   standard cells take 50 % of the core less the macros.
