@@ -34,6 +34,7 @@ FORCE:
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/rc_compare.mk
 -include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
 
 # ----------------------------------------------------------------------------

@@ -189,9 +189,7 @@ comes from the routed database of its revision's final stage.
    ``vaa_fast.spef``             kit's maximum and minimum rule files (resistance
                                  1.206 and 0.794, capacitance 1.189 and 0.811):
                                  maximum RC at slow, nominal at typical, minimum RC
-                                 at fast. The corner rule files themselves put the
-                                 block 8 to 10 ns off in the extractor, so they are
-                                 not used directly
+                                 at fast (section 7.1)
    ``vaa_func.sdc``,             the block's constraints of the functional and shift
    ``vaa_shift.sdc``             modes
    ``timing_MODE_CORNER.rpt``    worst and total setup and hold slack and the worst
@@ -203,6 +201,77 @@ comes from the routed database of its revision's final stage.
    ``vaa_pins.txt``              pin order: every pin with its edge, its order along
                                  the edge, its layer and its position
    ============================  ====================================================
+
+7.1 RC corners
+--------------
+
+Sign-off and the views start from the same nominal extraction, made with
+the flow platform's rules file, which equals the kit's
+``IHP_rcx_patterns.rules`` (generated with a reference extractor). The
+corners differ as the table shows.
+
+.. table:: RC corners
+
+   ====================  ========================  ========================  ======================
+   Use                   Slow corner               Fast corner               Typical corner
+   ====================  ========================  ========================  ======================
+   Sign-off              C x 1.12, R nominal       C x 0.88, R nominal       nominal
+   Views and the flow's  R x 1.206, C x 1.189      R x 0.794, C x 0.811      nominal
+   routed repair
+   ====================  ========================  ========================  ======================
+
+The views' factors are the mean ratios of the kit's maximum and minimum
+Magic-derived rules files (``ihp-sg13g2.max.magic.rules``,
+``ihp-sg13g2.min.magic.rules``) to its nominal one, so the views are the
+harsher of the two at both corners. The flow's repair on the routed block
+times setup at slow and hold at fast on the views' parasitics.
+
+The Magic-derived files are not used directly, because they count every
+neighbour's coupling twice. In each row of the rules tables the extractor
+takes the coupling entry once for each neighbour and the fringe entry once
+for each side of the wire. Two probe files (every fringe entry, then every
+coupling entry, set to 0.1 fF/um) read back as 0.200 fF/um to ground and at
+most 0.19 fF/um of coupling on Metal1 to Metal5. The reference file follows
+that convention and agrees with the kit's layer stack. In the Magic-derived
+files every coupling entry is 1.89 to 2.10 times the sidewall coupling of
+Magic's own extraction rules, and those are themselves about twice the
+first-order value. The table below gives a minimum-width wire with a
+neighbour on each side at minimum spacing, per um.
+
+.. table:: Rules files against the layer stack, minimum width and spacing
+
+   ======  ===================  =============  ==============  ==============
+   Layer   Source               R (Ohm/um)     C (fF/um)       Coupling to
+                                                               one neighbour
+                                                               (fF/um)
+   ======  ===================  =============  ==============  ==============
+   Metal2  layer stack          0.440          0.293           0.088
+   Metal2  reference file       0.440          0.270           0.117
+   Metal2  nominal Magic file   0.444          0.965           0.460
+   Metal5  layer stack          0.440          0.294           0.090
+   Metal5  reference file       0.440          0.269           0.118
+   Metal5  nominal Magic file   0.444          0.980           0.467
+   ======  ===================  =============  ==============  ==============
+
+The layer-stack values take R as the sheet resistance over the width and C
+from the Sakurai-Tamaru formulas with the stack's heights and a relative
+permittivity of 4.1. Resistance is not at fault. On the routed base block
+of the release 1.1 build, fitted over all 54,912 signal nets, the nominal
+Magic file gives 2.35 to 2.83 times the reference file's capacitance per um
+on Metal2 to Metal5 (its coupling 3.4 to 3.7 times) and the same resistance
+within 1 %. One long net (``net10411``, 1,640 of its 1,654 um on Metal5)
+reads 234 fF with the reference file and 649 fF with the nominal Magic
+file. Worst setup slack at slow moves from +0.217 ns to -5.840 ns (nominal),
+-7.389 ns (maximum) and -4.455 ns (minimum), and on the final revision
+by 7.3 to 10.6 ns. Copies with the coupling column halved still read 1.35 to
+1.66 times the reference capacitance (-1.175 ns at nominal), so the files
+cannot serve once read correctly either. The double count scales the three
+files alike and leaves the ratios that the views take from them unchanged.
+``make rc-compare`` makes these figures; its report on the release 1.1
+database is kept in ``runs/rc_compare_base.txt``.
+
+7.2 Layout checks
+-----------------
 
 The GDS has no metal fill. The kit's full DRC deck, run on the release
 1.1 GDS of both revisions, marks only the minimum-density rules of Metal1 to
