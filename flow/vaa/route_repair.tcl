@@ -8,8 +8,8 @@
 
 # In shift mode the tester's cfg_rst_n reaches the synchroniser's flops
 # directly, and their clock comes late on the cfg_clk tree, so removal at the
-# fast corner failed by 9 ps. The flow times the functional mode only, so a
-# delay cell is put ahead of their reset pins here.
+# fast corner failed by 9 ps. A delay cell is put ahead of their reset pins
+# here, and the hold repair below also times that removal.
 set reset_delay_cell sg13g2_dlygate4sd1_1
 set reset_loads {}
 foreach inst [insts_matching {^u_rst_cfg\.stage[12][$]_DFF_PN0_$}] {
@@ -43,4 +43,17 @@ foreach inst [insts_matching {^cfg_rst_removal}] {
 set repair_setup_margin 0.05
 repair_design -slew_margin $route_limit_margin -cap_margin $route_limit_margin
 repair_timing -setup -setup_margin $repair_setup_margin
+
+# Scan shift runs both clock ports from one tester clock and times the
+# resets and every scan port against clk, so it checks removal at the reset
+# synchronisers and hold on chain 7's ports, where the cfg_clk tree comes
+# later than clk's mean arrival. The functional SDC has neither relation,
+# so both are added for the hold repair.
+set clk_edge [at_mean_arrival clk]
+set cfg_edge [at_mean_arrival cfg_clk]
+unset_path_exceptions -hold -from [get_ports {rst_n cfg_rst_n}]
+set_input_delay  {*}$clk_edge -min 0.0 [get_ports rst_n]
+set_input_delay  {*}$cfg_edge -min 0.0 [get_ports cfg_rst_n]
+set_input_delay  {*}$clk_edge -min 0.0 -add_delay [get_ports {scan_in[7]}]
+set_output_delay {*}$clk_edge -min 0.0 -add_delay [get_ports {scan_out[7]}]
 repair_hold
