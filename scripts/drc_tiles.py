@@ -116,7 +116,8 @@ def inside(point, box, die):
 
 
 def run(args):
-    out = Path(args.out)
+    # The deck reads a relative report path from the window's own folder
+    out = Path(args.out).absolute()
     out.mkdir(parents=True, exist_ok=True)
     layout = kdb.Layout()
     layout.read(args.gds)
@@ -188,7 +189,7 @@ def run(args):
 
 
 def self_test(args):
-    out = Path(args.out)
+    out = Path(args.out).absolute()
     out.mkdir(parents=True, exist_ok=True)
     layout = kdb.Layout()
     layout.dbu = 0.001
