@@ -34,6 +34,67 @@ and, for hold, at the fast corner as well. Jitter and skew that the chip adds
 at the clock pins must fit within those figures. Port budgets (section 4) are
 measured from the mean arrival of the clock at the block's registers.
 
+1.1 Clock gates
+---------------
+
+The lanes' stage registers, the tracker's slots, the drift accumulators and
+the register file's settings are clocked through the kit's latch-based
+clock gate ``sg13g2_slgcp_1``, one cell for each gate of the RTL (53 in the
+base revision, 65 in the final one). ``GATE`` takes the functional enable,
+``SCE`` takes ``scan_en``, and ``GCLK`` clocks the gated registers. The
+layout platform lists the cell as not to be used, and the kit's Liberty
+views mark it ``dont_use`` and ``dont_touch``. Neither gives a reason, and
+both only keep the tools from choosing or resizing the cell. Synthesis
+keeps the instances, and the flow's own list of cells not to use leaves it
+out.
+
+The gate is sound here for the following reasons.
+
+* Every enable is decoded from registers on ``clk``, the clock that the gate
+  passes. The settings gate also decodes the bridge's held address and data
+  from ``cfg_clk``, which are loaded only between requests while its write
+  term is 0, and that crossing is bounded to one ``clk`` period.
+* The latch is open while ``CLK`` is low and holds while it is high, and
+  ``GCLK`` is ``CLK`` and the latched enable, so an enable that changes
+  during the high phase can neither cut nor stretch a pulse. Only the
+  enable's value at the rising edge counts, and that is what the setup and
+  hold checks cover.
+* ``SCE`` is ORed with ``GATE`` ahead of the latch. In shift mode
+  ``scan_en`` = 1 passes the clock to every gated register.
+
+The Liberty views (slow, typical and fast, revision 0.1.4 of the kit, and the
+layout platform's copy, which sign-off reads) describe the cell as an
+integrated clock gate (``latch_posedge_precontrol``) with the clock, enable,
+test and output pins marked as such. The latch is a state table, ``GCLK``'s
+function is ``CLK`` and the latch output, and the only delay arc runs from
+``CLK`` to ``GCLK``. ``GATE`` and ``SCE`` have setup and hold constraints
+against the rising edge of ``CLK``, and ``CLK`` has a minimum pulse width for
+both phases. The views do not describe a delay from ``GATE`` or ``SCE`` to
+``GCLK`` or through the latch, any time borrowing, or a pulse width at
+``GCLK``. The timer therefore checks each enable as a register input
+against ``CLK``, with the library's setup and hold times.
+
+The worst enable slack of each check in the release 1.2 sign-off runs is
+given below. ``SCE`` gets no timed path there, because both modes hold
+``scan_en`` constant. The flow's routed repair times it with ``scan_en``
+free against its 4.25 ns input budget. Timed that way on the base's views'
+parasitics (release 1.2 database, not in the sign-off run), ``SCE`` reads
++0.436 ns for setup at slow and +0.436 ns for hold at fast, and ``GATE``
++0.335 ns and +0.443 ns. The final revision's ``SCE`` was not timed so.
+
+.. table:: Clock gate enables in sign-off, release 1.2
+
+   ======  ======  ======  ========  ==========  ===========  ================================
+   Check   Pin     Corner  Mode      Base (ns)   Final (ns)   Worst gate of the base, from
+   ======  ======  ======  ========  ==========  ===========  ================================
+   setup   GATE    slow    func      +0.746      +1.239       ``u_tracker.g_slot[7]``, from the
+                                                              register file's ``clear``
+   setup   GATE    slow    shift     +22.153     +22.421      the same gate, from ``rst_n``
+   hold    GATE    fast    func      +0.521      +0.398       ``g_lane[1].u_lane.g_gate[8]``,
+                                                              from ``valid[7]``
+   hold    GATE    fast    shift     +0.521      +0.398       the same
+   ======  ======  ======  ========  ==========  ===========  ================================
+
 2 Resets and start-up
 =====================
 

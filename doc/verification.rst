@@ -379,6 +379,24 @@ A copy of the bench with the sweep moved eight cycles later fails with "the
 sweep from port N did not cross the release edge" for every port, as
 intended. The sign-off mutant check has not been run again on this bench.
 
+4.2 Mutants of release 1.2
+--------------------------
+
+The register file's change of release 1.2 (events registered before the
+counters) changed the netlists from which sign-off draws its mutants. In the
+release 1.2 build the base's draw was caught in full (30 of 30, 20 of 20 in
+control logic). The final revision's draw left one change undetected, 29 of
+30 (96.7 %, at least 85 % required), with three proved equivalent.
+
+That change (number 28 of the draw) sticks at 0 the request term of the
+first pass of the round-robin loop in lane 0's arbiter. Read in the mutated
+netlist, the term selects between the candidate ``last + 3 + 1`` and the
+default ``last``, which are the same two-bit value, so the winner is
+unchanged in every state and no run can detect it. Sign-off's equivalence
+proof of this change ended without an answer within its time limit (its log
+is empty), so the check counts it as survived. The bench is locked for this
+release and was not extended.
+
 5 Limits
 ========
 

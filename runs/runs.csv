@@ -43,3 +43,7 @@ rel11b-vaa-release,4a1d8be,signoff,0.229,0.000,0.092,421,0,802600,,"signoff run 
 rel11b-final-release,4a1d8be,signoff,0.263,0.000,0.099,1353,0,928890,,"signoff run --release on the rebuild: SIGNOFF PASS, 31 passed"
 ci-f3ffc58,f3ffc58,ci,,,,,,,,"fresh clone, environment cleared but for PATH, PDK_ROOT and PYTHON_EXE, empty HOME: 5 passed, 6 failed (layout steps stopped at the floorplan without FLOW_HOME)"
 ci-b31d0af,b31d0af,ci,,,,,,,,"the same on a fresh clone after FLOW_HOME and PDK_ROOT are exported by make: 11 passed, 0 failed, 26.8 minutes on an idle machine"
+C1,97890e1+,views,0.101,,0.038,1346,,,,"base: register file registers events, routed repair on the views' RC corners; views' worst over both modes and corners; final revision 0.207 setup, -0.114 hold (shift, fast, rst_n removal); overflow in edges"
+C2,97890e1+,views,0.002,,0.091,1265,,,,"C1 with reset removal in the flow's SDC: every stage moved; final revision 0.099 setup, -0.082 hold (shift, fast, scan_in[7])"
+C3,97890e1+,views,-0.224,,0.085,,,,,"C2 with chain 7's clk relation in the flow's SDC: clk tree of 16 levels, egress output misses; stopped after the base"
+C4,3b76f9d,views,0.101,,0.098,1346,,,,"both relations in the routed repair only: no negative slack at any mode and corner; final revision 0.207 setup, 0.076 hold, overflow 666 edges"
