@@ -385,8 +385,10 @@ intended. The sign-off mutant check has not been run again on this bench.
 The register file's change of release 1.2 (events registered before the
 counters) changed the netlists from which sign-off draws its mutants. In the
 release 1.2 build the base's draw was caught in full (30 of 30, 20 of 20 in
-control logic). The final revision's draw left one change undetected, 29 of
-30 (96.7 %, at least 85 % required), with three proved equivalent.
+control logic). In the ``make signoff`` run the final revision's draw left
+one change undetected, 29 of 30 (96.7 %, at least 85 % required), with
+three proved equivalent. In the release run of the same build that change
+was set aside and another drawn in its place, and all 30 were caught.
 
 That change (number 28 of the draw) sticks at 0 the request term of the
 first pass of the round-robin loop in lane 0's arbiter. Read in the mutated
@@ -394,8 +396,8 @@ netlist, the term selects between the candidate ``last + 3 + 1`` and the
 default ``last``, which are the same two-bit value, so the winner is
 unchanged in every state and no run can detect it. Sign-off's equivalence
 proof of this change ended without an answer within its time limit (its log
-is empty), so the check counts it as survived. The bench is locked for this
-release and was not extended.
+is empty), so the first run counted it as survived. The bench is locked for
+this release and was not extended.
 
 5 Limits
 ========
