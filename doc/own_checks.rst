@@ -205,7 +205,9 @@ case. It passed a clean set and failed a set with a negative setup slack at
 slow, one with a negative hold slack at fast, one with an unread path type
 and one with a report missing. On the views of the release 1.1 build it
 failed the base (setup -0.065 ns in ``func`` at slow, ``counter[59]`` of the
-register file) and the final revision (-0.004 ns).
+register file) and the final revision (-0.004 ns). On the release 1.2 build
+it passed on both revisions (``runs/views_vaa.txt``,
+``runs/views_vaa_final.txt``).
 
 The windowed DRC's self-test (built by the script, not a file under
 ``tests/cases``) reported its Metal1 area fault in both cut-outs and the
