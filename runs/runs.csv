@@ -47,3 +47,8 @@ C1,97890e1+,views,0.101,,0.038,1346,,,,"base: register file registers events, ro
 C2,97890e1+,views,0.002,,0.091,1265,,,,"C1 with reset removal in the flow's SDC: every stage moved; final revision 0.099 setup, -0.082 hold (shift, fast, scan_in[7])"
 C3,97890e1+,views,-0.224,,0.085,,,,,"C2 with chain 7's clk relation in the flow's SDC: clk tree of 16 levels, egress output misses; stopped after the base"
 C4,3b76f9d,views,0.101,,0.098,1346,,,,"both relations in the routed repair only: no negative slack at any mode and corner; final revision 0.207 setup, 0.076 hold, overflow 666 edges"
+ci-413c332,413c332,ci,,,,,,,,"fresh clone, environment cleared but for PATH, PDK_ROOT and PYTHON_EXE, empty HOME: 11 passed, 0 failed, 25.7 minutes beside two windowed DRC runs"
+rel12-vaa-make,3b76f9d,signoff,0.211,0.000,0.091,1346,0,810193,,"release 1.2, clean checkout, empty build, make signoff --record: SIGNOFF PASS, 29 passed; views no negative slack (+0.101/+0.098); own skew 0.181 ns misses"
+rel12-final-make,3b76f9d,signoff,0.331,0.000,0.110,666,0,938426,,"same make signoff: SIGNOFF PASS, 30 passed (frozen); views +0.207/+0.076; own utilisation 57.0 % and skew 0.182 ns miss; mutants 29 of 30 (mutant 28 undecided)"
+rel12-vaa-release,a5d7424,signoff,0.211,0.000,0.091,1346,0,810193,,"signoff run --release on the release 1.2 build after the record commit: SIGNOFF PASS, 30 passed"
+rel12-final-release,a5d7424,signoff,0.331,0.000,0.110,666,0,938426,,"signoff run --release: SIGNOFF PASS, 31 passed (frozen 0 changes, record); mutants 30 of 30, mutant 28 set aside"
