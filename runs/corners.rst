@@ -149,6 +149,13 @@ misses the aim of 0.170 ns on both revisions.
 5 Not done
 ==========
 
+The release 1.2 base places its pins and feedthrough registers anew. The
+own frozen check, run on the release 1.2 base's frozen DEF against that of a
+rebuild of ``4a1d8be`` (release 1.1), found 449 of 767 signal pins and 286
+of 288 feedthrough registers moved, and the die area, the 14 macros and
+the feedthrough pins unchanged. The floorplan does not read back the pins
+of an earlier release.
+
 Nets that the routed repair changes are timed at nominal RC until the final
 stage extracts them again, so the views are judged only after the flow.
 The gated branches' share of the tree's spread was read on the one path

@@ -128,6 +128,17 @@ figure and cause.
   tracks, final 666 and 1,063; in release 1.1 base 421 and 554, final 1,353
   and 1,824). The base's netlist of release 1.2 places differently, with
   the same flow. The detailed router ends with no violation on both.
+* **Pins and feedthrough registers moved since release 1.1.** The flow
+  places the signal pins within their edge spans and the feedthrough
+  registers within their guides after global placement, so the release 1.2
+  base, whose netlist changed, placed 449 of its 767 signal pins and 286 of
+  its 288 feedthrough registers elsewhere than release 1.1 did (own frozen
+  check of the release 1.2 base against the frozen DEF of a rebuild of
+  `4a1d8be`). Outline, macros, the feedthrough pins and the pin order
+  checks are unchanged, and the final revision keeps the 1.2 base's items
+  (frozen: 0 changes). A chip that integrated release 1.1's abstract must
+  take the release 1.2 LEF; holding the pins of an earlier release needs
+  the floorplan to read them back, which was not done.
 * **Mutant 28 of the final revision's draw** survived in the `make
   signoff` run of release 1.2 (29 of 30 caught, 85 % required) and was set
   aside in the release run (30 of 30). It sticks the request term of the
