@@ -141,7 +141,7 @@ check-targets: final
 	python3 scripts/check_targets.py --self-test
 	python3 scripts/check_targets.py --netlist $(FINAL_DIR)/final.v --def $(FINAL_DIR)/final.def \
 	  --pins $(FINAL_DIR)/final_pins.txt --synth $(SYNTH_NETLIST) --clocks $(LAYOUT_DIR)/7_final_clocks.rpt \
-	  --utilisation $(UTILISATION) $(if $(FROZEN_DEF),--frozen $(FROZEN_DEF))
+	  --utilisation $(UTILISATION) --frozen $(or $(FROZEN_DEF),$(HELD_ABSTRACT))
 
 # Worst setup and hold of the hand-off views, every mode and corner
 .PHONY: view-check

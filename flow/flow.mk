@@ -15,6 +15,10 @@ LAYOUT_NETLIST ?= build/synth/vaa.v
 FROZEN_DEF     ?=
 SIGNOFF_NAME   ?= vaa
 LAYOUT_SDC     ?= constraints/vaa_func.sdc
+
+# Outline, pins, macros and feedthrough registers of release 1.2, which
+# every later release keeps
+HELD_ABSTRACT  := flow/vaa/abstract.def
 FLOW_LIB       := flow/lib
 BLOCK_DIR      := flow/$(LAYOUT_TOP)
 
@@ -27,7 +31,7 @@ RC_FAST := 0.794 0.811
 
 # Scan enable stays free in the layout, so shift paths are timed too
 LAYOUT_ENV = RC_SLOW="$(RC_SLOW)" RC_FAST="$(RC_FAST)" VAA_SCAN_FREE=1 LAYOUT_TOP=$(LAYOUT_TOP) LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
-             FROZEN_DEF=$(FROZEN_DEF) \
+             FROZEN_DEF=$(FROZEN_DEF) HELD_ABSTRACT=$(HELD_ABSTRACT) \
              LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) \
              FLOW_LIB=$(FLOW_LIB) BLOCK_DIR=$(BLOCK_DIR)
 
@@ -65,10 +69,10 @@ views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/vaa_$(corner).lib) $(VIEWS_
 STAGE_SETTINGS = $(PNR_VERSION) threads=$(THREADS) trial=$(LAYOUT_TRIAL) rc=$(RC_SLOW)/$(RC_FAST)
 STAGE_SCRIPTS  = $(BLOCK_SETUP) $(LAYOUT_TRIAL) $(BLOCK_BASE_FILES)
 
-$(LAYOUT_DIR)/1_floorplan.sha: $(LAYOUT_NETLIST) $(FROZEN_DEF) FORCE
+$(LAYOUT_DIR)/1_floorplan.sha: $(LAYOUT_NETLIST) FORCE
 	$(call stamp,$(LAYOUT_NETLIST) $(LAYOUT_SDC) $(STAGE_SCRIPTS) $(FLOW_LIB)/floorplan.tcl \
 	  $(FLOW_LIB)/scan.tcl $(BLOCK_DIR)/floorplan.tcl $(BLOCK_DIR)/pdn.tcl $(BLOCK_DIR)/supplies.tcl \
-	  $(FROZEN_DEF) $(if $(FROZEN_DEF),$(FLOW_LIB)/freeze.tcl),$(STAGE_SETTINGS))
+	  $(HELD_ABSTRACT) $(FLOW_LIB)/freeze.tcl,$(STAGE_SETTINGS))
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/1_floorplan.sha
 	mkdir -p $(LAYOUT_DIR)
@@ -130,8 +134,8 @@ eco: $(LAYOUT_DIR)/7_final.odb $(ECO_SCRIPT) $(BLOCK_SETUP) $(FLOW_LIB)/eco.tcl
 # ----------------------------------------------------------------------------
 
 # Outline, pins, macros and feedthrough registers of the base's placed
-# stage, the start of the final revision. A later revision's own make
-# names it as FROZEN_DEF and finds it built.
+# stage, against which the final revision's layout is judged. A later
+# revision's own make names it as FROZEN_DEF and finds it built.
 BASE_FROZEN_DEF := build/vaa/frozen.def
 
 ifeq ($(FROZEN_DEF),)
@@ -142,6 +146,15 @@ $(BASE_FROZEN_DEF): $(LAYOUT_DIR)/3_place.odb $(BLOCK_SETUP) $(FLOW_LIB)/frozen_
 	mkdir -p $(@D)
 	$(LAYOUT_ENV) FROZEN_DEF=$@ $(PNR) $(FLOW_LIB)/frozen_def.tcl > $(LAYOUT_DIR)/frozen_def.log 2>&1
 endif
+
+# The held abstract is written once from the release 1.2 build's frozen DEF
+# (a clean checkout of 3b76f9d, make signoff), named on the command line
+.PHONY: held-abstract
+held-abstract:
+	test -n "$(RELEASE_FROZEN_DEF)"
+	python3 scripts/held_abstract.py --self-test
+	python3 scripts/held_abstract.py $(RELEASE_FROZEN_DEF) --out $(HELD_ABSTRACT) \
+	  --build "release 1.2 build of the base revision: frozen DEF (build/vaa/frozen.def) of a clean checkout of commit 3b76f9d, made by make signoff"
 
 # ----------------------------------------------------------------------------
 # Hand-off

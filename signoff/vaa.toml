@@ -11,6 +11,12 @@ synth = "build/synth/vaa.v"
 def   = "$final/final.def"
 gds   = "$final/final.gds"
 
+# Release 1.2's outline, pins and their order, macros and feedthrough
+# registers, held by every later release
+[frozen]
+start = "flow/vaa/abstract.def"
+keep  = ["ports", "pins", "pin_order", "outline", "placement"]
+
 # Modes
 [[mode]]
 name = "func"

@@ -17,6 +17,11 @@ source $::env(BLOCK_DIR)/floorplan.tcl
 # Scan cells ahead of the grid
 scan_swap
 
+# Die, pins, macros and feedthrough registers of release 1.2. The swap comes
+# first, since the abstract places the registers as scan cells.
+source $::env(FLOW_LIB)/freeze.tcl
+apply_frozen $::env(HELD_ABSTRACT)
+
 # Tie cells are split per load here and merged again by the first repair,
 # so that nearby loads share one
 repair_tie_fanout [get_lib_pins */sg13g2_tielo/L_LO]

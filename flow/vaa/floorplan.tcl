@@ -1,5 +1,5 @@
 # ============================================================================
-# floorplan.tcl : vaa outline, SRAM rows, guides and pins
+# floorplan.tcl : vaa outline, SRAM rows and guides
 # ============================================================================
 
 set site_width 0.48
@@ -196,74 +196,3 @@ foreach inst [insts_matching {g_bank\[[0-9]+\]\.}] {
   }
   guide_region bank_$bank "^g_bank\\\[$bank\\\]\\.u_bank\\." $x0 $y0 $x1 $y1
 }
-
-# ----------------------------------------------------------------------------
-# Pins
-# ----------------------------------------------------------------------------
-
-proc edge_span {fraction_lo fraction_hi} {
-  set lo [expr {$::core_x0 + $fraction_lo * $::core_width}]
-  set hi [expr {$::core_x0 + $fraction_hi * $::core_width}]
-  return [format "%.2f-%.2f" $lo $hi]
-}
-
-# Ingress between the calibration memories, ports 0, 2, 1, 3 from west
-set north_x0 [expr {$core_x0 + $cal_w + $macro_halo}]
-set north_step [expr {($core_x1 - $cal_w - $macro_halo - $north_x0) / 4.0}]
-set slot 0
-foreach port {0 2 1 3} {
-  set lo [expr {$north_x0 + $slot * $north_step + 2.0}]
-  set hi [expr {$north_x0 + ($slot + 1) * $north_step - 2.0}]
-  set_io_pin_constraint -pin_names [get_ports "ing${port}_*"] -region [format "top:%.2f-%.2f" $lo $hi]
-  incr slot
-}
-
-# Feedthrough bit k enters and leaves at the same height, in bit order from
-# the south, so that its inner hop can run straight on one Metal5 track over
-# a bank row instead of crowding the middle band. The lower half of the bus
-# runs over the row south of the band, the upper half over the row north of
-# it. Metal3 and Metal5 alternate at the pins.
-set ft_bits [llength [get_ports ftin_data*]]
-set ft_half [expr {$ft_bits / 2}]
-set ft_pin_pitch [expr {$ft_pin_span / $ft_bits}]
-set band_south [expr {$bank_y(1) + $bank_h}]
-set band_north $bank_y(2)
-for {set bit 0} {$bit < $ft_bits} {incr bit} {
-  if {$bit < $ft_half} {
-    set y [expr {$band_south - $ft_band_clearance - ($ft_half - $bit - 0.5) * $ft_pin_pitch}]
-  } else {
-    set y [expr {$band_north + $ft_band_clearance + ($bit - $ft_half + 0.5) * $ft_pin_pitch}]
-  }
-  set y [format %.2f $y]
-  set layer [lindex $pin_layers_we [expr {$bit % 2}]]
-  place_pin -pin_name "ftin_data\[$bit\]" -layer $layer -location [list 0 $y] -force_to_die_boundary
-  place_pin -pin_name "ftout_data\[$bit\]" -layer $layer -location [list $die_x1 $y] -force_to_die_boundary
-}
-
-# South edge: register port west, egress in the middle
-set_io_pin_constraint -pin_names [get_ports {csr_* cfg_clk cfg_rst_n}] -region bottom:[edge_span 0.04 0.20]
-set_io_pin_constraint -pin_names [get_ports egr_*] -region bottom:[edge_span 0.26 0.74]
-
-# Clocks, resets and test controls at the centre of the south edge
-set centre_x [expr {$core_x0 + $core_width / 2.0}]
-set slot 0
-foreach port {clk rst_n scan_en scan_mode} {
-  set x [expr {$centre_x + ($slot - 1.5) * 1.92}]
-  place_pin -pin_name $port -layer Metal2 -location [list [format %.2f $x] 0] -force_to_die_boundary
-  incr slot
-}
-
-# Scan ports at the middle of each chain's strip, chain 7 beside the register port
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  if {$chain < $scan_chains_clk} {
-    set x [expr {$core_x0 + ($chain + 0.5) * $core_width / $scan_chains_clk}]
-  } else {
-    set x [expr {$core_x0 + 0.22 * $core_width}]
-  }
-  set x [expr {$x + 9.6}]
-  place_pin -pin_name "scan_in\[$chain\]" -layer Metal4 -location [list [format %.2f $x] 0] -force_to_die_boundary
-  place_pin -pin_name "scan_out\[$chain\]" -layer Metal4 -location [list [format %.2f [expr {$x + 1.92}]] 0] -force_to_die_boundary
-}
-
-place_pins -hor_layers $pin_layers_we -ver_layers $pin_layers_ns -corner_avoidance 20 \
-  -min_distance 2 -min_distance_in_tracks

@@ -68,8 +68,6 @@ set row_min_width      20.0
 # Feedthrough stage guides at the west and east edges
 set ft_region_width    60.0
 set ft_region_height   360.0
-set ft_pin_span        240.0
-set ft_band_clearance  20.0
 set ft_repeater        sg13g2_buf_4
 
 # Tie cells on SRAM inputs: loads that one tie cell may share, in pin order
@@ -77,7 +75,7 @@ set ft_repeater        sg13g2_buf_4
 # than a point of utilisation on the final revision (layout record).
 set macro_tie_fanout   1
 
-# Feedthrough registers, whose places are frozen for later revisions
+# Feedthrough registers, placed and fixed by the held abstract
 set frozen_cells       {^u_feedthrough\.u_stage[12]\.q\[[0-9]+\][$]_DFF_P_$}
 
 # ----------------------------------------------------------------------------
