@@ -119,7 +119,7 @@ final-own-checks: final-synth frozen-def
 	$(FINAL_MAKE) own-checks
 
 final-picture: final-synth frozen-def
-	$(FINAL_MAKE) runs/vaa_final_routed.png
+	$(FINAL_MAKE) runs/vaa_final_routed.png runs/vaa_final_spares.png runs/spares_vaa_final.rst
 
 # Both revisions, the base first, since the final one starts from its
 # frozen DEF
@@ -153,7 +153,7 @@ view-check: views
 	exit $$status
 
 # Run by make signoff after the sign-off command
-own-checks: xcheck scan-shift check-targets view-check
+own-checks: xcheck scan-shift check-targets view-check spare-check
 
 # ----------------------------------------------------------------------------
 # CI

@@ -85,13 +85,14 @@ $(LAYOUT_DIR)/2_gplace.odb: $(LAYOUT_DIR)/2_gplace.sha | $(LAYOUT_DIR)/1_floorpl
 	$(LAYOUT_ENV) $(PNR) $(FLOW_LIB)/gplace.tcl > $(LAYOUT_DIR)/2_gplace.log 2>&1
 
 $(LAYOUT_DIR)/3_place.sha: $(LAYOUT_DIR)/2_gplace.sha FORCE
-	$(call stamp,$< $(STAGE_SCRIPTS) $(FLOW_LIB)/resize.tcl $(FLOW_LIB)/ties.tcl $(BLOCK_DIR)/repeaters.tcl,$(STAGE_SETTINGS))
+	$(call stamp,$< $(STAGE_SCRIPTS) $(FLOW_LIB)/resize.tcl $(FLOW_LIB)/ties.tcl $(FLOW_LIB)/spares.tcl \
+	  $(BLOCK_DIR)/repeaters.tcl,$(STAGE_SETTINGS))
 
 $(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/3_place.sha | $(LAYOUT_DIR)/2_gplace.odb
 	$(LAYOUT_ENV) $(PNR) $(FLOW_LIB)/resize.tcl > $(LAYOUT_DIR)/3_place.log 2>&1
 
 $(LAYOUT_DIR)/4_cts.sha: $(LAYOUT_DIR)/3_place.sha FORCE
-	$(call stamp,$< $(STAGE_SCRIPTS) $(FLOW_LIB)/cts.tcl,$(STAGE_SETTINGS))
+	$(call stamp,$< $(STAGE_SCRIPTS) $(FLOW_LIB)/cts.tcl $(FLOW_LIB)/spares.tcl,$(STAGE_SETTINGS))
 
 $(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/4_cts.sha | $(LAYOUT_DIR)/3_place.odb
 	$(LAYOUT_ENV) $(PNR) $(FLOW_LIB)/cts.tcl > $(LAYOUT_DIR)/4_cts.log 2>&1
@@ -103,7 +104,7 @@ $(LAYOUT_DIR)/5_groute.odb: $(LAYOUT_DIR)/5_groute.sha | $(LAYOUT_DIR)/4_cts.odb
 	$(LAYOUT_ENV) $(PNR) $(FLOW_LIB)/groute.tcl > $(LAYOUT_DIR)/5_groute.log 2>&1
 
 $(LAYOUT_DIR)/6_route.sha: $(LAYOUT_DIR)/5_groute.sha FORCE
-	$(call stamp,$< $(STAGE_SCRIPTS) $(BLOCK_DIR)/supplies.tcl $(FLOW_LIB)/droute.tcl,$(STAGE_SETTINGS))
+	$(call stamp,$< $(STAGE_SCRIPTS) $(BLOCK_DIR)/supplies.tcl $(FLOW_LIB)/droute.tcl $(FLOW_LIB)/spares.tcl,$(STAGE_SETTINGS))
 
 $(LAYOUT_DIR)/6_route.odb: $(LAYOUT_DIR)/6_route.sha | $(LAYOUT_DIR)/5_groute.odb
 	$(LAYOUT_ENV) $(PNR) $(FLOW_LIB)/droute.tcl > $(LAYOUT_DIR)/6_route.log 2>&1
@@ -309,6 +310,18 @@ runs/$(SIGNOFF_NAME)_routed.png: $(LAYOUT_DIR)/7_final.png
 $(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.odb scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) LAYOUT_DEF=$(LAYOUT_DIR)/$*.def LAYOUT_PNG=$@ \
 	  $(OPENROAD) scripts/layout_picture.tcl > $(LAYOUT_DIR)/$*.png.log 2>&1
+
+# Spare clusters of the routed block, and the reach of every logic cell
+.PHONY: spare-check
+spare-check: $(FINAL_DIR)/final.def
+	python3 scripts/spare_table.py --self-test
+	python3 scripts/spare_table.py $< --max-distance 150 --output $(FINAL_DIR)/spares.rst
+
+runs/spares_$(SIGNOFF_NAME).rst: $(FINAL_DIR)/final.def scripts/spare_table.py
+	python3 scripts/spare_table.py $< --max-distance 150 --output $@
+
+runs/$(SIGNOFF_NAME)_spares.png: $(FINAL_DIR)/final.def scripts/spare_picture.py
+	python3 scripts/spare_picture.py $< $@
 
 check-floorplan: $(LAYOUT_DIR)/3_place.odb
 	python3 scripts/check_floorplan.py --self-test

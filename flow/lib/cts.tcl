@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_LIB)/common.tcl
+source $::env(FLOW_LIB)/spares.tcl
 
 load_corner_libraries
 read_db $layout_dir/3_place.odb
@@ -16,7 +17,12 @@ estimate_parasitics -placement
 
 # Both clocks get a tree. The SRAM clock pins stay on the register tree, so a
 # bank is clocked with the lane and egress flops around it, and the clock
-# gates' branches are balanced against the free ones.
+# gates' branches are balanced against the free ones. The spare registers
+# are sinks too, and the tree builder refuses a dont-touch sink, so they are
+# released for its call alone.
+foreach inst [spare_flops] {
+  $inst setDoNotTouch 0
+}
 clock_tree_synthesis \
   -buf_list $cts_buffers \
   -root_buf $cts_root_buffer \
@@ -24,6 +30,9 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -apply_ndr none \
   {*}[clock_tree_options $cts_max_skew]
+foreach inst [spare_flops] {
+  $inst setDoNotTouch 1
+}
 
 # Scan shift runs both clocks from one tester clock, and times paths
 # between them. The cfg_clk tree is short, so delay cells at its root bring

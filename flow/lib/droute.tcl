@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_LIB)/common.tcl
+source $::env(FLOW_LIB)/spares.tcl
 
 load_clocked_stage 5_groute
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
@@ -24,8 +25,16 @@ detailed_route {*}$options
 # out on the extracted routes and rerouted where it changed. A second pass
 # from that tree, with a tighter limit and more rounds, takes the last few
 # early and late leaves.
+# The spare registers' clock pins may move to other leaves, as in the tree
+# stage.
 set rc_rules [list -ext_model_file $platform_dir/rcx_patterns.rules]
+foreach inst [spare_flops] {
+  $inst setDoNotTouch 0
+}
 even_out_clock_tree $cts_max_skew 3 $options $rc_rules
 even_out_clock_tree $clock_routed_skew 5 $options $rc_rules
+foreach inst [spare_flops] {
+  $inst setDoNotTouch 1
+}
 
 save_stage 6_route

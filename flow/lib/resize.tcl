@@ -32,9 +32,14 @@ foreach inst [insts_matching $frozen_cells] {
   }
 }
 
+# Spare clusters among the placed logic, fixed once legal
+source $::env(FLOW_LIB)/spares.tcl
+insert_spares
+
 repair_design
 detailed_placement
 check_placement
+fix_spares
 
 # Cells that later revisions keep stay as they are from here on, in place
 # and size

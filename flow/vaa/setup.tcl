@@ -78,6 +78,15 @@ set macro_tie_fanout   1
 # Feedthrough registers, placed and fixed by the held abstract
 set frozen_cells       {^u_feedthrough\.u_stage[12]\.q\[[0-9]+\][$]_DFF_P_$}
 
+# Spare clusters for metal-only changes: a register bit on the clk tree, a
+# select, a compare or counter bit, and two control terms. The cover radius
+# leaves 10 um for cells that repair and legalisation move later.
+set spare_prefix       spare_
+set spare_cells        {sg13g2_sdfrbpq_1 1 sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_nand2_1 1 sg13g2_nor2_1 1}
+set spare_radius       140.0
+set spare_tie_fanout   8
+set spare_clock_port   clk
+
 # ----------------------------------------------------------------------------
 # Pins and routing
 # ----------------------------------------------------------------------------
