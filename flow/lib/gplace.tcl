@@ -16,7 +16,19 @@ if {$place_timing_driven} {
 if {$place_routability_driven} {
   lappend options -routability_driven {*}$place_routability_options
 }
+# Timing-driven placement buffers the long feedthrough hop, and
+# legalisation then drops the inverter pairs into the middle band. The hop
+# gets its own repeaters after placement, so its nets are held here.
+set hop_nets {}
+foreach inst [insts_matching {^u_feedthrough\.u_stage2\.q\[[0-9]+\][$]_DFF_P_$}] {
+  set net [[$inst findITerm D] getNet]
+  $net setDoNotTouch 1
+  lappend hop_nets $net
+}
 global_placement {*}$options
+foreach net $hop_nets {
+  $net setDoNotTouch 0
+}
 
 # Chains by location, then placement again with the scan nets
 scan_stitch

@@ -2,11 +2,11 @@
 # repeaters.tcl : feedthrough hop repeaters in the column gaps
 # ============================================================================
 
-# Bit k of the inner hop gets one repeater in each gap between the bank
-# columns, at the height of its pins, so that it runs straight on Metal5
-# over the bank rows. Left to repair, the repeaters went into the middle
-# band and the hop filled its horizontal tracks. They are kept from later
-# repair for that reason.
+# Bit k of the inner hop gets one repeater just east of the west guide and
+# one in each gap between the bank columns, at the height of its pins, so
+# that it runs straight on Metal5 over the bank rows. Left to repair, the
+# repeaters went into the middle band and the hop filled its horizontal
+# tracks. They are kept from later repair for that reason.
 
 set repeater_master [[ord::get_db] findMaster $ft_repeater]
 
@@ -25,6 +25,8 @@ for {set column 1} {$column < [llength $column_edges]} {incr column} {
   set east [lindex $column_edges $column 0]
   lappend gap_x [expr {($west + $east) / 2.0}]
 }
+set core_x0 [to_um [[[block] getCoreArea] xMin]]
+set gap_x [linsert $gap_x 0 [expr {$core_x0 + $ft_region_width + $ft_west_hop_offset}]]
 
 # Pin heights by bit
 set pin_y {}
@@ -40,6 +42,10 @@ foreach inst [insts_matching {^u_feedthrough\.u_stage2\.q\[[0-9]+\][$]_DFF_P_$}]
   regexp {q\[([0-9]+)\]} [plain_name $inst] -> bit
   set load [$inst findITerm D]
   set net [$load getNet]
+  set stage1 [[block] findInst [string map {stage2 stage1} [$inst getName]]]
+  if {[$net getName] ne [[[$stage1 findITerm Q] getNet] getName]} {
+    error "feedthrough bit $bit has cells between its stages before the hop repeaters"
+  }
   set y [dict get $pin_y $bit]
   $load disconnect
 
@@ -65,4 +71,4 @@ foreach object $kept {
 
 # Supplies of the new repeaters
 global_connect
-puts "feedthrough: [expr {[llength $kept] / 2}] repeaters in [llength $gap_x] gaps"
+puts "feedthrough: [expr {[llength $kept] / 2}] repeaters at [llength $gap_x] places"
