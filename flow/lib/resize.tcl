@@ -16,6 +16,19 @@ buffer_ports -inputs -outputs
 insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects [get_ports scan_mode]] \
   -buffer_name scan_mode_buffer -net_name scan_mode_buffered
 
+# The east feedthrough registers are clocked about 0.16 ns before the
+# ports' reference at the fast corner, so each output took a port buffer
+# and one or two hold buffers among the pins, which filled the margin's
+# vertical tracks. A delay cell as the port buffer meets hold alone and
+# leaves over a nanosecond of setup.
+set output_cell [[ord::get_db] findMaster $ft_output_cell]
+foreach port [get_ports ftout_data*] {
+  set net [[[block] findBTerm [get_full_name $port]] getNet]
+  set buffer [[$net getFirstOutput] getInst]
+  $buffer swapMaster $output_cell
+  $buffer setDoNotTouch 1
+}
+
 # Repeaters that the floorplan places by hand
 source $::env(BLOCK_DIR)/repeaters.tcl
 

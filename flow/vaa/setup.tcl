@@ -70,6 +70,7 @@ set ft_region_width    60.0
 set ft_region_height   360.0
 set ft_repeater        sg13g2_buf_4
 set ft_west_hop_offset 10.0
+set ft_output_cell     sg13g2_dlygate4sd3_1
 
 # Tie cells on SRAM inputs: loads that one tie cell may share, in pin order
 # along the macro's edge. One tie cell a pin: sharing by eight gained less
