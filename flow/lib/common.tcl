@@ -109,6 +109,15 @@ proc read_corner_parasitics {label} {
   puts "== parasitics: slow at RC $::env(RC_SLOW), fast at RC $::env(RC_FAST)"
 }
 
+# Crowded Metal2 slows detailed routing most. Placement judges its routes
+# against the same capacity as global route.
+proc hold_back_route_capacity {} {
+  set_global_routing_layer_adjustment Metal2 $::route_adjust_metal2
+  set_global_routing_layer_adjustment Metal3 $::route_adjust_metal3
+  set_global_routing_layer_adjustment Metal4 $::route_adjust_upper
+  set_global_routing_layer_adjustment Metal5 $::route_adjust_upper
+}
+
 proc timing_summary {label} {
   puts "== $label"
   report_worst_slack -max -digits 3

@@ -7,6 +7,7 @@ source $::env(FLOW_LIB)/scan.tcl
 
 load_stage 1_floorplan
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
+hold_back_route_capacity
 
 # First placement gives the flops their places
 set options [list -density $place_density -pad_left 1 -pad_right 1]

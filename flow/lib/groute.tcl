@@ -7,11 +7,7 @@ source $::env(FLOW_LIB)/common.tcl
 load_clocked_stage 4_cts
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
-# Crowded Metal2 slows detailed routing most
-set_global_routing_layer_adjustment Metal2 $route_adjust_metal2
-set_global_routing_layer_adjustment Metal3 $route_adjust_metal3
-set_global_routing_layer_adjustment Metal4 $route_adjust_upper
-set_global_routing_layer_adjustment Metal5 $route_adjust_upper
+hold_back_route_capacity
 
 set congestion_report $layout_dir/5_groute_congestion.rpt
 file delete $congestion_report
