@@ -111,6 +111,11 @@ set rail_width         0.44
 set tm1_width          10.0
 set tm1_pitch          150.0
 set tm1_offset         37.5
+
+# Cuts across each rail's via stack to TopMetal1. The full 10 um of the
+# strap took every vertical track under it on Metal2 to Metal5, a tenth of
+# the vertical capacity, and the narrow side margins overflowed there.
+set rail_via_columns   8
 set sram_m5_width      2.0
 set sram_m5_pitch      30.0
 set sram_m5_offset     5.0
