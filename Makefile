@@ -95,13 +95,16 @@ FINAL_VARS = LAYOUT_DIR=build/layout_final BLOCK_DIR=flow/vaa_final FINAL_DIR=bu
              BLOCK_BASE_FILES="$(wildcard flow/vaa/*.tcl)"
 FINAL_MAKE = $(MAKE) --no-print-directory $(FINAL_VARS)
 
-.PHONY: final-synth final-place final-layout final-signoff final-drc-extra final-drc-tiles final-own-checks final-picture signoff
+.PHONY: final-synth final-place final-groute final-layout final-signoff final-drc-extra final-drc-tiles final-own-checks final-picture signoff
 
 final-synth: final-src
 	$(FINAL_MAKE) synth
 
 final-place: final-synth frozen-def
 	$(FINAL_MAKE) place
+
+final-groute: final-synth frozen-def
+	$(FINAL_MAKE) groute
 
 final-layout: final-synth frozen-def
 	$(FINAL_MAKE) final gds views

@@ -130,6 +130,13 @@ eco: $(LAYOUT_DIR)/7_final.odb $(ECO_SCRIPT) $(BLOCK_SETUP) $(FLOW_LIB)/eco.tcl
 	$(LAYOUT_ENV) ECO_FROM=7_final ECO_TO=8_eco ECO_SCRIPT=$(ECO_SCRIPT) \
 	  $(PNR) $(FLOW_LIB)/eco.tcl > $(LAYOUT_DIR)/8_eco.log 2>&1
 
+# Metal-only change of the final block, from ECO_SCRIPT: pins of placed
+# cells, spares above all, are reconnected and only their nets rerouted
+.PHONY: eco-metal
+eco-metal: $(LAYOUT_DIR)/7_final.odb $(ECO_SCRIPT) $(BLOCK_SETUP) $(FLOW_LIB)/eco_metal.tcl
+	test -n "$(ECO_SCRIPT)"
+	$(LAYOUT_ENV) ECO_SCRIPT=$(ECO_SCRIPT) $(PNR) $(FLOW_LIB)/eco_metal.tcl > $(LAYOUT_DIR)/8_metal.log 2>&1
+
 # ----------------------------------------------------------------------------
 # Frozen base
 # ----------------------------------------------------------------------------
@@ -310,6 +317,13 @@ runs/$(SIGNOFF_NAME)_routed.png: $(LAYOUT_DIR)/7_final.png
 $(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.odb scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) LAYOUT_DEF=$(LAYOUT_DIR)/$*.def LAYOUT_PNG=$@ \
 	  $(OPENROAD) scripts/layout_picture.tcl > $(LAYOUT_DIR)/$*.png.log 2>&1
+
+# Global-route overflow of the last route of the stage, by region, and its map
+.PHONY: congestion-map
+congestion-map: $(LAYOUT_DIR)/5_groute.odb
+	python3 scripts/congestion_map.py --self-test
+	python3 scripts/congestion_map.py $(LAYOUT_DIR)/5_groute_congestion.rpt $(LAYOUT_DIR)/5_groute.def \
+	  --png $(LAYOUT_DIR)/5_groute_congestion.png | tee $(LAYOUT_DIR)/5_groute_regions.txt
 
 # Spare clusters of the routed block, and the reach of every logic cell
 .PHONY: spare-check
