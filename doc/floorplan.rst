@@ -128,7 +128,12 @@ calibration gap 21.
 ======
 
 Signal pins go on Metal2 and Metal4 on the north and south edges and on Metal3
-and Metal5 on the west and east edges, at least two tracks apart. Signals are
+and Metal5 on the west and east edges, at least two tracks apart. From
+release 1.3 on, the pins are not placed by the flow. Both revisions take
+every pin, with the die, rows, macros and feedthrough registers, from the
+held abstract (``flow/vaa/abstract.def``), which
+``scripts/held_abstract.py`` wrote from the frozen DEF of the release 1.2
+base build. The table gives the placement rules that release 1.2 followed. Signals are
 routed on Metal1 to Metal5 only. TopMetal1 holds the grid and TopMetal2
 belongs to the chip.
 
@@ -163,12 +168,16 @@ the side edges, 60 wide and 360 tall and centred on the middle band. Stage 1
 is placed in the west region next to ``ftin_data`` and stage 2 in the east
 region next to ``ftout_data``. Bit k enters and leaves at one height, so its
 hop runs straight on one Metal5 track over a bank row. Each hop gets one
-``sg13g2_buf_4`` repeater in each column gap at its height, placed by the
-flow and kept from later repair. Repair left alone put the repeaters into
-the middle band, and all 144 bits then crossed the block in that band. The
-feedthrough registers are fixed, in place and size, once placed, and the
-final revision takes them from the base. Other cells may also use the
-regions.
+``sg13g2_buf_4`` repeater 10 east of the west region and one in each column
+gap, at its height, placed by the flow and kept from later repair. Repair
+left alone put the repeaters into the middle band, and all 144 bits then
+crossed the block in that band. Timing-driven global placement also
+buffers a long net, so the hop nets are kept from it until the repeaters
+are in. Each ``ftout_data`` port is driven through an
+``sg13g2_dlygate4sd3_1``, which meets the output's hold alone, because the
+east registers are clocked about 0.16 before the ports' reference at the
+fast corner. The feedthrough registers are placed and fixed by the held
+abstract, in place and size. Other cells may also use the regions.
 
 5 Power grid
 ============
@@ -194,7 +203,10 @@ each SRAM, starting 5 from its lower edge, cross every stripe, and TopMetal1
 crosses the Metal5 straps. VDD! and VDDARRAY! join VDD. Metal5 straps are not
 used over the standard cells. They run parallel to the rails, and the grid
 generator then left rails next to them without a via stack to TopMetal1. The
-rails connect to TopMetal1 directly through stacked vias.
+rails connect to TopMetal1 directly through stacked vias of eight cuts
+across the strap (3.3 of its 10). A stack as wide as the strap took every
+vertical track under it from Metal2 to Metal5, which overflowed the side
+margins in global routing.
 
 The grid is sized for 200 mW at 1.2 V (167 mA), about twice the 85 mW that a
 placed early netlist showed at the typical corner with an activity of 0.2.
@@ -253,11 +265,14 @@ when the ports are joined to the last flop of each chain.
 Global placement runs timing-driven and routability-driven at a target
 density of 0.60 with one site of padding on each side of every cell. The
 routability mode swells cells where global routes crowd, which spread the
-cells at the mouths of the column gaps and halved the global-route excess. It is repeated incrementally after
-stitching, followed by electrical repair, legalisation and an estimate of
-timing at the slow corner (1.08 V, 125 C) with the functional constraints and
-scan enable left free. Global routing then holds back 65 % of Metal2, 50 % of
-Metal3 and 15 % of Metal4 and Metal5, which keeps Metal2 free for pin access.
+cells at the mouths of the column gaps and halved the global-route excess.
+Global placement and global routing both hold back 65 % of Metal2, 50 % of
+Metal3 and 15 % of Metal4 and Metal5, which keeps Metal2 free for pin
+access, so the placer judges its routes against the capacity that global
+routing will have. Placement is repeated incrementally after stitching. The
+spare cells of section 8 are added next, followed by electrical repair,
+legalisation and an estimate of timing at the slow corner (1.08 V, 125 C)
+with the functional constraints and scan enable left free.
 Each stage saves a database and a DEF, so a change reruns only that stage and
 those after it.
 
@@ -282,3 +297,40 @@ checks them at the same edge. The flow therefore holds them to a zero-cycle
 hold relation (a minimum delay of 0 with the clock latencies counted), so
 that their hold is repaired with the rest at both corners; sign-off's
 functional mode keeps them without a hold check.
+
+8 Spare cells
+=============
+
+Spare cells are placed with the logic after global placement, in clusters
+that a greedy cover of the placed logic cells chooses on a 20 grid with a
+radius of 140. A cluster centre lies in a standard-cell row, clear of the
+macros, their halos and the guide regions, with room for the cluster in the
+50 square around it. The radius leaves 10 for cells that repair and
+legalisation move later,
+so that every logic cell of the routed block has a cluster within 150. Each
+cluster holds the cells below, legalised with the rest and then fixed.
+
+.. table:: Cells of one cluster
+
+   ======================  =====  ==========  ==========================================
+   Cell                    Count  Area (um2)  Inputs
+   ======================  =====  ==========  ==========================================
+   ``sg13g2_sdfrbpq_1``    1      63.5        ``D``, ``SCD``, ``SCE`` low, ``RESET_B``
+                                              high, ``CLK`` on the ``clk`` tree
+   ``sg13g2_mux2_1``       1      18.1        low
+   ``sg13g2_xor2_1``       1      14.5        low
+   ``sg13g2_nand2_1``      1      7.3         low
+   ``sg13g2_nor2_1``       1      7.3         low
+   ``sg13g2_tielo``        2      14.5        drives up to eight inputs each
+   ``sg13g2_tiehi``        1      7.3         drives ``RESET_B``
+   Total                   8      132.4
+   ======================  =====  ==========  ==========================================
+
+Every spare cell and tie net is named ``spare_cNNN_*``, with clusters
+numbered from south to north, and is dont-touch, so no repair removes, resizes or rebuffers
+it. The flip-flops are released only for the calls of the clock tree
+builder and of the routed clock repair, which connect and move their clock
+pins. The cluster table and a picture of each revision are generated into
+``runs/`` (``make runs/spares_vaa.rst runs/vaa_spares.png``, and
+``make final-picture``).
+

@@ -138,9 +138,13 @@ analysis.
 ======================
 
 The pins sit on the edges below. The layout flow writes a pin order file that
-gives the order and position of every pin along its edge. Pins, their order and
-the outline are frozen at the base revision, so the final revision drops into
-the same place.
+gives the order and position of every pin along its edge. From release 1.3
+on, the outline, rows, pins (shape, layer, edge and order), macro places and
+feedthrough register places of both revisions are those of the release 1.2
+base, held in a committed abstract that the floorplan reads. A chip built
+on the release 1.2 abstract therefore takes release 1.3 of either revision
+without new top-level routing. Sign-off's frozen check compares the base
+with the held abstract and the final revision with the base.
 
 .. table:: Pin edges
 
@@ -354,7 +358,72 @@ place. The final revision differs only in its registers, as listed in
 ``DRIFT_RX15`` at 0x30 to 0x3F return the 16 entries of the current drift
 table.
 
-8 Known limits
+8 Spare cells and metal-only changes
+====================================
+
+Both revisions carry spare cells in their base layers for a later change in
+metal. The clusters stand in every standard-cell region, the channels
+between the bank rows and the column gaps included, so that every logic cell
+has a cluster within 150 um. The places and cells of every cluster are
+listed in ``runs/spares_vaa.rst`` and ``runs/spares_vaa_final.rst``, and
+marked in ``runs/vaa_spares.png`` and ``runs/vaa_final_spares.png``.
+
+The mix of one cluster follows the changes that the block most likely
+needs, as below.
+
+.. table:: Spare cells of a cluster
+
+   =====================  ==========================================================
+   Cell                   Change it serves
+   =====================  ==========================================================
+   ``sg13g2_sdfrbpq_1``   a register bit, or the state of a counter bit (a pipeline
+                          stage, a flag, a held enable)
+   ``sg13g2_xor2_1``      a compare bit, or the sum of a counter bit
+   ``sg13g2_mux2_1``      a select (a new source for a field or a bypass)
+   ``sg13g2_nand2_1``     a control term, or a counter bit's carry with the nor
+   ``sg13g2_nor2_1``      a control term (an extra qualifier of an enable or a
+                          clear)
+   =====================  ==========================================================
+
+Inverting inputs are made with the nand or nor. The flip-flop is the design's
+own scan flip-flop with asynchronous reset. Its clock pin is a sink of the
+``clk`` tree, so a new register costs no clock routing. Its ``RESET_B`` is
+tied high through the cluster's ``sg13g2_tiehi`` and can be moved to the
+reset net in metal. Every other input of the cluster is tied low through
+one of its two ``sg13g2_tielo`` cells, which drive up to eight inputs each,
+and every output is left open. ``D``, ``SCD`` and ``SCE`` are tied low, so
+the spare flip-flops are outside the eight scan chains and hold 0 in both
+modes. A register added in metal can join a chain by moving its ``SCD``
+and ``SCE`` to the chain and its ``Q`` to the next flip-flop's ``SCD``, or
+stay outside it and be tested functionally. The ``cfg_clk`` domain has no
+spare flip-flop of its own.
+
+Every spare cell and tie net is named ``spare_cNNN_*`` and is dont-touch in
+the layout database, so no repair removes, resizes or rebuffers it. No
+sign-off check names them. The flow's floorplan check fails if a spare
+flip-flop's ``D``, ``SCD`` or ``SCE`` is on anything but a tie-low cell or if
+it is on a chain, and the spare check fails if a logic cell of the routed
+block lies more than 150 um from its nearest cluster.
+
+A change in metal is made by the flow's metal-only stage on the routed
+database of the release (``build/layout/7_final.odb``):
+
+.. code-block:: sh
+
+   make eco-metal ECO_SCRIPT=path/to/change.tcl
+
+The script reconnects pins of placed cells, spare cells above all, and lists
+the nets it touched in ``::eco_nets``. The stage refuses a change that adds,
+moves, resizes or removes any cell, fill included, strips the wires of the
+listed nets only, routes them again incrementally and writes
+``build/layout/8_metal.odb``, its DEF and netlist. ``eco/metal_example.tcl``
+moves one spare input from its tie-low to its tie-high net, which changes no
+function. The result is judged by sign-off's frozen check with
+``base_layers`` against the release 1.3 routed database (its
+``build/vaa/final.def``, or ``final.def`` of ``build/vaa_final`` for the
+final revision), together with the equivalence check against the changed RTL.
+
+9 Known limits
 ==============
 
 The limits below are part of the design and cannot be worked around at the

@@ -35,6 +35,7 @@ The table lists each check, its make target and the files it reads.
                                                 final stage, frozen DEF if given
    Hand-off timing      ``view-check``          the timing reports of the hand-off views,
                                                 one per mode and corner
+   Spare cells          ``spare-check``         the revision's routed DEF
    ===================  ======================  ==========================================
 
 1.1 Scan shift
@@ -111,9 +112,11 @@ The clock report is the one the flow's clock-report target writes for the
 stage ``7_final``. Insertion delay is printed per group but has no limit,
 because the documents give none.
 
-The frozen check runs only when a frozen DEF is given (``--frozen``). That
-DEF is written by the flow from the base revision's placed stage and contains
-the die area, the pins, the 14 SRAM macros and the 288 feedthrough registers.
+The frozen check runs only when a frozen DEF is given (``--frozen``). Make
+gives the base the held abstract (``flow/vaa/abstract.def``, written from
+the release 1.2 base) and the final revision the DEF that the flow writes
+from the base's placed stage. Both contain the die area, the pins, the 14
+SRAM macros and the 288 feedthrough registers.
 Coordinates are compared in microns, so the two files may use different DEF
 units, and an escaped name matches its plain form. Supply pins and the
 placement status (``PLACED`` or ``FIXED``) are not compared. Every difference
@@ -155,6 +158,30 @@ Its self-test lays out two windows of 100 x 100 um with a 20 um margin, a
 the windows' common edge, and a legal shape that the west cut-out clips to
 0.05 um2. It passes only if the west cut-out reports both as area markers
 and the result keeps the first once, in the west window.
+
+1.6 Spare cells
+---------------
+
+``scripts/spare_table.py`` reads the routed DEF, groups the cells named
+``spare_*`` by cluster and writes the cluster table (centre, cells, area)
+with totals and the spares' share of the standard-cell area. For every
+logic cell (placed standard cells other than spares, fill, decap, tap,
+antenna diodes and tie cells) it takes the distance from the cell's centre to
+the nearest cluster centre, and it fails if the largest exceeds 150 um or if
+the DEF holds no spare. The floorplan check (``check-floorplan``, and on the
+routed DEF in ``make signoff``) fails if a spare flip-flop is on a scan chain
+or has ``D``, ``SCD`` or ``SCE`` on anything but a tie-low cell.
+
+1.7 Metal-only stage and flow inputs
+------------------------------------
+
+The metal-only stage (``make eco-metal``) stops with an error when its
+change script adds, moves, resizes or removes a cell, fill included.
+``scripts/held_abstract.py`` refuses a source DEF that holds any cell other
+than macros and feedthrough registers, or other counts than 14 macros, 288
+registers and 767 signal pins. ``scripts/congestion_map.py`` has a
+self-test of its region table, which is also run against a wrong table and
+must fail there.
 
 2 Running
 =========
@@ -240,6 +267,32 @@ In the release 1.1 build (clean checkout of commit ``5910845``) the frozen
 check passed on the routed final revision (die area, 767 signal pins, 14
 macros and 288 other cells compared).
 
+The frozen check against the held abstract passed on the release 1.2
+build's placed base and on the routed layouts of both revisions built from
+``2e5e2c5`` in the working build, and failed on the placed base of a rebuild of release 1.1 (``4a1d8be``): 286 of
+the 288 feedthrough registers and 449 of the 767 signal pins were listed
+off their places.
+
+The spare checks and the flow's guards were seen to fail as follows.
+
+.. table:: Bad cases of the spare checks and guards
+
+   =======================================  ===================================================
+   Case                                     Failure seen
+   =======================================  ===================================================
+   ``spare_table.py`` self-test, a logic    largest distance 299.1 um, beyond 150 um
+   cell placed far from its cluster
+   The release 1.2 base's routed DEF        no spare clusters found
+   A placed base DEF with one spare         ``spare flip-flop spare_c000_sdfrbpq_0 has SCE on
+   flip-flop's ``SCE`` connection cut       None, not a tie-low cell``
+   A change script that moves one spare     ``changed cell: spare_c000_nand2_0``, and the stage
+   NAND by one site, in ``eco-metal``       stops: the change is not metal-only
+   ``held_abstract.py`` self-test, a        the DEF is refused (another cell, then a wrong
+   source with another cell and one with    macro count)
+   the wrong count
+   ``congestion_map.py --self-test-wrong``  the region table differs from the expected one
+   =======================================  ===================================================
+
 The first runs of the four-state check failed on the RTL and on the
 synthesized netlist: after reset ``egr_tlast`` was unknown while
 ``egr_tvalid`` was 0, because it was taken from the unreset beat register of
@@ -265,6 +318,10 @@ macros and 288 registers, but prints the counts it compared. It compares the
 ports of a pin in their written order, and it does not look for standard cells
 of the layout that the frozen DEF lacks. A frozen register that the router
 resizes fails on its master.
+
+The spare check measures to cluster centres, in a straight line, and does
+not judge how a metal change would be routed. It does not check the ties of
+spare gates other than the flip-flops.
 
 The windowed DRC judges a rule whose context reaches further than the 40 um
 margin across a window's edge (a shape wider than the margin, or a longer
