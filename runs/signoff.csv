@@ -1,33 +1,33 @@
 name,figure,value
 vaa,bench_head_latency_cycles,13
 vaa,bench_vector_cycles,95.86
-vaa,cell_area_um2,810193
+vaa,cell_area_um2,830736
 vaa,core_area_um2,3.55404e+06
 vaa,die_area_um2,3.58706e+06
 vaa,die_aspect,1.99204
 vaa,excepted_endpoints,980
 vaa,exceptions,10
-vaa,hold_slack_ns,0.09103
+vaa,hold_slack_ns,0.0748
 vaa,max_delays_ns,8.5
 vaa,period_ns,8.5106
-vaa,power_mw,44.4235
-vaa,setup_slack_ns,0.210655
+vaa,power_mw,44.5792
+vaa,setup_slack_ns,0.31675
 vaa,synth_cells,39583
 vaa,timed_endpoints,25239
-vaa,wire_length_um,4.35129e+06
+vaa,wire_length_um,4.16599e+06
 vaa_final,bench_head_latency_cycles,13
 vaa_final,bench_vector_cycles,95.86
-vaa_final,cell_area_um2,938426
+vaa_final,cell_area_um2,957521
 vaa_final,core_area_um2,3.55404e+06
 vaa_final,die_area_um2,3.58706e+06
 vaa_final,die_aspect,1.99204
 vaa_final,excepted_endpoints,982
 vaa_final,exceptions,10
-vaa_final,hold_slack_ns,0.110273
+vaa_final,hold_slack_ns,0.082162
 vaa_final,max_delays_ns,8.5
 vaa_final,period_ns,8.5106
-vaa_final,power_mw,48.8244
-vaa_final,setup_slack_ns,0.331435
+vaa_final,power_mw,48.6208
+vaa_final,setup_slack_ns,0.361886
 vaa_final,synth_cells,45441
 vaa_final,timed_endpoints,29752
-vaa_final,wire_length_um,4.729e+06
+vaa_final,wire_length_um,4.58967e+06
