@@ -52,3 +52,11 @@ rel12-vaa-make,3b76f9d,signoff,0.211,0.000,0.091,1346,0,810193,,"release 1.2, cl
 rel12-final-make,3b76f9d,signoff,0.331,0.000,0.110,666,0,938426,,"same make signoff: SIGNOFF PASS, 30 passed (frozen); views +0.207/+0.076; own utilisation 57.0 % and skew 0.182 ns miss; mutants 29 of 30 (mutant 28 undecided)"
 rel12-vaa-release,a5d7424,signoff,0.211,0.000,0.091,1346,0,810193,,"signoff run --release on the release 1.2 build after the record commit: SIGNOFF PASS, 30 passed"
 rel12-final-release,a5d7424,signoff,0.331,0.000,0.110,666,0,938426,,"signoff run --release: SIGNOFF PASS, 31 passed (frozen 0 changes, record); mutants 30 of 30, mutant 28 set aside"
+gr13-0a,df9f520,groute,,,,1083,,,,"held abstract alone; 1568 tracks; first route 996 edges / 1511 tracks"
+gr13-0b,3992a07,groute,0.145,0.000,0.060,914,,,,"held abstract and spare cells; 1424 tracks; middle band 736 tracks, east margin 271"
+gr13-1,08dfc93,groute,0.146,0.000,0.085,470,,,,"feedthrough hop nets held through timing-driven placement, west hop repeater; 656 tracks; east margin 532"
+gr13-2,19bb705,groute,0.147,0.000,0.082,482,,,,"delay cell as each ftout port buffer; 606 tracks; east margin 267, column gap 2 119"
+gr13-3,5fed916,groute,0.347,0.000,0.086,333,,,,"placement holds back the router's capacity; 411 tracks; east margin 216"
+gr13-4,c952cf7,groute,0.339,0.000,0.075,154,,,,"eight-cut rail via stacks; 186 tracks; channel A at the middle column's east end 130"
+gr13-5,c952cf7,groute,0.232,0.000,0.083,847,,,,"channel ends at the column gaps filled to 55 % (not kept); 1449 tracks"
+gr13-final-4,c952cf7,groute,0.231,0.000,0.090,211,,,,"final revision with steps 1 to 4; 230 tracks; south band 70, middle band 33"
