@@ -283,8 +283,8 @@ The spare checks and the flow's guards were seen to fail as follows.
    ``spare_table.py`` self-test, a logic    largest distance 299.1 um, beyond 150 um
    cell placed far from its cluster
    The release 1.2 base's routed DEF        no spare clusters found
-   A placed base DEF with one spare         ``spare flip-flop spare_c000_sdfrbpq_0 has SCE on
-   flip-flop's ``SCE`` connection cut       None, not a tie-low cell``
+   A placed base DEF with one spare         ``spare_c000_sdfrbpq_0`` reported with its SCE on
+   flip-flop's ``SCE`` connection cut       no net, not on a tie-low cell
    A change script that moves one spare     ``changed cell: spare_c000_nand2_0``, and the stage
    NAND by one site, in ``eco-metal``       stops: the change is not metal-only
    ``held_abstract.py`` self-test, a        the DEF is refused (another cell, then a wrong

@@ -399,6 +399,13 @@ proof of this change ended without an answer within its time limit (its log
 is empty), so the first run counted it as survived. The bench is locked for
 this release and was not extended.
 
+The release 1.3 build leaves the RTL as it was, and its draws are those of
+release 1.2. The base's was caught in full again (30 of 30, 20 of 20 in
+control logic, four proved equivalent). The final revision's left change 28
+undetected in both the ``make signoff`` run and the release run (29 of 30,
+96.7 %), because its proof again ended without an answer. Its control draw
+set aside the same term stuck at 1 (number 106) and caught the other 20.
+
 5 Limits
 ========
 

@@ -60,3 +60,7 @@ gr13-3,5fed916,groute,0.347,0.000,0.086,333,,,,"placement holds back the router'
 gr13-4,c952cf7,groute,0.339,0.000,0.075,154,,,,"eight-cut rail via stacks; 186 tracks; channel A at the middle column's east end 130"
 gr13-5,c952cf7,groute,0.232,0.000,0.083,847,,,,"channel ends at the column gaps filled to 55 % (not kept); 1449 tracks"
 gr13-final-4,c952cf7,groute,0.231,0.000,0.090,211,,,,"final revision with steps 1 to 4; 230 tracks; south band 70, middle band 33"
+rel13-vaa-make,2e5e2c5,signoff,0.317,0.000,0.075,154,0,830736,,"release 1.3 make signoff --record: SIGNOFF PASS, 30 passed (frozen against the held abstract); views +0.143/+0.081; 101 spare clusters, 13378 um2; IR 2.11 %; own checks pass, skew 0.156 ns"
+rel13-final-make,2e5e2c5,signoff,0.362,0.000,0.082,211,0,957521,,"same make signoff: SIGNOFF PASS, 30 passed (frozen against the base); views +0.206/+0.107; 105 spare clusters, 13907 um2; IR 2.03 %; own utilisation 58.1 % and skew 0.197 ns miss; mutants 29 of 30"
+rel13-vaa-release,a16493a,signoff,0.317,0.000,0.075,154,0,830736,,"signoff run --release after the record commit: SIGNOFF PASS, 31 passed"
+rel13-final-release,a16493a,signoff,0.362,0.000,0.082,211,0,957521,,"signoff run --release: SIGNOFF PASS, 31 passed (frozen 0 changes, record); mutants 29 of 30, mutant 28 undecided"

@@ -685,7 +685,97 @@ minutes beside the release runs.
 The kit's full deck with its tables (``make drc-extra``) was not run on the
 release 1.2 GDS; its release 1.1 results stand in section 8.5.
 
-10 Not checked
+10 Release 1.3
+==============
+
+10.1 Changes since release 1.2
+------------------------------
+
+No function changed: the RTL, the base bench, its model and the final
+revision's patches are those of release 1.2 and stand in the locked set. The
+flow changed as follows, each recorded in *Virtual-array assembler: base
+layers fit for a metal change* (``runs/base_layers.rst``).
+
+* Both floorplans read the release 1.2 base's die, rows, pins, macros and
+  feedthrough registers from the held abstract, and the base's sign-off
+  configuration has a ``[frozen]`` section on it (``df9f520``).
+* Spare cells in 101 (base) and 105 (final) clusters (``3992a07``).
+* The feedthrough hop is kept from timing-driven placement's buffering and
+  gets a repeater east of the west guide (``08dfc93``), and each
+  ``ftout_data`` port is driven through a delay cell (``19bb705``).
+* Placement judges its routes against the capacity that global route holds
+  back (``5fed916``), and the rails' via stacks to TopMetal1 take eight
+  cuts across the strap (``c952cf7``).
+* The metal-only change stage ``make eco-metal`` (``2e5e2c5``).
+
+10.2 Runs
+---------
+
+Release 1.3 was built in a clean checkout of commit ``2e5e2c5``, with an
+empty ``build`` folder, by one ``make signoff SIGNOFF_FLAGS=--record``
+(22:14 to 23:20), whose figures commit ``a16493a`` put into
+``runs/signoff.csv``. The same checkout, moved to ``a16493a`` (documents and
+the record only), was then judged by ``signoff run --release`` on both
+configurations side by side (23:21 to 23:59). CI ran on a fresh clone of
+``2f13c57`` beside the first half of the build.
+
+.. table:: Runs of the release 1.3 build
+
+   ============================  ======================================================
+   Run                           Result
+   ============================  ======================================================
+   ``vaa``, ``make signoff``     SIGNOFF PASS, 30 passed (frozen against the held
+                                 abstract among them), record written
+   ``vaa``, own checks           four-state (RTL and netlist), scan shift through eight
+                                 chains (5,748 flip-flops), floorplan with 101 spare
+                                 flip-flops off the chains, feedthrough, pins,
+                                 utilisation (50.4 %), register skew (0.156 ns),
+                                 frozen against the held abstract, the views' timing
+                                 (no negative slack in 12 checks) and the spare check
+                                 (141.4 um at most) passed
+   ``vaa``, ``--release``        SIGNOFF PASS, 31 passed (frozen with 0 changes and
+                                 record among them): setup +0.317 ns, hold
+                                 +0.075 ns, IR drop 2.11 %, DRC 0, LVS pass, mutants
+                                 30 of 30, coverage 99.94 % of lines and 99.69 % of
+                                 branches
+   ``vaa_final``, ``make         SIGNOFF PASS, 30 passed (frozen against the base
+   signoff``                     among them), record written
+   ``vaa_final``, own checks     four-state, scan shift through eight chains (6,870
+                                 flip-flops), floorplan with 105 spare flip-flops,
+                                 feedthrough, pins, frozen, the views' timing and the
+                                 spare check (140.7 um at most) passed; utilisation
+                                 58.1 % and register skew 0.197 ns failed
+   ``vaa_final``, ``--release``  SIGNOFF PASS, 31 passed (frozen with 0 changes and
+                                 record among them): setup +0.362 ns, hold
+                                 +0.082 ns, IR drop 2.03 %, DRC 0, LVS pass, mutants
+                                 29 of 30 (mutant 28 undecided), coverage 99.94 %
+                                 and 99.69 %
+   ============================  ======================================================
+
+Lines of the release runs' reports::
+
+   PASS  frozen       5 of 5 items passed, 420 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS vaa: 31 passed; not applicable: rebuilt, levels, faults
+   PASS  frozen       5 of 5 items passed, 383 s
+   PASS  mutants      2 of 2 items passed, 2015 s
+   SIGNOFF PASS vaa_final: 31 passed; not applicable: rebuilt, levels, faults
+
+The final revision's mutant 28 survived in both runs, as in the ``make
+signoff`` run of release 1.2 (*Virtual-array assembler: verification
+plan*, section 4.2).
+
+The own frozen check against the held abstract, run by hand on the final
+revision's routed DEF of the release build, passed (767 signal pins, 14
+macros and 288 registers compared). The views' worst slacks are committed
+as ``runs/views_vaa.txt`` and ``runs/views_vaa_final.txt``, the spare
+tables as ``runs/spares_vaa.rst`` and ``runs/spares_vaa_final.rst``, and the
+pictures of the routed block and of its spares from the same build.
+
+The kit's DRC with its extra rules, in windows or whole, was not run on the
+release 1.3 GDS.
+
+11 Not checked
 ==============
 
 Sign-off's DRC ran without the kit's extra rules and without density, as a
@@ -694,6 +784,7 @@ LVS. The kit's full deck ran outside it (section 8.5); its extra-rule deck
 ran only in windows, where a rule whose context crosses a window's edge by
 more than the 40 um margin is judged on clipped shapes. In the
 rtl check of the release 1.2 build, the next states of 287 of 5,748
-registers (base) and 288 of 6,870 (final revision) rest on 64 random runs of
-20,000 cycles rather than a proof. The figures of layout J in sections 1 to
+registers (base) and 288 of 6,870 (final revision), and in that of the
+release 1.3 build 288 of 21,626 and 290 of 24,992 compare points, rest on 64
+random runs of 20,000 cycles rather than a proof. The figures of layout J in sections 1 to
 4 hold for the first outline only.
