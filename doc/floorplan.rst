@@ -229,6 +229,11 @@ The exact feed points for sign-off are printed from the DEF by the flow's
 power-sources target, one TopMetal1 point at each crossing of a strap of the
 same net.
 
+The estimate is for stacks as wide as the strap. Sign-off's drop at the
+exact feed points was 1.15 % of the supply with those (release 1.2 base)
+and 2.11 % with the eight-cut stacks (release 1.3 base), within the
+budget.
+
 6 Scan
 ======
 
