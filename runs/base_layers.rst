@@ -226,5 +226,7 @@ remaining excess of the base sits where channel A meets column gap 2, and
 no attempt on it was kept. The via stacks were narrowed only for the
 rails' connection to TopMetal1, and their count was not tuned against the
 IR drop. The spare cells give no ``cfg_clk`` flip-flop, and a change in
-metal was exercised only with a change of no function. The kit's full DRC
-deck and its extra rules in windows were not run on the release 1.3 GDS.
+metal was exercised only with a change of no function. The kit's
+extra-rule deck ran in 24 windows on the release 1.3 GDS of both revisions
+with no marker kept (*Virtual-array assembler: sign-off record*, section
+10.3), but its full deck with the density tables was not run on it.

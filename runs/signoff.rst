@@ -772,8 +772,26 @@ as ``runs/views_vaa.txt`` and ``runs/views_vaa_final.txt``, the spare
 tables as ``runs/spares_vaa.rst`` and ``runs/spares_vaa_final.rst``, and the
 pictures of the routed block and of its spares from the same build.
 
-The kit's DRC with its extra rules, in windows or whole, was not run on the
-release 1.3 GDS.
+10.3 Kit DRC with its extra rules
+---------------------------------
+
+The kit's extra-rule deck (``sg13g2_maximal``) ran in its flat mode over 24
+windows of 445.5 x 335.5 um with a 40 um margin on the release 1.3 GDS of
+both revisions, from the release checkout with absolute paths, six workers
+each, the script's self-test first (which kept its fault once). Each window
+took 17 to 25 minutes beside the other revision's run.
+
+.. table:: Extra-rule deck in windows, release 1.3 GDS
+
+   ==========  ================  ==============  ==============
+   Revision    Windows finished  Windows failed  Markers kept
+   ==========  ================  ==============  ==============
+   base        24                0               0
+   final       24                0               0
+   ==========  ================  ==============  ==============
+
+The kit's full deck with its tables (``make drc-extra``) was not run on the
+release 1.3 GDS; its release 1.1 results stand in section 8.5.
 
 11 Not checked
 ==============

@@ -124,7 +124,7 @@ global route before detailed routing, unless a row says otherwise.
 | Coverage, lines and branches | >= 90 % | 99.94 %, 99.69 % | 99.94 %, 99.69 % | sign-off coverage |
 | Mutants caught | >= 85 % | 30 of 30 | 29 of 30 (mutant 28 undecided: verification plan, section 4.2) | sign-off mutants |
 | DRC (main rules) and LVS | clean | 0 markers, pass | 0 markers, pass | sign-off drc, lvs |
-| DRC with the kit's extra rules and density | recorded | not run on the release 1.3 GDS; on the 1.2 GDS the extra-rule deck in 24 windows kept 0 markers | the same | `make drc-tiles` and its `final-` twin |
+| DRC with the kit's extra rules and density | recorded | extra-rule deck in 24 windows on the release 1.3 GDS: 0 markers; tables on the release 1.1 GDS only: density (no metal fill) and 512 off-grid Metal1 pin shapes in the kit's single-port SRAM layout | the same | `make drc-tiles` and its `final-` twin |
 | Size | about 30,000 and 32,500 instances | 39,583 synthesised cells | 45,441 synthesised cells | sign-off size |
 
 ## Open items
@@ -163,10 +163,10 @@ records with its figure and cause.
   empty HOME and the environment cleared but for `PATH`, `PDK_ROOT` and
   `PYTHON_EXE` passed (11 passed, 0 failed) in 25.4 minutes beside the
   release build, against the aim of 20 minutes.
-* **Kit DRC with extra rules** was not run on the release 1.3 GDS. On the
-  release 1.2 GDS of both revisions the extra-rule deck ran in 24 windows
-  with no marker kept, and on the release 1.1 GDS the kit's full deck
-  marked only the density rules (the block has no metal fill; the chip
+* **Kit DRC with extra rules.** On the release 1.3 GDS of both revisions
+  the extra-rule deck ran in 24 windows with no marker kept. The kit's full
+  deck with its tables was not run on it. On the release 1.1 GDS the full
+  deck marked only the density rules (the block has no metal fill; the chip
   adds it) and 512 Metal1 pin shapes off the 5 nm grid in the kit's layout
   of the single-port SRAM (`runs/signoff.rst`, section 8.5).
 * DRC of sign-off ran without the extra rules and density (the command's
