@@ -188,7 +188,8 @@ An access ends with ``csr_err`` = 1 and has no effect when:
   in reset (section 1.1);
 * it is a write to a register marked *idle* in table 5, or any access to
   ``CAL_DATA``, while ``IDLE`` = 0;
-* it writes ``RUN`` = 1 while ``IDLE`` = 0.
+* it writes ``RUN`` = 1 during a stop, that is while ``RUN`` = 0 and
+  ``IDLE`` = 0.
 
 2.4 Feedthrough
 ---------------
@@ -396,6 +397,37 @@ Because a frame opens only once the previous frame's table is computed, a
 detection never waits for its table. A device that sends no references is
 corrected with the table in force for its sequence numbers.
 
+3.5.1 Holding the table
+^^^^^^^^^^^^^^^^^^^^^^^
+
+While ``CTRL.DRIFT_HOLD`` = 1, the close of a frame is handled as one in which
+device 0 did not complete: every entry keeps its previous value and
+``STATUS.KEPT`` is set, and devices above 0 that did not complete set
+``STATUS.PARTIAL`` as at any close. Everything else goes on as before: frames
+open and close as they would, references are accepted, dropped and counted by
+the rules above, and the sums are cleared at the close. A held close takes no
+angle, so the next frame can open at once.
+
+The close judges ``DRIFT_HOLD`` as it stands in the cycle of the close. A write
+that the block performs in the same cycle as a close takes effect from the
+next close, so a close is either held or not, never in part. After a write of
+0, the first close that is not held forms its table from that frame's
+references; entries of devices that did not complete in that frame keep the
+held values.
+
+When the next frame's first reference is accepted, the tables switch as after
+any close: the held table becomes current with S = s, the frame's
+first-detection number, and the current one becomes previous, with the same
+entries. ``DRIFT_START`` therefore moves to s in a held frame as in any other.
+S keeps naming the first detection of the frame that the current table
+serves, so the choice between the current and the previous table by ``seq``
+is the same whether the hold is on or off, and the first table computed after
+the hold is released takes effect exactly at the first detection of the next
+frame. ``STATUS.KEPT`` is set at each held close because the table was kept:
+software that reads ``KEPT`` to learn whether the last close moved the table
+reads the truth. A held close of a frame whose device 0 also did not complete
+looks the same, and software tells them apart by the hold that it set.
+
 3.6 Angle of a sum
 ------------------
 
@@ -443,8 +475,9 @@ while ``IDLE`` = 1 (section 2.3).
    =======  =================  ======  =====  ================  =====================================
    Address  Name               Access  Idle   Reset             Fields
    =======  =================  ======  =====  ================  =====================================
-   0x00     ``ID``             RO      no     0x5641_4101       block code and revision
-   0x01     ``CTRL``           RW      no     0                 [0] ``RUN``
+   0x00     ``ID``             RO      no     0x5641_4111       [31:8] block code, [7:4] change
+                                                                level, [3:0] revision
+   0x01     ``CTRL``           RW      no     0                 [0] ``RUN``, [1] ``DRIFT_HOLD``
    0x02     ``STATUS``         mixed   no     0x1               [0] ``IDLE`` (RO), [1] ``PARTIAL``
                                                                 (W1C), [2] ``KEPT`` (W1C)
    0x03     ``START_SEQ``      RW      yes    0                 [7:0] first detection of a run
@@ -474,6 +507,19 @@ same cycle; a read returns lane 0's copy. ``HEAD`` reads ``START_SEQ`` once
 stop at 0xFFFF and clear on any write. A write to ``CTRL`` with ``RUN`` = 0 is
 accepted at any time; ``IDLE`` rises when the stop of section 3.7 has ended,
 and falls in the cycle ``RUN`` is set.
+
+Every accepted write to ``CTRL`` gives both fields the written values, and
+neither field acts on the other's bit. A write with ``RUN`` = 1 starts a run
+while ``IDLE`` = 1; while a run goes on (``RUN`` = 1) it is accepted and the
+run goes on undisturbed, with no new start, so that ``DRIFT_HOLD`` can be
+changed during a run by writing it with ``RUN`` = 1. During a stop (``RUN`` = 0
+and ``IDLE`` = 0) a write with ``RUN`` = 1 ends with ``csr_err`` = 1 and
+changes neither field. ``DRIFT_HOLD`` (section 3.5.1) is cleared by ``rst_n``
+alone; a stop and a start leave it as it is.
+
+``ID`` bits [7:4] give the change level of the block: 1 for the level that
+adds ``DRIFT_HOLD``, which parts delivered before it read as 0
+(0x5641_4101). Bits [3:0] give the revision.
 
 The calibration word has the fields below.
 
@@ -518,6 +564,8 @@ its outcome.
    a frame close, in one cycle
    a write to a counter and an event that it        the write wins; the counter reads 0 and that
    counts, in one cycle                             event is not counted
+   a write to ``DRIFT_HOLD`` and the close of a     the close uses the old value; the written one
+   frame, in one cycle                              holds from the next close (section 3.5.1)
    ===============================================  ==================================================
 
 7 Final revision
@@ -627,7 +675,8 @@ The registers that differ from section 5 are listed below. ``DRIFT_RX0`` to
    ==========  =====================  ======  =====  ============  =====================================
    Address     Name                   Access  Idle   Reset         Fields
    ==========  =====================  ======  =====  ============  =====================================
-   0x00        ``ID``                 RO      no     0x5641_4102   block code and revision 2
+   0x00        ``ID``                 RO      no     0x5641_4112   block code, change level 1 and
+                                                                   revision 2
    0x05        ``REF_COUNT``          RW      yes    8             [7:0] references per receiver and
                                                                    frame
    0x18-1B     ``DRIFT0``-``3``       RO      no     0             [11:0] entry 4 x N of the current
@@ -636,8 +685,11 @@ The registers that differ from section 5 are listed below. ``DRIFT_RX0`` to
    ==========  =====================  ======  =====  ============  =====================================
 
 A write to ``DRIFT_RX0`` to ``DRIFT_RX15`` ends with ``csr_err`` = 1, as for
-every read-only register. ``STATUS``, ``DRIFT_START`` and every other register
-behave as in section 5. The 16 entries are read one access at a time, so a
+every read-only register. ``STATUS``, ``DRIFT_START``, ``CTRL`` and every other
+register behave as in section 5. ``DRIFT_HOLD`` holds all 16 entries: a held
+close is handled as one in which receiver 0 of device 0 did not complete
+(section 7.1), so every entry keeps its value, ``STATUS.KEPT`` is set, and
+receivers above 0 that did not complete set ``STATUS.PARTIAL``. The 16 entries are read one access at a time, so a
 read of the whole table can straddle a change of tables. Software reads the
 table while no frame closes, or reads it twice and compares.
 

@@ -1,7 +1,7 @@
 diff -ruN a/rtl/vaa.sv b/rtl/vaa.sv
---- a/rtl/vaa.sv	2026-12-21 00:42:39.202979248 +0000
-+++ b/rtl/vaa.sv	2026-12-21 00:42:39.213473236 +0000
-@@ -288,7 +288,7 @@
+--- a/rtl/vaa.sv	2026-12-22 02:21:18.726097187 +0000
++++ b/rtl/vaa.sv	2026-12-22 02:21:18.758826021 +0000
+@@ -291,7 +291,7 @@
        .rdata     (lane_cal_word[lane])
      );
  
@@ -11,21 +11,21 @@ diff -ruN a/rtl/vaa.sv b/rtl/vaa.sv
        .rst_n       (clk_rst_n),
        .test_en     (scan_en),
 diff -ruN a/rtl/vaa_csr_bridge.sv b/rtl/vaa_csr_bridge.sv
---- a/rtl/vaa_csr_bridge.sv	2026-12-21 00:42:39.203662919 +0000
-+++ b/rtl/vaa_csr_bridge.sv	2026-12-21 00:42:39.212427211 +0000
-@@ -27,7 +27,7 @@
- );
+--- a/rtl/vaa_csr_bridge.sv	2026-12-22 02:21:18.726507829 +0000
++++ b/rtl/vaa_csr_bridge.sv	2026-12-22 02:21:22.471719457 +0000
+@@ -28,7 +28,7 @@
  
    localparam logic [7:0]  ADDR_ID  = 8'h00;
--  localparam logic [31:0] ID_VALUE = 32'h5641_4101;
-+  localparam logic [31:0] ID_VALUE = 32'h5641_4102;
+   // Bits [7:4] give the change level: 1 adds CTRL.DRIFT_HOLD
+-  localparam logic [31:0] ID_VALUE = 32'h5641_4111;
++  localparam logic [31:0] ID_VALUE = 32'h5641_4112;
  
    logic       port_ready;
    logic       active;
 diff -ruN a/rtl/vaa_drift.sv b/rtl/vaa_drift.sv
---- a/rtl/vaa_drift.sv	2026-12-21 00:42:39.203722055 +0000
-+++ b/rtl/vaa_drift.sv	2026-12-21 00:42:39.212709823 +0000
-@@ -44,6 +44,7 @@
+--- a/rtl/vaa_drift.sv	2026-12-22 02:21:18.726575931 +0000
++++ b/rtl/vaa_drift.sv	2026-12-22 02:21:18.785086098 +0000
+@@ -45,6 +45,7 @@
    logic [ENTRIES-1:0]       complete;
    logic [ENTRIES-1:0][7:0]  count;
    logic [ENTRIES-1:0]       full;
@@ -33,7 +33,7 @@ diff -ruN a/rtl/vaa_drift.sv b/rtl/vaa_drift.sv
  
    // Sums and the table being formed
    logic [ENTRIES-1:0][23:0] acc_i;
-@@ -61,17 +62,26 @@
+@@ -62,17 +63,26 @@
    // Close of the open frame
    // ==========================================================================
  
@@ -65,7 +65,7 @@ diff -ruN a/rtl/vaa_drift.sv b/rtl/vaa_drift.sv
    assign frame_live = frame_open && !closing;
    assign free       = !frame_open && !computing;
  
-@@ -81,6 +91,7 @@
+@@ -82,6 +92,7 @@
  
    logic [DEVICES-1:0]                 opener;
    logic [DEVICES-1:0]                 joiner;
@@ -73,7 +73,7 @@ diff -ruN a/rtl/vaa_drift.sv b/rtl/vaa_drift.sv
    logic [DEVICES-1:0]                 accept;
    logic [DEVICES-1:0][ENTRY_BITS-1:0] port_entry;
  
-@@ -100,6 +111,7 @@
+@@ -101,6 +112,7 @@
  
        opener[port]   = 1'b0;
        joiner[port]   = 1'b0;
@@ -81,7 +81,7 @@ diff -ruN a/rtl/vaa_drift.sv b/rtl/vaa_drift.sv
        ref_drop[port] = 1'b0;
  
        if (run && ref_valid[port]) begin
-@@ -107,6 +119,7 @@
+@@ -108,6 +120,7 @@
            ref_drop[port] = 1'b1;
          end else if (!opened || ahead) begin
            opener[port] = free;
@@ -89,7 +89,7 @@ diff -ruN a/rtl/vaa_drift.sv b/rtl/vaa_drift.sv
          end else if (frame_live && distance == 8'd0 && !full[port_entry[port]]) begin
            joiner[port] = 1'b1;
          end else begin
-@@ -184,6 +197,7 @@
+@@ -192,6 +205,7 @@
        computing   <= 1'b0;
        entry       <= '0;
        complete    <= '0;
@@ -97,7 +97,7 @@ diff -ruN a/rtl/vaa_drift.sv b/rtl/vaa_drift.sv
        set_partial <= 1'b0;
        set_kept    <= 1'b0;
        drift_cur   <= '0;
-@@ -193,6 +207,9 @@
+@@ -201,6 +215,9 @@
        set_partial <= 1'b0;
        set_kept    <= 1'b0;
  
@@ -107,7 +107,7 @@ diff -ruN a/rtl/vaa_drift.sv b/rtl/vaa_drift.sv
        // Open
        if (opening) begin
          opened     <= 1'b1;
-@@ -265,6 +282,31 @@
+@@ -273,6 +290,31 @@
    end
  
    // ==========================================================================
@@ -139,7 +139,7 @@ diff -ruN a/rtl/vaa_drift.sv b/rtl/vaa_drift.sv
    // Accumulators, one clock gate each
    // ==========================================================================
  
-@@ -286,15 +328,13 @@
+@@ -294,15 +336,13 @@
        .gclk    (acc_clk)
      );
  
@@ -157,7 +157,7 @@ diff -ruN a/rtl/vaa_drift.sv b/rtl/vaa_drift.sv
        end
      end
  
-@@ -311,8 +351,8 @@
+@@ -319,8 +359,8 @@
      .rst_n (rst_n),
      .flush (start || clear),
      .load  (cordic_load),
@@ -169,8 +169,8 @@ diff -ruN a/rtl/vaa_drift.sv b/rtl/vaa_drift.sv
      .done  (cordic_done),
      .angle (cordic_angle)
 diff -ruN a/rtl/vaa_lane.sv b/rtl/vaa_lane.sv
---- a/rtl/vaa_lane.sv	2026-12-21 00:42:39.204104097 +0000
-+++ b/rtl/vaa_lane.sv	2026-12-21 00:42:39.212762191 +0000
+--- a/rtl/vaa_lane.sv	2026-12-22 02:21:18.726882833 +0000
++++ b/rtl/vaa_lane.sv	2026-12-22 02:21:18.742817361 +0000
 @@ -4,7 +4,10 @@
  
  module vaa_lane
@@ -226,8 +226,8 @@ diff -ruN a/rtl/vaa_lane.sv b/rtl/vaa_lane.sv
    det_t        s2_det;
    logic [11:0] s2_phase;
 diff -ruN a/rtl/vaa_pkg.sv b/rtl/vaa_pkg.sv
---- a/rtl/vaa_pkg.sv	2026-12-21 00:42:39.205827921 +0000
-+++ b/rtl/vaa_pkg.sv	2026-12-21 00:42:39.212990941 +0000
+--- a/rtl/vaa_pkg.sv	2026-12-22 02:21:18.727004913 +0000
++++ b/rtl/vaa_pkg.sv	2026-12-22 02:21:18.743070462 +0000
 @@ -10,7 +10,7 @@
    localparam int SLOTS         = 32;
    localparam int BANKS         = 12;
@@ -238,9 +238,9 @@ diff -ruN a/rtl/vaa_pkg.sv b/rtl/vaa_pkg.sv
    // Detection sample from an ingress buffer to a lane
    typedef struct packed {
 diff -ruN a/rtl/vaa_regfile.sv b/rtl/vaa_regfile.sv
---- a/rtl/vaa_regfile.sv	2026-12-21 00:42:39.206513200 +0000
-+++ b/rtl/vaa_regfile.sv	2026-12-21 00:42:39.213077244 +0000
-@@ -117,6 +117,7 @@
+--- a/rtl/vaa_regfile.sv	2026-12-22 02:21:18.727061737 +0000
++++ b/rtl/vaa_regfile.sv	2026-12-22 02:21:18.805596918 +0000
+@@ -118,6 +118,7 @@
  
    logic        is_counter;
    logic        is_drift;
@@ -248,7 +248,7 @@ diff -ruN a/rtl/vaa_regfile.sv b/rtl/vaa_regfile.sv
    logic        is_motion;
    logic        mapped;
    logic        read_only;
-@@ -138,6 +139,7 @@
+@@ -139,6 +140,7 @@
  
    assign is_counter  = (bridge_addr[7:3] == 5'b00010) && (bridge_addr[2:0] != 3'd7);
    assign is_drift    = (bridge_addr[7:2] == 6'b000110);
@@ -256,7 +256,7 @@ diff -ruN a/rtl/vaa_regfile.sv b/rtl/vaa_regfile.sv
    assign is_motion   = (bridge_addr[7:4] == 4'h2);
    assign is_cal_data = (bridge_addr == ADDR_CAL_DATA);
  
-@@ -173,7 +175,11 @@
+@@ -174,7 +176,11 @@
          if (is_counter) begin
            read_data[15:0] = counter[bridge_addr[2:0]];
          end else if (is_drift) begin

@@ -93,6 +93,7 @@ module vaa
   // --------------------------------------------------------------------------
 
   logic                     run;
+  logic                     drift_hold;
   logic                     start;
   logic                     clear;
   logic                     idle;
@@ -136,6 +137,7 @@ module vaa
     .rst_n           (clk_rst_n),
     .test_en         (scan_en),
     .run             (run),
+    .drift_hold      (drift_hold),
     .start           (start),
     .clear           (clear),
     .idle            (idle),
@@ -223,6 +225,7 @@ module vaa
     .rst_n         (clk_rst_n),
     .test_en       (scan_en),
     .run           (run),
+    .drift_hold    (drift_hold),
     .start         (start),
     .clear         (clear),
     .start_seq     (start_seq),

@@ -27,7 +27,8 @@ module vaa_csr_bridge (
 );
 
   localparam logic [7:0]  ADDR_ID  = 8'h00;
-  localparam logic [31:0] ID_VALUE = 32'h5641_4101;
+  // Bits [7:4] give the change level: 1 adds CTRL.DRIFT_HOLD
+  localparam logic [31:0] ID_VALUE = 32'h5641_4111;
 
   logic       port_ready;
   logic       active;

@@ -11,6 +11,7 @@ module vaa_drift
   input  logic                  rst_n,
   input  logic                  test_en,
   input  logic                  run,
+  input  logic                  drift_hold,
   input  logic                  start,
   input  logic                  clear,
   input  logic [7:0]            start_seq,
@@ -163,11 +164,18 @@ module vaa_drift
   logic advance;
   logic finish;
   logic close_kept;
+  logic full_close0;
+
+  // While DRIFT_HOLD is 1, a close takes entry 0 as incomplete, so that it
+  // keeps the whole table as when that entry's references are missing.
+  // Only the close uses it: the close itself and the acceptance of
+  // references follow the counts.
+  assign full_close0 = full[0] && !drift_hold;
 
   assign last_entry  = (entry == ENTRY_BITS'(ENTRIES - 1));
   assign cordic_load = computing && !cordic_busy && !cordic_done && complete[entry];
   assign advance     = computing && (cordic_done || (!cordic_busy && !complete[entry]));
-  assign close_kept  = closing && !full[0];
+  assign close_kept  = closing && !full_close0;
   assign finish      = close_kept || (advance && last_entry);
 
   // ==========================================================================
@@ -212,8 +220,8 @@ module vaa_drift
       // Close
       if (closing) begin
         frame_open <= 1'b0;
-        complete   <= full;
-        computing  <= full[0];
+        complete   <= {full[ENTRIES-1:1], full_close0};
+        computing  <= full_close0;
         entry      <= '0;
       end
 

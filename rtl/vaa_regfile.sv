@@ -18,8 +18,9 @@ module vaa_regfile
   output logic                        bridge_err,
   output logic [31:0]                 bridge_rdata,
 
-  // Run control
+  // Run control and drift hold
   output logic                        run,
+  output logic                        drift_hold,
   output logic                        start,
   output logic                        clear,
   output logic                        idle,
@@ -147,7 +148,7 @@ module vaa_regfile
     idle_only = 1'b0;
     read_data = '0;
     case (bridge_addr)
-      ADDR_CTRL:          read_data[0] = run;
+      ADDR_CTRL:          read_data[1:0] = {drift_hold, run};
       ADDR_STATUS:        read_data[2:0] = {kept, partial, idle};
       ADDR_START_SEQ:     begin
                             read_data[7:0] = start_seq;
@@ -185,12 +186,14 @@ module vaa_regfile
     endcase
   end
 
-  // Rejected accesses have no effect
+  // Rejected accesses have no effect. RUN = 1 is refused only during a stop
+  // (RUN = 0, IDLE = 0); while a run goes on, a write with RUN = 1 keeps it
+  // going and changes DRIFT_HOLD alone.
   assign error = !mapped
               || (bridge_we && read_only)
               || (!idle && bridge_we && idle_only)
               || (!idle && is_cal_data)
-              || (!idle && bridge_we && bridge_addr == ADDR_CTRL && bridge_wdata[0]);
+              || (!idle && bridge_we && bridge_addr == ADDR_CTRL && bridge_wdata[0] && !run);
 
   assign write          = access && bridge_we && !error;
   assign settings_write = write && (bridge_addr == ADDR_START_SEQ
@@ -256,13 +259,28 @@ module vaa_regfile
       if (write && bridge_addr == ADDR_CTRL) begin
         run <= bridge_wdata[0];
         if (bridge_wdata[0]) begin
-          start <= 1'b1;
+          // A write that finds the run going starts nothing
+          start <= !run;
           idle  <= 1'b0;
         end
       end else if (!run && !idle && quiet) begin
         clear <= 1'b1;
         idle  <= 1'b1;
       end
+    end
+  end
+
+  // ==========================================================================
+  // Drift hold (CTRL[1]), change level 1
+  // ==========================================================================
+
+  // Written with every accepted write to CTRL, and cleared by rst_n alone: a
+  // stop and a start leave it as it is.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drift_hold <= 1'b0;
+    end else if (write && bridge_addr == ADDR_CTRL) begin
+      drift_hold <= bridge_wdata[1];
     end
   end
 
