@@ -92,7 +92,7 @@ FINAL_VARS = LAYOUT_DIR=build/layout_final BLOCK_DIR=flow/vaa_final FINAL_DIR=bu
              SYNTH_DIR=build/synth_final LAYOUT_NETLIST=build/synth_final/vaa.v \
              EQ_DIR=build/eqcheck_final FROZEN_DEF=build/vaa/frozen.def \
              SIGNOFF_NAME=vaa_final UTILISATION=$(FINAL_UTILISATION) RTL="$(FINAL_RTL)" \
-             BLOCK_BASE_FILES="$(wildcard flow/vaa/*.tcl)"
+             BLOCK_BASE_FILES="$(wildcard flow/vaa/*.tcl)" HANDOFF_STAGE=7_final
 FINAL_MAKE = $(MAKE) --no-print-directory $(FINAL_VARS)
 
 .PHONY: final-synth final-place final-groute final-layout final-signoff final-drc-extra final-drc-tiles final-own-checks final-picture signoff
@@ -100,13 +100,15 @@ FINAL_MAKE = $(MAKE) --no-print-directory $(FINAL_VARS)
 final-synth: final-src
 	$(FINAL_MAKE) synth
 
-final-place: final-synth frozen-def
+# Placement and routing need only the held abstract; the checks need the
+# base's frozen DEF
+final-place: final-synth
 	$(FINAL_MAKE) place
 
-final-groute: final-synth frozen-def
+final-groute: final-synth
 	$(FINAL_MAKE) groute
 
-final-layout: final-synth frozen-def
+final-layout: final-synth
 	$(FINAL_MAKE) final gds views
 
 final-signoff: final-synth frozen-def
@@ -140,10 +142,10 @@ signoff:
 
 # Feedthrough stages, pin edges and order, utilisation, clock skew and delay
 check-targets: final
-	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=7_final > /dev/null
+	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=$(HANDOFF_STAGE) > /dev/null
 	python3 scripts/check_targets.py --self-test
 	python3 scripts/check_targets.py --netlist $(FINAL_DIR)/final.v --def $(FINAL_DIR)/final.def \
-	  --pins $(FINAL_DIR)/final_pins.txt --synth $(SYNTH_NETLIST) --clocks $(LAYOUT_DIR)/7_final_clocks.rpt \
+	  --pins $(FINAL_DIR)/final_pins.txt --synth $(SYNTH_NETLIST) --clocks $(HANDOFF)_clocks.rpt \
 	  --utilisation $(UTILISATION) --frozen $(or $(FROZEN_DEF),$(HELD_ABSTRACT))
 
 # Worst setup and hold of the hand-off views, every mode and corner

@@ -29,7 +29,7 @@ RC_LABELS     := patterns=$(RC_PATTERNS) $(RC_KIT_LABELS) \
 
 .PHONY: rc-compare
 rc-compare: $(BLOCK_SETUP) $(FLOW_LIB)/rc_compare.tcl scripts/rc_compare.py
-	test -f $(LAYOUT_DIR)/7_final.odb
+	test -f $(HANDOFF).odb
 	mkdir -p $(RC_DIR)
 	$(PYTHON) scripts/rc_compare.py self-test
 	$(PYTHON) scripts/rc_compare.py variants --patterns $(RC_PATTERNS) --out $(RC_DIR) $(RC_KIT_LABELS)

@@ -584,18 +584,21 @@ def check_scan(context):
         if SYNC_FIRST_STAGE.search(order[-1]):
             failures.append(f"chain {index} ends on the synchroniser stage {order[-1]}")
         print(f"scan: chain {index}, {len(order)} flops on {want}, last {order[-1]}")
-    # Spare flip-flops stay off the chains, with scan and data inputs tied low
+    # Spare flip-flops stay off the chains, with scan and data inputs tied low.
+    # One that a metal change has put to use drives a net from Q, and only its
+    # scan inputs stay tied.
     prefix = settings.get("spare_prefix")
     spares = {name for name in flops if prefix and name.startswith(prefix)}
     for inst in sorted(spares & seen):
         failures.append(f"spare flip-flop {inst} is on a chain")
+    used = {inst for inst in spares if (inst, "Q") in net_of}
     for inst in sorted(spares):
-        for pin in ("D", "SCD", "SCE"):
+        for pin in ("SCD", "SCE") if inst in used else ("D", "SCD", "SCE"):
             source = driver(net_of.get((inst, pin)))
             if source is None or source[0] == "PIN" or layout.components[source[0]][0] != "sg13g2_tielo":
                 failures.append(f"spare flip-flop {inst} has {pin} on {net_of.get((inst, pin))}, not a tie-low cell")
     if spares:
-        print(f"scan: {len(spares)} spare flip-flops checked")
+        print(f"scan: {len(spares)} spare flip-flops checked, {len(used)} in use outside the chains")
     missing = flops - seen - spares
     if missing:
         failures.append(f"{len(missing)} flip-flops are on no chain, such as {sorted(missing)[0]}")

@@ -63,6 +63,54 @@ proc save_stage {name} {
   write_def $::layout_dir/$name.def
 }
 
+# Pins by edge and order, with layer and centre
+proc write_pin_table {path} {
+  set die [[block] getDieArea]
+  set die_x1 [to_um [$die xMax]]
+  set die_y1 [to_um [$die yMax]]
+
+  set pins {}
+  foreach bterm [[block] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        set x [expr {([to_um [$box xMin]] + [to_um [$box xMax]]) / 2.0}]
+        set y [expr {([to_um [$box yMin]] + [to_um [$box yMax]]) / 2.0}]
+        if {[$bterm getSigType] in {POWER GROUND}} {
+          set edge top
+          set position $x
+        } elseif {$x < 5.0} {
+          set edge west
+          set position $y
+        } elseif {$x > $die_x1 - 5.0} {
+          set edge east
+          set position $y
+        } elseif {$y < 5.0} {
+          set edge south
+          set position $x
+        } else {
+          set edge north
+          set position $x
+        }
+        lappend pins [list $edge $position [$bterm getName] $layer $x $y]
+      }
+    }
+  }
+
+  # West and east count from the south, north, south and top from the west
+  set file [open $path w]
+  puts $file [format "%-24s %-6s %5s %-10s %10s %10s" pin edge order layer x_um y_um]
+  foreach edge {north east south west top} {
+    set order 0
+    foreach pin [lsort -real -index 1 [lsearch -all -inline -index 0 $pins $edge]] {
+      lassign $pin edge position name layer x y
+      puts $file [format "%-24s %-6s %5d %-10s %10.3f %10.3f" $name $edge $order $layer $x $y]
+      incr order
+    }
+  }
+  close $file
+}
+
 proc block {} {
   return [ord::get_db_block]
 }

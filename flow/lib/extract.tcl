@@ -5,6 +5,6 @@
 source $::env(FLOW_LIB)/common.tcl
 
 load_libraries
-read_db $layout_dir/7_final.odb
+read_db $layout_dir/$::env(HANDOFF_STAGE).odb
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $::env(SPEF_FILE)

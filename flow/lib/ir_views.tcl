@@ -11,7 +11,7 @@ set views_dir $::env(VIEWS_DIR)
 foreach lib $typ_libs {
   read_liberty $lib
 }
-read_db $layout_dir/7_final.odb
+read_db $layout_dir/$::env(HANDOFF_STAGE).odb
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]

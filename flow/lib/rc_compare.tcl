@@ -15,7 +15,7 @@ set rc_dir $::env(RC_DIR)
 file mkdir $rc_dir
 
 load_libraries
-read_db $layout_dir/7_final.odb
+read_db $layout_dir/$::env(HANDOFF_STAGE).odb
 set ::clock_tree_built 1
 load_constraints
 set_propagated_clock [all_clocks]

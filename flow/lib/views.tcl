@@ -12,7 +12,7 @@ set views_dir $::env(VIEWS_DIR)
 foreach lib [set ${corner}_libs] {
   read_liberty $lib
 }
-read_db $layout_dir/7_final.odb
+read_db $layout_dir/$::env(HANDOFF_STAGE).odb
 
 # The views' SDC has no driving cell, which would count into every arc
 set ::clock_tree_built 1
