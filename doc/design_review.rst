@@ -219,7 +219,38 @@ during the close held. The rows below are the cases that failed.
          order.
    ====  ======================================  ========  ======================================  ==============================
 
-6 Status
+6 Review of change level 1
+==========================
+
+Change level 1 adds ``CTRL.DRIFT_HOLD`` and the change level in ``ID`` to
+both revisions, in metal and vias alone in the base (*Virtual-array
+assembler: design specification*, section 12). It was reviewed from the
+request and the interface, with the release 1.3 netlist at hand. The rows
+below are the request and the cases that failed.
+
+.. table:: Review of change level 1
+
+   ====  ======================================  ========  ======================================  ==============================
+   Id    Failing case                            Severity  Fix                                     Covered by
+   ====  ======================================  ========  ======================================  ==============================
+   R27   Software cannot keep the lanes on the   serious   ``CTRL.DRIFT_HOLD``: a close while it   Bench ``drifthold`` run, both
+         last good drift table through a known             is 1 keeps the table, as one without    revisions. Sign-off rtl and
+         disturbance, and cannot tell parts                device 0. ``ID`` bits [7:4] read 1.     equiv checks of the changed
+         with the change from those delivered.             Base in metal with spare cells, final   base netlist; frozen check
+                                                           revision in its RTL.                    against release 1.3.
+   R28   A write of ``RUN`` = 1 during a run     serious   A write with ``RUN`` = 1 while ``RUN``  Bench ``drifthold`` and
+         ended with ``csr_err``, so software               = 1 is accepted and starts nothing.     ``registers`` runs.
+         could set ``DRIFT_HOLD`` during a run             It is refused during a stop only.
+         only by stopping it.
+   R29   A write of ``DRIFT_HOLD`` in the cycle  minor     The close uses the old value, and the   Stated in *interface*, sections
+         of a close had no defined outcome.                new one holds from the next close.      3.5.1 and 6; bench
+                                                                                                   ``drifthold`` run.
+   R30   A held close that also lacks device 0   minor     Stated: ``KEPT`` reports every close    Stated in *interface*, section
+         sets ``KEPT`` as a held one does.                 that kept the table, and software       3.5.1.
+                                                           knows the hold it set.
+   ====  ======================================  ========  ======================================  ==============================
+
+7 Status
 ========
 
 The last column names the run or check that shows each fix. Every bench run

@@ -395,6 +395,8 @@ saturating each component at 24 bits. A frame closes when every device has
 are then turned into angles one after the other by a single iterative CORDIC
 of 27 bits, and the new table is formed relative to device 0. If device 0 did
 not complete, every entry keeps its previous value and ``STATUS.KEPT`` is set.
+While ``CTRL.DRIFT_HOLD`` is 1 the close takes device 0 as incomplete (section
+12).
 
 Each reference carries the sequence number of its frame's first detection. The
 lanes hold two tables, the current one with its start number S and the
@@ -597,7 +599,7 @@ they are, with the head latency within the limit of 14 cycles.
 11.3 Registers
 --------------
 
-``ID`` reads 0x5641_4102 (revision 2). The registers ``DRIFT_RX0`` to
+``ID`` reads 0x5641_4112 (revision 2, change level 1). The registers ``DRIFT_RX0`` to
 ``DRIFT_RX15``, at word addresses 0x30 to 0x3F, return the 16 entries of the
 current table, and ``DRIFT0`` to ``DRIFT3`` return entries 0, 4, 8 and 12,
 receiver 0 of each device. The rest of the register map is unchanged.
@@ -611,3 +613,64 @@ applies to a copy of the base RTL, which gives the level ``vaa_final``. The
 final revision has its own sign-off configuration. Every difference at the
 ports and registers is stated in *Virtual-array assembler: interface*,
 section 7.
+
+12 Change level 1
+=================
+
+Change level 1 lets software hold the drift correction through a known
+disturbance on the board (*Virtual-array assembler: interface*, section
+3.5.1), and sets ``ID`` bits [7:4] to 1 so that software can tell parts with
+the change from those delivered before it. It is made in both revisions. The
+base revision's base layers had been fixed at release 1.3, so the base takes
+the change in metal and vias alone, with its spare cells. The final revision
+takes it in its RTL and is rebuilt by its own flow.
+
+12.1 RTL
+--------
+
+The change touches three units.
+
+.. table:: RTL of change level 1
+
+   ==================  =============================================================
+   Unit                Change
+   ==================  =============================================================
+   ``vaa_regfile``     ``drift_hold`` register, written by every accepted write to
+                       ``CTRL`` and cleared by ``rst_n`` alone. It reads back as
+                       ``CTRL[1]``. A write with ``RUN`` = 1 is refused only during
+                       a stop, and pulses ``start`` only when ``RUN`` was 0.
+   ``vaa_drift``       At the close, entry 0 counts as complete only while
+                       ``drift_hold`` is 0 (``full_close0``). The kept close, the
+                       ``complete`` flags and the start of the computation follow
+                       it; the close itself and the acceptance of references
+                       follow the counts as before.
+   ``vaa_csr_bridge``  ``ID_VALUE`` 0x5641_4111 in the base, 0x5641_4112 in the
+                       final revision.
+   ==================  =============================================================
+
+Because a held close is a kept close, it needs no new state in the estimator
+and no new path into the lanes. The register is synchronous to ``clk`` like
+the rest of the register file, so a write and a close in one cycle meet in a
+defined order (the close sees the old value).
+
+12.2 Base revision in metal
+---------------------------
+
+The base starts from the routed database of release 1.3, rebuilt from its
+commit by its own flow, whose DEF must have the digest recorded in the make
+include of the layout flow. A script for the metal-only stage
+(``eco/drift_hold.tcl``) connects ten spare cells of seven clusters to the
+release 1.3 logic: the flip-flop of one cluster as ``drift_hold``, seven
+multiplexers, a NAND2 as an inverter and an XOR2 as a buffer. Each step names
+the RTL line it stands for. The register takes its synchronous reset through
+a multiplexer and keeps its asynchronous reset pin on the cluster's tie-high,
+as the register file's other registers do. It stays outside the scan chains.
+No cell is added, removed, resized or moved. The changed nets are routed with
+every other net held, so that only they change.
+
+Sign-off's frozen check judges the change against the release 1.3 routed DEF
+(base layers, ports, pins and their order, outline, and the layers that keep
+their shapes), and its rtl and equiv checks prove the changed netlist against
+the changed RTL. The integration notes, section 8, give the procedure, and
+the record of the change lists the spares, nets, layers and timing.
+
