@@ -12,13 +12,17 @@ import zlib
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from spare_table import MACRO_CELLS, default_lefs, matches, read_def_components, read_lef_sizes  # noqa: E402
+from spare_table import MACRO_CELLS, default_lefs, matches, read_def_components, read_def_driven, read_lef_sizes  # noqa: E402
+from def_splice import section  # noqa: E402
+from metal_record import def_via_layers, read_lef_layers, routing  # noqa: E402
 
 BACKGROUND = (255, 255, 255)
 CELL = (200, 200, 200)
 MACRO = (40, 110, 40)
 REGION = (60, 90, 200)
 SPARE = (220, 30, 30)
+USED = (20, 20, 200)
+CHANGED_NET = (230, 120, 0)
 
 
 def sram_lefs():
@@ -87,6 +91,8 @@ def main():
     parser.add_argument("--prefix", default="spare_")
     parser.add_argument("--width", type=int, default=int(os.environ.get("LAYOUT_PNG_WIDTH", "1600")))
     parser.add_argument("--mark", type=float, default=16.0, help="side of a cluster's square, um")
+    parser.add_argument("--nets", help="file of changed nets, one a line, whose wires are drawn")
+    parser.add_argument("--tech-lef", help="technology LEF, for the vias of the changed nets")
     options = parser.parse_args()
     if not options.def_file or not options.png:
         parser.error("a DEF and a PNG path are needed")
@@ -126,9 +132,40 @@ def main():
         y = sum(point[1] for point in centres) / len(centres)
         canvas.fill(x - half, y - half, x + half, y + half, SPARE)
 
+    # A metal change: its wires, and the spare cells that it uses
+    wires = 0
+    used = []
+    if options.nets:
+        if not options.tech_lef:
+            parser.error("--nets needs --tech-lef")
+        lines = Path(options.def_file).read_text().splitlines(keepends=True)
+        scale = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", "".join(lines[:200])).group(1))
+        vias = {**read_lef_layers([options.tech_lef])[1], **def_via_layers(lines)}
+        nets = section(lines, "NETS")[2]
+        step = 1.5 / canvas.scale
+        for name in Path(options.nets).read_text().split():
+            if name not in nets:
+                raise SystemExit(f"changed net {name} is not in {options.def_file}")
+            shapes, _ = routing(nets[name], vias)
+            for layer_shapes in shapes.values():
+                for kind, first, second in layer_shapes:
+                    if kind != "wire":
+                        continue
+                    x0, x1 = sorted((first[0] / scale, second[0] / scale))
+                    y0, y1 = sorted((first[1] / scale, second[1] / scale))
+                    canvas.fill(x0 - step, y0 - step, x1 + step, y1 + step, CHANGED_NET)
+                    wires += 1
+        driven = read_def_driven(options.def_file)
+        for name, master, x, y, orient in read_def_components(options.def_file):
+            if name in driven and cluster_name.match(name) and master in sizes:
+                width, height = sizes[master]
+                used.append((x + width / 2.0, y + height / 2.0))
+        for x, y in used:
+            canvas.outline(x - half * 1.5, y - half * 1.5, x + half * 1.5, y + half * 1.5, USED, thickness=3)
+
     canvas.write(options.png)
     print(f"spare picture: {len(clusters)} clusters, {len(macros)} macros, {len(regions)} region boxes, "
-          f"{canvas.width} x {canvas.height} px")
+          f"{len(used)} spares used, {wires} wire segments of changed nets, {canvas.width} x {canvas.height} px")
     return 0 if clusters else 1
 
 

@@ -19,6 +19,12 @@ TIE_CELLS = ["sg13g2_tie*"]
 FLOP_CELLS = ["sg13g2_*df*"]
 MACRO_CELLS = ["RM_IHPSG13_*"]
 
+# Output pins of the spare masters; a spare whose output drives a net is used
+OUTPUT_PINS = {"X", "Y", "Q"}
+
+# Bins of the search for the nearest spare cell, um
+SEARCH_BIN = 150.0
+
 
 def default_lefs():
     home = os.environ.get("FLOW_HOME")
@@ -50,6 +56,21 @@ def read_lef_sizes(paths):
     return sizes
 
 
+def read_def_driven(path):
+    """Instances with an output pin on a net (spare outputs are left open)"""
+    text = Path(path).read_text()
+    section = re.search(r"^\s*NETS\s+\d+\s*;(.*?)^\s*END\s+NETS", text, re.S | re.M)
+    if not section:
+        raise ValueError(f"{path}: no NETS section")
+    driven = set()
+    for statement in section.group(1).split(";"):
+        head = statement.split("+", 1)[0]
+        for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head):
+            if pin in OUTPUT_PINS:
+                driven.add(inst)
+    return driven
+
+
 def read_def_components(path):
     text = Path(path).read_text()
     units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text)
@@ -77,8 +98,23 @@ def read_def_components(path):
 # Clusters and reach
 # ----------------------------------------------------------------------------
 
-def analyse(def_path, lef_paths, prefix):
+def nearest_manhattan(point, bins, cells):
+    x, y = point
+    column, row = int(x // SEARCH_BIN), int(y // SEARCH_BIN)
+    best = math.inf
+    for dx in (-1, 0, 1):
+        for dy in (-1, 0, 1):
+            for cx, cy in bins.get((column + dx, row + dy), []):
+                best = min(best, abs(x - cx) + abs(y - cy))
+    # A cell outside the 3 x 3 bins lies more than one bin away
+    if best > SEARCH_BIN:
+        best = min((abs(x - cx) + abs(y - cy) for cx, cy in cells), default=math.inf)
+    return best
+
+
+def analyse(def_path, lef_paths, prefix, driven=None):
     sizes = read_lef_sizes(lef_paths)
+    driven = driven or set()
     cluster_name = re.compile(re.escape(prefix) + r"(c\d+)_")
     clusters = defaultdict(list)
     logic = []
@@ -99,7 +135,7 @@ def analyse(def_path, lef_paths, prefix):
         standard_area += width * height
         found = cluster_name.match(name)
         if name.startswith(prefix) and found:
-            clusters[found.group(1)].append((master, centre, width * height))
+            clusters[found.group(1)].append((master, centre, width * height, name in driven))
         elif name.startswith(prefix):
             raise ValueError(f"{def_path}: spare {name} has no cluster number")
         elif not matches(master, TIE_CELLS):
@@ -117,8 +153,20 @@ def analyse(def_path, lef_paths, prefix):
             "x": x,
             "y": y,
             "masters": Counter(cell[0] for cell in cells),
+            "used": Counter(cell[0] for cell in cells if cell[3]),
             "area": sum(cell[2] for cell in cells),
         })
+
+    # Spare gates and flip-flops by their own centres; ties do not count
+    spare_cells = [cell[1] for cells in clusters.values() for cell in cells if not matches(cell[0], TIE_CELLS)]
+    bins = defaultdict(list)
+    for cx, cy in spare_cells:
+        bins[(int(cx // SEARCH_BIN), int(cy // SEARCH_BIN))].append((cx, cy))
+    farthest_manhattan = (None, -1.0)
+    for name, centre in logic:
+        nearest = nearest_manhattan(centre, bins, spare_cells)
+        if nearest > farthest_manhattan[1]:
+            farthest_manhattan = (name, nearest)
 
     farthest = (None, -1.0)
     centres = [(row["x"], row["y"]) for row in rows]
@@ -135,6 +183,7 @@ def analyse(def_path, lef_paths, prefix):
                 totals["flops"] += count
             if matches(master, TIE_CELLS):
                 totals["ties"] += count
+        totals["used"] += sum(row["used"].values())
     return {
         "rows": rows,
         "cells": totals["cells"],
@@ -144,6 +193,8 @@ def analyse(def_path, lef_paths, prefix):
         "standard_area": standard_area,
         "logic": len(logic),
         "farthest": farthest,
+        "farthest_manhattan": farthest_manhattan,
+        "used": totals["used"],
     }
 
 
@@ -179,14 +230,18 @@ def render(result, def_path, prefix, max_distance):
         "===========",
         "",
         f"The spare cells are the instances named ``{prefix}*``. Each cluster is",
-        "listed with the mean centre of its cells.",
+        "listed with the mean centre of its cells, and a spare whose output drives",
+        "a net is counted as used. The straight-line reach is measured from each",
+        "logic cell to the nearest cluster centre, and the Manhattan reach to the",
+        "nearest spare gate or flip-flop.",
         "",
     ]
     rows = []
     for row in result["rows"]:
         masters = ", ".join(f"{short_master(master)} {count}" for master, count in sorted(row["masters"].items()))
-        rows.append([row["cluster"], f"{row['x']:.1f}", f"{row['y']:.1f}", masters, f"{row['area']:.1f}"])
-    lines += rst_table("Spare clusters", ["Cluster", "X (um)", "Y (um)", "Cells", "Area (um2)"], rows)
+        used = ", ".join(f"{short_master(master)} {count}" for master, count in sorted(row["used"].items())) or "-"
+        rows.append([row["cluster"], f"{row['x']:.1f}", f"{row['y']:.1f}", masters, used, f"{row['area']:.1f}"])
+    lines += rst_table("Spare clusters", ["Cluster", "X (um)", "Y (um)", "Cells", "Used", "Area (um2)"], rows)
     lines += [
         "",
         "The totals below exclude the masters "
@@ -203,12 +258,16 @@ def render(result, def_path, prefix, max_distance):
         ["Cells", str(result["cells"])],
         ["Flip-flops", str(result["flops"])],
         ["Tie cells", str(result["ties"])],
+        ["Used (output on a net)", str(result["used"])],
+        ["Left (gates and flip-flops)", str(result["cells"] - result["ties"] - result["used"])],
         ["Spare area (um2)", f"{result['spare_area']:.1f}"],
         ["Standard-cell area (um2)", f"{result['standard_area']:.1f}"],
         ["Spare share (%)", f"{share:.2f}"],
         ["Logic cells", str(result["logic"])],
         ["Largest distance to a cluster (um)", f"{distance:.1f}"],
         ["Farthest cell", f"``{name}``" if name else "none"],
+        ["Largest Manhattan distance to a spare cell (um)", f"{result['farthest_manhattan'][1]:.1f}"],
+        ["Farthest cell, Manhattan", f"``{result['farthest_manhattan'][0]}``" if result['farthest_manhattan'][0] else "none"],
         ["Distance limit (um)", f"{max_distance:.1f}"],
     ]
     lines += rst_table("Spare totals", ["Quantity", "Value"], totals)
@@ -301,6 +360,20 @@ def self_test():
         name, found = result["farthest"]
         if name != "u_logic_0" or abs(found - distance) > 1e-6:
             failures.append(f"farthest {name} at {found:.3f} um instead of u_logic_0 at {distance:.3f} um")
+
+        # Nearest spare cell of u_logic_0 is spare_c00_nand2_0 on 17.76, 1.89,
+        # and of u_logic_1 (250.96, 5.67) spare_c01_nand2_0 on 200.96, 1.89
+        manhattan = max((100.96 - 17.76) + (5.67 - 1.89), (250.96 - 200.96) + (5.67 - 1.89))
+        name, found = result["farthest_manhattan"]
+        if name != "u_logic_0" or abs(found - manhattan) > 1e-6:
+            failures.append(f"Manhattan farthest {name} at {found:.3f} um instead of u_logic_0 at {manhattan:.3f} um")
+        bad_reach = analyse(bad, [lef], "spare_")["farthest_manhattan"]
+        far = (500.96 - 200.96) + (5.67 - 1.89)
+        if bad_reach[0] != "u_logic_1" or abs(bad_reach[1] - far) > 1e-6:
+            failures.append(f"Manhattan farthest of the bad layout {bad_reach} instead of u_logic_1 at {far:.3f} um")
+        used = analyse(good, [lef], "spare_", {"spare_c01_nand2_0"})["used"]
+        if used != 1:
+            failures.append(f"used spares: {used} instead of 1")
         passed, _ = check(result, 150.0)
         if not passed:
             failures.append("the good layout fails the distance check")
@@ -344,7 +417,7 @@ def main():
     if not lefs:
         parser.error("no LEF given and FLOW_HOME is not set")
 
-    result = analyse(options.def_file, lefs, options.prefix)
+    result = analyse(options.def_file, lefs, options.prefix, read_def_driven(options.def_file))
     text = render(result, options.def_file, options.prefix, options.max_distance)
     if options.output:
         Path(options.output).write_text(text)
@@ -356,6 +429,8 @@ def main():
     print(f"spares: {len(result['rows'])} clusters, {result['cells']} cells, {result['spare_area']:.1f} um2, "
           f"{share:.2f} % of {result['standard_area']:.1f} um2", file=sys.stderr)
     print(f"spares: {message}", file=sys.stderr)
+    print(f"spares: {result['used']} used; largest Manhattan distance to a spare cell "
+          f"{result['farthest_manhattan'][1]:.1f} um ({result['farthest_manhattan'][0]})", file=sys.stderr)
     return 0 if passed else 1
 
 
