@@ -242,7 +242,10 @@ def build(options):
         for mode in MODES:
             for corner in CORNERS:
                 setup, hold = timing.get(name, {}).get((mode, corner), ("missing", "missing"))
-                cells.append(f"{setup} / {hold}" if setup != "unconstrained" else "constant")
+                if setup == hold == "unconstrained":
+                    cells.append("constant")
+                else:
+                    cells.append(f"{setup} / {hold}".replace("unconstrained", "none"))
         timing_rows.append([f"``{name}``"] + cells)
     worst = []
     for mode in MODES:
@@ -273,7 +276,9 @@ def build(options):
               "every layer below Metal1 and its contacts is unchanged.", ""]
     lines += rst_table("Layers", ["Layer", "Shapes"], layer_rows)
     lines += ["The worst setup and hold slack through each changed net is listed below",
-              "for each mode and view corner, in ns (setup / hold). Tie nets are constant.", ""]
+              "for each mode and view corner, in ns (setup / hold). Tie nets are constant.",
+              "A hold of none means that every path through the net crosses between",
+              "``clk`` and ``cfg_clk``, whose hold the constraints do not check.", ""]
     header = ["Net"] + [f"{mode} {corner}" for mode in MODES for corner in CORNERS]
     lines += rst_table("Slack through the changed nets", header, timing_rows)
     lines += rst_table("Worst slack of the changed nets", ["Mode", "Corner", "Setup (ns)", "Hold (ns)"], worst)
