@@ -12,7 +12,7 @@ load_constraints
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
-if {[regexp {route|final} $stage]} {
+if {[regexp {route|final|metal} $stage]} {
   extract_parasitics {*}[extraction_options] -ext_model_file $platform_dir/rcx_patterns.rules
 } elseif {[regexp {groute} $stage]} {
   estimate_parasitics -global_routing
