@@ -68,7 +68,8 @@
       "+test=stop",
       "+test=window",
       "+test=backpressure",
-      "+test=registers"
+      "+test=registers",
+      "+test=drifthold"
     ]
   },
   "spec": "doc/interface.rst",

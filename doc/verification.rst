@@ -204,14 +204,83 @@ starts. The runs and their plusargs are listed below.
                                                                    cycles after the rest, so that its write meets the
                                                                    read of beat 0. Each device gets detections until
                                                                    every bit of its beat-0 word has been 0 and 1.
-   ``+test=registers``         2.3, 5                              Reset values, field widths, read-only and unmapped
+   ``+test=registers``         2.3, 5; R28                         Reset values, field widths, read-only and unmapped
                                                                    addresses, ``CAL_ADDR`` wrap from 255 to 1, counters
                                                                    from dropped samples and references cleared by any
                                                                    write, idle-only settings refused while running and
-                                                                   during a stop, ``RUN`` = 1 refused while not idle,
+                                                                   during a stop. ``RUN`` = 1 is refused during a stop
+                                                                   and accepted during a run, where it starts nothing,
+                                                                   and ``DRIFT_HOLD`` reads back (section 2.2).
                                                                    ``HEAD`` kept across a stop. 65560 bad-channel
                                                                    samples stop ``CNT_BAD_CHAN`` at 0xFFFF.
+   ``+test=drifthold``         2.3, 3.5.1, 5, 6; R27 to R29        ``CTRL`` reads 0 after reset, and ``DRIFT_HOLD``
+                                                                   written alone while idle reads back with no start.
+                                                                   Six frames follow with ``REF_COUNT`` = 4 and
+                                                                   ``FRAME_TIMEOUT`` = 600. Frame 0 closes normally,
+                                                                   and the hold is then set during the run (no error,
+                                                                   ``HEAD`` kept). Frames 1 and 2 close held, with
+                                                                   ``KEPT``, and ``PARTIAL`` as well for frame 2, which
+                                                                   lacks device 2. Their detections are corrected with
+                                                                   frame 0's table while ``DRIFT_START`` moves. After
+                                                                   the release, frame 3 without device 3 forms its
+                                                                   table with device 3's held entry (``PARTIAL``), and
+                                                                   frames 4 and 5 update as usual. A stop is written
+                                                                   with the hold set while a vector waits. ``RUN`` = 1
+                                                                   during the stop fails and changes neither field, and
+                                                                   ``CTRL`` reads 0x2 once idle. The hold written while
+                                                                   idle starts nothing, and offered traffic waits. A
+                                                                   start with ``CTRL`` = 0x3 clears both tables and
+                                                                   holds the first close. The write is then swept
+                                                                   across a close (section 2.1), ``CNT_REF_DROP`` stays
+                                                                   0, and ``rst_n`` clears the hold.
    ==========================  ==================================  ====================================================
+
+2.1 Sweep of a drift hold write
+-------------------------------
+
+The cycle of a close cannot be seen at the ports, so the ``drifthold`` run
+moves the close against the write, one ``clk`` cycle in each of 12 steps. In
+each step a frame opens with every reference but device 0's last. The write
+to ``CTRL`` is then requested at a ``cfg_clk`` edge that falls 4 to 5 ns after
+a ``clk`` edge, so that every write of the sweep is performed the same number
+of ``clk`` cycles after its request. Device 0's last reference is sent 0 to 11
+cycles after the request, one cycle later in each step, and it completes the
+frame, which closes a fixed number of cycles after its transfer. The first
+sweep clears the hold and the second sets it. Before each step a write of
+the old value restores the hold.
+
+After each close ``STATUS`` must read ``KEPT`` alone for a held close or 0
+for an updating one. Once the next frame has opened, the four drift registers
+must hold either the table kept or the table formed from that frame's
+references, as ``KEPT`` said. The references of every frame are drawn until
+each entry above 0 differs between the two tables, so a close made in part is
+seen. The close takes the old value while it comes no later than the write,
+so over the steps the outcome must switch once from the old value to the new
+one, at the same step in both sweeps. The last step that keeps the old value
+is the one in which the write and the close fall in the same cycle.
+
+2.2 Expectations changed at change level 1
+------------------------------------------
+
+Two checks of the ``registers`` run expected the behaviour of the block
+before change level 1. They now follow *Virtual-array assembler: interface*,
+sections 2.3 and 5, as changed, and every other check of the run is kept.
+
+* A write of 0xFFFF_FFFE to ``CTRL`` sets ``DRIFT_HOLD``, so ``CTRL`` reads
+  0x2 with ``IDLE`` still 1. It is written with 0 and read back before the
+  run goes on, so the rest of the run is unchanged.
+* A write of ``RUN`` = 1 during a run was expected to end with ``csr_err``
+  among the settings closed while running. It is now accepted and starts
+  nothing. The run checks that it ends without ``csr_err``, that ``CTRL``
+  reads 0x1 and ``STATUS`` 0, and that ``HEAD`` and ``DRIFT_START`` keep the
+  value of ``START_SEQ``. A restart would leave ``HEAD`` at ``START_SEQ`` at
+  that point, so the write is made again while the second of two detections
+  waits at the egress. ``HEAD`` must then stay one past ``START_SEQ``, and the
+  vector must come out whole and in order.
+
+Every run that reads ``ID`` now expects 0x5641_4111. The stop and registers
+runs still write ``RUN`` = 1 during a stop and expect ``csr_err``, and no other
+check depends on the change.
 
 3 Build and sign-off entry
 ==========================
@@ -232,8 +301,9 @@ no include directories or data, and one plusargs entry for each row of table
 2 (``+test=workload`` first). The SRAMs are simulated with the PDK's
 functional Verilog models (``FUNCTIONAL`` defined). The clock-gate cell has no
 model in the PDK's Verilog, so scratch runs use a latch-based stand-in outside
-the repository. All ten runs together take 1.4 to 2.1 s of simulation for one
-seed on the current RTL, well inside the 40 s of the sign-off bench check.
+the repository. All eleven runs together take 1.41 to 1.53 s of simulation for
+one seed on the RTL of change level 1 (section 4.3), well inside the 40 s of
+the sign-off bench check.
 
 The bench keeps its stimulus and checking code in a class and every read or
 write of a design port in module-level processes. Class methods that touch
@@ -285,7 +355,7 @@ section 4.1, all ten runs pass for seeds 1, 2 and 3, and every run gives a
 The sign-off bench check, run earlier from a scratch configuration on the
 nine passing runs, gave line coverage of 99.68 % and branch coverage of
 99.61 %. The mutant check is reported in section 4.1. Gate-level runs were
-not made.
+not made for these results. Those of change level 1 are given in section 4.3.
 
 4.1 Runs added against surviving mutants
 ----------------------------------------
@@ -406,6 +476,106 @@ undetected in both the ``make signoff`` run and the release run (29 of 30,
 96.7 %), because its proof again ended without an answer. Its control draw
 set aside the same term stuck at 1 (number 106) and caught the other 20.
 
+4.3 Change level 1
+------------------
+
+The runs below were made on the sources of change level 1 with the bench and
+model of this document. Each run was made twice, once with the build that
+sign-off's bench check makes, from its recorded command lines with folders of
+its own, and once with the simulator. The RTL runs used bench seeds 1 to 3.
+
+Two netlists of the base with the change were run. The logic netlist was
+written from the release 1.3 routed database by an earlier version of the
+metal-only change, with nine spare cells, before routing. The routed netlist
+is that of the metal-only stage as committed, with ten spare cells of seven
+clusters. Each was flattened to the functions of its cells in the kit's
+liberty, with the clock gates and memories left to the models that sign-off
+uses, and run with the same bench. Sign-off's build starts the flip-flops at
+1, or at random values from seeds 1 to 3, as sign-off's gate-level check
+does, with bench seed 1. The simulator starts them unknown and ran every run
+with bench seed 1, and the drift hold and registers runs with seeds 2 and 3
+as well. The release 1.3 RTL and netlist are those of the release, without
+the change.
+
+The results are listed below, with the simulation times that sign-off's build
+reports for one seed on a machine shared with other work.
+
+.. table:: Runs at change level 1
+
+   =====================  ============================  ===========================  ======================================
+   Sources                Runs                          Seeds                        Result
+   =====================  ============================  ===========================  ======================================
+   base RTL               all 11                        1 to 3                       pass, 1.41 to 1.53 s for the 11 runs
+   final sources          all 12                        1 to 3                       pass (section 6.3)
+   logic netlist          all 11                        flip-flops at 1, and at      pass, 10.6 to 11.2 s for the 11 runs,
+                                                        random from seeds 1 to 3     at most 2.2 s for one
+   logic netlist          ``drifthold``, ``registers``  bench seeds 2 and 3          pass
+   routed netlist         all 11                        flip-flops at 1, and at      pass, 6.1 to 6.3 s for the 11 runs, at
+                                                        random from seeds 1 to 3     most 1.1 s for one
+   routed netlist         ``drifthold``, ``registers``  bench seeds 2 and 3          pass
+   release 1.3 RTL        ``drifthold``                 1 to 3                       fail, 1066, 1069 and 1079 mismatches
+   release 1.3 RTL        ``registers``                 1                            fail, 5 mismatches
+   release 1.3 netlist    ``drifthold``                 1, simulator only            fail, 1066 mismatches
+   =====================  ============================  ===========================  ======================================
+
+The simulator gave the same verdicts and mismatch counts wherever both made
+a run. Before these runs the flattening was tried on the release 1.3 netlist
+with the simulator. The bench of release 1.3 passes the registers run on it in
+25051 cycles, as in the release's sign-off.
+
+Every run gave a ``head_latency_cycles`` of 13, and the workload run gave
+``vector_cycles`` of 95.86, 95.91 and 95.49 for seeds 1 to 3, as before the
+change. In both sweeps of the drift hold run the close took the old value up
+to step 5 and the new one from step 6, for every seed, on the RTL of both
+revisions and on both netlists.
+
+On the release 1.3 RTL the drift hold run fails for every seed. ``ID`` reads
+0x5641_4101 and ``CTRL`` drops the hold. The write of 0x3 during the run ends
+with ``csr_err``, ``KEPT`` stays 0 at the close meant to be held, and the
+vectors of the held frames are corrected with a moved table. The first lines
+of seed 1 from sign-off's build are given below. The registers run fails
+there at ``ID`` and at both expectations of section 2.2.
+
+.. code-block:: text
+
+   MISMATCH t=391600 cycle=46: register 00 reads 56414101, expected 56414111 (mask ffffffff)
+   MISMATCH t=841600 cycle=99: register 01 reads 00000000, expected 00000002 (mask ffffffff)
+   MISMATCH t=44641600 cycle=5246: write 00000003 to 01: csr_err 1, expected 0
+   MISMATCH t=44816600 cycle=5266: register 01 reads 00000001, expected 00000003 (mask ffffffff)
+   MISMATCH t=50341600 cycle=5916: register 02 reads 00000000, expected 00000004 (mask ffffffff)
+   MISMATCH t=52715195 cycle=6195: vector 83 beat 0 device 1 word 6e3adfc6, expected e8987067 (raw 8aff0fc3)
+
+Scratch copies of the base RTL with the changes below were run with the drift
+hold run for seeds 1 to 3 on the simulator. Each gave the same outcome for
+every seed.
+
+.. table:: Drift hold run against changed designs
+
+   ========================================  ===========  =================================================
+   Change                                    Result       Check that fires
+   ========================================  ===========  =================================================
+   the close ignores ``DRIFT_HOLD``          fail         ``STATUS`` reads 0 after frame 1's close instead
+                                                          of ``KEPT``, then the words of the held frames'
+                                                          vectors (1007 to 1020 mismatches)
+   ``KEPT`` also set by the hold as it       fail         the drift registers after closes of the second
+   stands when the table is finished                      sweep that moved the table but set ``KEPT``, and
+                                                          "the hold is cleared from step 6 of its sweep but
+                                                          set from step 1" (34 mismatches)
+   a write in the cycle of a close acts at   pass         none. Both sweeps keep the old value up to step 4
+   once                                                   instead of 5
+   a stop clears ``DRIFT_HOLD``              fail         ``CTRL`` reads 0 instead of 0x2 once idle (1
+                                                          mismatch)
+   ``RUN`` = 1 during a run starts a new     fail         ``HEAD`` reads ``START_SEQ`` after the write of
+   run                                                    0x3, and the run ends at the wait for frame 1's
+                                                          vectors (16 mismatches)
+   a write of ``RUN`` = 1 refused during a   fail         ``CTRL`` reads 0 after the refused write of 0x1
+   stop still writes ``DRIFT_HOLD``                       and 0x2 after that of 0x3 (2 mismatches)
+   ========================================  ===========  =================================================
+
+The change that acts on a write in the cycle of a close passes, because the
+bench cannot tell from the ports which step put the write in the cycle of
+the close (section 5). It shows only in the step printed for each sweep.
+
 5 Limits
 ========
 
@@ -420,7 +590,12 @@ The following is not checked by the bench:
 * register accesses sampled at the second and third ``cfg_clk`` edges after
   ``rst_n`` rises, which must end with ``csr_err`` = 1;
 * the words of channels that a vector with the incomplete flag did not
-  receive, which the interface leaves undefined.
+  receive, which the interface leaves undefined;
+* which step of the drift hold sweep puts the write in the cycle of the
+  close. A design in which such a write acts at once switches one step
+  earlier and passes (section 4.3);
+* a held close of a frame that also lacks device 0's references, which looks
+  the same as any held close at the ports.
 
 6 Final revision
 ================
@@ -456,7 +631,7 @@ below. Every other check of the base runs is unchanged.
    ===============  ===========================================================
    Run              Change
    ===============  ===========================================================
-   every run        ``ID`` expected as 0x5641_4102, and every drift register
+   every run        ``ID`` expected as 0x5641_4112, and every drift register
                     check reads the 16 entries as well
    ``drift``        ``REF_COUNT`` = 4 references per receiver, 16 per device
                     and frame. The fifth reference and the one with an old
@@ -467,6 +642,13 @@ below. Every other check of the base runs is unchanged.
    ``registers``    0x30 is now mapped, so 0x40 is read as unmapped in its
                     place. Writes to ``DRIFT_RX0``, ``DRIFT_RX9`` and
                     ``DRIFT_RX15`` must fail, and they read 0.
+   ``drifthold``    Made as a part of ``rxdrift`` (section 6.2). A device that
+                    sends references sends ``REF_COUNT`` for each of its
+                    receivers, and the reference that closes a frame of the
+                    sweep is the last of receiver 0 of device 0. The plan of a
+                    frame draws references until every entry above 0 of a
+                    complete device moves. The waits for a table use the 600
+                    cycles of the final revision.
    ===============  ===========================================================
 
 The counter and drift register checks loop over a bound held in a variable.
@@ -480,9 +662,10 @@ they are read are the same.
 --------
 
 The sign-off bench check accepts at most 12 runs for a design, and the final
-bench has exactly 12. The ten base runs of section 2 are kept, with the
-changes of section 6.1, and the per-receiver checks are made in two runs of
-several parts each. The runs are listed below.
+bench has exactly 12. Ten base runs of section 2 are kept as runs, with the
+changes of section 6.1. The per-receiver checks are made in two runs of
+several parts each, and the base run ``drifthold`` is the last part of the
+first. The runs are listed below.
 
 .. table:: Runs of the final revision
 
@@ -499,13 +682,14 @@ several parts each. The runs are listed below.
    ``+test=window``           base run
    ``+test=backpressure``     base run
    ``+test=registers``        base run, adapted as in section 6.1
-   ``+test=rxdrift``          parts ``rxdrift``, ``rxkept`` and ``rxpartial``
+   ``+test=rxdrift``          parts ``rxdrift``, ``rxkept``, ``rxpartial`` and ``drifthold``
    ``+test=rxahead``          parts ``rxahead`` and ``rxclear``
    =========================  =========================================================
 
 Each part was a run of its own in the earlier, 15-run version of the final
-bench, and its lines carry that run's name. A part starts with a power-on
-reset of both domains and a new bench state, as the run did. It loads the
+bench, or is the base run of its name, and its lines carry that run's name.
+A part starts with a power-on reset of both domains and a new bench state, as
+the run did. It loads the
 calibration words and motion steps, writes its own settings and numbers its
 frames and detections afresh, and its cycle and vector counts start at 0. Only
 the random stream and the mismatch count carry over from the part before. A
@@ -540,6 +724,16 @@ The parts are described below. Each uses ``REF_COUNT`` = 3 and
                                                   frame 2 (``PARTIAL`` alone, only its entry kept,
                                                   the other 15 new), and another is one short in
                                                   frame 4 (``PARTIAL``).
+   ``rxdrift`` 4  base           3.5.1, 7.4; R27  The base run of section 2 with 16 entries,
+                  ``drifthold``  to R29           ``REF_COUNT`` = 4 per receiver and ``FRAME_TIMEOUT``
+                                                  = 600. A held close keeps all 16 entries and sets
+                                                  ``KEPT``, and ``PARTIAL`` as well in frame 2, whose
+                                                  device 2 sends no references. After the release
+                                                  frame 3 forms its table with the four held entries
+                                                  of device 3. In the sweep the last reference of
+                                                  receiver 0 of device 0 closes each frame, and every
+                                                  entry above 0 must differ between a held and an
+                                                  updating close.
    ``rxahead`` 1  ``rxahead``    7.1, 7.2; R20    In frame 1 one random receiver sends all its
                                                   references of frame 2 right after its own of frame
                                                   1, while the other three ports send their last
@@ -586,9 +780,10 @@ the later parts of that run are not made. Because sign-off keeps the last
 value of a figure printed twice, it reports the ``head_latency_cycles`` of
 the last part, and each part fails by itself above 14 cycles.
 
-The two per-receiver runs take 0.81 to 0.89 s of elapsed time for one
-seed, and all 12 runs together 3.0 to 3.1 s, well within the 40 s that the
-sign-off bench check aims at.
+With the ``drifthold`` part the ``rxdrift`` run takes 0.55 to 0.94 s of
+simulation for one seed with sign-off's build, on a machine shared with other
+work, and all 12 runs together 3.43 to 3.79 s. That is well within the 40 s
+that the sign-off bench check aims at.
 
 6.3 Results
 -----------
@@ -639,6 +834,17 @@ reset value, ``CAL_ADDR`` read 1 after a ``CAL_DATA`` access, and a cut
 ``CAL_DATA`` write overwrote calibration word 0. That is the case R19
 settles, and the run passes on the current sources.
 
+At change level 1 all 12 runs were made again on the final sources, the base
+files of the change with the RTL patch and the bench patch applied, for seeds
+1 to 3, with sign-off's build and with the simulator. Every run and every part
+passed for every seed, with a ``head_latency_cycles`` of 13 and the workload
+figures of the table above. In the ``rxahead`` part frame 2 opened 292 cycles
+after frame 1's last reference, and every port took its first reference of
+frame 11 after 3 cycles, as before. The ``rxkept``, ``rxpartial`` and
+``rxclear`` parts gave the cycle counts listed above. The ``drifthold`` part
+took 33434, 33425 and 33434 cycles for seeds 1 to 3, and in both of its
+sweeps the close took the old value up to step 5, as in the base.
+
 6.4 Check against a changed design
 ----------------------------------
 
@@ -688,6 +894,12 @@ check of section 6.2 fails, with the message below for each port and seed.
    NOTE t=118856915 cycle=13967: frame 11 presented 852 cycles after frame 10's last reference, first reference taken after 293 293 293 293 cycles
    MISMATCH t=118856915 cycle=13967: port 0 held the first reference of frame 11 for 293 cycles, frame 10 complete 852 cycles before
 
+The final sources of release 1.3, its RTL with its own RTL patch, were run
+with the ``rxdrift`` run of the current bench for seeds 1 to 3 on the
+simulator. Every part fails at the ``ID`` check (0x5641_4102), and the
+``drifthold`` part fails with 1339 to 1343 mismatches, from the same checks as
+the base run on the release 1.3 RTL (section 4.3).
+
 6.5 Limits
 ----------
 
@@ -706,5 +918,6 @@ The following is not checked for the final revision:
 * ``STATUS.PARTIAL`` in the drift run's frame without device 0, which stays
   masked as in the base run (the ``rxkept`` part checks it);
 * ``REF_COUNT`` = 2 in the ``rxdrift`` part, which seeds 1 to 3 do not draw;
+* the drift hold cases of section 5, in the ``drifthold`` part;
 * the sign-off bench, coverage and mutant checks, and gate-level runs, which
-  were not made on the final revision.
+  were not made on the final revision, neither before nor at change level 1.

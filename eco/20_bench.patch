@@ -1,20 +1,19 @@
 diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-21 01:35:24.871662182 +0000
-+++ b/design.json	2026-12-21 01:35:24.879314481 +0000
-@@ -68,7 +68,9 @@
-       "+test=stop",
+--- a/design.json	2026-12-22 02:47:35.537011278 +0000
++++ b/design.json	2026-12-22 02:47:35.546663416 +0000
+@@ -69,7 +69,8 @@
        "+test=window",
        "+test=backpressure",
--      "+test=registers"
-+      "+test=registers",
+       "+test=registers",
+-      "+test=drifthold"
 +      "+test=rxdrift",
 +      "+test=rxahead"
      ]
    },
    "spec": "doc/interface.rst",
 diff -ruN a/model/vaa_model_pkg.sv b/model/vaa_model_pkg.sv
---- a/model/vaa_model_pkg.sv	2026-12-21 01:35:24.859937755 +0000
-+++ b/model/vaa_model_pkg.sv	2026-12-21 01:35:24.874223244 +0000
+--- a/model/vaa_model_pkg.sv	2026-12-22 02:47:35.540162834 +0000
++++ b/model/vaa_model_pkg.sv	2026-12-22 02:47:35.549763297 +0000
 @@ -9,7 +9,10 @@
    localparam longint ACC_MAX    = 8388607;
    localparam longint ACC_MIN    = -8388608;
@@ -63,12 +62,14 @@ diff -ruN a/model/vaa_model_pkg.sv b/model/vaa_model_pkg.sv
      end
      return next;
 diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
---- a/tb/vaa_tb.sv	2026-12-21 01:35:24.863809211 +0000
-+++ b/tb/vaa_tb.sv	2026-12-21 01:35:24.876742453 +0000
-@@ -19,6 +19,15 @@
+--- a/tb/vaa_tb.sv	2026-12-22 02:47:35.543314959 +0000
++++ b/tb/vaa_tb.sv	2026-12-22 02:47:35.552773071 +0000
+@@ -19,8 +19,14 @@
    localparam int LATENCY_MAX = 14;
    localparam int VECTOR_MAX  = 96;
  
+-  // Allowance for the four angles of a table
+-  localparam int TABLE_CYCLES = 150;
 +  // Allowance for the 16 angles of a table, computed one after the other
 +  localparam int TABLE_CYCLES = 600;
 +
@@ -77,22 +78,21 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
 +
 +  // Wait of a port's first reference when the last frame closed long before
 +  localparam int REF_WAIT_MAX = 8;
-+
+ 
    localparam int SWEEP_TIMEOUT = 64;
    localparam int SWEEP_STEPS   = 16;
-   localparam int SWEEP_FIRST   = -18;
-@@ -43,8 +52,9 @@
+@@ -53,8 +59,9 @@
    localparam logic [7:0] REG_DRIFT0        = 8'h18;
    localparam logic [7:0] REG_DRIFT_START   = 8'h1C;
    localparam logic [7:0] REG_MOTION_STEP0  = 8'h20;
 +  localparam logic [7:0] REG_DRIFT_RX0     = 8'h30;
  
--  localparam logic [31:0] ID_VALUE = 32'h5641_4101;
-+  localparam logic [31:0] ID_VALUE = 32'h5641_4102;
+-  localparam logic [31:0] ID_VALUE = 32'h5641_4111;
++  localparam logic [31:0] ID_VALUE = 32'h5641_4112;
  
-   localparam logic [31:0] STATUS_IDLE    = 32'h1;
-   localparam logic [31:0] STATUS_PARTIAL = 32'h2;
-@@ -162,6 +172,12 @@
+   localparam logic [31:0] CTRL_RUN        = 32'h1;
+   localparam logic [31:0] CTRL_DRIFT_HOLD = 32'h2;
+@@ -175,6 +182,12 @@
      bit          trace      = 1'b0;
      logic [63:0] rng_state;
  
@@ -105,7 +105,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
      function automatic logic [31:0] random_word();
        rng_state = rng_state ^ (rng_state << 13);
        rng_state = rng_state ^ (rng_state >> 7);
-@@ -252,7 +268,8 @@
+@@ -265,7 +278,8 @@
                                                    logic [8:0] doppler, table_t drift);
        logic [31:0] cal_word;
        cal_word = cal_image[64 * device + chan];
@@ -115,7 +115,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
      endfunction
  
      function automatic int new_record(int seq, table_t drift);
-@@ -467,6 +484,9 @@
+@@ -480,6 +494,9 @@
      int          transfers  [4]    = '{default: 0};
      int          last_transfer [4] = '{default: 0};
      int          ref_first_cycle [MAX_FRAMES];
@@ -125,7 +125,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
      logic [143:0] ft_history [4];
  
      // Egress ready policy
-@@ -508,6 +528,8 @@
+@@ -521,6 +538,8 @@
          if (ref_first_cycle[item.frame] < 0) begin
            ref_first_cycle[item.frame] = cycle;
          end
@@ -134,7 +134,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
        end
        port_busy[port] = 1'b0;
      endfunction
-@@ -673,6 +695,9 @@
+@@ -686,6 +705,9 @@
              end else begin
                port_item[p] = item;
                port_busy[p] = 1'b1;
@@ -144,7 +144,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
              end
            end
          end
-@@ -776,42 +801,126 @@
+@@ -789,54 +811,141 @@
  
      int          frame_number [MAX_FRAMES];
      int          frame_first  [MAX_FRAMES];
@@ -225,7 +225,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
 +      return form_table(last, receivers, angles);
      endfunction
  
--    function automatic void push_refs(int port, int index, int count);
+-    function automatic void push_refs(int port, int index, int count, int first = 0);
 +    // Frame index numbered number: its references, the table at its close,
 +    // and count detections from seq, corrected by the previous frame's table
 +    function automatic void plan_frame(int index, int number, int seq, int count,
@@ -249,7 +249,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
 +    // Reference k of one receiver
 +    function automatic void push_ref(int port, int index, int receiver, int k);
        logic [23:0] user;
--      for (int k = 0; k < count; k++) begin
+-      for (int k = first; k < count; k++) begin
 -        user = {8'(frame_number[index]), 4'(random_word()), 2'(k), 1'(random_word()),
 -                8'(frame_first[index]), 1'b1};
 -        push_item(port, ref_sample[index][port][k], user, -1, index);
@@ -280,22 +280,41 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
 +            push_ref(port, index, order[n], k);
 +          end
 +        end
-+      end
-+    endfunction
-+
+       end
+     endfunction
+ 
+-    // Every reference of a frame but device 0's last, which then closes it
+-    function automatic void push_refs_but_last(int index, int ref_count);
 +    function automatic void push_refs(int port, int index);
 +      push_ref_rounds(port, index, 0, MAX_REFS);
 +    endfunction
 +
 +    // A whole frame on every port, references ahead of detections
 +    function automatic void push_frame(int index);
-+      for (int p = 0; p < 4; p++) begin
+       for (int p = 0; p < 4; p++) begin
+-        push_refs(p, index, (p == 0) ? ref_count - 1 : ref_count);
 +        push_refs(p, index);
 +        push_stream(p, frame_records[index], 1'b1);
++      end
++    endfunction
++
++    // Every reference of a frame but receiver 0 of device 0's last, which
++    // then closes it
++    function automatic void push_refs_but_last(int index, int ref_count);
++      push_ref_rounds(0, index, 0, ref_count - 1);
++      push_ref_rounds(0, index, ref_count - 1, ref_count, 4'b1110);
++      for (int p = 1; p < 4; p++) begin
++        push_refs(p, index);
        end
      endfunction
  
-@@ -1174,20 +1283,32 @@
+     function automatic void push_last_ref(int index, int ref_count);
+-      push_refs(0, index, ref_count, ref_count - 1);
++      push_ref(0, index, 0, ref_count - 1);
+     endfunction
+ 
+   endclass
+@@ -1198,20 +1307,32 @@
  
    task automatic check_counters(int bad_chan, int stale, int late, int extra, int ref_drop,
                                  int timeouts, int vectors);
@@ -338,7 +357,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
    endtask
  
    // ==========================================================================
-@@ -1203,7 +1324,8 @@
+@@ -1227,7 +1348,8 @@
      end
    endtask
  
@@ -348,7 +367,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
      cycles(20);
      for (int s = 0; s < 256; s++) begin
        if (env.seq_record[s] >= 0) begin
-@@ -1218,6 +1340,9 @@
+@@ -1242,6 +1364,9 @@
      end
      $display("run %s seed %0d: %0d vectors, %0d cycles, %0d mismatches", env.test_name, env.seed,
               env.vectors_out, env.cycle, env.errors);
@@ -358,7 +377,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
      if (env.errors == 0) begin
        $display("BENCH PASS");
      end else begin
-@@ -1226,6 +1351,11 @@
+@@ -1250,6 +1375,11 @@
      $finish;
    endtask
  
@@ -370,7 +389,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
    // ==========================================================================
    // Run: sustained traffic at full rate
    // ==========================================================================
-@@ -1898,7 +2028,7 @@
+@@ -1922,7 +2052,7 @@
        env.frame_number[f]    = (base + f) % 256;
        env.frame_first[f]     = seq % 256;
        env.ref_first_cycle[f] = -1;
@@ -379,7 +398,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
        last = tables[f];
        env.make_records(seq, counts[f], (f == 0) ? env.zero_table : tables[f - 1], ids);
        frame_ids[f] = ids;
-@@ -1908,18 +2038,18 @@
+@@ -1932,18 +2062,18 @@
  
      // Frames 0 to 2; devices 0 and 1 reach frame 1's detections late
      for (int p = 0; p < 4; p++) begin
@@ -402,7 +421,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
      check_drift_registers(tables[1], env.frame_first[2]);
  
      // Frame 3 without device 2's references
-@@ -1927,12 +2057,12 @@
+@@ -1951,12 +2081,12 @@
        if (p == 2) begin
          env.push_gap(2, 40);
        end else begin
@@ -417,7 +436,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
        cycles(1);
      end
      csr_expect(REG_STATUS, STATUS_PARTIAL);
-@@ -1946,12 +2076,12 @@
+@@ -1970,12 +2100,12 @@
        if (p == 0) begin
          env.push_gap(0, 40);
        end else begin
@@ -432,7 +451,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
        cycles(1);
      end
      csr_expect(REG_STATUS, STATUS_KEPT, STATUS_KEPT | STATUS_IDLE);
-@@ -1961,12 +2091,15 @@
+@@ -1985,12 +2115,15 @@
  
      // Frames 5 to 7; a fifth reference and an old frame number are dropped
      for (int p = 0; p < 4; p++) begin
@@ -452,10 +471,33 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
        end
        env.push_stream(p, frame_ids[7], 1'b0);
      end
-@@ -1985,6 +2118,466 @@
+@@ -2045,7 +2178,7 @@
+     env.ref_first_cycle[index] = -1;
+     needed = $size(last) / 4 * $countones(devices) - 1;
+     do begin
+-      moved = env.make_frame(index, devices, HOLD_REF_COUNT, last);
++      moved = env.make_frame(index, env.receivers_of(devices), HOLD_REF_COUNT, last);
+     end while (entries_moved(moved, last) != needed);
    endtask
  
-   // ==========================================================================
+@@ -2053,7 +2186,7 @@
+   task automatic push_hold_frame(int index, logic [3:0] devices, int ids[$]);
+     for (int p = 0; p < 4; p++) begin
+       if (devices[p]) begin
+-        env.push_refs(p, index, env.ref_sent[index][p]);
++        env.push_refs(p, index);
+       end else begin
+         env.push_gap(p, 40);
+       end
+@@ -2364,7 +2497,461 @@
+     csr_expect(REG_CTRL, 32'h0);
+     csr_expect(REG_STATUS, STATUS_IDLE);
+     csr_expect(REG_ID, ID_VALUE);
+-    finish_run();
++    close_run();
++  endtask
++
++  // ==========================================================================
 +  // Runs: drift per receiver
 +  // ==========================================================================
 +
@@ -490,15 +532,6 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
 +        env.fail($sformatf("frame %0d never opened", index));
 +        finish_run();
 +      end
-+    end
-+  endtask
-+
-+  // Reads the sticky bits and clears them
-+  task automatic check_status(logic [31:0] expected);
-+    csr_expect(REG_STATUS, expected);
-+    if (expected != 32'h0) begin
-+      csr_write(REG_STATUS, expected);
-+      csr_expect(REG_STATUS, 32'h0);
 +    end
 +  endtask
 +
@@ -895,15 +928,18 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
 +    $display("run %s seed %0d clk %0.4f ns", env.test_name, env.seed, period_ns);
 +  endtask
 +
-+  // Former runs rxdrift, rxkept and rxpartial. The lost-reference task is
-+  // called from one place in a loop, because the simulator's compiler
-+  // inlines every call and a second copy would lengthen the bench build.
++  // Former runs rxdrift, rxkept and rxpartial, and the base's drift hold
++  // run. The lost-reference task is called from one place in a loop,
++  // because the simulator's compiler inlines every call and a second copy
++  // would lengthen the bench build.
 +  task automatic run_rx_drift_parts();
 +    run_rx_drift();
 +    for (int part = 0; part < 2; part++) begin
 +      start_part((part == 0) ? "rxkept" : "rxpartial");
 +      run_rx_lost(part == 0);
 +    end
++    start_part("drifthold");
++    run_drift_hold();
 +    print_verdict();
 +  endtask
 +
@@ -913,13 +949,10 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
 +    start_part("rxclear");
 +    run_rx_clear();
 +    print_verdict();
-+  endtask
-+
-+  // ==========================================================================
-   // Run: cfg_rst_n alone
-   // ==========================================================================
+   endtask
  
-@@ -2445,10 +3038,15 @@
+   // ==========================================================================
+@@ -2830,10 +3417,15 @@
      csr_write(REG_HEAD, 32'h12, 1'b1);
      csr_write(REG_DRIFT0 + 8'd2, 32'h12, 1'b1);
      csr_write(REG_DRIFT_START, 32'h12, 1'b1);
@@ -936,7 +969,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
      foreach (unmapped[n]) begin
        csr_read(unmapped[n], data, 1'b1);
        csr_write(unmapped[n], 32'h1, 1'b1);
-@@ -2553,16 +3151,9 @@
+@@ -2950,16 +3542,9 @@
    // Run selection
    // ==========================================================================
  
@@ -956,7 +989,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
      end
      for (int a = 0; a < 256; a++) begin
        env.cal_image[a] = '0;
-@@ -2572,8 +3163,22 @@
+@@ -2969,8 +3554,22 @@
      end
      for (int f = 0; f < MAX_FRAMES; f++) begin
        env.ref_first_cycle[f] = -1;
@@ -979,10 +1012,11 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
      $display("run %s seed %0d clk %0.4f ns", env.test_name, env.seed, period_ns);
      case (env.test_name)
        "workload":     run_workload();
-@@ -2586,6 +3191,8 @@
+@@ -2983,7 +3582,8 @@
        "window":       run_window();
        "backpressure": run_backpressure();
        "registers":    run_registers();
+-      "drifthold":    run_drift_hold();
 +      "rxdrift":      run_rx_drift_parts();
 +      "rxahead":      run_rx_ahead_parts();
        default: begin

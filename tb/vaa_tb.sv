@@ -19,9 +19,19 @@ module vaa_tb;
   localparam int LATENCY_MAX = 14;
   localparam int VECTOR_MAX  = 96;
 
+  // Allowance for the four angles of a table
+  localparam int TABLE_CYCLES = 150;
+
   localparam int SWEEP_TIMEOUT = 64;
   localparam int SWEEP_STEPS   = 16;
   localparam int SWEEP_FIRST   = -18;
+
+  // Drift hold: frame timeout, and the sweep of a CTRL write against a close
+  localparam int  HOLD_TIMEOUT    = 600;
+  localparam int  HOLD_REF_COUNT  = 4;
+  localparam int  HOLD_STEPS      = 12;
+  localparam real HOLD_PHASE_LOW  = 4.0;
+  localparam real HOLD_PHASE_HIGH = 5.0;
 
   localparam logic [7:0] REG_ID            = 8'h00;
   localparam logic [7:0] REG_CTRL          = 8'h01;
@@ -44,7 +54,10 @@ module vaa_tb;
   localparam logic [7:0] REG_DRIFT_START   = 8'h1C;
   localparam logic [7:0] REG_MOTION_STEP0  = 8'h20;
 
-  localparam logic [31:0] ID_VALUE = 32'h5641_4101;
+  localparam logic [31:0] ID_VALUE = 32'h5641_4111;
+
+  localparam logic [31:0] CTRL_RUN        = 32'h1;
+  localparam logic [31:0] CTRL_DRIFT_HOLD = 32'h2;
 
   localparam logic [31:0] STATUS_IDLE    = 32'h1;
   localparam logic [31:0] STATUS_PARTIAL = 32'h2;
@@ -806,13 +819,24 @@ module vaa_tb;
       return form_table(last, devices, angles);
     endfunction
 
-    function automatic void push_refs(int port, int index, int count);
+    function automatic void push_refs(int port, int index, int count, int first = 0);
       logic [23:0] user;
-      for (int k = 0; k < count; k++) begin
+      for (int k = first; k < count; k++) begin
         user = {8'(frame_number[index]), 4'(random_word()), 2'(k), 1'(random_word()),
                 8'(frame_first[index]), 1'b1};
         push_item(port, ref_sample[index][port][k], user, -1, index);
       end
+    endfunction
+
+    // Every reference of a frame but device 0's last, which then closes it
+    function automatic void push_refs_but_last(int index, int ref_count);
+      for (int p = 0; p < 4; p++) begin
+        push_refs(p, index, (p == 0) ? ref_count - 1 : ref_count);
+      end
+    endfunction
+
+    function automatic void push_last_ref(int index, int ref_count);
+      push_refs(0, index, ref_count, ref_count - 1);
     endfunction
 
   endclass
@@ -1160,11 +1184,11 @@ module vaa_tb;
     end
   endtask
 
-  task automatic start_run(int seq);
+  task automatic start_run(int seq, logic [31:0] control = CTRL_RUN);
     csr_write(REG_START_SEQ, 32'(seq));
     env.expect_ready_low = 1'b0;
     env.expected_seq = seq % 256;
-    csr_write(REG_CTRL, 32'h1);
+    csr_write(REG_CTRL, control);
   endtask
 
   task automatic stop_run();
@@ -1985,6 +2009,365 @@ module vaa_tb;
   endtask
 
   // ==========================================================================
+  // Run: drift hold
+  // ==========================================================================
+
+  int hold_close_cycle = 0;
+
+  function automatic int entries_moved(table_t next, table_t last);
+    int count;
+    count = 0;
+    foreach (next[e]) begin
+      if (next[e] != last[e]) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Reads the sticky bits and clears them
+  task automatic check_status(logic [31:0] expected);
+    csr_expect(REG_STATUS, expected);
+    if (expected != 32'h0) begin
+      csr_write(REG_STATUS, expected);
+      csr_expect(REG_STATUS, 32'h0);
+    end
+  endtask
+
+  // References of one frame and the table that an updating close forms from
+  // them. New references are drawn until every entry above 0 of a complete
+  // device moves, so that a held close differs from an updating one in each.
+  task automatic plan_hold_frame(input int index, input int number, input int first, input logic [3:0] devices,
+                                 input table_t last, output table_t moved);
+    int needed;
+    env.frame_number[index]    = number % 256;
+    env.frame_first[index]     = first % 256;
+    env.ref_first_cycle[index] = -1;
+    needed = $size(last) / 4 * $countones(devices) - 1;
+    do begin
+      moved = env.make_frame(index, devices, HOLD_REF_COUNT, last);
+    end while (entries_moved(moved, last) != needed);
+  endtask
+
+  // A frame's references ahead of its detections
+  task automatic push_hold_frame(int index, logic [3:0] devices, int ids[$]);
+    for (int p = 0; p < 4; p++) begin
+      if (devices[p]) begin
+        env.push_refs(p, index, env.ref_sent[index][p]);
+      end else begin
+        env.push_gap(p, 40);
+      end
+      env.push_stream(p, ids, 1'b1);
+    end
+  endtask
+
+  // A frame that closes by its timeout has closed this long after its
+  // first reference was taken
+  task automatic wait_frame_timeout(int index);
+    while (env.cycle < env.ref_first_cycle[index] + HOLD_TIMEOUT + 2 * TABLE_CYCLES) begin
+      cycles(1);
+    end
+  endtask
+
+  // Waits for a cfg_clk edge that falls within a window after a clk edge.
+  // Every write of the sweep then meets the clk domain at the same phase,
+  // so that it is performed the same number of clk cycles after its request.
+  task automatic cfg_edge_at_phase(real low, real high);
+    real since;
+    int  count;
+    count = 0;
+    do begin
+      @(posedge cfg_clk);
+      since = $realtime - env.clk_edge_time;
+      since = since - period_ns * $floor(since / period_ns);
+      count++;
+      if (count > 100) begin
+        env.fail($sformatf("no cfg_clk edge %0.1f to %0.1f ns after a clk edge", low, high));
+        finish_run();
+      end
+    end while (since < low || since > high);
+  endtask
+
+  // One close of the sweep. The frame opens with every reference but device
+  // 0's last. The CTRL write is requested, and that last reference is sent
+  // delay clk cycles after the request, so that it closes the frame. The
+  // table of the close before is read once this frame has opened.
+  task automatic hold_step(input int frame, input int number, input int first, input logic [31:0] control,
+                           input int delay, inout table_t last, output bit held);
+    int          index;
+    int          request;
+    table_t      moved;
+    logic [31:0] status;
+    index = frame % MAX_FRAMES;
+    plan_hold_frame(index, number, first, 4'hF, last, moved);
+    while (env.cycle < hold_close_cycle + TABLE_CYCLES) begin
+      cycles(1);
+    end
+    env.push_refs_but_last(index, HOLD_REF_COUNT);
+    wait_ports_empty(TABLE_CYCLES + 200);
+    cycles(20);
+
+    cfg_edge_at_phase(HOLD_PHASE_LOW, HOLD_PHASE_HIGH);
+    #1;
+    csr_end_time = $realtime;
+    request = env.cycle;
+    fork
+      csr_write(REG_CTRL, control);
+      begin
+        while (env.cycle < request + delay) begin
+          cycles(1);
+        end
+        env.push_last_ref(index, HOLD_REF_COUNT);
+        wait_ports_empty(100);
+      end
+    join
+    hold_close_cycle = env.last_transfer[0];
+    cycles(20);
+
+    // KEPT alone for a held close and no bit for an updating one. The
+    // entries of this close are read once the next frame has opened.
+    csr_read(REG_STATUS, status);
+    held = status[2];
+    if ((status & ~STATUS_KEPT) != 32'h0) begin
+      env.fail($sformatf("STATUS %h after the close of frame %0d, which was complete", status, number % 256));
+    end
+    if (held) begin
+      csr_write(REG_STATUS, STATUS_KEPT);
+    end
+    check_drift_registers(last, first);
+    if (env.trace) begin
+      env.note($sformatf("frame %0d: write %h requested at cycle %0d, last reference taken at %0d, %s", number % 256,
+                         control, request, hold_close_cycle, held ? "held" : "updated"));
+    end
+    if (!held) begin
+      last = moved;
+    end
+  endtask
+
+  task automatic run_drift_hold();
+    int          ids[$];
+    int          frame_ids[6][$];
+    int          counts[6];
+    logic [3:0]  devices[6];
+    table_t      tables[6];
+    table_t      moved;
+    table_t      last;
+    int          start;
+    int          number;
+    int          seq;
+    int          head;
+    int          frame;
+    bit          value;
+    bit          held;
+    bit          took_new[HOLD_STEPS];
+    int          switch_step;
+    int          first_switch;
+    power_on();
+
+    // Reset value, and the hold written alone while idle
+    csr_expect(REG_ID, ID_VALUE);
+    csr_expect(REG_CTRL, 32'h0);
+    csr_write(REG_CTRL, CTRL_DRIFT_HOLD);
+    csr_expect(REG_CTRL, CTRL_DRIFT_HOLD);
+    csr_expect(REG_STATUS, STATUS_IDLE);
+    csr_write(REG_CTRL, 32'h0);
+    csr_expect(REG_CTRL, 32'h0);
+
+    load_calibration();
+    load_steps();
+    csr_write(REG_REF_COUNT, 32'(HOLD_REF_COUNT));
+    csr_write(REG_FRAME_TIMEOUT, 32'(HOLD_TIMEOUT));
+    start  = env.random_below(256);
+    number = env.random_below(256);
+    start_run(start);
+    csr_expect(REG_CTRL, CTRL_RUN);
+
+    // Frame plan: 1 and 2 closed held, 2 without device 2's references,
+    // 3 without device 3's after the release
+    counts  = '{3, 3, 3, 3, 3, 2};
+    devices = '{4'b1111, 4'b1111, 4'b1011, 4'b0111, 4'b1111, 4'b1111};
+    last = env.zero_table;
+    seq  = start;
+    for (int f = 0; f < 6; f++) begin
+      plan_hold_frame(f, number + f, seq, devices[f], last, moved);
+      env.make_records(seq, counts[f], last, ids);
+      frame_ids[f] = ids;
+      tables[f] = (f == 1 || f == 2) ? last : moved;
+      last = tables[f];
+      seq += counts[f];
+    end
+
+    // Frame 0 closes normally
+    push_hold_frame(0, devices[0], frame_ids[0]);
+    wait_vectors(3, 3000);
+    cycles(TABLE_CYCLES);
+    check_status(32'h0);
+    check_drift_registers(env.zero_table, env.frame_first[0]);
+
+    // Hold set during the run: no error, and the run goes on
+    head = (start + 3) % 256;
+    csr_write(REG_CTRL, CTRL_RUN | CTRL_DRIFT_HOLD);
+    csr_expect(REG_CTRL, CTRL_RUN | CTRL_DRIFT_HOLD);
+    csr_expect(REG_STATUS, 32'h0);
+    csr_expect(REG_HEAD, 32'(head));
+    check_drift_registers(env.zero_table, env.frame_first[0]);
+
+    // Frames 1 and 2 close held, and their detections use frame 0's table
+    push_hold_frame(1, devices[1], frame_ids[1]);
+    wait_vectors(6, 3000);
+    cycles(TABLE_CYCLES);
+    check_status(STATUS_KEPT);
+    check_drift_registers(tables[0], env.frame_first[1]);
+
+    push_hold_frame(2, devices[2], frame_ids[2]);
+    wait_vectors(9, 3000);
+    wait_frame_timeout(2);
+    check_status(STATUS_KEPT | STATUS_PARTIAL);
+    check_drift_registers(tables[0], env.frame_first[2]);
+
+    // Released: frame 3 forms its table, and device 3 keeps the held entry
+    csr_write(REG_CTRL, CTRL_RUN);
+    csr_expect(REG_CTRL, CTRL_RUN);
+    push_hold_frame(3, devices[3], frame_ids[3]);
+    wait_vectors(12, 3000);
+    wait_frame_timeout(3);
+    check_status(STATUS_PARTIAL);
+    check_drift_registers(tables[0], env.frame_first[3]);
+
+    push_hold_frame(4, devices[4], frame_ids[4]);
+    wait_vectors(15, 3000);
+    cycles(TABLE_CYCLES);
+    check_status(32'h0);
+    check_drift_registers(tables[3], env.frame_first[4]);
+
+    push_hold_frame(5, devices[5], frame_ids[5]);
+    wait_vectors(17, 3000);
+    cycles(TABLE_CYCLES);
+    check_status(32'h0);
+    check_drift_registers(tables[4], env.frame_first[5]);
+    check_counters(0, 0, 0, 0, 0, 0, 17);
+
+    // Stop written with the hold set, while a vector waits. RUN = 1 is
+    // refused during the stop and changes neither field.
+    env.make_records(seq, 2, tables[4], ids);
+    env.push_all_ports(ids, 1'b0, 4);
+    hold_vector(seq + 1);
+    wait_hold(2000);
+    csr_write(REG_CTRL, CTRL_DRIFT_HOLD);
+    csr_expect(REG_STATUS, 32'h0);
+    csr_write(REG_CTRL, CTRL_RUN, 1'b1);
+    csr_expect(REG_CTRL, CTRL_DRIFT_HOLD);
+    csr_write(REG_CTRL, 32'h0);
+    csr_write(REG_CTRL, CTRL_RUN | CTRL_DRIFT_HOLD, 1'b1);
+    csr_expect(REG_CTRL, 32'h0);
+    csr_write(REG_CTRL, CTRL_DRIFT_HOLD);
+    env.hold_seq = -1;
+    wait_vectors(19, 400);
+    wait_idle();
+    csr_expect(REG_CTRL, CTRL_DRIFT_HOLD);
+    head = (seq + 2) % 256;
+    csr_expect(REG_HEAD, 32'(head));
+
+    // Hold written alone while idle: no start, and offered traffic waits
+    start = (head + 64 + env.random_below(128)) % 256;
+    csr_write(REG_START_SEQ, 32'(start));
+    env.make_records(start, 2, env.zero_table, ids);
+    env.push_all_ports(ids, 1'b0, 4);
+    csr_write(REG_CTRL, CTRL_DRIFT_HOLD);
+    cycles(50);
+    csr_expect(REG_CTRL, CTRL_DRIFT_HOLD);
+    csr_expect(REG_STATUS, STATUS_IDLE);
+    csr_expect(REG_HEAD, 32'(head));
+    foreach (ids[n]) begin
+      if (env.rec_sent[ids[n]] != 0) begin
+        env.fail("samples taken after a write of the hold alone");
+      end
+    end
+
+    // Start with the hold set: tables cleared, and the first close held
+    start_run(start, CTRL_RUN | CTRL_DRIFT_HOLD);
+    csr_expect(REG_CTRL, CTRL_RUN | CTRL_DRIFT_HOLD);
+    check_drift_registers(env.zero_table, start);
+    wait_vectors(21, 2000);
+    seq   = start + 2;
+    frame = 6;
+    last  = env.zero_table;
+    plan_hold_frame(frame, number + frame, seq, 4'hF, last, moved);
+    env.push_refs_but_last(frame, HOLD_REF_COUNT);
+    env.push_last_ref(frame, HOLD_REF_COUNT);
+    wait_ports_empty(TABLE_CYCLES + 200);
+    hold_close_cycle = env.last_transfer[0];
+    cycles(20);
+    check_status(STATUS_KEPT);
+    frame++;
+
+    // The write is swept across a close, one clk cycle later in each step.
+    // The first sweep clears the hold, the second sets it. Each close must
+    // take either the old or the new value whole, the old one while the
+    // close comes no later than the write, so the outcome switches once.
+    for (int sweep = 0; sweep < 2; sweep++) begin
+      value = (sweep == 1);
+      for (int step = 0; step < HOLD_STEPS; step++) begin
+        csr_write(REG_CTRL, value ? CTRL_RUN : CTRL_RUN | CTRL_DRIFT_HOLD);
+        hold_step(frame, number + frame, seq, value ? CTRL_RUN | CTRL_DRIFT_HOLD : CTRL_RUN, step, last, held);
+        took_new[step] = (held == value);
+        frame++;
+      end
+      switch_step = -1;
+      for (int step = 1; step < HOLD_STEPS; step++) begin
+        if (took_new[step] && !took_new[step - 1]) begin
+          if (switch_step >= 0) begin
+            env.fail($sformatf("sweep %0d switches twice, at steps %0d and %0d", sweep, switch_step, step));
+          end
+          switch_step = step;
+        end else if (!took_new[step] && took_new[step - 1]) begin
+          env.fail($sformatf("sweep %0d: step %0d took the old value after step %0d took the new", sweep, step,
+                             step - 1));
+        end
+      end
+      if (took_new[0] || !took_new[HOLD_STEPS - 1]) begin
+        env.fail($sformatf("bench: sweep %0d did not cross the close (first step %s, last step %s)", sweep,
+                           took_new[0] ? "new" : "old", took_new[HOLD_STEPS - 1] ? "new" : "old"));
+      end else begin
+        env.note($sformatf("sweep %0d %s the hold: the close takes the old value up to step %0d of %0d", sweep,
+                           value ? "sets" : "clears", switch_step - 1, HOLD_STEPS));
+      end
+
+      // Setting and clearing act at the same point
+      if (sweep == 0) begin
+        first_switch = switch_step;
+      end else if (switch_step != first_switch) begin
+        env.fail($sformatf("the hold is cleared from step %0d of its sweep but set from step %0d", first_switch,
+                           switch_step));
+      end
+    end
+
+    // One more frame shows the last table, and its close is held
+    plan_hold_frame(frame % MAX_FRAMES, number + frame, seq, 4'hF, last, moved);
+    while (env.cycle < hold_close_cycle + TABLE_CYCLES) begin
+      cycles(1);
+    end
+    env.push_refs_but_last(frame % MAX_FRAMES, HOLD_REF_COUNT);
+    env.push_last_ref(frame % MAX_FRAMES, HOLD_REF_COUNT);
+    wait_ports_empty(TABLE_CYCLES + 200);
+    cycles(20);
+    check_status(STATUS_KEPT);
+    check_drift_registers(last, seq);
+    check_counters(0, 0, 0, 0, 0, 0, 21);
+
+    // rst_n clears the hold
+    csr_expect(REG_CTRL, CTRL_RUN | CTRL_DRIFT_HOLD);
+    assert_clk_reset();
+    cycles(10);
+    release_clk_reset();
+    cfg_cycles(6);
+    csr_expect(REG_CTRL, 32'h0);
+    csr_expect(REG_STATUS, STATUS_IDLE);
+    csr_expect(REG_ID, ID_VALUE);
+    finish_run();
+  endtask
+
+  // ==========================================================================
   // Run: cfg_rst_n alone
   // ==========================================================================
 
@@ -2428,8 +2811,10 @@ module vaa_tb;
     csr_write(REG_CAL_ADDR, 32'hFFFF_FF3C);
     csr_expect(REG_CAL_ADDR, 32'h3C);
     csr_write(REG_CTRL, 32'hFFFF_FFFE);
-    csr_expect(REG_CTRL, 32'h0);
+    csr_expect(REG_CTRL, CTRL_DRIFT_HOLD);
     csr_expect(REG_STATUS, STATUS_IDLE);
+    csr_write(REG_CTRL, 32'h0);
+    csr_expect(REG_CTRL, 32'h0);
     csr_write(REG_STATUS, 32'hFFFF_FFFF);
     csr_expect(REG_STATUS, STATUS_IDLE);
     for (int t = 0; t < 16; t++) begin
@@ -2502,18 +2887,30 @@ module vaa_tb;
     csr_write(REG_MOTION_STEP0, 32'h7, 1'b1);
     csr_write(REG_CAL_DATA, 32'h7, 1'b1);
     csr_read(REG_CAL_DATA, data, 1'b1);
-    csr_write(REG_CTRL, 32'h1, 1'b1);
     csr_expect(REG_START_SEQ, 32'(start));
     csr_expect(REG_REF_COUNT, 32'h0);
     csr_expect(REG_MOTION_STEP0, 32'(env.step_image[0]));
     csr_write(REG_FRAME_TIMEOUT, 32'h777);
     csr_expect(REG_FRAME_TIMEOUT, 32'h777);
 
+    // RUN = 1 while running is accepted and starts nothing
+    csr_write(REG_CTRL, CTRL_RUN);
+    csr_expect(REG_CTRL, CTRL_RUN);
+    csr_expect(REG_STATUS, 32'h0);
+    csr_expect(REG_HEAD, 32'(start));
+    csr_expect(REG_DRIFT_START, 32'(start));
+
     // RUN refused while a stop waits for a held vector
     env.make_records(start, 2, env.zero_table, ids);
     env.push_all_ports(ids, 1'b0, 4);
     hold_vector(start + 1);
     wait_hold(2000);
+
+    // RUN = 1 again while the vector waits: no restart, HEAD stays
+    csr_write(REG_CTRL, CTRL_RUN);
+    csr_expect(REG_HEAD, 32'((start + 1) % 256));
+    csr_expect(REG_STATUS, 32'h0);
+
     csr_write(REG_CTRL, 32'h0);
     csr_expect(REG_STATUS, 32'h0);
     csr_write(REG_CTRL, 32'h1, 1'b1);
@@ -2586,6 +2983,7 @@ module vaa_tb;
       "window":       run_window();
       "backpressure": run_backpressure();
       "registers":    run_registers();
+      "drifthold":    run_drift_hold();
       default: begin
         $display("unknown test %s", env.test_name);
         $display("BENCH FAIL");
