@@ -451,8 +451,8 @@ accepting and its buffer is emptied, the lanes finish the samples they hold
 sent whole, and then every slot count, incomplete flag and Doppler value, the
 accumulators, the frame state and both drift tables are cleared. ``IDLE`` is
 then set. The calibration memory and the idle-only registers can be accessed
-only while ``IDLE`` = 1, and ``RUN`` can be set only then. A stop therefore
-never leaves old arrivals that a later run would count.
+only while ``IDLE`` = 1, and ``RUN`` can be raised from 0 to 1 only then. A
+stop therefore never leaves old arrivals that a later run would count.
 
 4 Feedthrough
 =============
@@ -518,8 +518,8 @@ changes neither field. ``DRIFT_HOLD`` (section 3.5.1) is cleared by ``rst_n``
 alone; a stop and a start leave it as it is.
 
 ``ID`` bits [7:4] give the change level of the block: 1 for the level that
-adds ``DRIFT_HOLD``, which parts delivered before it read as 0
-(0x5641_4101). Bits [3:0] give the revision.
+adds ``DRIFT_HOLD``. Parts delivered before it read 0 there (0x5641_4101,
+and 0x5641_4102 for the final revision). Bits [3:0] give the revision.
 
 The calibration word has the fields below.
 
@@ -689,9 +689,10 @@ every read-only register. ``STATUS``, ``DRIFT_START``, ``CTRL`` and every other
 register behave as in section 5. ``DRIFT_HOLD`` holds all 16 entries: a held
 close is handled as one in which receiver 0 of device 0 did not complete
 (section 7.1), so every entry keeps its value, ``STATUS.KEPT`` is set, and
-receivers above 0 that did not complete set ``STATUS.PARTIAL``. The 16 entries are read one access at a time, so a
-read of the whole table can straddle a change of tables. Software reads the
-table while no frame closes, or reads it twice and compares.
+receivers above 0 that did not complete set ``STATUS.PARTIAL``. The 16
+entries are read one access at a time, so a read of the whole table can
+straddle a change of tables. Software reads the table while no frame
+closes, or reads it twice and compares.
 
 7.5 Stop and reset
 ------------------
