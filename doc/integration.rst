@@ -221,6 +221,13 @@ The block then holds no samples, and a vector whose read-out had begun has been
 sent whole. Calibration and motion steps can be reloaded only while ``IDLE`` is
 1. A calibration access at any other time ends with ``csr_err`` = 1.
 
+To hold the drift correction through a known disturbance, software writes
+``CTRL`` = 0x3 during the run and 0x1 once the disturbance is over. Every
+frame close in between keeps the table and sets ``STATUS.KEPT``, and the
+first close after the release forms a new table from that frame's
+references. ``ID`` bits [7:4] read 1 on parts that have this control and 0
+on those delivered before it (0x5641_4101).
+
 7 Hand-off views
 ================
 
@@ -405,23 +412,77 @@ flip-flop's ``D``, ``SCD`` or ``SCE`` is on anything but a tie-low cell or if
 it is on a chain, and the spare check fails if a logic cell of the routed
 block lies more than 150 um from its nearest cluster.
 
-A change in metal is made by the flow's metal-only stage on the routed
-database of the release (``build/layout/7_final.odb``):
+8.1 Metal-only procedure
+------------------------
+
+A change in metal starts from the routed layout of the release whose base
+layers are fixed. For the base revision that is release 1.3, which make
+rebuilds from its commit in a tree of its own (``build/start``) with that
+commit's flow, and the build stops unless the routed DEF has the digest
+recorded in the layout flow's make include. The change is a script of the
+metal-only stage:
 
 .. code-block:: sh
 
-   make eco-metal ECO_SCRIPT=path/to/change.tcl
+   make eco-metal METAL_SCRIPT=eco/drift_hold.tcl
 
-The script reconnects pins of placed cells, spare cells above all, and lists
-the nets it touched in ``::eco_nets``. The stage refuses a change that adds,
-moves, resizes or removes any cell, fill included, strips the wires of the
-listed nets only, routes them again incrementally and writes
-``build/layout/8_metal.odb``, its DEF and netlist. ``eco/metal_example.tcl``
-moves one spare input from its tie-low to its tie-high net, which changes no
-function. The result is judged by sign-off's frozen check with
-``base_layers`` against the release 1.3 routed database (its
-``build/vaa/final.def``, or ``final.def`` of ``build/vaa_final`` for the
-final revision), together with the equivalence check against the changed RTL.
+The script reconnects pins of placed cells with ``eco_connect``, names
+existing nets through the pins that drive them (``eco_pin_net``) and creates
+the new ones (``eco_new_net``); every net it touches is listed. The stage
+refuses a change that adds, moves, resizes or removes any cell, fill
+included. The router of the flow rips up and moves neighbouring wires when it
+repairs its own routes, so the stage holds every other net as a special net
+made of its routed shapes, routes only the listed nets around them, and
+splices their wires into the start's DEF. The splice refuses a moved cell
+and any net that is not listed but differs. The stage then writes
+``build/layout/8_metal.odb``, its DEF, netlist and pin table, and reports
+antennas, slack through each changed net and the worst paths. The views and
+sign-off take that stage as the base's layout. ``make eco-metal-logic``
+writes the changed netlist without routing, for a proof before the route.
+
+Sign-off judges the result by its frozen check against the release 1.3
+routed DEF: base layers, ports, pins and their order, outline, and the
+layers whose shapes must not change (``TopVia1`` and above). Its rtl and
+equiv checks prove the changed netlist against the changed RTL and its
+synthesis. ``eco/metal_example.tcl`` is a change of no function for trying
+the stage.
+
+8.2 Change level 1
+------------------
+
+Change level 1 (*Virtual-array assembler: design specification*, section
+12) used ten spare cells of seven clusters: the flip-flop of cluster
+``c044`` as the ``drift_hold`` register, seven multiplexers, a NAND2 with one
+input on the tie-high as an inverter, and an XOR2 with one input on the
+tie-low as a buffer. The register's clock pin was a sink of the ``clk`` tree
+already. Its synchronous reset comes through a multiplexer from the register
+file's reset term, as for the other registers of the register file, and its
+``RESET_B`` stays on the cluster's tie-high. ``SCD`` and ``SCE`` stay tied
+low, so the register is outside the scan chains. Its ``D`` follows the scan
+data during shift, so a test pattern must clear it or mask what it reaches;
+the bench tests it functionally. The record of the change
+(``runs/change_level1.rst``) lists the cells, nets, layers and timing, and
+what it costs in scan coverage.
+
+The change taught the following for the next one.
+
+* The multiplexer is the cell a change needs most, because it makes an AND
+  or OR with a tie and a select with nothing else. Seven of the ten cells
+  were multiplexers, one a cluster, so seven clusters were needed for one
+  register bit. A cluster with two multiplexers would have halved that.
+* The spares have drive 1. The register's output could not drive 1.3 mm
+  to the drift estimator and the read-back, so an XOR2 was spent as a
+  buffer. A spare buffer of drive 4 in some clusters would serve long nets.
+* Every net the change touches is routed again whole, so existing nets with
+  wires on Metal5 changed Metal5 and Via4 although the new wires needed only
+  Metal4 and below. The next change should keep the wires of nets that only
+  gain a pin and route the new branch alone, which would leave Via4 and
+  Metal5 as they are.
+* The script names gates of the release 1.3 synthesis (``_40701_`` and the
+  like). That is safe only because the start is rebuilt to a fixed digest;
+  the proof against the changed RTL is what shows each gate's function.
+* No ``cfg_clk`` register was needed. A change that needs one has no spare
+  flip-flop in that domain.
 
 9 Known limits
 ==============
