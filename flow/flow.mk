@@ -323,8 +323,10 @@ $(VIEWS_DIR)/%.sdc: constraints/%.sdc
 # Every check runs even when one before it fails, and the level fails if any
 # did
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
+# The base's layout no longer follows its synthesis, which sign-off reads
+# as files.synth, so the netlist is named here
 SIGNOFF_FLAGS ?=
-signoff-level: final gds views
+signoff-level: final gds views $(SYNTH_NETLIST)
 	status=0; \
 	signoff run signoff/$(SIGNOFF_NAME).toml $(SIGNOFF_FLAGS) --out build/signoff/$(SIGNOFF_NAME) || status=1; \
 	$(PYTHON) scripts/check_floorplan.py --self-test || status=1; \
