@@ -5,16 +5,16 @@ vaa,cell_area_um2,830736
 vaa,core_area_um2,3.55404e+06
 vaa,die_area_um2,3.58706e+06
 vaa,die_aspect,1.99204
-vaa,excepted_endpoints,980
+vaa,excepted_endpoints,982
 vaa,exceptions,10
-vaa,hold_slack_ns,0.0748
+vaa,hold_slack_ns,0.0745
 vaa,max_delays_ns,8.5
 vaa,period_ns,8.5106
-vaa,power_mw,44.5792
-vaa,setup_slack_ns,0.31675
-vaa,synth_cells,39583
-vaa,timed_endpoints,25239
-vaa,wire_length_um,4.16599e+06
+vaa,power_mw,44.585
+vaa,setup_slack_ns,0.316778
+vaa,synth_cells,39638
+vaa,timed_endpoints,25241
+vaa,wire_length_um,4.16928e+06
 vaa_final,bench_head_latency_cycles,13
 vaa_final,bench_vector_cycles,95.86
 vaa_final,cell_area_um2,957521
