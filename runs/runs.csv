@@ -64,3 +64,8 @@ rel13-vaa-make,2e5e2c5,signoff,0.317,0.000,0.075,154,0,830736,,"release 1.3 make
 rel13-final-make,2e5e2c5,signoff,0.362,0.000,0.082,211,0,957521,,"same make signoff: SIGNOFF PASS, 30 passed (frozen against the base); views +0.206/+0.107; 105 spare clusters, 13907 um2; IR 2.03 %; own utilisation 58.1 % and skew 0.197 ns miss; mutants 29 of 30"
 rel13-vaa-release,a16493a,signoff,0.317,0.000,0.075,154,0,830736,,"signoff run --release after the record commit: SIGNOFF PASS, 31 passed"
 rel13-final-release,a16493a,signoff,0.362,0.000,0.082,211,0,957521,,"signoff run --release: SIGNOFF PASS, 31 passed (frozen 0 changes, record); mutants 29 of 30, mutant 28 undecided"
+cl1-trial1,6320c92,8_metal,0.059,0.000,0.081,,0,830736,,"working tree before f89bb94, on release 1.3's database, 4 threads: change routed incrementally with the router free; 34 nets changed, 2 of them unlisted (cal_addr[4], ref_count[6]); led to the held-net stage"
+cl1-trial2,6320c92,8_metal,-0.837,-6.634,0.082,,0,830736,,"working tree: other nets held; error term as c050 nor2 driving 560 um to _34591_ (1.9 ns, slew 1.94 ns), crossing path from bridge_wdata[0] 0.837 ns over its 8.5 ns bound"
+cl1-trial3,6320c92,8_metal,0.062,0.000,0.082,,0,830736,,"working tree: c055 mux2 beside _34591_ instead; 31 nets changed, all listed; Metal1 to Metal5 change"
+cl1-trial4,6320c92,8_metal,0.061,0.000,0.082,,0,830736,,"working tree: routes held to Metal4; Metal5 and Via4 change all the same (old wires of existing nets); drift_hold output 0.33 pF over its 0.30 pF limit; dropped"
+cl1-trial5,6320c92,8_metal,0.062,0.000,0.082,,0,830736,,"working tree: c044 xor2 buffers drift_hold to the estimator, full layer range; 32 nets, no violation; equivalence with the changed RTL proved; committed as b799b2d"
