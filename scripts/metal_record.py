@@ -219,16 +219,21 @@ def build(options):
     spare_rows = []
     for inst in sorted({row[0] for row in changes if row[0].startswith(options.prefix)}):
         master, x, y = places[inst]
+        # The farthest logic cell on its nets; a spare that joins only other
+        # spares (the register and its buffer) gives the farthest of those
         farthest = (0.0, "-")
-        for pin, net in pins_of[inst]:
-            if net.startswith(options.prefix) or net not in listed:
-                continue
-            for other, _ in connections(changed_nets[net]):
-                if other == inst or other.startswith(options.prefix) or other not in places:
+        for spares_too in (False, True):
+            for pin, net in pins_of[inst]:
+                if net.startswith(options.prefix) or net not in listed:
                     continue
-                distance = abs(places[other][1] - x) + abs(places[other][2] - y)
-                if distance > farthest[0]:
-                    farthest = (distance, other)
+                for other, _ in connections(changed_nets[net]):
+                    if other == inst or other not in places or (other.startswith(options.prefix) and not spares_too):
+                        continue
+                    distance = abs(places[other][1] - x) + abs(places[other][2] - y)
+                    if distance > farthest[0]:
+                        farthest = (distance, other)
+            if farthest[1] != "-":
+                break
         cluster = re.match(re.escape(options.prefix) + r"(c\d+)_", inst).group(1)
         spare_rows.append([cluster, f"``{inst}``", master.replace("sg13g2_", ""), f"{x:.1f}", f"{y:.1f}",
                            f"{farthest[0]:.1f}", f"``{farthest[1]}``"])
@@ -261,7 +266,8 @@ def build(options):
              f".. the views in {options.views} and {options.signoff or 'no sign-off report'}.", ""]
     lines += ["The spare cells that carry the change are listed below, each with the",
               "logic cell farthest from it (Manhattan distance between cell centres)",
-              "among the cells that it joins.", ""]
+              "among the cells that it joins. A spare that joins only other spares",
+              "gives the farthest of those.", ""]
     lines += rst_table("Spare cells used", ["Cluster", "Cell", "Master", "X (um)", "Y (um)", "Farthest (um)", "Farthest cell"], spare_rows)
     lines += ["Every pin that the change moved is listed below in the order of the script.", ""]
     lines += rst_table("Pins moved", ["Cell", "Pin", "From", "To"], change_rows)
