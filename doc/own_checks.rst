@@ -168,15 +168,24 @@ with totals and the spares' share of the standard-cell area. For every
 logic cell (placed standard cells other than spares, fill, decap, tap,
 antenna diodes and tie cells) it takes the distance from the cell's centre to
 the nearest cluster centre, and it fails if the largest exceeds 150 um or if
-the DEF holds no spare. The floorplan check (``check-floorplan``, and on the
-routed DEF in ``make signoff``) fails if a spare flip-flop is on a scan chain
-or has ``D``, ``SCD`` or ``SCE`` on anything but a tie-low cell.
+the DEF holds no spare. It also gives the largest Manhattan distance from a
+logic cell to the nearest spare gate or flip-flop, and counts a spare as
+used when its output drives a net. The floorplan check (``check-floorplan``,
+and on the routed DEF in ``make signoff``) fails if a spare flip-flop is on
+a scan chain or has ``D``, ``SCD`` or ``SCE`` on anything but a tie-low
+cell; a flip-flop in use, whose ``Q`` drives a net, may have ``D`` on logic.
 
 1.7 Metal-only stage and flow inputs
 ------------------------------------
 
 The metal-only stage (``make eco-metal``) stops with an error when its
 change script adds, moves, resizes or removes a cell, fill included.
+``scripts/def_splice.py`` refuses a routed change in which a cell differs
+from the start, or a net that the change does not list was routed or has
+other pins, and a listed net with two pins or more and no wires. Its
+self-test runs a good case and those bad ones. ``scripts/metal_record.py``
+fails on a routing word or a change line that it cannot read, on a missing
+timing report, and on a changed net that the list lacks.
 ``scripts/held_abstract.py`` refuses a source DEF that holds any cell other
 than macros and feedthrough registers, or other counts than 14 macros, 288
 registers and 767 signal pins. ``scripts/congestion_map.py`` has a
@@ -291,6 +300,14 @@ The spare checks and the flow's guards were seen to fail as follows.
    source with another cell and one with    macro count)
    the wrong count
    ``congestion_map.py --self-test-wrong``  the region table differs from the expected one
+   The release 1.4 base's routed DEF with   ``spare_c044_sdfrbpq_0`` has ``SCE`` on
+   the used spare flip-flop's ``SCE``       ``u_csr.u_regfile.drift_hold``, not a tie-low cell
+   moved to its own output net
+   ``def_splice.py`` self-test, a moved     ``cells differ``; ``net b is not listed but was
+   cell, a rerouted unlisted net and an     routed``; ``net b is not listed but its pins
+   unlisted net with another pin            differ``
+   ``metal_record.py`` self-test, an        ``unread routing word``; ``unread line``
+   unknown via and a short change line
    =======================================  ===================================================
 
 The first runs of the four-state check failed on the RTL and on the
@@ -319,8 +336,9 @@ ports of a pin in their written order, and it does not look for standard cells
 of the layout that the frozen DEF lacks. A frozen register that the router
 resizes fails on its master.
 
-The spare check measures to cluster centres, in a straight line, and does
-not judge how a metal change would be routed. It does not check the ties of
+The spare check measures to cluster centres in a straight line and to spare
+cells in Manhattan distance, and does not judge how a metal change would be
+routed. It does not check the ties of
 spare gates other than the flip-flops.
 
 The windowed DRC judges a rule whose context reaches further than the 40 um

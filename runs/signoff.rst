@@ -806,3 +806,105 @@ registers (base) and 288 of 6,870 (final revision), and in that of the
 release 1.3 build 288 of 21,626 and 290 of 24,992 compare points, rest on 64
 random runs of 20,000 cycles rather than a proof. The figures of layout J in sections 1 to
 4 hold for the first outline only.
+
+11 Release 1.4
+==============
+
+11.1 Changes since release 1.3
+------------------------------
+
+Release 1.4 makes change level 1 (``CTRL.DRIFT_HOLD`` and the change level
+in ``ID``) in both revisions. The base's layout is release 1.3's, rebuilt
+from its commit to the same DEF digest, with the change made in metal and
+vias alone; the final revision is rebuilt by its flow from the changed RTL.
+The change is recorded in *Virtual-array assembler: change level 1 in the
+base's metal* (``runs/change_level1.rst``).
+
+* RTL and interface (``6320c92``, ``b448330``), bench and verification plan
+  (``579cd79``).
+* The layout flow's start rebuild, metal-only stage with held nets and DEF
+  splice, and the hand-off stage of each revision (``f89bb94``), the change
+  script and the base's ``[frozen]`` section on release 1.3's routed DEF
+  (``b799b2d``), the records' scripts (``d886415``), the clock report of
+  the metal-only stage (``14fd47a``) and the synthesised netlist as a
+  prerequisite of sign-off (``0dbb548``).
+
+11.2 Runs
+---------
+
+Release 1.4 was built in a clean checkout of commit ``0dbb548`` with an
+empty ``build`` folder by one ``make signoff SIGNOFF_FLAGS=--record``
+(05:23 to 07:22). A first build of ``b448330`` stopped in the base's
+sign-off: size, equiv and gatesim found no ``files.synth``, because the
+base's layout no longer made make synthesise the base; ``0dbb548`` names
+the netlist as a prerequisite. The base's record commit ``86e769d`` put its figures into
+``runs/signoff.csv`` once the base's run had ended. To let the final
+revision's release run start earlier, its figures were taken from the
+sign-off run of the working build, whose final DEF equals the release
+build's, into ``1b417dd``; the release build's ``make signoff`` later wrote
+a ``runs/signoff.csv`` identical to that commit's. ``signoff run --release``
+judged each configuration at its record commit, in a checkout of its own
+that shares the release build's folder. CI ran on a fresh clone of ``0dbb548`` beside the build.
+
+.. table:: Runs of the release 1.4 build
+
+   ============================  ======================================================
+   Run                           Result
+   ============================  ======================================================
+   ``vaa``, ``make signoff``     SIGNOFF PASS, 30 passed (frozen against release 1.3's
+                                 routed DEF among them), record written
+   ``vaa``, own checks           four-state (RTL and netlist), scan shift through eight
+                                 chains, floorplan with 101 spare flip-flops off the
+                                 chains (one in use), feedthrough, pins, utilisation
+                                 (50.4 %), register skew (0.156 ns), frozen against
+                                 the held abstract, the views' timing (no negative
+                                 slack in 12 checks) and the spare check (141.4 um;
+                                 Manhattan 181.4 um) passed
+   ``vaa``, ``--release``        SIGNOFF PASS, 31 passed at ``86e769d`` (frozen with
+                                 0 cells added, removed, resized or moved and 32 nets
+                                 rerouted, and record among them), 06:14 to 07:04
+   ``vaa_final``, ``make         SIGNOFF PASS, 30 passed (frozen against the base
+   signoff``                     among them), record written
+   ``vaa_final``, own checks     four-state, scan shift through eight chains,
+                                 floorplan with 106 spare flip-flops, feedthrough,
+                                 pins, frozen, the views' timing (no negative slack in
+                                 12 checks) and the spare check (142.5 um; Manhattan
+                                 188.5 um) passed; utilisation 58.7 % and register
+                                 skew 0.195 ns failed, as listed in
+                                 ``signoff/pending``
+   ``vaa_final``, ``--release``  FINAL_RELEASE
+   CI, fresh clone of            11 passed, 0 failed, 45.5 minutes beside the release
+   ``0dbb548``                   build (aim 20 minutes)
+   ============================  ======================================================
+
+The base's sign-off figures: setup +0.317 ns, hold +0.0745 ns, IR drop
+2.11 %, DRC 0 markers, LVS pass, coverage 99.94 % of lines and 99.69 % of
+branches, mutants 30 of 30 and 20 of 20 in control logic. Its frozen check
+gave 0 cells added, removed, resized or moved and 32 nets rerouted, every
+one listed by the change. The rtl check proved 5,461 of the 5,749
+registers' next states against the changed RTL; 288 rest on random runs,
+as in release 1.3. Equiv proved every register against the changed RTL's
+synthesis, and gatesim passed every run on both netlists.
+
+The final revision's ``make signoff`` figures: setup +0.221 ns, hold
++0.087 ns, IR drop 2.15 %, DRC 0 markers, LVS pass, coverage 99.94 % of
+lines and 99.69 % of branches, mutants 30 of 30 and 20 of 20 (the draw
+changed with the RTL; mutant 28 of the earlier draw is no longer drawn),
+and 6,583 of 6,871 registers proved by the rtl check. The flow's own routed
+summary of the final revision reads a worst setup of -0.056 ns at the
+views' RC corners, on paths from ``scan_en`` to the ``SCE`` pins of
+``cfg_clk`` registers under the flow's constraints with scan enable free;
+sign-off's modes and the views time them otherwise and show no negative
+slack.
+
+Lines of the base's release run::
+
+   PASS  frozen       9 of 9 items passed, 706 s
+   PASS  mutants      2 of 2 items passed, 2399 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS vaa: 31 passed; not applicable: rebuilt, levels, faults
+
+The kit's extra-rule deck ran on the changed GDS of both revisions in 24
+windows (``make drc-tiles`` and ``make final-drc-tiles``, on the working
+build whose final DEF equals the release build's): every window finished,
+0 markers kept on each.
