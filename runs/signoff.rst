@@ -872,7 +872,9 @@ that shares the release build's folder. CI ran on a fresh clone of ``0dbb548`` b
                                  188.5 um) passed; utilisation 58.7 % and register
                                  skew 0.195 ns failed, as listed in
                                  ``signoff/pending``
-   ``vaa_final``, ``--release``  FINAL_RELEASE
+   ``vaa_final``, ``--release``  SIGNOFF PASS, 31 passed at ``1b417dd`` (frozen against
+                                 the base with 0 changes, and record among them),
+                                 06:47 to 07:46
    CI, fresh clone of            11 passed, 0 failed, 45.5 minutes beside the release
    ``0dbb548``                   build (aim 20 minutes)
    ============================  ======================================================
@@ -903,6 +905,14 @@ Lines of the base's release run::
    PASS  mutants      2 of 2 items passed, 2399 s
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS vaa: 31 passed; not applicable: rebuilt, levels, faults
+
+Lines of the final revision's release run::
+
+   PASS  frozen       5 of 5 items passed, 579 s
+   PASS  mutants      2 of 2 items passed, 2537 s
+   PASS  gatesim      24 of 24 items passed, 3493 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS vaa_final: 31 passed; not applicable: rebuilt, levels, faults
 
 The kit's extra-rule deck ran on the changed GDS of both revisions in 24
 windows (``make drc-tiles`` and ``make final-drc-tiles``, on the working

@@ -14,79 +14,70 @@ drift of each of the 16 receivers.
 
 <img src="runs/vaa_routed.png" width="480" alt="routed layout of the base revision">
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 makes the base layers of both revisions fit to be fixed and
-later changed in metal only. It changes no function: the RTL, the locked
-testbench, its model and the final revision's patches are those of release
-1.2. It was built from a clean checkout of commit `2e5e2c5` with an empty
-`build/`, by one `make signoff` with `SIGNOFF_FLAGS=--record` (both
-revisions from synthesis to hand-off views, the sign-off command and the
-project's own checks), whose figures commit `a16493a` put into
-`runs/signoff.csv`. `signoff run --release` then judged both
-configurations in that checkout at `a16493a`, which changes no build
-input. Later commits change records and documents only. The runs are in
-`runs/signoff.rst`, section 10, and the work in `runs/base_layers.rst`.
+Release 1.4 makes change level 1 (`CTRL.DRIFT_HOLD`, and `ID` bits [7:4] =
+1) in both revisions: in the base in metal and vias alone, on release
+1.3's routed layout with its spare cells, and in the final revision's RTL,
+rebuilt by its flow in the frozen outline. It is built from a clean
+checkout of commit `0dbb548` with an empty `build/` by one `make
+signoff SIGNOFF_FLAGS=--record`, and judged by `signoff run --release` on
+each configuration at its record commit (`86e769d` for the base, `1b417dd`
+for the final revision), which change only `runs/signoff.csv`. The runs are in
+`runs/signoff.rst`, section 11, and the change in `runs/change_level1.rst`.
 
 * **Base revision `vaa`: SIGNOFF PASS** in the release run (31 passed,
-  frozen against the held abstract and record among them) and in `make
-  signoff` (30 passed, the record written). Its hand-off views show no
-  negative slack at any mode and corner (worst setup +0.143 ns, worst hold
-  +0.081 ns). Every own check passes, register skew (0.156 ns) included.
+  frozen against release 1.3's routed DEF and record among them) and in
+  `make signoff` (30 passed, the record written). Its views show no negative
+  slack at any mode and corner (worst setup +0.142 ns, worst hold
+  +0.082 ns), and every own check passes.
 * **Final revision `vaa_final`: SIGNOFF PASS** in the release run (31
-  passed, frozen against the base and record among them) and in `make
-  signoff` (30 passed, the record written). Its views show no negative
-  slack (worst setup +0.206 ns, worst hold +0.107 ns). Two own checks miss
-  and stand in `signoff/pending`: utilisation 58.1 % against 54 % (within
-  2 points) and register skew 0.197 ns against 0.170 ns.
-* **Held abstract (closed).** The floorplan of both revisions reads the
-  release 1.2 base's die, rows, signal pins (shape, layer and edge), macro
-  places and feedthrough register places from `flow/vaa/abstract.def`,
-  which `scripts/held_abstract.py` wrote from that build's frozen DEF
-  (clean checkout of `3b76f9d`, named in the file's header). The flow
-  places no pin and no feedthrough register itself. Sign-off's base
-  configuration judges the layout against the abstract (`[frozen]`: ports,
-  pins, pin order, outline, placement) and finds 0 changes; the final
-  revision keeps its frozen check against the base (0 changes). Pins and
-  feedthrough registers moved since release 1.2: 0 and 0 on both revisions.
-* **Spare cells (closed).** 101 clusters on the base and 105 on the final
-  revision, one scan flip-flop on the `clk` tree, a mux, an xor, a nand
-  and a nor each, tied through their own tie cells, in every
-  standard-cell region with the channels between the SRAM rows. Every
-  logic cell has a cluster within 141.4 um (base) and 140.7 um (final).
-  They take 1.61 % and 1.45 % of the cell area. Tables and pictures:
-  `runs/spares_vaa.rst`, `runs/spares_vaa_final.rst`,
-  `runs/vaa_spares.png`, `runs/vaa_final_spares.png`. A metal-only change
-  is made by `make eco-metal` and judged by sign-off's frozen check with
-  `base_layers` (*Virtual-array assembler: integration notes*, section 8);
-  the stage was run once with a change of no function (0 changes in the
-  base layers, 2 nets rerouted).
-* **Global-route overflow (open, after four kept attempts).** Base 154
-  edges and 186 tracks (release 1.2: 1,346 and 1,972), final revision 211
-  and 230 (666 and 1,063). The causes found and fixed were the placement's
-  inverter pairs on the feedthrough hop, the port and hold buffers among
-  the `ftout_data` pins, the placer's view of routing capacity and the
-  grid's via stacks as wide as the straps. The rest lies where channel A
-  meets column gap 2 (base) and in the south band beside the register
-  port (final). The detailed router ends with no violation on both.
-* **Cost.** The narrower via stacks raised the worst static IR drop from
-  1.15 % to 2.11 % (limit 3 %). The final revision's utilisation rose from
-  57.0 % to 58.1 %, 0.8 points of which are spares, and its register skew
-  from 0.182 to 0.197 ns; both stay own misses in `signoff/pending`. The
-  base's skew now meets its aim (0.156 ns).
-* **RTL.** The base RTL was frozen at commit `9aa7743`. It was changed twice
-  for reasons from review (rows R18 and R19 of *Virtual-array assembler:
-  design review*): the register port reads its view of the `clk` reset
-  through a synchroniser, and the `clk` side serves a request only after
-  seeing it low for 10 cycles after its reset. For release 1.2 it was
-  changed once more, for timing (commit `97890e1`): the register file
-  registers each cycle's events before its counters add them (*Virtual-array
-  assembler: design specification*, section 4.7). The final revision's RTL,
-  model and testbench changes are the patches in `eco/`.
-* **Outline.** Frozen: die 2673.12 x 1341.90 um (3,587,060 um2, aspect
-  1.992), core 2663.52 x 1334.34 um, sized so that the base's routed
-  standard cells take 50 % of the core less the macros.
+  passed, frozen against the base and record among them),
+  and SIGNOFF PASS in `make signoff` (30 passed, frozen against the base
+  among them, the record written). Its views show no negative slack (worst
+  setup +0.206 ns, worst hold +0.107 ns). Two own checks miss and stand in
+  `signoff/pending`: utilisation 58.7 % and register skew 0.195 ns.
 
+* **The change.** `CTRL[1]` `DRIFT_HOLD` (read-write, reset 0, cleared by
+  `rst_n` alone): while it is 1 a frame's close keeps the drift table, sets
+  `STATUS.KEPT` and lets `DRIFT_START` move, as when device 0 (final
+  revision: receiver 0 of device 0) did not complete. A close uses the value
+  of its own cycle, so a write in that cycle takes effect at the next close.
+  A write with `RUN` = 1 during a run is now accepted and starts nothing, so
+  that the hold can be set during a run (*Virtual-array assembler:
+  interface*, sections 2.3, 3.5.1 and 5). `ID` reads 0x5641_4111 (base) and
+  0x5641_4112 (final).
+* **Base in metal (closed).** `make start` rebuilds release 1.3 from commit
+  `2e5e2c5` by that commit's flow and stops unless its routed DEF has the
+  committed digest (`2274dd27...`, in `flow/flow.mk`). `eco/drift_hold.tcl`
+  takes ten spare cells of seven clusters (a flip-flop on the `clk` tree,
+  seven multiplexers, a NAND2 and an XOR2). The metal-only stage routes the
+  32 changed nets with every other net held and splices them into the
+  start. Sign-off's frozen check against the release 1.3 routed DEF:
+  0 cells added, removed, resized or moved, 32 nets rerouted (the listed
+  ones), ports, pins, pin order, outline and base layers 0 changes, and
+  TopVia1, TopMetal1, TopVia2, TopMetal2 0 changes. Metal1 to Metal5 and
+  Via1 to Via4 change. The rtl check proves the changed netlist against the
+  new RTL, equiv against its synthesis, and the bench passes on it at gate
+  level. Held abstract: 0 pins and 0 feedthrough registers moved.
+* **Final revision (closed).** Its RTL patch is rebased on the changed base
+  RTL and it is rebuilt with its spare cells as before; its frozen check
+  against the base finds 0 changes.
+* **Bench.** A new run `drifthold` (a fourth part of `rxdrift` in the final
+  revision, which keeps 12 runs) tests reset value, read-back, two held
+  frames whose references would move the table, the release, a write swept
+  across a close, both IDs and `RUN` untouched. Two checks of `registers`
+  follow the changed `CTRL` rules. The run fails on the release 1.3 RTL.
+* **Records.** `runs/change_level1.rst` (spares, pins moved, nets with
+  their routed lengths and layers, masks, slack through every changed net
+  at each mode and view corner, sign-off's frozen figures),
+  `runs/vaa_metal.png` (used spares and changed nets). The spare check
+  now also gives the largest Manhattan distance from a logic cell to a
+  spare cell (181.4 um base, straight-line to a cluster centre 141.4 um).
+
+Release 1.3 (commit `2e5e2c5`, record `a16493a`) made the base layers fit
+to be fixed: the held abstract, spare cells and a cut in global-route
+overflow, with no change of function (`runs/base_layers.rst`).
 Release 1.2 (commit `3b76f9d`, record `a5d7424`) signed off both revisions
 at sign-off's corners and at the views', with pins and feedthrough
 registers placed by the flow. Release 1.1 (commit `5910845`, rebuilt at
@@ -95,85 +86,78 @@ missed setup at slow. Release 1.0 (`436175a`) passed neither revision.
 
 ## Targets and measured results
 
-Figures of the release 1.3 build (clean checkout of `2e5e2c5`): sign-off
+Figures of the release 1.4 build (clean checkout of `0dbb548`): sign-off
 figures from the release runs, own figures, spares and the views' timing
-from the `make signoff` run of the same build, overflow from the last
-global route before detailed routing, unless a row says otherwise.
+from the `make signoff` run of the same build, unless a row says otherwise.
+The base's global-route overflow is release 1.3's, whose routes it keeps.
 
 | Target | Limit | Base `vaa` | Final `vaa_final` | Source |
 |---|---|---|---|---|
-| `clk` setup at slow 1.08 V 125 C, 5 % OCV, 255 ps uncertainty | slack >= 0 | +0.317 ns | +0.362 ns | sign-off slack |
-| Hold at every corner, 50 ps uncertainty, both modes | slack >= 0 | +0.075 ns | +0.082 ns | sign-off slack |
-| Hand-off views at their RC corners (R x1.206, C x1.189 at slow; R x0.794, C x0.811 at fast), both modes, slow, typical and fast | worst slack >= 0 | setup +0.143 ns, hold +0.081 ns | setup +0.206 ns, hold +0.107 ns | `make view-check`, `runs/views_*.txt` |
+| `clk` setup at slow 1.08 V 125 C, 5 % OCV, 255 ps uncertainty | slack >= 0 | +0.317 ns | +0.221 ns | sign-off slack |
+| Hold at every corner, 50 ps uncertainty, both modes | slack >= 0 | +0.075 ns | +0.087 ns | sign-off slack |
+| Hand-off views at their RC corners (R x1.206, C x1.189 at slow; R x0.794, C x0.811 at fast), both modes, slow, typical and fast | worst slack >= 0 | setup +0.142 ns, hold +0.082 ns | setup +0.206 ns, hold +0.107 ns | `make view-check`, `runs/views_*.txt` |
 | `cfg_clk` 40 MHz and shift mode 25 MHz | slack >= 0 | pass | pass | sign-off slack |
 | I/O budgets: ingress 3.4, egress 4.25, feedthrough 4.7, register port 10 ns | as stated | met | met | sign-off sdc, slack |
-| Static IR drop per rail, fed at the chip's TopMetal2 crossings | <= 3 % | 2.11 % | 2.03 % | sign-off ir |
+| Static IR drop per rail, fed at the chip's TopMetal2 crossings | <= 3 % | 2.11 % | 2.15 % | sign-off ir |
 | Outline about 2:1, long side west-east, frozen | 3,587,000 to 3,587,120 um2, aspect 1.9 to 2.1 | 3,587,060 um2, 1.992 | same outline | sign-off goals |
-| Held abstract: signal pins and feedthrough registers moved since release 1.2 | 0 and 0 | 0 and 0 (frozen against `flow/vaa/abstract.def`: 0 changes) | 0 and 0 (frozen against the base: 0 changes; own check against the abstract: pass) | sign-off frozen, `scripts/check_targets.py` |
-| Spare cells: clusters, cells, area, share of cell area and of utilisation | 1 to 2 % of cell area; a cluster within 150 um of every logic cell | 101 clusters, 808 cells, 13,378 um2, 1.61 %, 0.8 points; farthest 141.4 um | 105 clusters, 840 cells, 13,907 um2, 1.45 %, 0.8 points; farthest 140.7 um | `make spare-check`, `runs/spares_*.rst` |
-| Global-route overflow before detailed routing | 0, or listed after three attempts | **154 edges, 186 tracks** | **211 edges, 230 tracks** | global route, `runs/base_layers.rst` |
-| Utilisation (spares included) | 50 % base, 54 % final (within 2 points) | 50.4 % | **58.1 %** | `scripts/check_targets.py` |
-| Register skew on `clk` (own aim, 2 % of the period) | <= 0.170 ns | 0.156 ns | **0.197 ns** | `scripts/check_targets.py` |
+| Change level 1: base layers against release 1.3's routed DEF | 0 cells added, removed, resized, moved; only the listed nets rerouted | 0, 0, 0, 0; 32 nets rerouted, 32 listed | rebuilt by its flow; frozen against the base: 0 changes | sign-off frozen, `runs/change_level1.rst` |
+| Masks changed by the change | recorded | Metal1 to Metal5, Via1 to Via4; TopVia1, TopMetal1, TopVia2, TopMetal2 and every cell layer unchanged | (new masks) | sign-off frozen `layers`, `scripts/metal_record.py` |
+| Spares used and left | recorded | 10 used (7 clusters: 1 flip-flop, 7 mux2, 1 nand2, 1 xor2), 495 gates and flip-flops left | 0 used, 530 left | `make spare-check` |
+| `ID` | change level 1 | 0x5641_4111 | 0x5641_4112 | bench, every run |
+| Held abstract: signal pins and feedthrough registers moved since release 1.2 | 0 and 0 | 0 and 0 (own check against `flow/vaa/abstract.def`) | 0 and 0 (frozen against the base: 0 changes; own check: pass) | `scripts/check_targets.py`, sign-off frozen |
+| Spare cells: clusters, cells, area, share of cell area | 1 to 2 % of cell area; a cluster within 150 um of every logic cell | 101, 808, 13,378 um2, 1.61 %; farthest 141.4 um (Manhattan to a spare cell 181.4 um) | 106, 848, 14,040 um2, 1.45 %; farthest 142.5 um (Manhattan 188.5 um) | `make spare-check`, `runs/spares_*.rst` |
+| Global-route overflow before detailed routing | 0, or listed after three attempts | **154 edges, 186 tracks** (release 1.3) | **226 edges, 302 tracks** (release 1.3: 211, 230) | global route, `make congestion-map` |
+| Utilisation (spares included) | 50 % base, 54 % final (within 2 points) | 50.4 % | **58.7 %** | `scripts/check_targets.py` |
+| Register skew on `clk` (own aim, 2 % of the period) | <= 0.170 ns | 0.156 ns | **0.195 ns** | `scripts/check_targets.py` |
 | Pin edges and order | plan | pass | pass | floorplan and target checks |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | as stated | pass | pass | sign-off routing |
 | Feedthrough: two stages, exactly two cycles | 2 | 2 (144 of 144 bits) | 2 (144 of 144 bits) | bench, `scripts/check_targets.py` |
 | Vector period at full load | <= 96 cycles | 95.86 | 95.86 | bench `+test=workload` |
 | Head latency, last sample to first beat | <= 14 cycles | 13 | 13 | bench, every run |
-| Scan: eight chains, 0 to 6 on `clk`, 7 on `cfg_clk`; spare flip-flops off the chains | 8 chains | all shift (5,748 flip-flops), 101 spares off | all shift (6,870 flip-flops), 105 spares off | `make scan-shift`, floorplan check |
+| Scan: eight chains, 0 to 6 on `clk`, 7 on `cfg_clk`; spare flip-flops off the chains | 8 chains | all shift; 101 spares off, 1 of them in use | all shift; 106 spares off | `make scan-shift`, floorplan check |
 | Control outputs known after reset | no X | pass | pass | `make xcheck` |
 | Coverage, lines and branches | >= 90 % | 99.94 %, 99.69 % | 99.94 %, 99.69 % | sign-off coverage |
-| Mutants caught | >= 85 % | 30 of 30 | 29 of 30 (mutant 28 undecided: verification plan, section 4.2) | sign-off mutants |
+| Mutants caught | >= 85 % | 30 of 30 | 30 of 30 | sign-off mutants |
 | DRC (main rules) and LVS | clean | 0 markers, pass | 0 markers, pass | sign-off drc, lvs |
-| DRC with the kit's extra rules and density | recorded | extra-rule deck in 24 windows on the release 1.3 GDS: 0 markers; tables on the release 1.1 GDS only: density (no metal fill) and 512 off-grid Metal1 pin shapes in the kit's single-port SRAM layout | the same | `make drc-tiles` and its `final-` twin |
-| Size | about 30,000 and 32,500 instances | 39,583 synthesised cells | 45,441 synthesised cells | sign-off size |
+| DRC with the kit's extra rules | recorded | extra-rule deck in 24 windows on the changed GDS: 0 markers | extra-rule deck in 24 windows on the rebuilt GDS: 0 markers | `make drc-tiles` and its `final-` twin |
+| Size | about 30,000 and 32,500 instances | 39,638 synthesised cells (the layout keeps release 1.3's netlist with the change in spares) | 45,523 synthesised cells | sign-off size |
 
 ## Open items
 
 Each item is listed in `signoff/pending`, the verification plan or the run
 records with its figure and cause.
 
-* **Global-route overflow** is not zero: base 154 edges and 186 tracks,
-  final revision 211 and 230, down from 1,346 / 1,972 and 666 / 1,063 in
-  release 1.2. Four attempts were kept and a fifth (channel ends filled to
-  55 %) made it worse. The base's excess lies where channel A and its two
-  pin edges meet column gap 2 at the middle column's east end (130
-  tracks), the final revision's in the south band beside the register
-  port's pins (70) and in the middle band (33) (`runs/base_layers.rst`,
-  section 3).
-* **Final revision utilisation 58.1 %** against the 54 % that the
-  requirements expect (within 2 points); 0.8 points are spare cells, and it
-  was 57.0 % in release 1.2. The per-receiver drift adds 15.6 % of
-  standard-cell area in synthesis, not the plan's 8 %.
-* **Final revision register skew on `clk`** 0.197 ns against the aim of
-  0.170 ns (0.182 ns in release 1.2). Sign-off's clock check passes. The
-  base's skew (0.156 ns) meets the aim.
-* **IR drop** rose to 2.11 % (base) and 2.03 % (final) of the supply with
-  the eight-cut via stacks, within the 3 % limit; the cut count was not
-  tuned against it.
-* **Spare cells** include no `cfg_clk` flip-flop. The metal-only stage was
-  exercised with a change of no function only. The spare check measures
-  straight-line distance to cluster centres.
-* **Mutant 28 of the final revision's draw** survived in the `make signoff`
-  run of release 1.2 (29 of 30 caught) and was set aside in its release run.
-  It is equivalent by reading of the mutated netlist, but sign-off's proof
-  ended without an answer (*Virtual-array assembler: verification plan*,
-  section 4.2). In the release 1.3 build it survived in both the `make
-  signoff` run and the release run (29 of 30, 96.7 %, at least 85 %).
-* **CI time.** CI on a fresh clone of `2f13c57` (release 1.3 flow) with an
-  empty HOME and the environment cleared but for `PATH`, `PDK_ROOT` and
-  `PYTHON_EXE` passed (11 passed, 0 failed) in 25.4 minutes beside the
-  release build, against the aim of 20 minutes.
-* **Kit DRC with extra rules.** On the release 1.3 GDS of both revisions
-  the extra-rule deck ran in 24 windows with no marker kept. The kit's full
-  deck with its tables was not run on it. On the release 1.1 GDS the full
-  deck marked only the density rules (the block has no metal fill; the chip
-  adds it) and 512 Metal1 pin shapes off the 5 nm grid in the kit's layout
-  of the single-port SRAM (`runs/signoff.rst`, section 8.5).
-* DRC of sign-off ran without the extra rules and density (the command's
-  rule for this size). The SRAMs are black boxes to DRC and LVS. In the rtl
-  check of the release 1.3 build, 288 of 21,626 compare points (base) and
-  290 of 24,992 (final revision) rest on 64 random runs of 20,000 cycles
-  rather than a proof.
+* **Masks.** The change needs nine masks (Metal1 to Metal5, Via1 to Via4).
+  The new wires could have stayed on Metal4 and below, but every existing
+  net that the change touches is routed again whole, so its old Metal5
+  wires change too (`runs/change_level1.rst`, section 3).
+* **Scan.** The new register is outside the chains. Its own cone (24
+  stuck-at faults) is not observed by scan, and its value is unknown to a
+  pattern that does not clear it, which reaches `bridge_rdata[1]` and the
+  estimator's close; no test pattern generator was run to count the loss.
+* **Bench limit.** Which step of the bench's sweep puts a `CTRL` write in
+  the cycle of a close cannot be seen at the ports; a design in which such
+  a write acts at once passes (verification plan, section 5).
+* **CI** does not rebuild the release 1.3 start or run the metal-only stage;
+  `make signoff` does.
+* **Global-route overflow** is not zero: base 154 edges and 186 tracks
+  (release 1.3 routes, kept), final revision 226 and 302 (211 and 230 in release 1.3), with
+  the most in channel B, the south band and the pin edge of row 3; the
+  detailed router ends with no violation.
+* **Final revision utilisation 58.7 %** against the 54 % that the
+  requirements expect (within 2 points); 0.8 points are spare cells. The
+  per-receiver drift adds 15.6 % of standard-cell area in synthesis.
+* **Final revision register skew on `clk`** 0.195 ns against the aim of
+  0.170 ns. Sign-off's clock check passes.
+* **IR drop** 2.11 % (base) and 2.15 % (final) of the supply, within 3 %.
+* **Spare cells** include no `cfg_clk` flip-flop, drive 1 only, and one
+  multiplexer a cluster (integration notes, section 8.2).
+* **CI** on a fresh clone of `0dbb548` passed (11 passed, 0 failed) in
+  45.5 minutes beside the release build, against the aim of 20 minutes.
+* **Kit DRC**: the extra-rule deck in 24 windows found no marker on either
+  revision's release 1.4 layout; the kit's full deck with its density
+  tables was not run on it. The SRAMs are black boxes to DRC and LVS.
+* **rtl check**: 288 of 5,749 (base) and 288 of 6,871 (final revision)
+  registers' next states rest on random runs rather than a proof, as before.
 
 ## Building
 
@@ -186,8 +170,8 @@ tools. `build/` holds all outputs and may be a link to a cache folder.
 | `make lint` | lint of the RTL |
 | `make synth`, `make eqcheck` | synthesised netlist of the base, and its equivalence with the RTL |
 | `make model` | the Murphi models of the slot protocol (outside CI) |
-| `make groute` | the base layout through global routing, a database after each stage |
-| `make final gds views` | the base's routed layout and hand-off views in `build/vaa/` |
+| `make groute` | the base flow on the changed RTL through global routing (used by CI's placed checks; the base's hand-off comes from the metal-only stage) |
+| `make final gds views` | the base's layout (release 1.3 with the metal-only change) and hand-off views in `build/vaa/` |
 | `make final-src`, `make final-layout` | the final revision's sources (base plus `eco/`) and its layout and views in `build/vaa_final/` |
 | `make signoff` | both revisions from synthesis to views, the sign-off command and the project's own checks on each |
 | `make signoff SIGNOFF_FLAGS=--record` | the same, with the sign-off runs renewing `runs/signoff.csv` |
@@ -195,7 +179,10 @@ tools. `build/` holds all outputs and may be a link to a cache folder.
 | `make held-abstract RELEASE_FROZEN_DEF=...` | `flow/vaa/abstract.def` written again from the release 1.2 build's frozen DEF |
 | `make congestion-map` | the last global route's overflow by region and its map, in `build/layout/` |
 | `make spare-check`, `make runs/spares_vaa.rst runs/vaa_spares.png`, `make final-picture` | the spare check of the routed block, and the cluster tables and pictures of `runs/` |
-| `make eco-metal ECO_SCRIPT=...` | a metal-only change of the routed base (`eco/metal_example.tcl` is an example) |
+| `make start` | release 1.3's base rebuilt from commit `2e5e2c5` in `build/start`, checked against its DEF digest |
+| `make eco-metal METAL_SCRIPT=...` | the metal-only change of the base (default `eco/drift_hold.tcl`; `eco/metal_example.tcl` changes no function) |
+| `make eco-metal-logic` | the change's netlist without routing, for a proof before the route |
+| `make metal-record` | `runs/change_level1_tables.rst` and `runs/vaa_metal.png` from the build and its sign-off report |
 | `make rc-compare` | the kit's extraction rules files compared with the layer stack and on the routed base (`LAYOUT_DIR=` names another database) |
 | `make drc-extra`, `make final-drc-extra` | the kit's full DRC deck, extra rules included, on each revision (its tables take about an hour; its extra-rule deck did not finish on the whole block in two hours) |
 | `make drc-tiles`, `make final-drc-tiles` | the kit's extra-rule deck in its flat mode over 24 windows, eight at a time, with a self-test first (82 minutes for the final revision beside another run) |
@@ -204,7 +191,8 @@ The project needs the sign-off command `signoff` (the project's sign-off:
 only its verdict SIGNOFF PASS counts as signed off), the synthesis,
 place-and-route, simulation and equivalence tools listed with their
 versions in `tools/README.rst`, OpenROAD and KLayout for pictures and the
-GDS merge, Verilator, the Debian package `patch`, and the IHP SG13G2 PDK
+GDS merge, Verilator, the Debian package `patch`, git with this
+repository's history (`make start`), and the IHP SG13G2 PDK
 under `$PDK_ROOT`. The Murphi models need the Debian package `rumur`.
 
 ## Repository
@@ -212,12 +200,12 @@ under `$PDK_ROOT`. The Murphi models need the Debian package `rumur`.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of the base revision, one module a file |
-| `eco/` | the final revision as patches to the RTL (`10_rtl.patch`) and to the model, testbench and design file (`20_bench.patch`), and an example metal-only change (`metal_example.tcl`) |
+| `eco/` | the final revision as patches to the RTL (`10_rtl.patch`) and to the model, testbench and design file (`20_bench.patch`), the base's metal-only change (`drift_hold.tcl`) and an example of no function (`metal_example.tcl`) |
 | `tb/`, `model/` | self-checking testbench and its bit-exact reference model; Murphi models in `model/murphi/` |
 | `constraints/` | SDC of the functional and shift modes |
 | `flow/` | the layout flow library (`flow/lib`), the base block's settings and scripts with the held abstract (`flow/vaa`) and the final revision's, which start from the base (`flow/vaa_final`) |
 | `tools/` | everything that names a tool: make include, synthesis script, layout hooks, equivalence job, simulation fragments |
-| `scripts/` | the project's own checks, the sine table generator, the GDS merge, SPEF scaling, the extraction rules comparison, the picture scripts, the held abstract's generator, the congestion map and the spare table |
+| `scripts/` | the project's own checks, the sine table generator, the GDS merge, SPEF scaling, the extraction rules comparison, the picture scripts, the held abstract's generator, the congestion map, the spare table, the DEF splice of the metal-only stage and the record of a metal change |
 | `signoff/` | sign-off configurations of both revisions, the locked limits of the specification and the list of open items |
 | `doc/` | interface, specification, floorplan, protocol, verification plan, design review, integration notes, own checks |
 | `runs/` | the table of runs, the sign-off record, a record of each run that decided something, the spare tables and the congestion pictures (`runs/congestion/`) |
