@@ -69,3 +69,7 @@ cl1-trial2,6320c92,8_metal,-0.837,-6.634,0.082,,0,830736,,"working tree: other n
 cl1-trial3,6320c92,8_metal,0.062,0.000,0.082,,0,830736,,"working tree: c055 mux2 beside _34591_ instead; 31 nets changed, all listed; Metal1 to Metal5 change"
 cl1-trial4,6320c92,8_metal,0.061,0.000,0.082,,0,830736,,"working tree: routes held to Metal4; Metal5 and Via4 change all the same (old wires of existing nets); drift_hold output 0.33 pF over its 0.30 pF limit; dropped"
 cl1-trial5,6320c92,8_metal,0.062,0.000,0.082,,0,830736,,"working tree: c044 xor2 buffers drift_hold to the estimator, full layer range; 32 nets, no violation; equivalence with the changed RTL proved; committed as b799b2d"
+rel14-vaa-make,0dbb548,signoff,0.317,0.000,0.075,154,0,830736,,"release 1.4 build, make signoff --record: SIGNOFF PASS, 30 passed; release 1.3 layout with change level 1 in metal; frozen 0 cells added/removed/resized/moved, 32 nets rerouted; views +0.142/+0.082; every own check passes"
+rel14-final-make,0dbb548,signoff,0.221,0.000,0.087,226,0,967739,,"same make signoff: SIGNOFF PASS, 30 passed (frozen against the base); views +0.206/+0.107; own utilisation 58.7 % and skew 0.195 ns miss; mutants 30 of 30"
+rel14-vaa-release,86e769d,signoff,0.317,0.000,0.075,154,0,830736,,"signoff run --release at the base's record commit: SIGNOFF PASS, 31 passed"
+rel14-final-release,1b417dd,signoff,0.221,0.000,0.087,226,0,967739,,"signoff run --release at the final revision's record commit: SIGNOFF PASS, 31 passed"
