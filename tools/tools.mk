@@ -81,6 +81,20 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	rm -rf $(SYNTH_DIR)/stages
 	$(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(LANES) $(THREADS) $(SYNTH_SDC) $(RTL) 2>&1 | tee $(SYNTH_DIR)/synth.log
 
+# Area by unit: both revisions synthesised again with their units kept
+# whole, for the area record alone
+UNITS_DIR := build/synth_units
+
+.PHONY: area-units
+area-units: final-src
+	mkdir -p $(UNITS_DIR)/base $(UNITS_DIR)/final
+	$(SYNTH) tools/synth_units.tcl $(UNITS_DIR)/base $(LANES) $(THREADS) $(SYNTH_SDC) $(RTL) > $(UNITS_DIR)/base/synth.log 2>&1
+	$(SYNTH) tools/synth_units.tcl $(UNITS_DIR)/final $(LANES) $(THREADS) $(SYNTH_SDC) \
+	  $(addprefix $(FINAL_SRC)/,$(RTL)) > $(UNITS_DIR)/final/synth.log 2>&1
+	$(PYTHON) tools/area_units.py --self-test
+	$(PYTHON) tools/area_units.py base=$(UNITS_DIR)/base/synth.log final=$(UNITS_DIR)/final/synth.log \
+	  > $(UNITS_DIR)/units.csv
+
 # ----------------------------------------------------------------------------
 # Equivalence, netlist against RTL
 # ----------------------------------------------------------------------------
