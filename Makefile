@@ -174,7 +174,7 @@ CI_EQ_BUDGET := 600
 .PHONY: ci ci-signoff-front ci-placed ci-eqcheck-placed ci-early
 
 ci-signoff-front:
-	signoff run signoff/vaa.toml --only $(SIGNOFF_FRONT)
+	signoff run signoff/vaa.toml --only $(SIGNOFF_FRONT) --out build/signoff/vaa-front
 
 ci-placed: place
 	$(call check_placed_run,$(PLACED_DEF))
@@ -183,7 +183,7 @@ ci-eqcheck-placed: place
 	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(PLACED_NETLIST) EQ_DIR=build/eqcheck_placed
 
 ci-early: place
-	signoff run signoff/vaa.toml --early $(PLACED_DEF)
+	signoff run signoff/vaa.toml --early $(PLACED_DEF) --out build/signoff/vaa-early
 
 # Final revision: front end, and the early check on its placed layout
 .PHONY: ci-final-front ci-final-early
@@ -194,20 +194,35 @@ ci-final-front: final-src
 ci-final-early: final-place
 	signoff run signoff/vaa_final.toml --early build/layout_final/3_place.def --out build/signoff/vaa_final-early
 
-CI_STEPS := lint ci-signoff-front synth eqcheck place ci-placed ci-eqcheck-placed ci-early check-floorplan \
-            ci-final-front ci-final-early
+# Two lanes run side by side: the RTL and bench checks, and the flow up to
+# placement. The final revision's sources are copied first, since both
+# lanes read them.
+CI_LANE_FRONT := lint ci-signoff-front ci-final-front
+CI_LANE_FLOW  := synth eqcheck place ci-placed ci-eqcheck-placed ci-early check-floorplan ci-final-early
+CI_STEP_COUNT := $(words $(CI_LANE_FRONT) $(CI_LANE_FLOW))
 
-# Every step runs; the summary counts them
+# Every step runs; the summary counts them, and a step without a result
+# counts as failed
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step EQ_BUDGET=$(CI_EQ_BUDGET); then \
-	    passed=$$((passed + 1)); \
-	  else \
-	    failed=$$((failed + 1)); \
-	    echo "=== $$step FAILED"; \
-	  fi; \
-	done; \
+	@mkdir -p build/ci; \
+	lane() { \
+	  log=$$1; shift; \
+	  for step in "$$@"; do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step EQ_BUDGET=$(CI_EQ_BUDGET); then \
+	      echo "=== $$step passed"; \
+	    else \
+	      echo "=== $$step FAILED"; \
+	    fi; \
+	  done > $$log 2>&1; \
+	}; \
+	$(MAKE) --no-print-directory final-src; \
+	lane build/ci/front.log $(CI_LANE_FRONT) & \
+	lane build/ci/flow.log $(CI_LANE_FLOW) & \
+	wait; \
+	cat build/ci/front.log build/ci/flow.log; \
+	passed=$$(cat build/ci/front.log build/ci/flow.log | grep -c '^=== [a-z-]* passed$$' || true); \
+	failed=$$(cat build/ci/front.log build/ci/flow.log | grep -c '^=== [a-z-]* FAILED$$' || true); \
+	failed=$$((failed + $(CI_STEP_COUNT) - passed - failed)); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
