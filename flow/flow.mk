@@ -150,8 +150,12 @@ START_DIGEST := 2274dd27f45f9c557c35361a6e68ef760ed410ea403f7dabc29a6f319e2e1816
 START_DIR    := build/start
 START_DEF    := $(START_DIR)/build/layout/7_final.def
 
-# Change level 1, made in metal and vias alone with the spare cells
+# Change level 1, made in metal and vias alone with the spare cells. Its
+# routed DEF must stay release 1.4's, whatever the flow files of later
+# releases change (digest of a rebuild of 17e2786, whose base is release
+# 1.4's).
 METAL_SCRIPT ?= eco/drift_hold.tcl
+METAL_DIGEST := 2b375d5bf2699f77f42385c2b62d1a3ed2e5f67abc313bc73632a13f35fdbca2
 
 .PHONY: start eco-metal eco-metal-logic
 start: $(START_DIR)/start.txt
@@ -184,6 +188,7 @@ $(LAYOUT_DIR)/8_metal.odb: $(LAYOUT_DIR)/8_metal.sha
 	python3 scripts/def_splice.py --start $(START_DEF) --routed $(LAYOUT_DIR)/8_metal_routed.def \
 	  --nets $(LAYOUT_DIR)/8_metal_nets.txt --out $(LAYOUT_DIR)/8_metal_spliced.def
 	$(LAYOUT_ENV) ECO_TO=8_metal $(PNR) $(FLOW_LIB)/eco_metal_final.tcl > $(LAYOUT_DIR)/8_metal_final.log 2>&1
+	echo "$(METAL_DIGEST)  $(LAYOUT_DIR)/8_metal.def" | sha256sum --check --strict || { rm -f $@; exit 1; }
 
 # Record of the change: spares, nets, layers and the slack through each
 # changed net at every view, with sign-off's frozen figures, and a picture

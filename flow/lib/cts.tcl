@@ -76,7 +76,9 @@ repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 
 estimate_parasitics -placement
-repair_hold
+if {$early_hold_repair} {
+  repair_hold
+}
 
 detailed_placement
 check_placement

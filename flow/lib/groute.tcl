@@ -26,14 +26,21 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_hold
+if {$recover_area} {
+  repair_timing -recover_power 100 -setup_margin $setup_margin
+}
+if {$early_hold_repair} {
+  repair_hold
+}
 detailed_placement
 global_route -end_incremental
 
 # The updated routes move hold a little, so hold gets a second round
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_hold
+if {$early_hold_repair} {
+  repair_hold
+}
 detailed_placement
 global_route -end_incremental
 check_placement

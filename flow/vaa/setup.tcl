@@ -73,8 +73,8 @@ set ft_west_hop_offset 10.0
 set ft_output_cell     sg13g2_dlygate4sd3_1
 
 # Tie cells on SRAM inputs: loads that one tie cell may share, in pin order
-# along the macro's edge. One tie cell a pin: sharing by eight gained less
-# than a point of utilisation on the final revision (layout record).
+# along the macro's edge. The base keeps one tie cell a pin, as frozen in
+# release 1.3.
 set macro_tie_fanout   1
 
 # Feedthrough registers, placed and fixed by the held abstract
@@ -172,10 +172,14 @@ set cts_delay_step_ns    0.6
 set cts_delay_steps      8
 
 set setup_margin         0.05
+# Slack beyond the margin given back for area after the repair on global routes
+set recover_area         0
 
 set route_setup_margin   0.10
 set route_limit_margin   20
 set hold_margin          0.05
+# Hold repaired ahead of the routed tree's evening out too
+set early_hold_repair    1
 set hold_uncertainty     0.05
 set sram_hold_margin     0.10
 
