@@ -194,12 +194,14 @@ ci-final-front: final-src
 ci-final-early: final-place
 	signoff run signoff/vaa_final.toml --early build/layout_final/3_place.def --out build/signoff/vaa_final-early
 
-# Two lanes run side by side: the RTL and bench checks, and the flow up to
-# placement. The final revision's sources are copied first, since both
-# lanes read them.
-CI_LANE_FRONT := lint ci-signoff-front ci-final-front
+# Three lanes run side by side: the base's RTL and bench checks, the final
+# revision's, and the flow up to placement. The benches take most of the
+# time (about 14 and 20 minutes). The final revision's sources are copied
+# first, since every lane reads them.
+CI_LANE_FRONT := lint ci-signoff-front
+CI_LANE_FINAL := ci-final-front
 CI_LANE_FLOW  := synth eqcheck place ci-placed ci-eqcheck-placed ci-early check-floorplan ci-final-early
-CI_STEP_COUNT := $(words $(CI_LANE_FRONT) $(CI_LANE_FLOW))
+CI_STEP_COUNT := $(words $(CI_LANE_FRONT) $(CI_LANE_FINAL) $(CI_LANE_FLOW))
 
 # Every step runs; the summary counts them, and a step without a result
 # counts as failed
@@ -218,11 +220,13 @@ ci:
 	}; \
 	$(MAKE) --no-print-directory final-src; \
 	lane build/ci/front.log $(CI_LANE_FRONT) & \
+	lane build/ci/final.log $(CI_LANE_FINAL) & \
 	lane build/ci/flow.log $(CI_LANE_FLOW) & \
 	wait; \
-	cat build/ci/front.log build/ci/flow.log; \
-	passed=$$(cat build/ci/front.log build/ci/flow.log | grep -c '^=== [a-z-]* passed$$' || true); \
-	failed=$$(cat build/ci/front.log build/ci/flow.log | grep -c '^=== [a-z-]* FAILED$$' || true); \
+	logs="build/ci/front.log build/ci/final.log build/ci/flow.log"; \
+	cat $$logs; \
+	passed=$$(cat $$logs | grep -c '^=== [a-z-]* passed$$' || true); \
+	failed=$$(cat $$logs | grep -c '^=== [a-z-]* FAILED$$' || true); \
 	failed=$$((failed + $(CI_STEP_COUNT) - passed - failed)); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
