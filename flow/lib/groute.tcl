@@ -27,7 +27,7 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 if {$recover_area} {
-  repair_timing -recover_power 100 -setup_margin $setup_margin
+  repair_timing -recover_power 100 -setup_margin $recover_setup_margin
 }
 if {$early_hold_repair} {
   repair_hold

@@ -172,8 +172,11 @@ set cts_delay_step_ns    0.6
 set cts_delay_steps      8
 
 set setup_margin         0.05
-# Slack beyond the margin given back for area after the repair on global routes
+# Slack beyond a margin given back for area after the repair on global
+# routes. The views' port paths lost 0.17 ns when it kept only the repair's
+# margin, so it keeps twice that.
 set recover_area         0
+set recover_setup_margin 0.10
 
 set route_setup_margin   0.10
 set route_limit_margin   20

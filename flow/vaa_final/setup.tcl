@@ -21,6 +21,6 @@ set macro_tie_fanout   8
 # extracted routes, after that repair.
 set early_hold_repair  0
 
-# Once setup is repaired on the global routes, slack beyond the margin is
+# Once setup is repaired on the global routes, slack beyond 0.10 ns is
 # given back as smaller cells
 set recover_area       1
