@@ -288,12 +288,18 @@ inputs) are not merged by the repair, which leaves one tie cell a pin. The
 flow can share them (``macro_tie_fanout``: up to that many neighbouring pins
 of one macro that carry the same constant take one tie cell, after global
 placement, kept whole by ``dont_touch``, since the repair would otherwise
-split them again), but both revisions keep one tie cell a pin: on the final
-revision sharing by eight removed 2,866 tie cells (20,800 um2), yet its
-utilisation came out only 0.2 points lower (56.2 % against 56.4 %), since
-the later repairs added more buffers and hold delay cells, and the repair
-warned on every shared net. The trials are in the record of the final
-revision's layout.
+split them again). The base keeps one tie cell a pin, as frozen in release
+1.3. From release 1.5 the final revision shares them by eight, which takes
+its tie cells from 4,560 to 1,694 (33,095 to 12,294 um2).
+
+In the final revision two more settings serve its area (record of the final
+revision's area). Hold is repaired only on the extracted routes, after the
+routed tree has been evened out (``early_hold_repair``), since the tree is
+balanced on placement estimates and its registers spread by 0.34 to 0.48 ns
+more on the global routes, so hold cells placed there paid for skew that
+the routed tree repair takes out. After setup repair on the global routes,
+slack beyond 0.10 ns is given back as smaller cells (``recover_area``,
+``recover_setup_margin``). The base keeps both at their release 1.3 values.
 
 The layout flow times the functional constraints with scan enable left free.
 The crossings between ``clk`` and ``cfg_clk`` have no hold check in the

@@ -192,6 +192,24 @@ registers and 767 signal pins. ``scripts/congestion_map.py`` has a
 self-test of its region table, which is also run against a wrong table and
 must fail there.
 
+From release 1.5 the metal-only stage also stops, and deletes its database,
+unless the routed DEF has the sha256 digest of release 1.4's
+(``METAL_DIGEST`` in ``flow/flow.mk``), so no later change of the flow files
+can alter the base. The same comparison, run by hand on a copy of that DEF
+with one line added, printed ``FAILED`` and exited 1; the release 1.5 build
+printed ``build/layout/8_metal.def: OK``.
+
+1.8 Area record and CI count
+----------------------------
+
+``scripts/area_classes.py`` fails on a cell that fits none of its classes
+and on a layout without nets, and ``tools/area_units.py`` on a module that
+belongs to no unit and on a report without the top module. Each self-test
+feeds those cases and must see them fail, and reads a good case back. The
+CI target counts each step's result line and takes a step without one as
+failed. Run with a step that does not exist in one lane, it printed
+``2 passed, 1 failed`` and exited with an error.
+
 2 Running
 =========
 

@@ -132,6 +132,9 @@ theirs), up to eight neighbouring pins of one macro a tie cell:
 None reached the 56 % that the target allows, so the option stays at one
 tie cell a pin (``macro_tie_fanout`` in the block settings) in both
 revisions. What remains of the miss is the RTL's added area (section 2).
+Release 1.5 shares them by eight in the final revision, together with hold
+repair moved after the routed tree repair (record of the final revision's
+area).
 
 6 Not checked
 =============

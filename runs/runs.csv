@@ -73,3 +73,24 @@ rel14-vaa-make,0dbb548,signoff,0.317,0.000,0.075,154,0,830736,,"release 1.4 buil
 rel14-final-make,0dbb548,signoff,0.221,0.000,0.087,226,0,967739,,"same make signoff: SIGNOFF PASS, 30 passed (frozen against the base); views +0.206/+0.107; own utilisation 58.7 % and skew 0.195 ns miss; mutants 30 of 30"
 rel14-vaa-release,86e769d,signoff,0.317,0.000,0.075,154,0,830736,,"signoff run --release at the base's record commit: SIGNOFF PASS, 31 passed"
 rel14-final-release,1b417dd,signoff,0.221,0.000,0.087,226,0,967739,,"signoff run --release at the final revision's record commit: SIGNOFF PASS, 31 passed"
+a15-rebuild14,17e2786,groute,0.143,0.000,0.063,255,,963820,,"release 1.4 flow rebuilt (make signoff, both SIGNOFF PASS with release 1.4's figures): final revision at global route 58.46 %; 1,788 hold cells; tree 1,889 buffers, 16 levels; register spread 0.124 ns on placement estimates, 0.481 ns on global routes"
+a15-rebuild14-final,17e2786,7_final,-0.056,,0.012,,,967739,,"same, final stage on the views' RC corners: 58.70 %, 2,667 hold cells, register skew 0.195 ns"
+a15-t1,17e2786,groute,-0.062,,0.076,725,,945379,,"working copy, placer's own timing repair not kept: 6,712 placer buffers gone, repair after placement and tree put most back as fanout, slew and setup buffers; 57.34 %; 1,100 tracks over; dropped"
+a15-t2,17e2786,groute,0.134,0.000,0.089,674,,930299,,"working copy, SRAM ties shared eight to a cell: ties 4,560 to 1,694; 56.43 %; 2,336 hold cells; 1,074 tracks over; kept"
+a15-t3,17e2786,groute,0.091,0.000,0.084,1841,,936294,,"working copy, t1 and t2 together: 56.79 %, tree 2,131 buffers, 2,913 tracks over; dropped"
+a15-t4,17e2786,groute,0.076,0.000,0.084,1787,,931816,,"working copy, t3 with slack beyond the margin given back as smaller cells after setup repair on global routes: -4,478 um2; 56.52 %"
+a15-cts-c1,17e2786,4_cts,0.255,,,,,908016,,"tree stage alone on t2's placement, leaves aimed at 150 ps of slew: tree 27,243 to 23,968 um2, leaves still 5.3 sinks, 12 levels, tree skew 0.153 ns"
+a15-cts-c4,17e2786,4_cts,0.118,,,,,908751,,"tree stage alone on t2's placement, leaves at 150 ps and 200 um cluster span: tree 23,021 um2, 14 levels, tree skew 0.169 ns"
+a15-cts-c5,17e2786,4_cts,0.201,,,,,914750,,"tree stage alone on t2's placement, 200 um cluster span alone: tree 27,795 um2, 16 levels; no gain"
+a15-grt-g1,17e2786,groute,0.134,0.000,0.089,674,,930299,,"global route stage alone on t2's tree, tree evened out on the global routes' estimate before hold repair: the tree repair undid its round (skew 371 to 384 ps); same layout as t2; dropped"
+a15-t5,17e2786,groute,0.046,0.000,-0.009,238,,907383,,"working copy, t2 with hold repaired only on the extracted routes after the routed tree repair: 55.04 %, 193 hold cells (hold left for the repair after routing), 296 tracks over; kept"
+a15-t5-final,17e2786,7_final,0.026,,0.084,,0,918446,,"same, to the final stage (views' RC corners): 55.71 %, 1,698 hold cells, register skew 0.212 ns"
+a15-t6,17e2786,groute,0.163,0.000,-0.507,263,,897878,,"working copy, t7 with tree leaves aimed at 150 ps of slew: 54.46 %"
+a15-t6-final,17e2786,7_final,0.030,,0.078,,0,913438,,"same, final stage: 55.40 %, register skew 0.272 ns; dropped for the skew"
+a15-t7,17e2786,groute,0.111,0.000,0.001,241,,902111,,"working copy, t5 with slack beyond the margin given back as smaller cells after setup repair on global routes: 54.72 %, 307 tracks over; kept (committed as d904f7a)"
+a15-t7-final,17e2786,7_final,0.015,,0.077,,0,912311,,"same, final stage: 55.34 %, 1,992 hold cells, register skew 0.223 ns"
+a15-t8-final,17e2786,6_route,,,,,,,,"working copy, t7 with three passes of the routed tree repair: each further round undone, repair's own skew stays at 271 ps; stopped before the repair stage; dropped"
+a15-t7-views,d904f7a,views,-0.030,-0.087,0.121,,,912311,,"t7's layout as committed in d904f7a (make final-signoff in the working build): sign-off 30 passed (record not renewed), setup +0.250, hold +0.050; hand-off views func slow -0.030 ns on egress port paths (bank read data to egr_tdata); utilisation 55.4 %, skew 0.223 ns"
+a15-t5-views,17e2786,views,0.144,0.000,0.251,,,918446,,"t5's layout: hand-off views func slow +0.144 ns setup (egress port path), hold +0.251 ns at slow"
+a15-e2,d904f7a,views,0.021,0.000,,,,913129,,"t7 with the repair on the extracted routes aiming at 0.10 ns instead of 0.05: views func slow +0.021 ns; 55.43 %; dropped for e3"
+a15-e3,d904f7a,views,0.147,0.000,,252,0,914666,,"t7 with area given back only beyond 0.10 ns of slack (committed as 21b9e0c): views func slow +0.147 ns, 55.48 %, 1,926 hold cells, register skew 0.212 ns, global route 252 edges / 320 tracks"
