@@ -2,9 +2,9 @@
 .. area.rst : area of the final revision, where it goes and its recovery
 .. ===========================================================================
 
-=====================================================
+============================================================
 Virtual-array assembler: record of the final revision's area
-=====================================================
+============================================================
 
 The final revision ``vaa_final`` filled 58.7 % of the frozen outline in
 release 1.4 (standard cells, spares included, over the core less the
@@ -179,3 +179,54 @@ further. The aim of 0.170 ns stays missed and listed as pending.
 
 Flip-flops. 437,044 um2 (26.5 points) are scan flip-flops, 1,118 of them
 for the drift sums, counts and tables that the specification asks for.
+
+3 The final revision, closed
+============================
+
+The settings of T9 were built in a clean checkout of ``21b9e0c`` with an
+empty ``build/`` (release 1.5, *Virtual-array assembler: sign-off record*,
+section 12). Its final DEF equals the working build's from which the
+record commit ``ccf8b49`` took the figures. The table sets them beside
+release 1.4's.
+
+.. table:: Final revision, release 1.4 and release 1.5
+
+   =======================================  ==============  ==============
+   Figure                                   Release 1.4     Release 1.5
+   =======================================  ==============  ==============
+   Utilisation, own check                   58.7 %          55.5 %
+   Standard-cell area, um2                  967,739         914,666
+   Setup at sign-off, ns                    +0.221          +0.252
+   Hold at sign-off, ns                     +0.087          +0.083
+   Views, worst setup and hold, ns          +0.206, +0.107  +0.147, +0.062
+   Register skew on ``clk``, ns             0.195           0.212
+   Global-route overflow, edges and tracks  226, 302        230, 320
+   Power, mW                                48.74           47.82
+   IR drop                                  2.15 %          1.94 %
+   Tree cells                               1,911           1,853
+   Hold cells                               2,667           1,927
+   Tie cells                                4,560           1,694
+   Spare clusters and cells                 106, 848        107, 856
+   Spare reach, Manhattan, um               188.5           188.3
+   Coverage of lines and branches, %        99.94, 99.69    99.94, 99.69
+   Mutants caught                           30 of 30        30 of 30
+   =======================================  ==============  ==============
+
+Four figures got worse. The register skew (0.212 ns) is the routed tree
+repair's end point on this placement (section 2.3). The views' worst setup
+(+0.147 ns, on egress port paths) and hold (+0.062 ns at fast, on the
+feedthrough's input stage) and sign-off's hold (+0.083 ns) follow from it,
+from the cells given back by A4 and from hold being repaired once, after
+routing, and they stay positive at every mode and corner. Global routing
+overflows 4 edges and 18 tracks more, at the same places as in release 1.4
+(channel B, the mouth of its second column gap and the pin edges of rows 3
+and 4), with fewer cells; the detailed router ends with no violation.
+Power fell by 0.9 mW with the cells.
+
+4 Records
+=========
+
+The generated tables (``area_tables.rst``) hold both revisions by class
+for release 1.4 and this build, and the units. The layout picture is
+``vaa_final_routed.png`` and the global-route congestion map
+``congestion/final_r15.png``. Rows of every trial are in the table of runs.
