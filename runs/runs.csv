@@ -94,3 +94,7 @@ a15-t7-views,d904f7a,views,-0.030,-0.087,0.121,,,912311,,"t7's layout as committ
 a15-t5-views,17e2786,views,0.144,0.000,0.251,,,918446,,"t5's layout: hand-off views func slow +0.144 ns setup (egress port path), hold +0.251 ns at slow"
 a15-e2,d904f7a,views,0.021,0.000,,,,913129,,"t7 with the repair on the extracted routes aiming at 0.10 ns instead of 0.05: views func slow +0.021 ns; 55.43 %; dropped for e3"
 a15-e3,d904f7a,views,0.147,0.000,,252,0,914666,,"t7 with area given back only beyond 0.10 ns of slack (committed as 21b9e0c): views func slow +0.147 ns, 55.48 %, 1,926 hold cells, register skew 0.212 ns, global route 252 edges / 320 tracks"
+rel15-vaa-make,21b9e0c,signoff,0.317,0.000,0.075,154,0,830676,,"release 1.5 build, make signoff --record: SIGNOFF PASS, 30 passed; metal-only stage's DEF digest equal to release 1.4's; record unchanged"
+rel15-final-make,21b9e0c,signoff,0.252,0.000,0.083,230,0,914666,,"same make signoff: SIGNOFF PASS, 30 passed (frozen against the base); utilisation 55.5 % (own check passes); views +0.147/+0.062; skew 0.212 ns (own miss); power 47.8 mW; IR 1.94 %; record equal to ccf8b49"
+rel15-vaa-release,5ba1d6a,signoff,0.317,0.000,0.075,154,0,830676,,"signoff run --release on the release build: SIGNOFF PASS, 31 passed"
+rel15-final-release,ccf8b49,signoff,0.252,0.000,0.083,230,0,914666,,"signoff run --release at the final revision's record commit: SIGNOFF PASS, 31 passed (frozen 0 changes, record)"

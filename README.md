@@ -14,66 +14,50 @@ drift of each of the 16 receivers.
 
 <img src="runs/vaa_routed.png" width="480" alt="routed layout of the base revision">
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 makes change level 1 (`CTRL.DRIFT_HOLD`, and `ID` bits [7:4] =
-1) in both revisions: in the base in metal and vias alone, on release
-1.3's routed layout with its spare cells, and in the final revision's RTL,
-rebuilt by its flow in the frozen outline. It is built from a clean
-checkout of commit `0dbb548` with an empty `build/` by one `make
+Release 1.5 recovers area in the final revision's layout, in the same
+outline and with the same RTL; the base is release 1.4's. It is built from
+a clean checkout of commit `21b9e0c` with an empty `build/` by one `make
 signoff SIGNOFF_FLAGS=--record`, and judged by `signoff run --release` on
-each configuration at its record commit (`86e769d` for the base, `1b417dd`
-for the final revision), which change only `runs/signoff.csv`. The runs are in
-`runs/signoff.rst`, section 11, and the change in `runs/change_level1.rst`.
+the base at `5ba1d6a` (its record unchanged) and on the final revision at
+its record commit `ccf8b49`. Causes, trials and figures are in
+`runs/area.rst`, the runs in `runs/signoff.rst`, section 12.
 
-* **Base revision `vaa`: SIGNOFF PASS** in the release run (31 passed,
-  frozen against release 1.3's routed DEF and record among them) and in
-  `make signoff` (30 passed, the record written). Its views show no negative
-  slack at any mode and corner (worst setup +0.142 ns, worst hold
-  +0.082 ns), and every own check passes.
-* **Final revision `vaa_final`: SIGNOFF PASS** in the release run (31
-  passed, frozen against the base and record among them),
-  and SIGNOFF PASS in `make signoff` (30 passed, frozen against the base
-  among them, the record written). Its views show no negative slack (worst
-  setup +0.206 ns, worst hold +0.107 ns). Two own checks miss and stand in
-  `signoff/pending`: utilisation 58.7 % and register skew 0.195 ns.
+* **Base revision `vaa`: SIGNOFF PASS** in `make signoff` (30 passed) and
+  in the release run (31 passed, frozen against release 1.3's routed DEF and
+  record among them). Its routed DEF keeps release 1.4's sha256 digest, which the
+  build now checks, and every figure and own check is release 1.4's.
+* **Final revision `vaa_final`: SIGNOFF PASS** in `make signoff` (30
+  passed, frozen against the base with 0 changes among them) and in the
+  release run (31 passed, frozen and record among them). **Utilisation 55.5 %** (58.7 % in release 1.4), within
+  the 2 points of the 54 % that the requirements expect, so the own check
+  passes. Views with no negative slack at any mode and corner (worst setup
+  +0.147 ns, hold +0.062 ns). Register skew 0.212 ns (0.195 ns in release
+  1.4) misses the aim of 0.170 ns and stays in `signoff/pending`.
+* **Where the area went** (release 1.4, final revision): scan flip-flops
+  26.5 points, logic 19.8, setup repair 4.9 (3.2 of it kept from
+  timing-driven placement), SRAM tie cells 1.45, clock tree 1.50, hold cells
+  1.35, spares 0.85. The drift estimator is 21.4 % of the synthesised area,
+  mostly the 1,118 flip-flops its sums and tables need; its RTL already
+  shares one adder pair a port.
+* **What recovered it** (flow of the final revision only), as the trials
+  measured it: SRAM ties shared eight to a cell (2.0 points at global
+  routing), hold repaired only on the extracted routes after the routed
+  tree repair, since the tree's registers spread by 0.34 to 0.48 ns more on
+  the global routes than on the estimates it was balanced on (1.4 points
+  more, and less overflow), and slack beyond 0.10 ns given back as smaller
+  cells after setup repair on the global routes (0.2 points more at the
+  end). By class the layout lost 1.26 points of SRAM ties, 1.05 of setup
+  repair, 0.38 of hold cells and 0.15 of clock tree. Dropped after trials:
+  not keeping the placer's own repair, tree settings (leaf slew, cluster
+  span), evening out the tree on global routes, more passes of the routed
+  tree repair.
 
-* **The change.** `CTRL[1]` `DRIFT_HOLD` (read-write, reset 0, cleared by
-  `rst_n` alone): while it is 1 a frame's close keeps the drift table, sets
-  `STATUS.KEPT` and lets `DRIFT_START` move, as when device 0 (final
-  revision: receiver 0 of device 0) did not complete. A close uses the value
-  of its own cycle, so a write in that cycle takes effect at the next close.
-  A write with `RUN` = 1 during a run is now accepted and starts nothing, so
-  that the hold can be set during a run (*Virtual-array assembler:
-  interface*, sections 2.3, 3.5.1 and 5). `ID` reads 0x5641_4111 (base) and
-  0x5641_4112 (final).
-* **Base in metal (closed).** `make start` rebuilds release 1.3 from commit
-  `2e5e2c5` by that commit's flow and stops unless its routed DEF has the
-  committed digest (`2274dd27...`, in `flow/flow.mk`). `eco/drift_hold.tcl`
-  takes ten spare cells of seven clusters (a flip-flop on the `clk` tree,
-  seven multiplexers, a NAND2 and an XOR2). The metal-only stage routes the
-  32 changed nets with every other net held and splices them into the
-  start. Sign-off's frozen check against the release 1.3 routed DEF:
-  0 cells added, removed, resized or moved, 32 nets rerouted (the listed
-  ones), ports, pins, pin order, outline and base layers 0 changes, and
-  TopVia1, TopMetal1, TopVia2, TopMetal2 0 changes. Metal1 to Metal5 and
-  Via1 to Via4 change. The rtl check proves the changed netlist against the
-  new RTL, equiv against its synthesis, and the bench passes on it at gate
-  level. Held abstract: 0 pins and 0 feedthrough registers moved.
-* **Final revision (closed).** Its RTL patch is rebased on the changed base
-  RTL and it is rebuilt with its spare cells as before; its frozen check
-  against the base finds 0 changes.
-* **Bench.** A new run `drifthold` (a fourth part of `rxdrift` in the final
-  revision, which keeps 12 runs) tests reset value, read-back, two held
-  frames whose references would move the table, the release, a write swept
-  across a close, both IDs and `RUN` untouched. Two checks of `registers`
-  follow the changed `CTRL` rules. The run fails on the release 1.3 RTL.
-* **Records.** `runs/change_level1.rst` (spares, pins moved, nets with
-  their routed lengths and layers, masks, slack through every changed net
-  at each mode and view corner, sign-off's frozen figures),
-  `runs/vaa_metal.png` (used spares and changed nets). The spare check
-  now also gives the largest Manhattan distance from a logic cell to a
-  spare cell (181.4 um base, straight-line to a cluster centre 141.4 um).
+Release 1.4 (build `0dbb548`, records `86e769d` and `1b417dd`) made change
+level 1 (`CTRL.DRIFT_HOLD`, `ID` bits [7:4] = 1): in the base in metal and
+vias alone on release 1.3's routed layout with its spare cells
+(`runs/change_level1.rst`), and in the final revision's RTL.
 
 Release 1.3 (commit `2e5e2c5`, record `a16493a`) made the base layers fit
 to be fixed: the held abstract, spare cells and a cut in global-route
@@ -86,29 +70,34 @@ missed setup at slow. Release 1.0 (`436175a`) passed neither revision.
 
 ## Targets and measured results
 
-Figures of the release 1.4 build (clean checkout of `0dbb548`): sign-off
+Figures of the release 1.5 build (clean checkout of `21b9e0c`): sign-off
 figures from the release runs, own figures, spares and the views' timing
 from the `make signoff` run of the same build, unless a row says otherwise.
-The base's global-route overflow is release 1.3's, whose routes it keeps.
+The base's figures are release 1.4's, and its global-route overflow release
+1.3's, whose routes it keeps.
 
 | Target | Limit | Base `vaa` | Final `vaa_final` | Source |
 |---|---|---|---|---|
-| `clk` setup at slow 1.08 V 125 C, 5 % OCV, 255 ps uncertainty | slack >= 0 | +0.317 ns | +0.221 ns | sign-off slack |
-| Hold at every corner, 50 ps uncertainty, both modes | slack >= 0 | +0.075 ns | +0.087 ns | sign-off slack |
-| Hand-off views at their RC corners (R x1.206, C x1.189 at slow; R x0.794, C x0.811 at fast), both modes, slow, typical and fast | worst slack >= 0 | setup +0.142 ns, hold +0.082 ns | setup +0.206 ns, hold +0.107 ns | `make view-check`, `runs/views_*.txt` |
+| `clk` setup at slow 1.08 V 125 C, 5 % OCV, 255 ps uncertainty | slack >= 0 | +0.317 ns | +0.252 ns (release 1.4: +0.221) | sign-off slack |
+| Hold at every corner, 50 ps uncertainty, both modes | slack >= 0 | +0.075 ns | +0.083 ns (release 1.4: +0.087) | sign-off slack |
+| Hand-off views at their RC corners (R x1.206, C x1.189 at slow; R x0.794, C x0.811 at fast), both modes, slow, typical and fast | worst slack >= 0 | setup +0.142 ns, hold +0.082 ns | setup +0.147 ns, hold +0.062 ns (release 1.4: +0.206, +0.107) | `make view-check`, `runs/views_*.txt` |
 | `cfg_clk` 40 MHz and shift mode 25 MHz | slack >= 0 | pass | pass | sign-off slack |
 | I/O budgets: ingress 3.4, egress 4.25, feedthrough 4.7, register port 10 ns | as stated | met | met | sign-off sdc, slack |
-| Static IR drop per rail, fed at the chip's TopMetal2 crossings | <= 3 % | 2.11 % | 2.15 % | sign-off ir |
+| Static IR drop per rail, fed at the chip's TopMetal2 crossings | <= 3 % | 2.11 % | 1.94 % | sign-off ir |
 | Outline about 2:1, long side west-east, frozen | 3,587,000 to 3,587,120 um2, aspect 1.9 to 2.1 | 3,587,060 um2, 1.992 | same outline | sign-off goals |
 | Change level 1: base layers against release 1.3's routed DEF | 0 cells added, removed, resized, moved; only the listed nets rerouted | 0, 0, 0, 0; 32 nets rerouted, 32 listed | rebuilt by its flow; frozen against the base: 0 changes | sign-off frozen, `runs/change_level1.rst` |
 | Masks changed by the change | recorded | Metal1 to Metal5, Via1 to Via4; TopVia1, TopMetal1, TopVia2, TopMetal2 and every cell layer unchanged | (new masks) | sign-off frozen `layers`, `scripts/metal_record.py` |
 | Spares used and left | recorded | 10 used (7 clusters: 1 flip-flop, 7 mux2, 1 nand2, 1 xor2), 495 gates and flip-flops left | 0 used, 530 left | `make spare-check` |
 | `ID` | change level 1 | 0x5641_4111 | 0x5641_4112 | bench, every run |
 | Held abstract: signal pins and feedthrough registers moved since release 1.2 | 0 and 0 | 0 and 0 (own check against `flow/vaa/abstract.def`) | 0 and 0 (frozen against the base: 0 changes; own check: pass) | `scripts/check_targets.py`, sign-off frozen |
-| Spare cells: clusters, cells, area, share of cell area | 1 to 2 % of cell area; a cluster within 150 um of every logic cell | 101, 808, 13,378 um2, 1.61 %; farthest 141.4 um (Manhattan to a spare cell 181.4 um) | 106, 848, 14,040 um2, 1.45 %; farthest 142.5 um (Manhattan 188.5 um) | `make spare-check`, `runs/spares_*.rst` |
-| Global-route overflow before detailed routing | 0, or listed after three attempts | **154 edges, 186 tracks** (release 1.3) | **226 edges, 302 tracks** (release 1.3: 211, 230) | global route, `make congestion-map` |
-| Utilisation (spares included) | 50 % base, 54 % final (within 2 points) | 50.4 % | **58.7 %** | `scripts/check_targets.py` |
-| Register skew on `clk` (own aim, 2 % of the period) | <= 0.170 ns | 0.156 ns | **0.195 ns** | `scripts/check_targets.py` |
+| Spare cells: clusters, cells, area, share of cell area | 1 to 2 % of cell area; a cluster within 150 um of every logic cell | 101, 808, 13,378 um2, 1.61 %; farthest 141.4 um (Manhattan to a spare cell 181.4 um) | 107, 856, 14,172 um2, 1.55 %; farthest 142.3 um (Manhattan 188.3 um) | `make spare-check`, `runs/spares_*.rst` |
+| Global-route overflow before detailed routing | 0, or listed after three attempts | **154 edges, 186 tracks** (release 1.3) | **230 edges, 320 tracks** (release 1.4: 226, 302) | global route, `make congestion-map` |
+| Utilisation (spares included) | 50 % base, 54 % final (within 2 points) | 50.4 % | 55.5 % (release 1.4: 58.7 %) | `scripts/check_targets.py` |
+| Register skew on `clk` (own aim, 2 % of the period) | <= 0.170 ns | 0.156 ns | **0.212 ns** (release 1.4: 0.195) | `scripts/check_targets.py` |
+| Standard-cell area of the layout, in points of the core less the SRAMs | recorded | 830,676 um2, 50.4 | 914,666 um2, 55.5 (release 1.4: 967,739, 58.7) | `scripts/area_classes.py`, `runs/area_tables.rst` |
+| Tie cells, of them on SRAM inputs | recorded | 4,435, 3,292 | 1,694, 426 (release 1.4: 4,560, 3,292) | `scripts/area_classes.py` |
+| Clock-tree cells and hold cells | recorded | 1,644 and 2,224 | 1,853 and 1,927 (release 1.4: 1,911 and 2,667) | `scripts/area_classes.py` |
+| Power | recorded | 44.6 mW | 47.8 mW (release 1.4: 48.7) | sign-off power |
 | Pin edges and order | plan | pass | pass | floorplan and target checks |
 | Feedthrough: two stages, exactly two cycles | 2 | 2 (144 of 144 bits) | 2 (144 of 144 bits) | bench, `scripts/check_targets.py` |
 | Vector period at full load | <= 96 cycles | 95.86 | 95.86 | bench `+test=workload` |
@@ -140,22 +129,32 @@ records with its figure and cause.
 * **CI** does not rebuild the release 1.3 start or run the metal-only stage;
   `make signoff` does.
 * **Global-route overflow** is not zero: base 154 edges and 186 tracks
-  (release 1.3 routes, kept), final revision 226 and 302 (211 and 230 in release 1.3), with
-  the most in channel B, the south band and the pin edge of row 3; the
-  detailed router ends with no violation.
-* **Final revision utilisation 58.7 %** against the 54 % that the
-  requirements expect (within 2 points); 0.8 points are spare cells. The
-  per-receiver drift adds 15.6 % of standard-cell area in synthesis.
-* **Final revision register skew on `clk`** 0.195 ns against the aim of
-  0.170 ns. Sign-off's clock check passes.
-* **IR drop** 2.11 % (base) and 2.15 % (final) of the supply, within 3 %.
+  (release 1.3 routes, kept), final revision 230 and 320 (226 and 302 in
+  release 1.4), with the most in channel B, the mouth of its second column
+  gap and the pin edges of rows 3 and 4; the detailed router ends with no
+  violation.
+* **Final revision register skew on `clk`** 0.212 ns against the aim of
+  0.170 ns (0.195 ns in release 1.4). The tree leaves the tree stage 12 to
+  16 levels and over 2 ns deep whatever its settings, and the routed tree
+  repair ends near 0.21 ns (`runs/area.rst`, section 2.3). Sign-off's clock
+  check passes.
+* **Final revision's margins** shrank with the area: views' worst setup
+  +0.147 ns (egress port paths) and hold +0.062 ns at fast, sign-off's hold
+  +0.083 ns.
+* **IR drop** 2.11 % (base) and 1.94 % (final) of the supply, within 3 %.
 * **Spare cells** include no `cfg_clk` flip-flop, drive 1 only, and one
   multiplexer a cluster (integration notes, section 8.2).
-* **CI** on a fresh clone of `0dbb548` passed (11 passed, 0 failed) in
-  45.5 minutes beside the release build, against the aim of 20 minutes.
+* **CI** took 35.4 minutes alone on a fresh clone of `13026b6` (two lanes),
+  most of it the two benches in a row (base 14, final revision 20 minutes).
+  In three lanes (`5296f9e`) it passed on a fresh clone of `ccf8b49` (11
+  passed, 0 failed) in 29.3 minutes, beside the two release runs and the
+  release build; it was not measured alone. No check was dropped; the aim
+  is 20 minutes.
 * **Kit DRC**: the extra-rule deck in 24 windows found no marker on either
-  revision's release 1.4 layout; the kit's full deck with its density
-  tables was not run on it. The SRAMs are black boxes to DRC and LVS.
+  revision's release 1.4 layout. It was not run on the final revision's
+  release 1.5 layout (sign-off's DRC without the extra rules passes on it),
+  and the kit's full deck with its density tables was run on neither. The
+  SRAMs are black boxes to DRC and LVS.
 * **rtl check**: 288 of 5,749 (base) and 288 of 6,871 (final revision)
   registers' next states rest on random runs rather than a proof, as before.
 
@@ -177,6 +176,7 @@ tools. `build/` holds all outputs and may be a link to a cache folder.
 | `make signoff SIGNOFF_FLAGS=--record` | the same, with the sign-off runs renewing `runs/signoff.csv` |
 | `make view-check` | the hand-off views' worst setup and hold at every mode and corner, failing on a negative slack (run by `make signoff` for both revisions) |
 | `make held-abstract RELEASE_FROZEN_DEF=...` | `flow/vaa/abstract.def` written again from the release 1.2 build's frozen DEF |
+| `make area-units`, `make area-record` | both revisions synthesised with their units kept, and the area tables of `runs/area_tables.rst` from the build's hand-off layouts |
 | `make congestion-map` | the last global route's overflow by region and its map, in `build/layout/` |
 | `make spare-check`, `make runs/spares_vaa.rst runs/vaa_spares.png`, `make final-picture` | the spare check of the routed block, and the cluster tables and pictures of `runs/` |
 | `make start` | release 1.3's base rebuilt from commit `2e5e2c5` in `build/start`, checked against its DEF digest |
