@@ -312,12 +312,16 @@ moved meanwhile, so the window is checked again there:
 
 The head slot is released when all four counts are 48. It is also released
 when the slot timeout (``SLOT_TIMEOUT`` cycles, 0 turns it off) expires. The
-timeout counter runs only while some slot in the window holds a counted sample
-or some port is held ahead of the window, and it restarts whenever ``HEAD``
-advances and when ``RUN`` is set. An idle radar therefore never releases empty
-vectors. A vector released by the timeout has its incomplete flag set, and the
-words of its missing channels are not defined. A vector's incomplete flag is
-also set by a 49th sample (table above) counted before its release.
+timeout counter counts the cycles in which some slot in the window holds a
+counted sample or some port is held ahead of the window. It restarts from 0
+whenever ``HEAD`` advances, stays at 0 while ``RUN`` = 0, so a run starts with
+no count, and stands still while ``SLOT_TIMEOUT`` is 0. The head is released
+once the count reaches ``SLOT_TIMEOUT``, and at once when ``SLOT_TIMEOUT`` is
+written at or below the count already reached. An idle radar therefore never
+releases empty vectors. A vector released by the timeout has its incomplete
+flag set, and the words of its missing channels are not defined. A vector's
+incomplete flag is also set by a 49th sample (table above) counted before its
+release.
 
 A duplicate sample that stands in for a sample that is lost, or that has not
 arrived yet, cannot be detected by counting: the count reaches 48 and the
@@ -347,14 +351,15 @@ detections, ``REF_COUNT`` reference samples. A reference carries the frame
 number in ``seq`` and the sequence number of the frame's first detection in
 ``tuser[8:1]``. References do not pass the window check and are not stored.
 
-The estimator accumulates one complex sum per device in 24 bits a
-component. At most 255 references of 16 bits enter a sum, so it can neither
-overflow nor wrap. A frame opens when its first
-reference is accepted; that reference also gives the frame's first-detection
-number s. The frame closes when every device has ``REF_COUNT`` references in
-it, or when ``FRAME_TIMEOUT`` cycles (0 turns it off) have passed since it
-opened. At the close the estimator computes the angle a_d of each complete
-device's sum (section 3.6) and forms the table
+The estimator accumulates one complex sum per device in 24 bits a component.
+At most 255 references of 16 bits enter a sum, so it can neither overflow nor
+wrap. A frame opens when its first reference is accepted; that reference also
+gives the frame's first-detection number s. The frame closes when every device
+has ``REF_COUNT`` references in it, or when ``FRAME_TIMEOUT`` cycles (0 turns
+it off) have passed since it opened. A value written to ``FRAME_TIMEOUT``
+while a frame is open applies to that frame, which closes at once if that many
+cycles have already passed. At the close the estimator computes the angle a_d
+of each complete device's sum (section 3.6) and forms the table
 
     D[0] = 0,    D[d] = (a_0 - a_d) mod 4096 for a complete device d
 
@@ -449,10 +454,11 @@ Writing ``RUN`` = 0 stops the block in this order: every ingress port stops
 accepting and its buffer is emptied, the lanes finish the samples they hold
 (which are written or rejected as usual), a vector whose read-out has begun is
 sent whole, and then every slot count, incomplete flag and Doppler value, the
-accumulators, the frame state and both drift tables are cleared. ``IDLE`` is
-then set. The calibration memory and the idle-only registers can be accessed
-only while ``IDLE`` = 1, and ``RUN`` can be raised from 0 to 1 only then. A
-stop therefore never leaves old arrivals that a later run would count.
+accumulators, the frame state and both drift tables are cleared. The slot
+timeout count is cleared when ``RUN`` falls. ``IDLE`` is then set. The
+calibration memory and the idle-only registers can be accessed only while
+``IDLE`` = 1, and ``RUN`` can be raised from 0 to 1 only then. A stop
+therefore never leaves old arrivals that a later run would count.
 
 4 Feedthrough
 =============
@@ -588,12 +594,12 @@ every frame, so a device sends 4 x ``REF_COUNT``, in any order of receivers.
 A frame closes when every device either has ``REF_COUNT`` references of each
 of its four receivers in it, or holds a reference of a later frame (r from 1
 to 127, section 7.2) at the head of its port's buffer. It also closes when
-``FRAME_TIMEOUT`` cycles (0 turns it off) have passed since it opened. Because
-a port delivers its samples in order, a device that holds a later reference
-cannot complete the frame, so the frame closes without waiting for the
-timeout. A device that sends no references keeps the frame open until the
-timeout. At the close the angle a_e of each complete receiver's sum is
-computed as in section 3.6, and the table is formed as
+``FRAME_TIMEOUT`` cycles (0 turns it off) have passed since it opened, as in
+section 3.5. Because a port delivers its samples in order, a device that holds
+a later reference cannot complete the frame, so the frame closes without
+waiting for the timeout. A device that sends no references keeps the frame
+open until the timeout. At the close the angle a_e of each complete receiver's
+sum is computed as in section 3.6, and the table is formed as
 
     D[0] = 0,    D[e] = (a_0 - a_e) mod 4096 for a complete receiver e
 

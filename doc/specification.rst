@@ -307,12 +307,15 @@ keep the period at 96 cycles.
 4.5 Slot timeout
 ----------------
 
-The timeout counter runs only while some slot in the window holds a counted
-sample or some port is held ahead of the window. It restarts whenever ``HEAD``
-advances and when ``RUN`` is set. An idle radar therefore never releases empty
-slots, and ``HEAD`` cannot run past the next frame's first detection. When the
-counter reaches ``SLOT_TIMEOUT`` the head slot is released with its incomplete
-flag set.
+The timeout counter counts the cycles in which some slot in the window holds
+a counted sample or some port is held ahead of the window. Both terms are
+taken from the slot counts and ports of the same cycle, so a released slot
+stops the count from the cycle after the advance. The counter is cleared when
+``HEAD`` advances and held at 0 while ``RUN`` is 0, so no count of a stopped
+run is left when ``RUN`` is set. An idle radar therefore never releases empty
+slots, and ``HEAD`` cannot run past the next frame's first detection. Once the
+counter is at or above ``SLOT_TIMEOUT`` the head slot is released with its
+incomplete flag set.
 
 4.6 Stop
 --------
@@ -391,7 +394,9 @@ at the end.
 The estimator follows *Virtual-array assembler: interface*, sections 3.5 and
 3.6. It accumulates one complex sum of the references of each device,
 saturating each component at 24 bits. A frame closes when every device has
-``REF_COUNT`` references or when ``FRAME_TIMEOUT`` has expired. The four sums
+``REF_COUNT`` references or when its cycle count is at or above
+``FRAME_TIMEOUT``, so a value written below the count closes the frame at
+once. The count stops at 2^20 - 1, the largest value. The four sums
 are then turned into angles one after the other by a single iterative CORDIC
 of 27 bits, and the new table is formed relative to device 0. If device 0 did
 not complete, every entry keeps its previous value and ``STATUS.KEPT`` is set.

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/vaa.sv b/rtl/vaa.sv
---- a/rtl/vaa.sv	2026-12-22 02:21:18.726097187 +0000
-+++ b/rtl/vaa.sv	2026-12-22 02:21:18.758826021 +0000
+--- a/rtl/vaa.sv	2026-12-23 08:03:30.882130555 +0000
++++ b/rtl/vaa.sv	2026-12-23 08:03:30.887138890 +0000
 @@ -291,7 +291,7 @@
        .rdata     (lane_cal_word[lane])
      );
@@ -11,8 +11,8 @@ diff -ruN a/rtl/vaa.sv b/rtl/vaa.sv
        .rst_n       (clk_rst_n),
        .test_en     (scan_en),
 diff -ruN a/rtl/vaa_csr_bridge.sv b/rtl/vaa_csr_bridge.sv
---- a/rtl/vaa_csr_bridge.sv	2026-12-22 02:21:18.726507829 +0000
-+++ b/rtl/vaa_csr_bridge.sv	2026-12-22 02:21:22.471719457 +0000
+--- a/rtl/vaa_csr_bridge.sv	2026-12-23 08:03:30.882412964 +0000
++++ b/rtl/vaa_csr_bridge.sv	2026-12-23 08:03:30.886071302 +0000
 @@ -28,7 +28,7 @@
  
    localparam logic [7:0]  ADDR_ID  = 8'h00;
@@ -23,8 +23,8 @@ diff -ruN a/rtl/vaa_csr_bridge.sv b/rtl/vaa_csr_bridge.sv
    logic       port_ready;
    logic       active;
 diff -ruN a/rtl/vaa_drift.sv b/rtl/vaa_drift.sv
---- a/rtl/vaa_drift.sv	2026-12-22 02:21:18.726575931 +0000
-+++ b/rtl/vaa_drift.sv	2026-12-22 02:21:18.785086098 +0000
+--- a/rtl/vaa_drift.sv	2026-12-23 08:03:30.882455614 +0000
++++ b/rtl/vaa_drift.sv	2026-12-23 08:03:30.886732038 +0000
 @@ -45,6 +45,7 @@
    logic [ENTRIES-1:0]       complete;
    logic [ENTRIES-1:0][7:0]  count;
@@ -59,7 +59,7 @@ diff -ruN a/rtl/vaa_drift.sv b/rtl/vaa_drift.sv
 +    assign device_done[port] = (&full[port*RECEIVERS +: RECEIVERS]) || held[port];
 +  end
 +
-   assign timed_out  = (frame_timeout != '0) && (timer == frame_timeout);
+   assign timed_out  = (frame_timeout != '0) && (timer >= frame_timeout);
 -  assign closing    = frame_open && ((&full) || timed_out);
 +  assign closing    = frame_open && ((&device_done) || timed_out);
    assign frame_live = frame_open && !closing;
@@ -169,8 +169,8 @@ diff -ruN a/rtl/vaa_drift.sv b/rtl/vaa_drift.sv
      .done  (cordic_done),
      .angle (cordic_angle)
 diff -ruN a/rtl/vaa_lane.sv b/rtl/vaa_lane.sv
---- a/rtl/vaa_lane.sv	2026-12-22 02:21:18.726882833 +0000
-+++ b/rtl/vaa_lane.sv	2026-12-22 02:21:18.742817361 +0000
+--- a/rtl/vaa_lane.sv	2026-12-23 08:03:30.882648635 +0000
++++ b/rtl/vaa_lane.sv	2026-12-23 08:03:30.886365883 +0000
 @@ -4,7 +4,10 @@
  
  module vaa_lane
@@ -226,8 +226,8 @@ diff -ruN a/rtl/vaa_lane.sv b/rtl/vaa_lane.sv
    det_t        s2_det;
    logic [11:0] s2_phase;
 diff -ruN a/rtl/vaa_pkg.sv b/rtl/vaa_pkg.sv
---- a/rtl/vaa_pkg.sv	2026-12-22 02:21:18.727004913 +0000
-+++ b/rtl/vaa_pkg.sv	2026-12-22 02:21:18.743070462 +0000
+--- a/rtl/vaa_pkg.sv	2026-12-23 08:03:30.882730689 +0000
++++ b/rtl/vaa_pkg.sv	2026-12-23 08:03:30.886594130 +0000
 @@ -10,7 +10,7 @@
    localparam int SLOTS         = 32;
    localparam int BANKS         = 12;
@@ -238,8 +238,8 @@ diff -ruN a/rtl/vaa_pkg.sv b/rtl/vaa_pkg.sv
    // Detection sample from an ingress buffer to a lane
    typedef struct packed {
 diff -ruN a/rtl/vaa_regfile.sv b/rtl/vaa_regfile.sv
---- a/rtl/vaa_regfile.sv	2026-12-22 02:21:18.727061737 +0000
-+++ b/rtl/vaa_regfile.sv	2026-12-22 02:21:18.805596918 +0000
+--- a/rtl/vaa_regfile.sv	2026-12-23 08:03:30.882796622 +0000
++++ b/rtl/vaa_regfile.sv	2026-12-23 08:03:30.886676785 +0000
 @@ -118,6 +118,7 @@
  
    logic        is_counter;

@@ -71,7 +71,7 @@ module vaa_drift
     assign full[e] = (count[e] == ref_count);
   end
 
-  assign timed_out  = (frame_timeout != '0) && (timer == frame_timeout);
+  assign timed_out  = (frame_timeout != '0) && (timer >= frame_timeout);
   assign closing    = frame_open && ((&full) || timed_out);
   assign frame_live = frame_open && !closing;
   assign free       = !frame_open && !computing;
@@ -213,7 +213,7 @@ module vaa_drift
           drift_cur   <= table_next;
           drift_start <= new_start;
         end
-      end else if (frame_open) begin
+      end else if (frame_open && timer != '1) begin
         timer <= timer + 20'd1;
       end
 

@@ -47,7 +47,7 @@ module vaa_tracker
   logic [3:0]  beat_row;
   logic        timed_out;
   logic [19:0] timer;
-  logic        timer_run;
+  logic        waiting;
 
   logic [4:0]  head_slot;
   logic        advance;
@@ -224,19 +224,17 @@ module vaa_tracker
 
   logic expired;
 
+  // Counted in this cycle's window, so a released slot stops the count at
+  // once. Held at zero while stopped, so that no count is left when RUN is
+  // set again.
+  assign waiting = (|occupied) | (|held_ahead);
   assign expired = (slot_timeout != 20'd0) & (timer >= slot_timeout);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      timer     <= '0;
-      timer_run <= 1'b0;
-    end else begin
-      timer_run <= run & ((|occupied) | (|held_ahead));
-      if (start | advance) begin
-        timer <= '0;
-      end else if (timer_run & ~expired & (slot_timeout != 20'd0)) begin
-        timer <= timer + 20'd1;
-      end
+    if (!rst_n || !run || advance) begin
+      timer <= '0;
+    end else if (waiting & ~expired & (slot_timeout != 20'd0)) begin
+      timer <= timer + 20'd1;
     end
   end
 
