@@ -213,11 +213,12 @@ ci-eqcheck-placed: place
 ci-early: place
 	signoff run signoff/vaa.toml --early $(PLACED_DEF) --out build/signoff/vaa-early
 
-# Final revision: front end, and the early check on its placed layout
+# Final revision: the same front end, and the early check on its placed
+# layout
 .PHONY: ci-final-front ci-final-early
 
 ci-final-front: final-src
-	signoff run signoff/vaa_final.toml --only lock,design,bench --out build/signoff/vaa_final-front
+	signoff run signoff/vaa_final.toml --only $(SIGNOFF_FRONT) --out build/signoff/vaa_final-front
 
 ci-final-early: final-place
 	signoff run signoff/vaa_final.toml --early build/layout_final/3_place.def --out build/signoff/vaa_final-early
