@@ -204,8 +204,8 @@ CI_EQ_BUDGET := 600
 ci-signoff-front:
 	signoff run signoff/vaa.toml --only $(SIGNOFF_FRONT) --out build/signoff/vaa-front
 
-ci-placed: place
-	$(call check_placed_run,$(PLACED_DEF))
+ci-placed: place check-placed-self-test
+	$(call check_placed_run,$(PLACED_DEF),$(SYNTH_SDC),$(PLACED_DEF).check.log)
 
 ci-eqcheck-placed: place
 	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(PLACED_NETLIST) EQ_DIR=build/eqcheck_placed
