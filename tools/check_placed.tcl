@@ -80,7 +80,48 @@ if {$open_supplies > 0} {
 # ----------------------------------------------------------------------------
 
 read_sdc $::env(SDC_FILE)
-check_setup -verbose -no_output_delay -multiple_clock -no_clock -unconstrained_endpoints -loops -generated_clocks
+
+# Every check of check_setup, read back line by line. Only the input ports
+# named in UNTIMED_INPUTS may lack a delay; every other warning is a fault,
+# and so is a line that is neither a warning nor a name under one.
+set untimed $::env(UNTIMED_INPUTS)
+sta::redirect_string_begin
+check_setup -verbose
+set report [sta::redirect_string_end]
+puts -nonewline $report
+
+set warning ""
+set inputs 0
+set listed 0
+set expected 0
+foreach line [split [string trimright $report "\n"] "\n"] {
+  if {[regexp {^Warning: There (?:is|are) (\d+) (.+)\.$} $line -> count warning]} {
+    if {$listed != $expected} {
+      puts "FAULT check_setup counted $expected and listed $listed"
+      incr faults
+    }
+    set inputs [regexp {^input ports? missing set_input_delay$} $warning]
+    if {!$inputs} {
+      puts "FAULT $count $warning"
+      incr faults
+    }
+    set listed 0
+    set expected $count
+  } elseif {$warning ne "" && [regexp {^  (\S+)$} $line -> name]} {
+    incr listed
+    if {$inputs && $name ni $untimed} {
+      puts "FAULT input port $name has no delay"
+      incr faults
+    }
+  } elseif {$line ne ""} {
+    puts "FAULT unread line of check_setup: $line"
+    incr faults
+  }
+}
+if {$listed != $expected} {
+  puts "FAULT check_setup counted $expected and listed $listed"
+  incr faults
+}
 
 puts "macros [llength $macros], faults $faults"
 if {$faults > 0} {

@@ -132,12 +132,31 @@ $(EQ_DIR)/passed: $(EQ_DIR)/inputs.sha
 # Placed layout: macros, supplies and constraints
 # ----------------------------------------------------------------------------
 
-# Fails on a faulty macro or an open supply pin here, and on an unmatched
-# name or an unconstrained endpoint by the messages of the timer
+# Fails on a faulty macro or an open supply pin, on a warning of check_setup
+# other than the asynchronous resets' missing input delay, and on an
+# unmatched name in the SDC. Arguments: DEF, SDC, log.
+UNTIMED_INPUTS := rst_n cfg_rst_n
+
 define check_placed_run
+	status=0; \
 	LEF_FILES="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" LIB_FILES="$(LIB_SLOW) $(SRAM_LIB_SLOW)" \
-	  DEF_FILE=$(1) SDC_FILE=$(SYNTH_SDC) $(OPENROAD) tools/check_placed.tcl 2>&1 | tee $(1).check.log
-	! grep -E 'not found|unconstrained endpoints|input ports missing|output ports missing' $(1).check.log
+	  DEF_FILE=$(1) SDC_FILE=$(2) UNTIMED_INPUTS="$(UNTIMED_INPUTS)" \
+	  $(OPENROAD) tools/check_placed.tcl > $(3) 2>&1 || status=$$?; \
+	cat $(3); \
+	! grep 'not found' $(3) && test $$status -eq 0
 endef
+
+# Two flip-flops, the second fed by an input without a delay: one port
+# without a delay and one unconstrained endpoint, both in the singular
+PLACED_CASE := tests/cases/placed_missing_delay
+
+.PHONY: check-placed-self-test
+check-placed-self-test:
+	mkdir -p build/check_placed_case
+	if $(call check_placed_run,$(PLACED_CASE).def,$(PLACED_CASE).sdc,build/check_placed_case/check.log); then \
+	  echo "self-test: the broken case passed"; exit 1; fi
+	grep -q '^FAULT input port b has no delay$$' build/check_placed_case/check.log
+	grep -q '^FAULT 1 unconstrained endpoint$$' build/check_placed_case/check.log
+	echo "self-test: the broken case failed as expected"
 
 endif
