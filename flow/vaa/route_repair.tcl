@@ -37,12 +37,10 @@ foreach inst [insts_matching {^cfg_rst_removal}] {
 
 # Coupling on the detailed routes loads some weak cells with far more than
 # the global routes showed, so one round of repair follows the router, on
-# the hand-off views' RC corners. The small margin covers the nets that the
-# repair changes, which are estimated at nominal RC until the next
-# extraction; this stage reads setup about 0.2 ns below the views' tables.
-set repair_setup_margin 0.05
+# the hand-off views' RC corners. This stage reads setup about 0.2 ns below
+# the views' tables.
 repair_design -slew_margin $route_limit_margin -cap_margin $route_limit_margin
-repair_timing -setup -setup_margin $repair_setup_margin
+repair_timing -setup -setup_margin $route_setup_margin
 
 # Scan shift runs both clock ports from one tester clock and times the
 # resets and every scan port against clk, so it checks removal at the reset

@@ -178,7 +178,10 @@ set setup_margin         0.05
 set recover_area         0
 set recover_setup_margin 0.10
 
-set route_setup_margin   0.10
+# Setup margin of the repair after detailed routing. It covers the nets
+# that the repair changes, which are estimated at nominal RC until the next
+# extraction.
+set route_setup_margin   0.05
 set route_limit_margin   20
 set hold_margin          0.05
 # Hold repaired ahead of the routed tree's evening out too
