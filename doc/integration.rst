@@ -424,42 +424,35 @@ block lies more than 150 um from its nearest cluster.
 ------------------------
 
 A change in metal starts from the routed layout of the release whose base
-layers are fixed. For the base revision that is release 1.3, which make
-rebuilds from its commit in a tree of its own (``build/start``) with that
-commit's flow, and the build stops unless the routed DEF has the digest
-recorded in the layout flow's make include. The change is a script of the
-metal-only stage:
+layers are fixed, rebuilt by that release's commit in a tree of its own and
+held to the digest of its routed DEF. The change is a script of a metal-only
+stage, which reconnects pins of placed cells (``eco_connect``), names
+existing nets through the pins that drive them (``eco_pin_net``), creates
+new ones (``eco_new_net``) and lists every net it touches. The stage refuses
+a change that adds, moves, resizes or removes any cell, fill included. The
+router rips up and moves neighbouring wires when it repairs its own routes,
+so the stage holds every other net as a special net made of its routed
+shapes, routes only the listed nets around them, and splices their wires
+into the start's DEF, refusing a moved cell and any net that is not listed
+but differs. Sign-off then judges the result by a frozen check against the
+start (base layers, ports, pins and their order, outline, and the layers
+whose shapes must not change), and its rtl and equiv checks prove the
+changed netlist against the changed RTL.
 
-.. code-block:: sh
+The stage made change level 1 in the base for releases 1.4 and 1.5, from
+release 1.3's routed layout. Its scripts (``flow/lib/eco_metal.tcl``,
+``eco_metal_final.tcl``, ``scripts/def_splice.py``,
+``scripts/metal_record.py`` and the change ``eco/drift_hold.tcl``, with
+``eco/metal_example.tcl``, a change of no function) stay in the tree, but
+from release 1.6 both revisions are laid out from their RTL and the build
+runs no metal-only stage. A later change in metal starts from release 1.6's
+routed layouts, whose spare cells are all unused.
 
-   make eco-metal METAL_SCRIPT=eco/drift_hold.tcl
-
-The script reconnects pins of placed cells with ``eco_connect``, names
-existing nets through the pins that drive them (``eco_pin_net``) and creates
-the new ones (``eco_new_net``); every net it touches is listed. The stage
-refuses a change that adds, moves, resizes or removes any cell, fill
-included. The router of the flow rips up and moves neighbouring wires when it
-repairs its own routes, so the stage holds every other net as a special net
-made of its routed shapes, routes only the listed nets around them, and
-splices their wires into the start's DEF. The splice refuses a moved cell
-and any net that is not listed but differs. The stage then writes
-``build/layout/8_metal.odb``, its DEF, netlist and pin table, and reports
-antennas, slack through each changed net and the worst paths. The views and
-sign-off take that stage as the base's layout. ``make eco-metal-logic``
-writes the changed netlist without routing, for a proof before the route.
-
-Sign-off judges the result by its frozen check against the release 1.3
-routed DEF: base layers, ports, pins and their order, outline, and the
-layers whose shapes must not change (``TopVia1`` and above). Its rtl and
-equiv checks prove the changed netlist against the changed RTL and its
-synthesis. ``eco/metal_example.tcl`` is a change of no function for trying
-the stage.
-
-8.2 Change level 1
-------------------
+8.2 Change level 1 in metal
+---------------------------
 
 Change level 1 (*Virtual-array assembler: design specification*, section
-12) used ten spare cells of seven clusters: the flip-flop of cluster
+12), made in metal in releases 1.4 and 1.5, used ten spare cells of seven clusters: the flip-flop of cluster
 ``c044`` as the ``drift_hold`` register, seven multiplexers, a NAND2 with one
 input on the tie-high as an inverter, and an XOR2 with one input on the
 tie-low as a buffer. The register's clock pin was a sink of the ``clk`` tree

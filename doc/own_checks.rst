@@ -178,26 +178,28 @@ cell; a flip-flop in use, whose ``Q`` drives a net, may have ``D`` on logic.
 1.7 Metal-only stage and flow inputs
 ------------------------------------
 
-The metal-only stage (``make eco-metal``) stops with an error when its
-change script adds, moves, resizes or removes a cell, fill included.
-``scripts/def_splice.py`` refuses a routed change in which a cell differs
-from the start, or a net that the change does not list was routed or has
-other pins, and a listed net with two pins or more and no wires. Its
-self-test runs a good case and those bad ones. ``scripts/metal_record.py``
-fails on a routing word or a change line that it cannot read, on a missing
-timing report, and on a changed net that the list lacks.
+The checks of the metal-only stage below ran with that stage for releases
+1.4 and 1.5. From release 1.6 the build runs no metal-only stage, and they
+are not run. The stage stopped with an error when its change script added,
+moved, resized or removed a cell, fill included. ``scripts/def_splice.py``
+refuses a routed change in which a cell differs from the start, or a net
+that the change does not list was routed or has other pins, and a listed net
+with two pins or more and no wires. Its self-test runs a good case and those
+bad ones. ``scripts/metal_record.py`` fails on a routing word or a change
+line that it cannot read, on a missing timing report, and on a changed net
+that the list lacks.
+
 ``scripts/held_abstract.py`` refuses a source DEF that holds any cell other
 than macros and feedthrough registers, or other counts than 14 macros, 288
 registers and 767 signal pins. ``scripts/congestion_map.py`` has a
 self-test of its region table, which is also run against a wrong table and
 must fail there.
 
-From release 1.5 the metal-only stage also stops, and deletes its database,
-unless the routed DEF has the sha256 digest of release 1.4's
-(``METAL_DIGEST`` in ``flow/flow.mk``), so no later change of the flow files
-can alter the base. The same comparison, run by hand on a copy of that DEF
-with one line added, printed ``FAILED`` and exited 1; the release 1.5 build
-printed ``build/layout/8_metal.def: OK``.
+In release 1.5 the metal-only stage also stopped, and deleted its database,
+unless the routed DEF had the sha256 digest of release 1.4's, so that no
+change of the flow files could alter the base. The same comparison, run by
+hand on a copy of that DEF with one line added, printed ``FAILED`` and
+exited 1; the release 1.5 build printed ``build/layout/8_metal.def: OK``.
 
 1.8 Area record and CI count
 ----------------------------

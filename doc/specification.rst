@@ -625,10 +625,8 @@ section 7.
 Change level 1 lets software hold the drift correction through a known
 disturbance on the board (*Virtual-array assembler: interface*, section
 3.5.1), and sets ``ID`` bits [7:4] to 1 so that software can tell parts with
-the change from those delivered before it. It is made in both revisions. The
-base revision's base layers had been fixed at release 1.3, so the base takes
-the change in metal and vias alone, with its spare cells. The final revision
-takes it in its RTL and is rebuilt by its own flow.
+the change from those delivered before it. It is made in the RTL of both
+revisions, and each revision is laid out from its RTL by its own flow.
 
 12.1 RTL
 --------
@@ -658,24 +656,14 @@ and no new path into the lanes. The register is synchronous to ``clk`` like
 the rest of the register file, so a write and a close in one cycle meet in a
 defined order (the close sees the old value).
 
-12.2 Base revision in metal
----------------------------
+12.2 Layout
+-----------
 
-The base starts from the routed database of release 1.3, rebuilt from its
-commit by its own flow, whose DEF must have the digest recorded in the make
-include of the layout flow. A script for the metal-only stage
-(``eco/drift_hold.tcl``) connects ten spare cells of seven clusters to the
-release 1.3 logic: the flip-flop of one cluster as ``drift_hold``, seven
-multiplexers, a NAND2 as an inverter and an XOR2 as a buffer. Each step names
-the RTL line it stands for. The register takes its synchronous reset through
-a multiplexer and keeps its asynchronous reset pin on the cluster's tie-high,
-as the register file's other registers do. It stays outside the scan chains.
-No cell is added, removed, resized or moved. The changed nets are routed with
-every other net held, so that only they change.
-
-Sign-off's frozen check judges the change against the release 1.3 routed DEF
-(base layers, ports, pins and their order, outline, and the layers that keep
-their shapes), and its rtl and equiv checks prove the changed netlist against
-the changed RTL. The integration notes, section 8, give the procedure, and
-the record of the change lists the spares, nets, layers and timing.
+Both revisions are laid out from their RTL in the held outline, with the
+held pins, macros and feedthrough registers. ``drift_hold`` is then a scan
+flip-flop on a chain like the other registers of the register file. Releases 1.4 and 1.5
+carried the change in the base revision in metal and vias alone, on release
+1.3's routed layout with ten of its spare cells and the register outside
+the scan chains. The record of that change lists its spares, nets, layers
+and timing.
 

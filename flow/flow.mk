@@ -29,10 +29,8 @@ BLOCK_DIR      := flow/$(LAYOUT_TOP)
 RC_SLOW := 1.206 1.189
 RC_FAST := 0.794 0.811
 
-# Stage handed off. The base revision is release 1.3's routed layout with
-# its metal-only change (8_metal); the final revision is routed by its own
-# flow (7_final).
-HANDOFF_STAGE ?= 8_metal
+# Stage handed off
+HANDOFF_STAGE ?= 7_final
 HANDOFF       := $(LAYOUT_DIR)/$(HANDOFF_STAGE)
 
 # Scan enable stays free in the layout, so shift paths are timed too
@@ -138,80 +136,6 @@ eco: $(LAYOUT_DIR)/7_final.odb $(ECO_SCRIPT) $(BLOCK_SETUP) $(FLOW_LIB)/eco.tcl
 	  $(PNR) $(FLOW_LIB)/eco.tcl > $(LAYOUT_DIR)/8_eco.log 2>&1
 
 # ----------------------------------------------------------------------------
-# Base revision: release 1.3's routed layout and its metal-only change
-# ----------------------------------------------------------------------------
-
-# The start is rebuilt by its own commit's flow in a tree of its own, and the
-# build stops unless its routed DEF has the digest of the release 1.3 build.
-# It also gives the base's frozen DEF, against which the final revision is
-# judged.
-START_COMMIT := 2e5e2c50e6bd2fefe5d2a0d293c0d83ef833a6e0
-START_DIGEST := 2274dd27f45f9c557c35361a6e68ef760ed410ea403f7dabc29a6f319e2e1816
-START_DIR    := build/start
-START_DEF    := $(START_DIR)/build/layout/7_final.def
-
-# Change level 1, made in metal and vias alone with the spare cells. Its
-# routed DEF must stay release 1.4's, whatever the flow files of later
-# releases change (digest of a rebuild of 17e2786, whose base is release
-# 1.4's).
-METAL_SCRIPT ?= eco/drift_hold.tcl
-METAL_DIGEST := 2b375d5bf2699f77f42385c2b62d1a3ed2e5f67abc313bc73632a13f35fdbca2
-
-.PHONY: start eco-metal eco-metal-logic
-start: $(START_DIR)/start.txt
-eco-metal: $(LAYOUT_DIR)/8_metal.odb
-
-build/start.sha: FORCE
-	mkdir -p $(@D)
-	@echo 'commit=$(START_COMMIT) digest=$(START_DIGEST) threads=8' > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
-
-$(START_DIR)/start.txt: build/start.sha
-	rm -rf $(START_DIR)
-	mkdir -p $(START_DIR)
-	git archive $(START_COMMIT) | tar -x -C $(START_DIR)
-	MAKEFLAGS= $(MAKE) -C $(START_DIR) THREADS=8 final frozen-def > build/start.log 2>&1 || { tail -20 build/start.log; exit 1; }
-	cd $(START_DIR) && echo "$(START_DIGEST)  build/layout/7_final.def" | sha256sum --check --strict
-	echo "release 1.3 base: commit $(START_COMMIT), routed DEF sha256 $(START_DIGEST)" > $@
-
-$(LAYOUT_DIR)/8_metal.sha: $(START_DIR)/start.txt FORCE
-	$(call stamp,$(START_DIR)/start.txt $(METAL_SCRIPT) $(BLOCK_SETUP) $(FLOW_LIB)/eco_metal.tcl \
-	  $(FLOW_LIB)/eco_metal_final.tcl scripts/def_splice.py scripts/scale_spef.py,$(STAGE_SETTINGS))
-
-# The change routed with every other net held, its nets spliced into the
-# start's DEF, and the stage written from that
-$(LAYOUT_DIR)/8_metal.odb: $(LAYOUT_DIR)/8_metal.sha
-	mkdir -p $(LAYOUT_DIR)
-	$(LAYOUT_ENV) ECO_START=$(START_DEF) ECO_TO=8_metal ECO_SCRIPT=$(METAL_SCRIPT) \
-	  $(PNR) $(FLOW_LIB)/eco_metal.tcl > $(LAYOUT_DIR)/8_metal.log 2>&1
-	python3 scripts/def_splice.py --self-test > /dev/null
-	python3 scripts/def_splice.py --start $(START_DEF) --routed $(LAYOUT_DIR)/8_metal_routed.def \
-	  --nets $(LAYOUT_DIR)/8_metal_nets.txt --out $(LAYOUT_DIR)/8_metal_spliced.def
-	$(LAYOUT_ENV) ECO_TO=8_metal $(PNR) $(FLOW_LIB)/eco_metal_final.tcl > $(LAYOUT_DIR)/8_metal_final.log 2>&1
-	echo "$(METAL_DIGEST)  $(LAYOUT_DIR)/8_metal.def" | sha256sum --check --strict || { rm -f $@; exit 1; }
-
-# Record of the change: spares, nets, layers and the slack through each
-# changed net at every view, with sign-off's frozen figures, and a picture
-.PHONY: metal-record
-metal-record: runs/change_level1_tables.rst runs/vaa_metal.png
-
-runs/change_level1_tables.rst: $(FINAL_DIR)/final.def $(VIEWS_DIR)/timing_func_slow.rpt scripts/metal_record.py FORCE
-	python3 scripts/metal_record.py --self-test
-	python3 scripts/metal_record.py --start $(START_DEF) --changed $(FINAL_DIR)/final.def \
-	  --nets $(LAYOUT_DIR)/8_metal_nets.txt --changes $(LAYOUT_DIR)/8_metal_changes.txt \
-	  --lef $(TECH_LEF) --cell-lef $(CELL_LEF) --views $(VIEWS_DIR) \
-	  --signoff build/signoff/$(SIGNOFF_NAME)/report.json --output $@
-
-runs/vaa_metal.png: $(FINAL_DIR)/final.def scripts/spare_picture.py
-	python3 scripts/spare_picture.py $< $@ --nets $(LAYOUT_DIR)/8_metal_nets.txt --tech-lef $(TECH_LEF)
-
-# The change's connections alone, unrouted, for a proof ahead of routing
-eco-metal-logic: $(START_DIR)/start.txt
-	mkdir -p $(LAYOUT_DIR)
-	$(LAYOUT_ENV) ECO_START=$(START_DEF) ECO_TO=8_metal ECO_LOGIC=1 ECO_SCRIPT=$(METAL_SCRIPT) \
-	  $(PNR) $(FLOW_LIB)/eco_metal.tcl > $(LAYOUT_DIR)/8_metal_logic.log 2>&1
-
-# ----------------------------------------------------------------------------
 # Frozen base
 # ----------------------------------------------------------------------------
 
@@ -224,9 +148,9 @@ ifeq ($(FROZEN_DEF),)
 .PHONY: frozen-def
 frozen-def: $(BASE_FROZEN_DEF)
 
-$(BASE_FROZEN_DEF): $(START_DIR)/start.txt
+$(BASE_FROZEN_DEF): $(LAYOUT_DIR)/3_place.odb $(BLOCK_SETUP) $(FLOW_LIB)/frozen_def.tcl
 	mkdir -p $(@D)
-	cp $(START_DIR)/$@ $@
+	$(LAYOUT_ENV) FROZEN_DEF=$@ $(PNR) $(FLOW_LIB)/frozen_def.tcl > $(LAYOUT_DIR)/frozen_def.log 2>&1
 endif
 
 # The held abstract is written once from the release 1.2 build's frozen DEF
@@ -296,7 +220,7 @@ $(VIEWS_DIR)/vaa.lef: $(VIEWS_DIR)/vaa_typ.lib
 # Setup and hold by mode and corner, on the corner's own parasitics
 $(VIEWS_DIR)/timing_%.rpt: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/vaa_$(corner).lib) $(FLOW_LIB)/timing_views.tcl
 	$(LAYOUT_ENV) VAA_SCAN_FREE=0 VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
-	  VIEWS_DIR=$(VIEWS_DIR) METAL_NETS=$(HANDOFF)_nets.txt $(PNR) $(FLOW_LIB)/timing_views.tcl > $(LAYOUT_DIR)/timing_$*.log 2>&1
+	  VIEWS_DIR=$(VIEWS_DIR) $(PNR) $(FLOW_LIB)/timing_views.tcl > $(LAYOUT_DIR)/timing_$*.log 2>&1
 
 # Static drop of both rails, its log the report
 $(VIEWS_DIR)/ir.rpt: $(HANDOFF).odb $(BLOCK_SETUP) $(FLOW_LIB)/ir_views.tcl
@@ -328,8 +252,6 @@ $(VIEWS_DIR)/%.sdc: constraints/%.sdc
 # Every check runs even when one before it fails, and the level fails if any
 # did
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
-# The base's layout no longer follows its synthesis, which sign-off reads
-# as files.synth, so the netlist is named here
 SIGNOFF_FLAGS ?=
 signoff-level: final gds views $(SYNTH_NETLIST)
 	status=0; \

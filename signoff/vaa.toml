@@ -11,15 +11,11 @@ synth = "build/synth/vaa.v"
 def   = "$final/final.def"
 gds   = "$final/final.gds"
 
-# Release 1.3's routed base, rebuilt from its commit, changed in metal and
-# vias alone. Every cell, fill included, stays where it was, and so do the
-# shapes of the layers listed. Release 1.2's held abstract is checked by the
-# project's own floorplan check.
+# Outline, pins and their order, macros and feedthrough registers of the
+# held abstract, which every release since 1.2 keeps
 [frozen]
-start  = "build/start/build/layout/7_final.def"
-keep   = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "change level 1 (CTRL.DRIFT_HOLD, ID change level) made with spare cells"
+start  = "flow/vaa/abstract.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 
 # Modes
 [[mode]]

@@ -31,29 +31,3 @@ report_worst_slack -min -digits 3 >> $report
 report_tns -min -digits 3 >> $report
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -digits 3 >> $report
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 3 >> $report
-
-# Nets of a metal-only change, each with the worst setup and hold through it
-if {[info exists ::env(METAL_NETS)] && [file exists $::env(METAL_NETS)]} {
-  set nets [open $::env(METAL_NETS)]
-  set names [split [string trim [read $nets]] "\n"]
-  close $nets
-  set file [open $views_dir/metal_${mode}_$corner.rpt w]
-  puts $file [format "%-40s %10s %10s" net setup_ns hold_ns]
-  foreach name $names {
-    set row [list $name]
-    set pins [get_pins -quiet -of_objects [get_nets -quiet $name]]
-    foreach delay {max min} {
-      set path {}
-      if {[llength $pins] > 0} {
-        set path [find_timing_paths -through $pins -path_delay $delay]
-      }
-      if {[llength $path] == 0} {
-        lappend row unconstrained
-      } else {
-        lappend row [format "%.3f" [get_property [lindex $path 0] slack]]
-      }
-    }
-    puts $file [format "%-40s %10s %10s" {*}$row]
-  }
-  close $file
-}
