@@ -126,6 +126,7 @@ starts. The runs and their plusargs are listed below.
                                                                    is counted in the release edge. The counters are
                                                                    cleared before each sweep and checked after it
                                                                    (``CNT_TIMEOUT`` = 17, ``CNT_VECTORS`` = 34).
+                                                                   Part ``slottimer`` follows (section 2.3).
    ``+test=reset``             1.1, 2.4, 4; R4, R15, R17, R18      ``rst_n`` falls mid-cycle during traffic, with a
                                                                    register read in flight (ends with ``csr_err``).
                                                                    During reset ``ID`` reads normally and other
@@ -174,7 +175,8 @@ starts. The runs and their plusargs are listed below.
                                                                    a frame without detections; a fifth reference and an
                                                                    old frame number dropped (``CNT_REF_DROP`` = 2).
                                                                    ``DRIFT0``-``3``, ``DRIFT_START`` and the W1C bits
-                                                                   of ``STATUS`` are read back.
+                                                                   of ``STATUS`` are read back. Part ``frametimeout``
+                                                                   follows (section 2.3).
    ``+test=cfgreset``          1.2, 6; R8                          Twelve calibration writes cut by ``cfg_rst_n`` from 0
                                                                    to 11 cycles after the request (the request is
                                                                    dropped at its acknowledge): the word is old or new
@@ -188,6 +190,7 @@ starts. The runs and their plusargs are listed below.
                                                                    whole, ``RUN`` = 1 is refused until ``IDLE``. New
                                                                    calibration and steps, restart 32 detections on so
                                                                    the same slots are reused; no old arrival may count.
+                                                                   Part ``restart`` follows (section 2.3).
    ``+test=window``            3.2, 3.4                            ``START_SEQ`` = 250, so sequence numbers wrap. A
                                                                    sample at dist 31 is accepted; one at dist 32 holds
                                                                    port 2 while port 0 flows; bad channels 48 and 63
@@ -282,6 +285,106 @@ Every run that reads ``ID`` now expects 0x5641_4111. The stop and registers
 runs still write ``RUN`` = 1 during a stop and expect ``csr_err``, and no other
 check depends on the change.
 
+2.3 Parts of the timeout, drift and stop runs
+---------------------------------------------
+
+The ``timeout``, ``drift`` and ``stop`` runs each go on with a second part in
+the same simulation. A part starts with a power-on reset of both domains and
+a new bench state, loads the calibration words and motion steps, writes its
+own settings and numbers its detections and frames afresh. Only the random
+stream and the mismatch count carry over from the part before. A part ends
+with the end-of-run checks and prints its own ``head_latency_cycles`` figure
+and summary line, and the verdict follows the last part. A wait that times
+out ends the run at once with ``BENCH FAIL``. The parts are listed below.
+
+.. table:: Second parts of the base runs
+
+   ================  ===============  ====================================================
+   Run and part      Interface rules  What the part does and checks
+   ================  ===============  ====================================================
+   ``timeout`` 2     3.4, 5           Four runs with ``SLOT_TIMEOUT`` = 1, 2 to 8, 9 to
+   ``slottimer``                      64 and 300, the middle two drawn by seed. In each, a
+                                      lone sample of the head is sent 100 cycles after
+                                      ``RUN`` and another well after the advance that
+                                      released the first, both on the same port and
+                                      channel into an empty window. Each must be counted
+                                      and released by the timeout, and both must leave
+                                      the same number of cycles after their transfer.
+                                      That number less ``SLOT_TIMEOUT`` must be the same
+                                      in all four runs. After every release no vector
+                                      may follow for 600 cycles plus ``SLOT_TIMEOUT``,
+                                      and ``HEAD`` must read one past the released
+                                      detection. With ``SLOT_TIMEOUT`` = 1 a sample 33
+                                      ahead of the window then holds its port while 33
+                                      empty heads time out, and is released in its own
+                                      vector. The run with 300 ends with a whole
+                                      detection. ``CNT_TIMEOUT`` and ``CNT_VECTORS``
+                                      are checked after each run, and the other counters
+                                      must stay 0.
+   ``drift`` 2       3.5, 5, 6        ``REF_COUNT`` = 2 and ``FRAME_TIMEOUT`` =
+   ``frametimeout``                   0xF_FFFF. Frame F holds one detection and the
+                                      references of devices 0 to 2 only. Ports 0 to 2
+                                      then present one reference of frame F+1 ahead of
+                                      its two detections. 3000 cycles after the first
+                                      reference ``STATUS`` reads 0, the drift registers
+                                      are zero and each of ports 0 to 2 has taken exactly
+                                      two samples after its last one of frame F.
+                                      ``FRAME_TIMEOUT`` = 1000 is then written. Ports 0
+                                      to 2 must take their next sample within 300 cycles
+                                      of the request, ``STATUS`` must read ``PARTIAL``
+                                      alone, and the drift registers frame F's table,
+                                      with device 3's entry kept, and ``DRIFT_START``
+                                      the first detection of F+1. After ``PARTIAL`` is
+                                      cleared ``STATUS`` must read 0 less than 1000
+                                      cycles after the request. Port 3 then sends its
+                                      samples of F+1, whose vectors must be corrected
+                                      with frame F's table. Once F+1 has been open for
+                                      1000 cycles and 300 more, ``STATUS`` must read
+                                      ``KEPT`` and ``PARTIAL``.
+   ``stop`` 2        3.1, 3.4, 3.7    Eight stops and restarts. Each stopped run has
+   ``restart``                        ``SLOT_TIMEOUT`` = 5000 and counts one sample of
+                                      detection S+2 while head S is empty, so its timer
+                                      runs. ``RUN`` is cleared 800 to 2300 cycles after
+                                      that sample. The new run has ``START_SEQ`` = S+77
+                                      and ``SLOT_TIMEOUT`` of 128 to 500, below the
+                                      count that the stopped run reached. No beat may
+                                      leave in its first 200 cycles, and ``HEAD`` must
+                                      read S+77. A lone sample of S+77 must then be
+                                      released by the new timeout no sooner than
+                                      ``SLOT_TIMEOUT`` cycles after its transfer, and a
+                                      whole detection follows. ``CNT_TIMEOUT`` = 1 and
+                                      ``CNT_VECTORS`` = 2 since the restart. Then 30
+                                      steps with ``SLOT_TIMEOUT`` = 300 in both runs, in
+                                      which the stop is moved across the release of the
+                                      stopped head (section 2.4). Each restart must be
+                                      quiet for 200 cycles and release a whole detection
+                                      of S+77 first, with ``CNT_TIMEOUT`` = 0 and
+                                      ``CNT_VECTORS`` = 1. The other counters must stay
+                                      0.
+   ================  ===============  ====================================================
+
+The interface gives no figure for the time from the expiry of the slot timer
+to the first beat, so the ``slottimer`` part compares releases that the
+interface makes equal. Both lone samples of a run reach an empty window whose
+timer restarted long before, once at ``RUN`` and once at an advance.
+
+2.4 Sweep of a stop against the slot timeout
+--------------------------------------------
+
+In each step of the ``restart`` part's sweep a new run is started with head
+S empty. The bench then waits for a ``cfg_clk`` edge that falls 4 to 5 ns
+after a ``clk`` edge. The sample of S+2 is sent 10 to 39 cycles after that
+edge, one cycle later in each step, and the stop is requested at the 112th
+``cfg_clk`` edge after it. That edge comes 329 ``clk`` cycles later at the
+same phase, so every stop is performed the same number of cycles after its
+request, and it moves one cycle earlier against the sample in each step.
+
+Over the steps the stopped head must be released by its timeout up to some
+step and kept from the next one on, and the sweep must cross that point.
+The first steps that keep the head put the stop a few cycles before the
+count reaches 300, which the bench sees only by that outcome. A released
+head leaves as an empty vector with the incomplete flag before the stop ends.
+
 3 Build and sign-off entry
 ==========================
 
@@ -303,7 +406,8 @@ functional Verilog models (``FUNCTIONAL`` defined). The clock-gate cell has no
 model in the PDK's Verilog, so scratch runs use a latch-based stand-in outside
 the repository. All eleven runs together take 1.41 to 1.53 s of simulation for
 one seed on the RTL of change level 1 (section 4.3), well inside the 40 s of
-the sign-off bench check.
+the sign-off bench check. With the parts of section 2.3 they take 1.19 s on
+the current RTL (section 4.4).
 
 The bench keeps its stimulus and checking code in a class and every read or
 write of a design port in module-level processes. Class methods that touch
@@ -576,6 +680,42 @@ The change that acts on a write in the cycle of a close passes, because the
 bench cannot tell from the ports which step put the write in the cycle of
 the close (section 5). It shows only in the step printed for each sweep.
 
+4.4 Parts for the slot timer, a restart and a lowered frame timeout
+-------------------------------------------------------------------
+
+The parts of section 2.3 were run on the current RTL together with every other
+run. Each run was made with the simulator for seeds 1 to 3 and with sign-off's
+bench check for seed 1. Every run and every part passed, and every part gave a
+``head_latency_cycles`` of 13. The lengths of the parts with the simulator are
+listed below, with the simulated and wall time of the whole run in sign-off's
+build. Before the parts were added these runs took 212, 72 and 91 us.
+
+.. table:: Parts of section 2.3 on the current RTL
+
+   ================  ======================  ===========  ==============  ===========
+   Part              Cycles, seeds 1 to 3    Whole run    Simulated time  Wall time
+   ================  ======================  ===========  ==============  ===========
+   ``slottimer``     15887, 15925, 15934     ``timeout``  346 us          0.198 s
+   ``frametimeout``  9160 for every seed     ``drift``    150 us          0.102 s
+   ``restart``       55734, 55302, 56624     ``stop``     565 us          0.286 s
+   ================  ======================  ===========  ==============  ===========
+
+In the ``slottimer`` part every lone sample left 12 cycles plus
+``SLOT_TIMEOUT`` after its transfer, after ``RUN`` and after an advance alike,
+for every value and seed. With the simulator seeds 1 to 3 drew 8, 4 and 8 for
+the second value and 21, 34 and 33 for the third. Sign-off's build drew 2 and
+9 for seed 1, and its ``slottimer`` part took 15793 cycles. In the ``restart``
+part the stopped head was released by its timeout up to step 16 of the sweep
+and kept from step 17, for every seed. In the ``frametimeout`` part ports 0 to
+2 took their next sample 67 cycles after the write of ``FRAME_TIMEOUT`` was
+requested, for every seed.
+
+The other runs and the first parts gave the cycle counts, figures and sweep
+outcomes of sections 4 and 4.3. The release edge of every timeout sweep is
+still step 7, with the head's first beat 66 cycles after the reference.
+The eleven runs took 1.19 s of simulation together in sign-off's bench check,
+on a machine shared with other work.
+
 5 Limits
 ========
 
@@ -595,7 +735,14 @@ The following is not checked by the bench:
   close. A design in which such a write acts at once switches one step
   earlier and passes (section 4.3);
 * a held close of a frame that also lacks device 0's references, which looks
-  the same as any held close at the ports.
+  the same as any held close at the ports;
+* the number of cycles from the expiry of the slot timer to the first beat,
+  which the interface does not give. The ``slottimer`` part only compares
+  releases with each other;
+* which step of the restart sweep puts the stop in the cycle in which the
+  timer expires, which the bench sees only as a head released or kept;
+* the cycle at which a lowered frame timeout closes the frame, which is
+  bounded only by the allowance for a table.
 
 6 Final revision
 ================
@@ -628,28 +775,36 @@ below. Every other check of the base runs is unchanged.
 
 .. table:: Base runs adapted to the final revision
 
-   ===============  ===========================================================
-   Run              Change
-   ===============  ===========================================================
-   every run        ``ID`` expected as 0x5641_4112, and every drift register
-                    check reads the 16 entries as well
-   ``drift``        ``REF_COUNT`` = 4 references per receiver, 16 per device
-                    and frame. The fifth reference and the one with an old
-                    frame number are single references of a random receiver.
-                    The wait before frame 3 grows from 50 to 600 cycles, and
-                    the status reads after a frame timeout wait 1800 cycles
-                    from the frame's first reference instead of 700.
-   ``registers``    0x30 is now mapped, so 0x40 is read as unmapped in its
-                    place. Writes to ``DRIFT_RX0``, ``DRIFT_RX9`` and
-                    ``DRIFT_RX15`` must fail, and they read 0.
-   ``drifthold``    Made as a part of ``rxdrift`` (section 6.2). A device that
-                    sends references sends ``REF_COUNT`` for each of its
-                    receivers, and the reference that closes a frame of the
-                    sweep is the last of receiver 0 of device 0. The plan of a
-                    frame draws references until every entry above 0 of a
-                    complete device moves. The waits for a table use the 600
-                    cycles of the final revision.
-   ===============  ===========================================================
+   ================  ===========================================================
+   Run               Change
+   ================  ===========================================================
+   every run         ``ID`` expected as 0x5641_4112, and every drift register
+                     check reads the 16 entries as well
+   ``drift``         ``REF_COUNT`` = 4 references per receiver, 16 per device
+                     and frame. The fifth reference and the one with an old
+                     frame number are single references of a random receiver.
+                     The wait before frame 3 grows from 50 to 600 cycles, and
+                     the status reads after a frame timeout wait 1800 cycles
+                     from the frame's first reference instead of 700.
+   ``registers``     0x30 is now mapped, so 0x40 is read as unmapped in its
+                     place. Writes to ``DRIFT_RX0``, ``DRIFT_RX9`` and
+                     ``DRIFT_RX15`` must fail, and they read 0.
+   ``drifthold``     Made as a part of ``rxdrift`` (section 6.2). A device that
+                     sends references sends ``REF_COUNT`` for each of its
+                     receivers, and the reference that closes a frame of the
+                     sweep is the last of receiver 0 of device 0. The plan of a
+                     frame draws references until every entry above 0 of a
+                     complete device moves. The waits for a table use the 600
+                     cycles of the final revision.
+   ``frametimeout``  Second part of ``drift`` (section 2.3). Ports 0 to 2 send
+                     ``REF_COUNT`` = 2 references for each receiver of frame F,
+                     and then one reference of frame F+1 from a random
+                     receiver. Device 3's four entries are kept at the close.
+                     With the 600 cycles of a table the ports must move on
+                     within 1200 cycles of the request, and ``KEPT`` and
+                     ``PARTIAL`` are read once frame F+1 has been open for
+                     2200 cycles.
+   ================  ===========================================================
 
 The counter and drift register checks loop over a bound held in a variable.
 The simulator's compiler then keeps one copy of the register access for each
@@ -663,9 +818,10 @@ they are read are the same.
 
 The sign-off bench check accepts at most 12 runs for a design, and the final
 bench has exactly 12. Ten base runs of section 2 are kept as runs, with the
-changes of section 6.1. The per-receiver checks are made in two runs of
-several parts each, and the base run ``drifthold`` is the last part of the
-first. The runs are listed below.
+changes of section 6.1, and the ``timeout``, ``drift`` and ``stop`` runs keep
+their second parts (section 2.3). The per-receiver checks are made in two
+runs of several parts each, and the base run ``drifthold`` is the last part
+of the first. The runs are listed below.
 
 .. table:: Runs of the final revision
 
@@ -673,12 +829,12 @@ first. The runs are listed below.
    Plusargs                   Content
    =========================  =========================================================
    ``+test=workload``         base run
-   ``+test=timeout``          base run
+   ``+test=timeout``          base run, parts ``timeout`` and ``slottimer``
    ``+test=reset``            base run
    ``+test=duplicate``        base run
-   ``+test=drift``            base run, adapted as in section 6.1
+   ``+test=drift``            base run, adapted as in section 6.1, parts ``drift`` and ``frametimeout``
    ``+test=cfgreset``         base run
-   ``+test=stop``             base run
+   ``+test=stop``             base run, parts ``stop`` and ``restart``
    ``+test=window``           base run
    ``+test=backpressure``     base run
    ``+test=registers``        base run, adapted as in section 6.1
@@ -844,6 +1000,17 @@ frame 11 after 3 cycles, as before. The ``rxkept``, ``rxpartial`` and
 ``rxclear`` parts gave the cycle counts listed above. The ``drifthold`` part
 took 33434, 33425 and 33434 cycles for seeds 1 to 3, and in both of its
 sweeps the close took the old value up to step 5, as in the base.
+
+With the parts of section 2.3 all 12 runs were made on the final sources with
+the current patches, for seeds 1 to 3 with the simulator and for seed 1 with
+sign-off's bench check. Every run and every part passed, with the cycle
+counts and figures given above. The ``slottimer`` and ``restart`` parts gave
+the cycle counts and outcomes of section 4.4. The ``frametimeout`` part took
+10511 cycles for every seed, and ports 0 to 2 took their next sample 234
+cycles after the write of ``FRAME_TIMEOUT`` was requested. In sign-off's
+build the ``timeout``, ``drift`` and ``stop`` runs took 346, 200 and 565 us of
+simulated time and 0.28, 0.15 and 0.33 s, and all 12 runs 2.34 s, on a
+machine shared with other work.
 
 6.4 Check against a changed design
 ----------------------------------

@@ -1,6 +1,6 @@
 diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-22 02:47:35.537011278 +0000
-+++ b/design.json	2026-12-22 02:47:35.546663416 +0000
+--- a/design.json	2026-12-23 08:38:08.831953051 +0000
++++ b/design.json	2026-12-23 08:38:08.838525143 +0000
 @@ -69,7 +69,8 @@
        "+test=window",
        "+test=backpressure",
@@ -12,8 +12,8 @@ diff -ruN a/design.json b/design.json
    },
    "spec": "doc/interface.rst",
 diff -ruN a/model/vaa_model_pkg.sv b/model/vaa_model_pkg.sv
---- a/model/vaa_model_pkg.sv	2026-12-22 02:47:35.540162834 +0000
-+++ b/model/vaa_model_pkg.sv	2026-12-22 02:47:35.549763297 +0000
+--- a/model/vaa_model_pkg.sv	2026-12-23 08:38:08.834377600 +0000
++++ b/model/vaa_model_pkg.sv	2026-12-23 08:38:08.840624152 +0000
 @@ -9,7 +9,10 @@
    localparam longint ACC_MAX    = 8388607;
    localparam longint ACC_MIN    = -8388608;
@@ -62,8 +62,8 @@ diff -ruN a/model/vaa_model_pkg.sv b/model/vaa_model_pkg.sv
      end
      return next;
 diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
---- a/tb/vaa_tb.sv	2026-12-22 02:47:35.543314959 +0000
-+++ b/tb/vaa_tb.sv	2026-12-22 02:47:35.552773071 +0000
+--- a/tb/vaa_tb.sv	2026-12-23 08:38:08.836404554 +0000
++++ b/tb/vaa_tb.sv	2026-12-23 08:38:08.842555708 +0000
 @@ -19,8 +19,14 @@
    localparam int LATENCY_MAX = 14;
    localparam int VECTOR_MAX  = 96;
@@ -81,7 +81,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
  
    localparam int SWEEP_TIMEOUT = 64;
    localparam int SWEEP_STEPS   = 16;
-@@ -53,8 +59,9 @@
+@@ -74,8 +80,9 @@
    localparam logic [7:0] REG_DRIFT0        = 8'h18;
    localparam logic [7:0] REG_DRIFT_START   = 8'h1C;
    localparam logic [7:0] REG_MOTION_STEP0  = 8'h20;
@@ -92,7 +92,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
  
    localparam logic [31:0] CTRL_RUN        = 32'h1;
    localparam logic [31:0] CTRL_DRIFT_HOLD = 32'h2;
-@@ -175,6 +182,12 @@
+@@ -196,6 +203,12 @@
      bit          trace      = 1'b0;
      logic [63:0] rng_state;
  
@@ -105,7 +105,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
      function automatic logic [31:0] random_word();
        rng_state = rng_state ^ (rng_state << 13);
        rng_state = rng_state ^ (rng_state >> 7);
-@@ -265,7 +278,8 @@
+@@ -286,7 +299,8 @@
                                                    logic [8:0] doppler, table_t drift);
        logic [31:0] cal_word;
        cal_word = cal_image[64 * device + chan];
@@ -115,7 +115,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
      endfunction
  
      function automatic int new_record(int seq, table_t drift);
-@@ -480,6 +494,9 @@
+@@ -511,6 +525,9 @@
      int          transfers  [4]    = '{default: 0};
      int          last_transfer [4] = '{default: 0};
      int          ref_first_cycle [MAX_FRAMES];
@@ -125,7 +125,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
      logic [143:0] ft_history [4];
  
      // Egress ready policy
-@@ -521,6 +538,8 @@
+@@ -554,6 +571,8 @@
          if (ref_first_cycle[item.frame] < 0) begin
            ref_first_cycle[item.frame] = cycle;
          end
@@ -134,7 +134,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
        end
        port_busy[port] = 1'b0;
      endfunction
-@@ -686,6 +705,9 @@
+@@ -721,6 +740,9 @@
              end else begin
                port_item[p] = item;
                port_busy[p] = 1'b1;
@@ -144,7 +144,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
              end
            end
          end
-@@ -789,54 +811,141 @@
+@@ -824,54 +846,141 @@
  
      int          frame_number [MAX_FRAMES];
      int          frame_first  [MAX_FRAMES];
@@ -220,12 +220,10 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
          end
 -        angles[d] = angle(sum_x[d], sum_y[d]);
 +        angles[e] = angle(sum_x[e], sum_y[e]);
-       end
--      return form_table(last, devices, angles);
++      end
 +      return form_table(last, receivers, angles);
-     endfunction
- 
--    function automatic void push_refs(int port, int index, int count, int first = 0);
++    endfunction
++
 +    // Frame index numbered number: its references, the table at its close,
 +    // and count detections from seq, corrected by the previous frame's table
 +    function automatic void plan_frame(int index, int number, int seq, int count,
@@ -240,12 +238,14 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
 +      for (int p = 0; p < 4; p++) begin
 +        ref_taken[index][p]       = 0;
 +        ref_shown_cycle[index][p] = -1;
-+      end
+       end
+-      return form_table(last, devices, angles);
 +      frame_table[index] = make_frame(index, receivers, ref_count, last);
 +      make_records(seq, count, last, ids);
 +      frame_records[index] = ids;
-+    endfunction
-+
+     endfunction
+ 
+-    function automatic void push_refs(int port, int index, int count, int first = 0);
 +    // Reference k of one receiver
 +    function automatic void push_ref(int port, int index, int receiver, int k);
        logic [23:0] user;
@@ -314,7 +314,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
      endfunction
  
    endclass
-@@ -1198,20 +1307,32 @@
+@@ -1233,20 +1342,32 @@
  
    task automatic check_counters(int bad_chan, int stale, int late, int extra, int ref_drop,
                                  int timeouts, int vectors);
@@ -357,39 +357,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
    endtask
  
    // ==========================================================================
-@@ -1227,7 +1348,8 @@
-     end
-   endtask
- 
--  task automatic finish_run();
-+  // Checks and summary at the end of a run or of one part of it
-+  task automatic close_run();
-     cycles(20);
-     for (int s = 0; s < 256; s++) begin
-       if (env.seq_record[s] >= 0) begin
-@@ -1242,6 +1364,9 @@
-     end
-     $display("run %s seed %0d: %0d vectors, %0d cycles, %0d mismatches", env.test_name, env.seed,
-              env.vectors_out, env.cycle, env.errors);
-+  endtask
-+
-+  task automatic print_verdict();
-     if (env.errors == 0) begin
-       $display("BENCH PASS");
-     end else begin
-@@ -1250,6 +1375,11 @@
-     $finish;
-   endtask
- 
-+  task automatic finish_run();
-+    close_run();
-+    print_verdict();
-+  endtask
-+
-   // ==========================================================================
-   // Run: sustained traffic at full rate
-   // ==========================================================================
-@@ -1922,7 +2052,7 @@
+@@ -2091,7 +2212,7 @@
        env.frame_number[f]    = (base + f) % 256;
        env.frame_first[f]     = seq % 256;
        env.ref_first_cycle[f] = -1;
@@ -398,7 +366,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
        last = tables[f];
        env.make_records(seq, counts[f], (f == 0) ? env.zero_table : tables[f - 1], ids);
        frame_ids[f] = ids;
-@@ -1932,18 +2062,18 @@
+@@ -2101,18 +2222,18 @@
  
      // Frames 0 to 2; devices 0 and 1 reach frame 1's detections late
      for (int p = 0; p < 4; p++) begin
@@ -421,7 +389,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
      check_drift_registers(tables[1], env.frame_first[2]);
  
      // Frame 3 without device 2's references
-@@ -1951,12 +2081,12 @@
+@@ -2120,12 +2241,12 @@
        if (p == 2) begin
          env.push_gap(2, 40);
        end else begin
@@ -436,7 +404,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
        cycles(1);
      end
      csr_expect(REG_STATUS, STATUS_PARTIAL);
-@@ -1970,12 +2100,12 @@
+@@ -2139,12 +2260,12 @@
        if (p == 0) begin
          env.push_gap(0, 40);
        end else begin
@@ -451,7 +419,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
        cycles(1);
      end
      csr_expect(REG_STATUS, STATUS_KEPT, STATUS_KEPT | STATUS_IDLE);
-@@ -1985,12 +2115,15 @@
+@@ -2154,12 +2275,15 @@
  
      // Frames 5 to 7; a fifth reference and an old frame number are dropped
      for (int p = 0; p < 4; p++) begin
@@ -471,7 +439,42 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
        end
        env.push_stream(p, frame_ids[7], 1'b0);
      end
-@@ -2045,7 +2178,7 @@
+@@ -2182,8 +2306,8 @@
+   // ==========================================================================
+ 
+   // Frame 0 lacks device 3's references and holds one detection. Ports 0 to
+-  // 2 then present their first reference of frame 1, which waits at the head
+-  // of each buffer with one sample behind it. The frame timeout is lowered
++  // 2 then present one reference of frame 1 from a random receiver, which
++  // waits at the head of each buffer with one sample behind it. The frame timeout is lowered
+   // once frame 0 has been open longer than the new value, so the frame must
+   // close at once and frame 1 must open within the allowance for a table.
+   task automatic run_frame_timeout();
+@@ -2209,19 +2333,19 @@
+       env.frame_number[f] = (number + f) % 256;
+       env.frame_first[f]  = (start + f) % 256;
+     end
+-    formed = env.make_frame(0, 4'b0111, 2, env.zero_table);
+-    void'(env.make_frame(1, 4'b0111, 2, formed));
++    formed = env.make_frame(0, env.receivers_of(4'b0111), 2, env.zero_table);
++    void'(env.make_frame(1, env.receivers_of(4'b0111), 2, formed));
+     env.make_records(start, 1, env.zero_table, first_ids);
+     env.make_records(start + 1, 2, formed, next_ids);
+     for (int p = 0; p < 4; p++) begin
+       if (p < 3) begin
+-        env.push_refs(p, 0, 2);
++        env.push_refs(p, 0);
+       end
+       env.push_stream(p, first_ids, 1'b0);
+       if (p < 3) begin
+         ahead[p] = env.port_queue[p].size();
+         taken[p] = env.transfers[p];
+-        env.push_refs(p, 1, 1);
++        env.push_ref(p, 1, env.random_below(4), 0);
+         env.push_stream(p, next_ids, 1'b0);
+       end
+     end
+@@ -2329,7 +2453,7 @@
      env.ref_first_cycle[index] = -1;
      needed = $size(last) / 4 * $countones(devices) - 1;
      do begin
@@ -480,7 +483,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
      end while (entries_moved(moved, last) != needed);
    endtask
  
-@@ -2053,7 +2186,7 @@
+@@ -2337,7 +2461,7 @@
    task automatic push_hold_frame(int index, logic [3:0] devices, int ids[$]);
      for (int p = 0; p < 4; p++) begin
        if (devices[p]) begin
@@ -489,7 +492,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
        end else begin
          env.push_gap(p, 40);
        end
-@@ -2364,7 +2497,461 @@
+@@ -2648,7 +2772,445 @@
      csr_expect(REG_CTRL, 32'h0);
      csr_expect(REG_STATUS, STATUS_IDLE);
      csr_expect(REG_ID, ID_VALUE);
@@ -912,22 +915,6 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
 +    close_run();
 +  endtask
 +
-+  // Next part of a run, from a new bench object as in a run of its own.
-+  // The random stream and the mismatch count carry over, so the verdict
-+  // covers every part.
-+  task automatic start_part(string name);
-+    bench last;
-+    last = env;
-+    env  = new;
-+    env.test_name = name;
-+    env.seed      = last.seed;
-+    env.trace     = last.trace;
-+    env.rng_state = last.rng_state;
-+    env.errors    = last.errors;
-+    clear_images();
-+    $display("run %s seed %0d clk %0.4f ns", env.test_name, env.seed, period_ns);
-+  endtask
-+
 +  // Former runs rxdrift, rxkept and rxpartial, and the base's drift hold
 +  // run. The lost-reference task is called from one place in a loop,
 +  // because the simulator's compiler inlines every call and a second copy
@@ -952,7 +939,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
    endtask
  
    // ==========================================================================
-@@ -2830,10 +3417,15 @@
+@@ -3281,10 +3843,15 @@
      csr_write(REG_HEAD, 32'h12, 1'b1);
      csr_write(REG_DRIFT0 + 8'd2, 32'h12, 1'b1);
      csr_write(REG_DRIFT_START, 32'h12, 1'b1);
@@ -969,27 +956,18 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
      foreach (unmapped[n]) begin
        csr_read(unmapped[n], data, 1'b1);
        csr_write(unmapped[n], 32'h1, 1'b1);
-@@ -2950,16 +3542,9 @@
-   // Run selection
+@@ -3402,8 +3969,8 @@
    // ==========================================================================
  
--  task automatic run();
--    void'($value$plusargs("test=%s", env.test_name));
--    void'($value$plusargs("seed=%d", env.seed));
--    env.trace = $test$plusargs("trace");
--    env.rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(env.seed) << 17) ^ 64'(env.seed);
--    for (int n = 0; n < 8; n++) begin
--      void'(env.random_word());
--    end
+   function automatic void clear_images();
 -    for (int d = 0; d < 4; d++) begin
 -      env.zero_table[d] = '0;
-+  function automatic void clear_images();
 +    for (int e = 0; e < DRIFT_ENTRIES; e++) begin
 +      env.zero_table[e] = '0;
      end
      for (int a = 0; a < 256; a++) begin
        env.cal_image[a] = '0;
-@@ -2969,8 +3554,22 @@
+@@ -3413,6 +3980,9 @@
      end
      for (int f = 0; f < MAX_FRAMES; f++) begin
        env.ref_first_cycle[f] = -1;
@@ -998,21 +976,8 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
 +      end
      end
      env.forget_pending();
-+  endfunction
-+
-+  task automatic run();
-+    void'($value$plusargs("test=%s", env.test_name));
-+    void'($value$plusargs("seed=%d", env.seed));
-+    env.trace = $test$plusargs("trace");
-+    env.rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(env.seed) << 17) ^ 64'(env.seed);
-+    for (int n = 0; n < 8; n++) begin
-+      void'(env.random_word());
-+    end
-+    clear_images();
-     $display("run %s seed %0d clk %0.4f ns", env.test_name, env.seed, period_ns);
-     case (env.test_name)
-       "workload":     run_workload();
-@@ -2983,7 +3582,8 @@
+   endfunction
+@@ -3438,7 +4008,8 @@
        "window":       run_window();
        "backpressure": run_backpressure();
        "registers":    run_registers();

@@ -33,6 +33,27 @@ module vaa_tb;
   localparam real HOLD_PHASE_LOW  = 4.0;
   localparam real HOLD_PHASE_HIGH = 5.0;
 
+  // Restart after a stop: stops at random points of a long slot timeout,
+  // then a sweep of the stop across the release of the stopped run's head
+  localparam int  RESTART_COUNT         = 8;
+  localparam int  RESTART_TIMEOUT       = 5000;
+  localparam int  RESTART_AHEAD         = 77;
+  localparam int  RESTART_QUIET         = 200;
+  localparam int  RESTART_SWEEP         = 30;
+  localparam int  RESTART_SWEEP_TIMEOUT = 300;
+  localparam int  RESTART_SWEEP_EDGES   = 112;
+  localparam int  RESTART_SWEEP_FIRST   = 10;
+  localparam real RESTART_PHASE_LOW     = 4.0;
+  localparam real RESTART_PHASE_HIGH    = 5.0;
+
+  // Slot timer: values of SLOT_TIMEOUT tried, the last long enough for a
+  // whole detection
+  localparam int TIMER_VALUES = 4;
+
+  // Frame timeout lowered while a frame is open
+  localparam int FRAME_OPEN_CYCLES = 3000;
+  localparam int FRAME_LOWERED     = 1000;
+
   localparam logic [7:0] REG_ID            = 8'h00;
   localparam logic [7:0] REG_CTRL          = 8'h01;
   localparam logic [7:0] REG_STATUS        = 8'h02;
@@ -336,6 +357,16 @@ module vaa_tb;
       return id;
     endfunction
 
+    // A detection of one sample, sent long before any release, that must be
+    // counted
+    function automatic int single_record(int seq, int port, int chan);
+      int id;
+      id = lone_record(seq, port, chan);
+      rec_needed[id] = 1;
+      rec_either[id] = 1'b0;
+      return id;
+    endfunction
+
     function automatic void forget_pending();
       for (int s = 0; s < 256; s++) begin
         seq_record[s] = -1;
@@ -495,6 +526,8 @@ module vaa_tb;
     logic [7:0]  vector_seq;
     logic [8:0]  vector_doppler;
     int          vectors_out    = 0;
+    int          beats_out      = 0;
+    logic [17:0] last_beat_user = '0;
     int          last_beat_cycle = 0;
     int          last_ready_low = 0;
     bit          prev_valid     = 1'b0;
@@ -610,6 +643,8 @@ module vaa_tb;
 
     function automatic void take_beat();
       logic [31:0] word;
+      beats_out++;
+      last_beat_user = egr_tuser;
       if (beat == 0) begin
         start_vector();
       end else if (egr_tuser[16:0] != {vector_seq, vector_doppler}) begin
@@ -1227,7 +1262,8 @@ module vaa_tb;
     end
   endtask
 
-  task automatic finish_run();
+  // Checks and summary at the end of a run or of one part of it
+  task automatic close_run();
     cycles(20);
     for (int s = 0; s < 256; s++) begin
       if (env.seq_record[s] >= 0) begin
@@ -1242,12 +1278,36 @@ module vaa_tb;
     end
     $display("run %s seed %0d: %0d vectors, %0d cycles, %0d mismatches", env.test_name, env.seed,
              env.vectors_out, env.cycle, env.errors);
+  endtask
+
+  task automatic print_verdict();
     if (env.errors == 0) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL");
     end
     $finish;
+  endtask
+
+  task automatic finish_run();
+    close_run();
+    print_verdict();
+  endtask
+
+  // Next part of a run, from a new bench object as in a run of its own.
+  // The random stream and the mismatch count carry over, so the verdict
+  // covers every part.
+  task automatic start_part(string name);
+    bench last;
+    last = env;
+    env  = new;
+    env.test_name = name;
+    env.seed      = last.seed;
+    env.trace     = last.trace;
+    env.rng_state = last.rng_state;
+    env.errors    = last.errors;
+    clear_images();
+    $display("run %s seed %0d clk %0.4f ns", env.test_name, env.seed, period_ns);
   endtask
 
   // ==========================================================================
@@ -1482,7 +1542,116 @@ module vaa_tb;
       total     = total + 2 * SWEEP_STEPS + 2;
       sweep_seq = sweep_seq + 2;
     end
-    finish_run();
+    close_run();
+  endtask
+
+  // ==========================================================================
+  // Part: slot timer at its least values
+  // ==========================================================================
+
+  // Each value of SLOT_TIMEOUT gets a run of its own. A lone sample is sent
+  // well after RUN and another well after the advance that releases it, so
+  // the timer restarted while the window was empty in both cases and each is
+  // released the same number of cycles after its transfer. That number must
+  // grow by exactly the step of SLOT_TIMEOUT from one run to the next. After
+  // every release the window is empty and no port is held, so no vector may
+  // follow. With SLOT_TIMEOUT = 1 a sample held 33 ahead of the window then
+  // keeps the timer running over 33 empty heads.
+  task automatic run_slot_timer();
+    int          timeouts [TIMER_VALUES];
+    int          latency  [TIMER_VALUES][2];
+    int          ids[$];
+    int          start;
+    int          port;
+    int          chan;
+    int          id;
+    int          seq;
+    int          count;
+    int          total;
+    int          timed_out;
+    logic [31:0] head;
+    power_on();
+    load_calibration();
+    load_steps();
+    port      = env.random_below(4);
+    chan      = env.random_below(48);
+    timeouts  = '{1, 2 + env.random_below(7), 9 + env.random_below(56), 300};
+    total     = 0;
+    timed_out = 0;
+    for (int n = 0; n < TIMER_VALUES; n++) begin
+      csr_write(REG_SLOT_TIMEOUT, 32'(timeouts[n]));
+      start = env.random_below(256);
+      start_run(start);
+      cycles(100);
+      seq = start;
+      latency[n] = '{-1, -1};
+      for (int k = 0; k < 3; k++) begin
+        id = -1;
+        if (k < 2) begin
+          id    = env.single_record(seq, port, chan);
+          count = 1;
+          env.push_sample(port, id, chan);
+        end else if (n == 0) begin
+          id    = env.single_record(seq + 33, port, chan);
+          count = 34;
+          env.allow_empty = 1'b1;
+          env.push_sample(port, id, chan);
+        end else if (n == TIMER_VALUES - 1) begin
+          env.make_records(seq, 1, env.zero_table, ids);
+          count = 1;
+          env.push_all_ports(ids, 1'b0, 0);
+        end else begin
+          break;
+        end
+        wait_vectors(total + count, 400 * count + timeouts[n]);
+        env.allow_empty = 1'b0;
+        if (k < 2) begin
+          latency[n][k] = env.first_beat_cycles[total] - env.rec_last[id];
+        end
+        if (id >= 0) begin
+          timed_out += count;
+        end
+        total += count;
+        seq   += count;
+
+        // Nothing counted and no port held
+        cycles(600 + timeouts[n]);
+        if (env.vectors_out != total) begin
+          env.fail($sformatf("SLOT_TIMEOUT %0d: %0d vectors released after vector %0d with nothing counted",
+                             timeouts[n], env.vectors_out - total, (seq - 1) % 256));
+          timed_out += env.vectors_out - total;
+          total = env.vectors_out;
+        end
+        csr_read(REG_HEAD, head);
+        if (head != 32'(seq % 256)) begin
+          env.fail($sformatf("SLOT_TIMEOUT %0d: HEAD %0d after vector %0d, expected %0d", timeouts[n], head,
+                             (seq - 1) % 256, seq % 256));
+          break;
+        end
+      end
+      check_counters(0, 0, 0, 0, 0, timed_out, total);
+      if (latency[n][1] >= 0 && latency[n][1] != latency[n][0]) begin
+        env.fail($sformatf("SLOT_TIMEOUT %0d: lone sample released %0d cycles after its transfer after an %s",
+                           timeouts[n], latency[n][1], $sformatf("advance, %0d after RUN", latency[n][0])));
+      end else begin
+        env.note($sformatf("SLOT_TIMEOUT %0d: lone sample released %0d cycles after its transfer", timeouts[n],
+                           latency[n][0]));
+      end
+      if (n > 0 && latency[n][0] - timeouts[n] != latency[0][0] - timeouts[0]) begin
+        env.fail($sformatf("SLOT_TIMEOUT %0d releases %0d cycles after the transfer, SLOT_TIMEOUT %0d %0d", timeouts[n],
+                           latency[n][0], timeouts[0], latency[0][0]));
+      end
+      stop_run();
+      env.expected_seq = -1;
+    end
+    close_run();
+  endtask
+
+  task automatic run_timeout_parts();
+    run_timeout();
+    start_part("slottimer");
+    run_slot_timer();
+    print_verdict();
   endtask
 
   // ==========================================================================
@@ -2005,7 +2174,122 @@ module vaa_tb;
     start_run(start);
     check_drift_registers(env.zero_table, start);
     stop_run();
-    finish_run();
+    close_run();
+  endtask
+
+  // ==========================================================================
+  // Part: frame timeout lowered in an open frame
+  // ==========================================================================
+
+  // Frame 0 lacks device 3's references and holds one detection. Ports 0 to
+  // 2 then present their first reference of frame 1, which waits at the head
+  // of each buffer with one sample behind it. The frame timeout is lowered
+  // once frame 0 has been open longer than the new value, so the frame must
+  // close at once and frame 1 must open within the allowance for a table.
+  task automatic run_frame_timeout();
+    int          first_ids[$];
+    int          next_ids[$];
+    int          start;
+    int          number;
+    int          ahead [4];
+    int          taken [4];
+    int          request;
+    int          moved;
+    table_t      formed;
+    power_on();
+    load_calibration();
+    load_steps();
+    csr_write(REG_REF_COUNT, 32'd2);
+    csr_write(REG_FRAME_TIMEOUT, 32'hF_FFFF);
+    start  = env.random_below(256);
+    number = env.random_below(256);
+    start_run(start);
+
+    for (int f = 0; f < 2; f++) begin
+      env.frame_number[f] = (number + f) % 256;
+      env.frame_first[f]  = (start + f) % 256;
+    end
+    formed = env.make_frame(0, 4'b0111, 2, env.zero_table);
+    void'(env.make_frame(1, 4'b0111, 2, formed));
+    env.make_records(start, 1, env.zero_table, first_ids);
+    env.make_records(start + 1, 2, formed, next_ids);
+    for (int p = 0; p < 4; p++) begin
+      if (p < 3) begin
+        env.push_refs(p, 0, 2);
+      end
+      env.push_stream(p, first_ids, 1'b0);
+      if (p < 3) begin
+        ahead[p] = env.port_queue[p].size();
+        taken[p] = env.transfers[p];
+        env.push_refs(p, 1, 1);
+        env.push_stream(p, next_ids, 1'b0);
+      end
+    end
+
+    // Frame 0 still open with the default timeout far off
+    wait_vectors(1, 3000);
+    while (env.cycle < env.ref_first_cycle[0] + FRAME_OPEN_CYCLES) begin
+      cycles(1);
+    end
+    csr_expect(REG_STATUS, 32'h0);
+    check_drift_registers(env.zero_table, start);
+    for (int p = 0; p < 3; p++) begin
+      if (env.transfers[p] - taken[p] != ahead[p] + 2) begin
+        env.fail($sformatf("port %0d took %0d samples with frame %0d open, expected %0d", p,
+                           env.transfers[p] - taken[p], number % 256, ahead[p] + 2));
+      end
+    end
+
+    // Lowered below the time the frame has been open
+    request = env.cycle;
+    csr_write(REG_FRAME_TIMEOUT, 32'(FRAME_LOWERED));
+    moved = -1;
+    while (moved < 0 && env.cycle < request + 2 * TABLE_CYCLES) begin
+      cycles(1);
+      moved = env.cycle;
+      for (int p = 0; p < 3; p++) begin
+        if (env.transfers[p] - taken[p] <= ahead[p] + 2) begin
+          moved = -1;
+        end
+      end
+    end
+    if (moved < 0) begin
+      env.fail($sformatf("ports 0 to 2 still held %0d cycles after FRAME_TIMEOUT = %0d was requested, %s",
+                         env.cycle - request, FRAME_LOWERED,
+                         $sformatf("frame %0d open for %0d cycles", number % 256, env.cycle - env.ref_first_cycle[0])));
+      moved = env.cycle;
+    end else begin
+      env.note($sformatf("frame %0d closed by the lowered timeout, ports 0 to 2 moved on %0d cycles after the request",
+                         number % 256, moved - request));
+    end
+
+    // PARTIAL alone, and frame 1 open for less than the new timeout
+    csr_expect(REG_STATUS, STATUS_PARTIAL);
+    csr_write(REG_STATUS, STATUS_PARTIAL);
+    csr_expect(REG_STATUS, 32'h0);
+    if (env.cycle >= request + FRAME_LOWERED) begin
+      env.fail($sformatf("bench: STATUS read %0d cycles after the request, frame %0d may have closed",
+                         env.cycle - request, (number + 1) % 256));
+    end
+    check_drift_registers(formed, start + 1);
+
+    // Frame 1's detections take frame 0's table, then frame 1 times out
+    env.push_stream(3, next_ids, 1'b0);
+    wait_vectors(3, 3000);
+    while (env.cycle < moved + FRAME_LOWERED + 2 * TABLE_CYCLES) begin
+      cycles(1);
+    end
+    csr_expect(REG_STATUS, STATUS_KEPT | STATUS_PARTIAL);
+    check_counters(0, 0, 0, 0, 0, 0, 3);
+    stop_run();
+    close_run();
+  endtask
+
+  task automatic run_drift_parts();
+    run_drift();
+    start_part("frametimeout");
+    run_frame_timeout();
+    print_verdict();
   endtask
 
   // ==========================================================================
@@ -2572,7 +2856,174 @@ module vaa_tb;
     end
     wait_vectors(first + 4, 3000);
     check_counters(0, 0, 0, 0, 0, 0, 10);
-    finish_run();
+    close_run();
+  endtask
+
+  // ==========================================================================
+  // Part: restart after a stop that cut a running slot timer
+  // ==========================================================================
+
+  // One stop and restart. The stopped run counts a sample of start+2 with
+  // head start empty, so its slot timer runs when the stop comes. The sample
+  // is sent delay cycles after a cfg_clk edge at a fixed phase of clk, and
+  // the stop is requested stop_edges cfg_clk edges after that edge, so one
+  // step of delay moves the stop exactly one cycle against the sample.
+  task automatic restart_step(input int start, input int old_timeout, input int new_timeout, input int stop_edges,
+                              input int delay, input bit lone, output bit released, output bit early);
+    int ids[$];
+    int port;
+    int chan;
+    int id;
+    int reference;
+    int vectors;
+    int beats;
+    int restart;
+    port = env.random_below(4);
+    chan = env.random_below(48);
+    csr_write(REG_SLOT_TIMEOUT, 32'(old_timeout));
+    start_run(start);
+    env.allow_empty = 1'b1;
+    vectors = env.vectors_out;
+    cfg_edge_at_phase(RESTART_PHASE_LOW, RESTART_PHASE_HIGH);
+    reference = env.cycle;
+    fork
+      begin
+        while (env.cycle < reference + delay) begin
+          cycles(1);
+        end
+        env.push_foreign(port, start + 2, chan);
+      end
+      begin
+        repeat (stop_edges) @(posedge cfg_clk);
+        #1;
+        csr_end_time = $realtime;
+        csr_write(REG_CTRL, 32'h0);
+      end
+    join
+    wait_idle();
+    env.expected_seq = -1;
+    env.allow_empty  = 1'b0;
+    released = (env.vectors_out != vectors);
+    if (env.trace) begin
+      env.note($sformatf("stop %0d edges after the reference, sample %0d cycles after it, head %0d %s", stop_edges,
+                         delay, start % 256, released ? "released" : "kept"));
+    end
+
+    // Nothing may leave the new run before its own head is released
+    csr_write(REG_CNT_TIMEOUT, 32'h0);
+    csr_write(REG_CNT_VECTORS, 32'h0);
+    csr_write(REG_SLOT_TIMEOUT, 32'(new_timeout));
+    restart = start + RESTART_AHEAD;
+    beats   = env.beats_out;
+    start_run(restart);
+    cycles(RESTART_QUIET);
+    early = (env.beats_out != beats);
+    if (early) begin
+      env.fail($sformatf("%0d beats left within %0d cycles of the restart at %0d with nothing sent, %s",
+                         env.beats_out - beats, RESTART_QUIET, restart % 256,
+                         $sformatf("the last with tuser %h", env.last_beat_user)));
+
+      // The monitor starts again at the new head, so that later steps are judged
+      env.beat         = 0;
+      env.expected_seq = restart % 256;
+    end
+    csr_expect(REG_HEAD, 32'(restart % 256));
+
+    // The new head by its own timeout when lone is set, then a whole detection
+    vectors = env.vectors_out;
+    if (lone) begin
+      port = env.random_below(4);
+      id   = env.single_record(restart, port, chan);
+      env.push_sample(port, id, chan);
+      wait_vectors(vectors + 1, new_timeout + 500);
+      if (env.first_beat_cycles[$] - env.rec_last[id] < new_timeout) begin
+        env.fail($sformatf("vector %0d released %0d cycles after its only sample, SLOT_TIMEOUT %0d", restart % 256,
+                           env.first_beat_cycles[$] - env.rec_last[id], new_timeout));
+      end
+    end
+    env.make_records(restart + int'(lone), 1, env.zero_table, ids);
+    env.push_all_ports(ids, 1'b0, 0);
+    wait_vectors(vectors + 1 + int'(lone), 1000);
+    check_counters(-1, -1, -1, -1, -1, int'(lone), 1 + int'(lone));
+    stop_run();
+    env.expected_seq = -1;
+  endtask
+
+  // Eight stops at random points of a 5000-cycle timeout, each restarted
+  // with a lower one, whose own timeout then releases the new head. Then the
+  // stop is swept in 30 steps across the release of the stopped run's head
+  // with SLOT_TIMEOUT = 300 kept, so that some stops come a few cycles
+  // before the timer expires.
+  task automatic run_restart();
+    bit    released [RESTART_SWEEP];
+    bit    outcome;
+    bit    early;
+    string early_steps;
+    int    start;
+    int    old_timeout;
+    int    new_timeout;
+    int    stop_edges;
+    int    delay;
+    int    switch_step;
+    power_on();
+    load_calibration();
+    load_steps();
+    for (int step = 0; step < RESTART_COUNT + RESTART_SWEEP; step++) begin
+      start = env.random_below(256);
+      if (step < RESTART_COUNT) begin
+        old_timeout = RESTART_TIMEOUT;
+        new_timeout = 128 + env.random_below(373);
+        stop_edges  = 273 + env.random_below(510);
+        delay       = 0;
+      end else begin
+        old_timeout = RESTART_SWEEP_TIMEOUT;
+        new_timeout = RESTART_SWEEP_TIMEOUT;
+        stop_edges  = RESTART_SWEEP_EDGES;
+        delay       = RESTART_SWEEP_FIRST + step - RESTART_COUNT;
+      end
+      restart_step(start, old_timeout, new_timeout, stop_edges, delay, step < RESTART_COUNT, outcome, early);
+      if (early) begin
+        early_steps = $sformatf("%s %0d", early_steps, step);
+      end
+      if (step < RESTART_COUNT && outcome) begin
+        env.fail($sformatf("stopped run %0d released a vector before its timeout of %0d", step, old_timeout));
+      end
+      if (step >= RESTART_COUNT) begin
+        released[step - RESTART_COUNT] = outcome;
+      end
+    end
+
+    // Released up to some step and kept from the next, never back
+    switch_step = -1;
+    for (int n = 1; n < RESTART_SWEEP; n++) begin
+      if (released[n] && !released[n - 1]) begin
+        env.fail($sformatf("restart sweep step %0d released the stopped head after a step that kept it", n));
+      end
+      if (!released[n] && released[n - 1]) begin
+        switch_step = n;
+      end
+    end
+    if (switch_step < 0) begin
+      env.fail("bench: the restart sweep did not cross the release of the stopped head");
+    end else begin
+      env.note($sformatf("restart sweep: stopped head released up to step %0d, kept from step %0d", switch_step - 1,
+                         switch_step));
+    end
+    check_counters(0, 0, 0, 0, 0, -1, -1);
+
+    // Printed whatever the mismatch count, so that no restart goes unreported
+    if (early_steps.len() > 0) begin
+      env.note($sformatf("beats before the new head after restarts%s (sweep from restart %0d)", early_steps,
+                         RESTART_COUNT));
+    end
+    close_run();
+  endtask
+
+  task automatic run_stop_parts();
+    run_stop();
+    start_part("restart");
+    run_restart();
+    print_verdict();
   endtask
 
   // ==========================================================================
@@ -2950,14 +3401,7 @@ module vaa_tb;
   // Run selection
   // ==========================================================================
 
-  task automatic run();
-    void'($value$plusargs("test=%s", env.test_name));
-    void'($value$plusargs("seed=%d", env.seed));
-    env.trace = $test$plusargs("trace");
-    env.rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(env.seed) << 17) ^ 64'(env.seed);
-    for (int n = 0; n < 8; n++) begin
-      void'(env.random_word());
-    end
+  function automatic void clear_images();
     for (int d = 0; d < 4; d++) begin
       env.zero_table[d] = '0;
     end
@@ -2971,15 +3415,26 @@ module vaa_tb;
       env.ref_first_cycle[f] = -1;
     end
     env.forget_pending();
+  endfunction
+
+  task automatic run();
+    void'($value$plusargs("test=%s", env.test_name));
+    void'($value$plusargs("seed=%d", env.seed));
+    env.trace = $test$plusargs("trace");
+    env.rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(env.seed) << 17) ^ 64'(env.seed);
+    for (int n = 0; n < 8; n++) begin
+      void'(env.random_word());
+    end
+    clear_images();
     $display("run %s seed %0d clk %0.4f ns", env.test_name, env.seed, period_ns);
     case (env.test_name)
       "workload":     run_workload();
-      "timeout":      run_timeout();
+      "timeout":      run_timeout_parts();
       "reset":        run_reset();
       "duplicate":    run_duplicate();
-      "drift":        run_drift();
+      "drift":        run_drift_parts();
       "cfgreset":     run_cfg_reset();
-      "stop":         run_stop();
+      "stop":         run_stop_parts();
       "window":       run_window();
       "backpressure": run_backpressure();
       "registers":    run_registers();
