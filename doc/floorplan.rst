@@ -288,7 +288,7 @@ inputs) are not merged by the repair, which leaves one tie cell a pin. The
 flow can share them (``macro_tie_fanout``: up to that many neighbouring pins
 of one macro that carry the same constant take one tie cell, after global
 placement, kept whole by ``dont_touch``, since the repair would otherwise
-split them again). The base keeps one tie cell a pin, as frozen in release
+split them again). The base keeps one tie cell a pin, its setting since release
 1.3. From release 1.5 the final revision shares them by eight, which takes
 its tie cells from 4,560 to 1,694 (33,095 to 12,294 um2).
 
