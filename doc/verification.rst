@@ -329,18 +329,29 @@ out ends the run at once with ``BENCH FAIL``. The parts are listed below.
                                       reference ``STATUS`` reads 0, the drift registers
                                       are zero and each of ports 0 to 2 has taken exactly
                                       two samples after its last one of frame F.
-                                      ``FRAME_TIMEOUT`` = 1000 is then written. Ports 0
-                                      to 2 must take their next sample within 300 cycles
-                                      of the request, ``STATUS`` must read ``PARTIAL``
-                                      alone, and the drift registers frame F's table,
-                                      with device 3's entry kept, and ``DRIFT_START``
-                                      the first detection of F+1. After ``PARTIAL`` is
-                                      cleared ``STATUS`` must read 0 less than 1000
-                                      cycles after the request. Port 3 then sends its
-                                      samples of F+1, whose vectors must be corrected
-                                      with frame F's table. Once F+1 has been open for
-                                      1000 cycles and 300 more, ``STATUS`` must read
-                                      ``KEPT`` and ``PARTIAL``.
+                                      ``FRAME_TIMEOUT`` = 1000 is then written at a
+                                      ``cfg_clk`` edge 4 to 5 ns after a ``clk`` edge.
+                                      Ports 0 to 2 must take their next sample within
+                                      300 cycles of the request, ``STATUS`` must read
+                                      ``PARTIAL`` alone, and the drift registers frame
+                                      F's table, with device 3's entry kept, and
+                                      ``DRIFT_START`` the first detection of F+1. After
+                                      ``PARTIAL`` is cleared ``STATUS`` must read 0 less
+                                      than 1000 cycles after the request. Port 3 then
+                                      sends its samples of F+1, whose vectors must be
+                                      corrected with frame F's table. Once F+1 has been
+                                      open for 1000 cycles and 300 more, ``STATUS`` must
+                                      read ``KEPT`` and ``PARTIAL``. Frames F+2 and F+3
+                                      then follow as F and F+1 with ``FRAME_TIMEOUT`` =
+                                      0. Once F+2 has been open for 2^20 cycles the same
+                                      reads are made, and ``FRAME_TIMEOUT`` = 0xF_FFFF
+                                      is written at the same phase (section 2.5). Ports
+                                      0 to 2 must take their next sample exactly as many
+                                      cycles after the request as after the write of
+                                      1000. ``STATUS`` must then read ``PARTIAL`` alone,
+                                      the drift registers frame F+2's table with
+                                      ``DRIFT_START`` the first detection of F+3, and
+                                      the vectors of F+3 must be corrected with it.
    ``stop`` 2        3.1, 3.4, 3.7    Eight stops and restarts. Each stopped run has
    ``restart``                        ``SLOT_TIMEOUT`` = 5000 and counts one sample of
                                       detection S+2 while head S is empty, so its timer
@@ -385,6 +396,34 @@ The first steps that keep the head put the stop a few cycles before the
 count reaches 300, which the bench sees only by that outcome. A released
 head leaves as an empty vector with the incomplete flag before the stop ends.
 
+2.5 Close by the largest frame timeout
+--------------------------------------
+
+The ``frametimeout`` part closes two frames by a write of ``FRAME_TIMEOUT``
+and compares the number of cycles from each request to the next sample taken
+on ports 0 to 2. Frame F has been open for 3000 cycles when 1000 is written.
+Frame F+2 has been open for more than 2^20 cycles with the timeout off when
+0xF_FFFF, the largest value, is written. By *Virtual-array assembler:
+interface*, section 3.5, each write therefore closes its frame at once.
+
+Both requests are made at a ``cfg_clk`` edge that falls 4 to 5 ns after a
+``clk`` edge, so both writes are performed the same number of ``clk`` cycles
+after their request, as in the sweeps of sections 2.1 and 2.4. Both frames
+hold the two references of each of devices 0 to 2 and none of device 3, so
+each close computes the angles of the same devices. In both, a reference of
+the next frame waits at the head of ports 0 to 2 with one sample behind it,
+and it opens that frame once the table is computed, after which each port
+takes a sample. Every step from the request to that sample is the same in the
+two closes, so the two counts must be equal.
+
+The interface accepts the second write at any age of frame F+2 above
+0xF_FFFF cycles. The bench makes it when the age, counted from the transfer of
+the frame's first reference, is 3n + 1 cycles. A design whose count of the
+frame's cycles runs through 0xF_FFFD, 0xF_FFFE and 0xF_FFFF instead of
+holding at 0xF_FFFF closes late at that age by two cycles, whereas at 3n it
+closes on time (section 4.1). The wait of F+2 takes about 9 ms of simulated
+time, so the bench's watchdog of 3 ms is moved on by its length.
+
 3 Build and sign-off entry
 ==========================
 
@@ -406,8 +445,9 @@ functional Verilog models (``FUNCTIONAL`` defined). The clock-gate cell has no
 model in the PDK's Verilog, so scratch runs use a latch-based stand-in outside
 the repository. All eleven runs together take 1.41 to 1.53 s of simulation for
 one seed on the RTL of change level 1 (section 4.3), well inside the 40 s of
-the sign-off bench check. With the parts of section 2.3 they take 1.19 s on
-the current RTL (section 4.4).
+the sign-off bench check. With the parts of section 2.3 they take 5.42 s on
+the current RTL, of which the long frame of the ``frametimeout`` part takes
+about 4.2 s (section 4.4).
 
 The bench keeps its stimulus and checking code in a class and every read or
 write of a design port in module-level processes. Class methods that touch
@@ -553,6 +593,29 @@ A copy of the bench with the sweep moved eight cycles later fails with "the
 sweep from port N did not cross the release edge" for every port, as
 intended. The sign-off mutant check has not been run again on this bench.
 
+A later mutant check of the base left one change undetected (survivor 21).
+It inverts bit 1 of the value that the drift estimator's count of a frame's
+cycles keeps when it does not count up. Once that count has reached 0xF_FFFF
+it then runs through 0xF_FFFD, 0xF_FFFE and 0xF_FFFF instead of holding, so a
+frame closed by a write of ``FRAME_TIMEOUT`` after that point closes 0, 1 or
+2 cycles late. No run kept a frame open that long. The ``frametimeout`` part
+now does so and compares that close with the close of the lowered timeout
+(section 2.5).
+
+Scratch copies of the base and final RTL with this change were run with the
+drift run for seed 1 on the simulator. A first build of the bench made the
+request at every age of the frame modulo 3. The change closed on time at 3n,
+two cycles late at 3n + 1 and one cycle late at 3n + 2, and the bench was
+set to 3n + 1. Both revisions then fail with one mismatch, and pass on the
+RTL as committed. The failing lines are given below, base first.
+
+.. code-block:: text
+
+   MISMATCH t=9075300025 cycle=1057963: frame 228 open for 1048723 cycles: ports 0 to 2 moved on 69 cycles after FRAME_TIMEOUT = 0xfffff was requested, 67 after the lowered timeout
+   MISMATCH t=9129278955 cycle=1059723: frame 193 open for 1048987 cycles: ports 0 to 2 moved on 234 cycles after FRAME_TIMEOUT = 0xfffff was requested, 232 after the lowered timeout
+
+The sign-off mutant check was not run on the bench with this frame.
+
 4.2 Mutants of release 1.2
 --------------------------
 
@@ -688,7 +751,10 @@ run. Each run was made with the simulator for seeds 1 to 3 and with sign-off's
 bench check for seed 1. Every run and every part passed, and every part gave a
 ``head_latency_cycles`` of 13. The lengths of the parts with the simulator are
 listed below, with the simulated and wall time of the whole run in sign-off's
-build. Before the parts were added these runs took 212, 72 and 91 us.
+build. Before the parts were added these runs took 212, 72 and 91 us. The
+``frametimeout`` figures include the frame of section 2.5. Before it was
+added the part took 9160 cycles for every seed, and the ``drift`` run 150 us
+and 0.079 s.
 
 .. table:: Parts of section 2.3 on the current RTL
 
@@ -696,7 +762,7 @@ build. Before the parts were added these runs took 212, 72 and 91 us.
    Part              Cycles, seeds 1 to 3    Whole run    Simulated time  Wall time
    ================  ======================  ===========  ==============  ===========
    ``slottimer``     15887, 15925, 15934     ``timeout``  346 us          0.198 s
-   ``frametimeout``  9160 for every seed     ``drift``    150 us          0.102 s
+   ``frametimeout``  1058452 for every seed  ``drift``    9079 us         4.26 s
    ``restart``       55734, 55302, 56624     ``stop``     565 us          0.286 s
    ================  ======================  ===========  ==============  ===========
 
@@ -707,14 +773,18 @@ the second value and 21, 34 and 33 for the third. Sign-off's build drew 2 and
 9 for seed 1, and its ``slottimer`` part took 15793 cycles. In the ``restart``
 part the stopped head was released by its timeout up to step 16 of the sweep
 and kept from step 17, for every seed. In the ``frametimeout`` part ports 0 to
-2 took their next sample 67 cycles after the write of ``FRAME_TIMEOUT`` was
-requested, for every seed.
+2 took their next sample 67 cycles after each write of ``FRAME_TIMEOUT`` was
+requested, for every seed and in both closes. The write of 0xF_FFFF was
+requested 1048723 cycles after frame F+2 opened.
 
 The other runs and the first parts gave the cycle counts, figures and sweep
 outcomes of sections 4 and 4.3. The release edge of every timeout sweep is
 still step 7, with the head's first beat 66 cycles after the reference.
-The eleven runs took 1.19 s of simulation together in sign-off's bench check,
-on a machine shared with other work.
+The eleven runs took 5.42 s of simulation together in sign-off's bench check,
+against 1.20 s before the frame of section 2.5, on a machine shared with other
+work. All eleven runs passed there. With the simulator only the ``drift`` run
+was repeated for seeds 1 to 3 after that frame was added, since the other runs
+changed only in the watchdog.
 
 5 Limits
 ========
@@ -741,8 +811,9 @@ The following is not checked by the bench:
   releases with each other;
 * which step of the restart sweep puts the stop in the cycle in which the
   timer expires, which the bench sees only as a head released or kept;
-* the cycle at which a lowered frame timeout closes the frame, which is
-  bounded only by the allowance for a table.
+* the cycle at which a frame timeout closes the frame, which is bounded only
+  by the allowance for a table. The ``frametimeout`` part only compares two
+  closes made at once by a write (section 2.5).
 
 6 Final revision
 ================
@@ -803,7 +874,9 @@ below. Every other check of the base runs is unchanged.
                      With the 600 cycles of a table the ports must move on
                      within 1200 cycles of the request, and ``KEPT`` and
                      ``PARTIAL`` are read once frame F+1 has been open for
-                     2200 cycles.
+                     2200 cycles. Frames F+2 and F+3 are sent in the same
+                     way, and device 3's four entries are kept again at the
+                     close of F+2.
    ================  ===========================================================
 
 The counter and drift register checks loop over a bound held in a variable.
@@ -1011,6 +1084,14 @@ cycles after the write of ``FRAME_TIMEOUT`` was requested. In sign-off's
 build the ``timeout``, ``drift`` and ``stop`` runs took 346, 200 and 565 us of
 simulated time and 0.28, 0.15 and 0.33 s, and all 12 runs 2.34 s, on a
 machine shared with other work.
+
+With the frame of section 2.5 all 12 runs were made again in sign-off's bench
+check for seed 1, and the ``drift`` run for seeds 1 to 3 with the simulator.
+Every run and every part passed. The ``frametimeout`` part took 1060502
+cycles for every seed. Both writes are now requested at a fixed phase, and
+ports 0 to 2 took their next sample 232 cycles after each request, in both
+closes and for every seed. The ``drift`` run took 9136 us of simulated time
+and 5.54 s, and all 12 runs 7.70 s.
 
 6.4 Check against a changed design
 ----------------------------------

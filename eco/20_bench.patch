@@ -1,6 +1,6 @@
 diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-23 08:38:08.831953051 +0000
-+++ b/design.json	2026-12-23 08:38:08.838525143 +0000
+--- a/design.json	2026-12-23 10:07:29.899460225 +0000
++++ b/design.json	2026-12-23 10:07:29.953528779 +0000
 @@ -69,7 +69,8 @@
        "+test=window",
        "+test=backpressure",
@@ -12,8 +12,8 @@ diff -ruN a/design.json b/design.json
    },
    "spec": "doc/interface.rst",
 diff -ruN a/model/vaa_model_pkg.sv b/model/vaa_model_pkg.sv
---- a/model/vaa_model_pkg.sv	2026-12-23 08:38:08.834377600 +0000
-+++ b/model/vaa_model_pkg.sv	2026-12-23 08:38:08.840624152 +0000
+--- a/model/vaa_model_pkg.sv	2026-12-23 10:07:29.902156101 +0000
++++ b/model/vaa_model_pkg.sv	2026-12-23 10:07:29.953229579 +0000
 @@ -9,7 +9,10 @@
    localparam longint ACC_MAX    = 8388607;
    localparam longint ACC_MIN    = -8388608;
@@ -62,8 +62,8 @@ diff -ruN a/model/vaa_model_pkg.sv b/model/vaa_model_pkg.sv
      end
      return next;
 diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
---- a/tb/vaa_tb.sv	2026-12-23 08:38:08.836404554 +0000
-+++ b/tb/vaa_tb.sv	2026-12-23 08:38:08.842555708 +0000
+--- a/tb/vaa_tb.sv	2026-12-23 10:07:29.958692956 +0000
++++ b/tb/vaa_tb.sv	2026-12-23 10:07:29.956085575 +0000
 @@ -19,8 +19,14 @@
    localparam int LATENCY_MAX = 14;
    localparam int VECTOR_MAX  = 96;
@@ -81,7 +81,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
  
    localparam int SWEEP_TIMEOUT = 64;
    localparam int SWEEP_STEPS   = 16;
-@@ -74,8 +80,9 @@
+@@ -80,8 +86,9 @@
    localparam logic [7:0] REG_DRIFT0        = 8'h18;
    localparam logic [7:0] REG_DRIFT_START   = 8'h1C;
    localparam logic [7:0] REG_MOTION_STEP0  = 8'h20;
@@ -92,7 +92,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
  
    localparam logic [31:0] CTRL_RUN        = 32'h1;
    localparam logic [31:0] CTRL_DRIFT_HOLD = 32'h2;
-@@ -196,6 +203,12 @@
+@@ -205,6 +212,12 @@
      bit          trace      = 1'b0;
      logic [63:0] rng_state;
  
@@ -105,7 +105,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
      function automatic logic [31:0] random_word();
        rng_state = rng_state ^ (rng_state << 13);
        rng_state = rng_state ^ (rng_state >> 7);
-@@ -286,7 +299,8 @@
+@@ -295,7 +308,8 @@
                                                    logic [8:0] doppler, table_t drift);
        logic [31:0] cal_word;
        cal_word = cal_image[64 * device + chan];
@@ -115,7 +115,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
      endfunction
  
      function automatic int new_record(int seq, table_t drift);
-@@ -511,6 +525,9 @@
+@@ -520,6 +534,9 @@
      int          transfers  [4]    = '{default: 0};
      int          last_transfer [4] = '{default: 0};
      int          ref_first_cycle [MAX_FRAMES];
@@ -125,7 +125,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
      logic [143:0] ft_history [4];
  
      // Egress ready policy
-@@ -554,6 +571,8 @@
+@@ -563,6 +580,8 @@
          if (ref_first_cycle[item.frame] < 0) begin
            ref_first_cycle[item.frame] = cycle;
          end
@@ -134,7 +134,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
        end
        port_busy[port] = 1'b0;
      endfunction
-@@ -721,6 +740,9 @@
+@@ -730,6 +749,9 @@
              end else begin
                port_item[p] = item;
                port_busy[p] = 1'b1;
@@ -144,18 +144,12 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
              end
            end
          end
-@@ -824,54 +846,141 @@
+@@ -833,54 +855,141 @@
  
      int          frame_number [MAX_FRAMES];
      int          frame_first  [MAX_FRAMES];
 -    logic [31:0] ref_sample   [MAX_FRAMES][4][MAX_REFS];
 -    int          ref_sent     [MAX_FRAMES][4];
--
--    // References of one frame and the table formed at its close
--    function automatic table_t make_frame(int index, logic [3:0] devices, int ref_count, table_t last);
--      int          sum_x [4];
--      int          sum_y [4];
--      logic [11:0] angles [4];
 +    table_t      frame_table  [MAX_FRAMES];
 +    int          frame_records [MAX_FRAMES][$];
 +    int          restart_frame = 0;
@@ -169,7 +163,12 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
 +      end
 +      return receivers;
 +    endfunction
-+
+ 
+-    // References of one frame and the table formed at its close
+-    function automatic table_t make_frame(int index, logic [3:0] devices, int ref_count, table_t last);
+-      int          sum_x [4];
+-      int          sum_y [4];
+-      logic [11:0] angles [4];
 +    // References of one frame and the table formed at its close. Each
 +    // receiver gets its own LO phase, at least 64 units from any other.
 +    function automatic table_t make_frame(int index, logic [DRIFT_ENTRIES-1:0] receivers, int ref_count,
@@ -314,7 +313,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
      endfunction
  
    endclass
-@@ -1233,20 +1342,32 @@
+@@ -1242,20 +1351,32 @@
  
    task automatic check_counters(int bad_chan, int stale, int late, int extra, int ref_drop,
                                  int timeouts, int vectors);
@@ -357,7 +356,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
    endtask
  
    // ==========================================================================
-@@ -2091,7 +2212,7 @@
+@@ -2100,7 +2221,7 @@
        env.frame_number[f]    = (base + f) % 256;
        env.frame_first[f]     = seq % 256;
        env.ref_first_cycle[f] = -1;
@@ -366,7 +365,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
        last = tables[f];
        env.make_records(seq, counts[f], (f == 0) ? env.zero_table : tables[f - 1], ids);
        frame_ids[f] = ids;
-@@ -2101,18 +2222,18 @@
+@@ -2110,18 +2231,18 @@
  
      // Frames 0 to 2; devices 0 and 1 reach frame 1's detections late
      for (int p = 0; p < 4; p++) begin
@@ -389,7 +388,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
      check_drift_registers(tables[1], env.frame_first[2]);
  
      // Frame 3 without device 2's references
-@@ -2120,12 +2241,12 @@
+@@ -2129,12 +2250,12 @@
        if (p == 2) begin
          env.push_gap(2, 40);
        end else begin
@@ -404,7 +403,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
        cycles(1);
      end
      csr_expect(REG_STATUS, STATUS_PARTIAL);
-@@ -2139,12 +2260,12 @@
+@@ -2148,12 +2269,12 @@
        if (p == 0) begin
          env.push_gap(0, 40);
        end else begin
@@ -419,7 +418,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
        cycles(1);
      end
      csr_expect(REG_STATUS, STATUS_KEPT, STATUS_KEPT | STATUS_IDLE);
-@@ -2154,12 +2275,15 @@
+@@ -2163,12 +2284,15 @@
  
      // Frames 5 to 7; a fifth reference and an old frame number are dropped
      for (int p = 0; p < 4; p++) begin
@@ -439,7 +438,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
        end
        env.push_stream(p, frame_ids[7], 1'b0);
      end
-@@ -2182,8 +2306,8 @@
+@@ -2191,8 +2315,8 @@
    // ==========================================================================
  
    // Frame 0 lacks device 3's references and holds one detection. Ports 0 to
@@ -449,8 +448,8 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
 +  // waits at the head of each buffer with one sample behind it. The frame timeout is lowered
    // once frame 0 has been open longer than the new value, so the frame must
    // close at once and frame 1 must open within the allowance for a table.
-   task automatic run_frame_timeout();
-@@ -2209,19 +2333,19 @@
+   // Frame 2 is then laid out as frame 0, left open with the timeout off for
+@@ -2225,19 +2349,19 @@
        env.frame_number[f] = (number + f) % 256;
        env.frame_first[f]  = (start + f) % 256;
      end
@@ -474,7 +473,31 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
          env.push_stream(p, next_ids, 1'b0);
        end
      end
-@@ -2329,7 +2453,7 @@
+@@ -2295,19 +2419,19 @@
+       env.frame_number[f] = (number + f) % 256;
+       env.frame_first[f]  = (start + f + 1) % 256;
+     end
+-    long_formed = env.make_frame(2, 4'b0111, 2, formed);
+-    void'(env.make_frame(3, 4'b0111, 2, long_formed));
++    long_formed = env.make_frame(2, env.receivers_of(4'b0111), 2, formed);
++    void'(env.make_frame(3, env.receivers_of(4'b0111), 2, long_formed));
+     env.make_records(start + 3, 1, formed, long_ids);
+     env.make_records(start + 4, 2, long_formed, after_ids);
+     for (int p = 0; p < 4; p++) begin
+       if (p < 3) begin
+-        env.push_refs(p, 2, 2);
++        env.push_refs(p, 2);
+       end
+       env.push_stream(p, long_ids, 1'b0);
+       if (p < 3) begin
+         ahead[p] = env.port_queue[p].size();
+         taken[p] = env.transfers[p];
+-        env.push_refs(p, 3, 1);
++        env.push_ref(p, 3, env.random_below(4), 0);
+         env.push_stream(p, after_ids, 1'b0);
+       end
+     end
+@@ -2433,7 +2557,7 @@
      env.ref_first_cycle[index] = -1;
      needed = $size(last) / 4 * $countones(devices) - 1;
      do begin
@@ -483,7 +506,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
      end while (entries_moved(moved, last) != needed);
    endtask
  
-@@ -2337,7 +2461,7 @@
+@@ -2441,7 +2565,7 @@
    task automatic push_hold_frame(int index, logic [3:0] devices, int ids[$]);
      for (int p = 0; p < 4; p++) begin
        if (devices[p]) begin
@@ -492,7 +515,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
        end else begin
          env.push_gap(p, 40);
        end
-@@ -2648,7 +2772,445 @@
+@@ -2752,7 +2876,445 @@
      csr_expect(REG_CTRL, 32'h0);
      csr_expect(REG_STATUS, STATUS_IDLE);
      csr_expect(REG_ID, ID_VALUE);
@@ -939,7 +962,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
    endtask
  
    // ==========================================================================
-@@ -3281,10 +3843,15 @@
+@@ -3385,10 +3947,15 @@
      csr_write(REG_HEAD, 32'h12, 1'b1);
      csr_write(REG_DRIFT0 + 8'd2, 32'h12, 1'b1);
      csr_write(REG_DRIFT_START, 32'h12, 1'b1);
@@ -956,7 +979,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
      foreach (unmapped[n]) begin
        csr_read(unmapped[n], data, 1'b1);
        csr_write(unmapped[n], 32'h1, 1'b1);
-@@ -3402,8 +3969,8 @@
+@@ -3506,8 +4073,8 @@
    // ==========================================================================
  
    function automatic void clear_images();
@@ -967,7 +990,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
      end
      for (int a = 0; a < 256; a++) begin
        env.cal_image[a] = '0;
-@@ -3413,6 +3980,9 @@
+@@ -3517,6 +4084,9 @@
      end
      for (int f = 0; f < MAX_FRAMES; f++) begin
        env.ref_first_cycle[f] = -1;
@@ -977,7 +1000,7 @@ diff -ruN a/tb/vaa_tb.sv b/tb/vaa_tb.sv
      end
      env.forget_pending();
    endfunction
-@@ -3438,7 +4008,8 @@
+@@ -3542,7 +4112,8 @@
        "window":       run_window();
        "backpressure": run_backpressure();
        "registers":    run_registers();

@@ -50,9 +50,15 @@ module vaa_tb;
   // whole detection
   localparam int TIMER_VALUES = 4;
 
-  // Frame timeout lowered while a frame is open
-  localparam int FRAME_OPEN_CYCLES = 3000;
-  localparam int FRAME_LOWERED     = 1000;
+  // Frame timeout lowered while a frame is open, then a frame open with the
+  // timeout off for longer than the largest timeout, which is then written
+  localparam int  FRAME_OPEN_CYCLES = 3000;
+  localparam int  FRAME_LOWERED     = 1000;
+  localparam int  FRAME_LONG_CYCLES = 1 << 20;
+  localparam int  FRAME_TIMEOUT_MAX = 20'hF_FFFF;
+  localparam int  FRAME_LONG_AGE    = 1;
+  localparam real FRAME_PHASE_LOW   = 4.0;
+  localparam real FRAME_PHASE_HIGH  = 5.0;
 
   localparam logic [7:0] REG_ID            = 8'h00;
   localparam logic [7:0] REG_CTRL          = 8'h01;
@@ -170,6 +176,9 @@ module vaa_tb;
 
   real period_ns  = 8.5106;
   real cfg_period = 25.0;
+
+  // Time at which the watchdog ends the run
+  realtime watchdog_end = 3ms;
 
   class bench;
 
@@ -2186,16 +2195,23 @@ module vaa_tb;
   // of each buffer with one sample behind it. The frame timeout is lowered
   // once frame 0 has been open longer than the new value, so the frame must
   // close at once and frame 1 must open within the allowance for a table.
+  // Frame 2 is then laid out as frame 0, left open with the timeout off for
+  // more than 2^20 cycles and closed by a write of the largest value.
   task automatic run_frame_timeout();
     int          first_ids[$];
     int          next_ids[$];
+    int          long_ids[$];
+    int          after_ids[$];
     int          start;
     int          number;
     int          ahead [4];
     int          taken [4];
     int          request;
     int          moved;
+    int          lowered_wait;
+    int          edges;
     table_t      formed;
+    table_t      long_formed;
     power_on();
     load_calibration();
     load_steps();
@@ -2233,26 +2249,15 @@ module vaa_tb;
     end
     csr_expect(REG_STATUS, 32'h0);
     check_drift_registers(env.zero_table, start);
-    for (int p = 0; p < 3; p++) begin
-      if (env.transfers[p] - taken[p] != ahead[p] + 2) begin
-        env.fail($sformatf("port %0d took %0d samples with frame %0d open, expected %0d", p,
-                           env.transfers[p] - taken[p], number % 256, ahead[p] + 2));
-      end
-    end
+    check_ports_held(ahead, taken, number);
 
     // Lowered below the time the frame has been open
+    cfg_edge_at_phase(FRAME_PHASE_LOW, FRAME_PHASE_HIGH);
+    #1;
+    csr_end_time = $realtime;
     request = env.cycle;
     csr_write(REG_FRAME_TIMEOUT, 32'(FRAME_LOWERED));
-    moved = -1;
-    while (moved < 0 && env.cycle < request + 2 * TABLE_CYCLES) begin
-      cycles(1);
-      moved = env.cycle;
-      for (int p = 0; p < 3; p++) begin
-        if (env.transfers[p] - taken[p] <= ahead[p] + 2) begin
-          moved = -1;
-        end
-      end
-    end
+    wait_ports_moved(ahead, taken, request, moved);
     if (moved < 0) begin
       env.fail($sformatf("ports 0 to 2 still held %0d cycles after FRAME_TIMEOUT = %0d was requested, %s",
                          env.cycle - request, FRAME_LOWERED,
@@ -2262,6 +2267,7 @@ module vaa_tb;
       env.note($sformatf("frame %0d closed by the lowered timeout, ports 0 to 2 moved on %0d cycles after the request",
                          number % 256, moved - request));
     end
+    lowered_wait = moved - request;
 
     // PARTIAL alone, and frame 1 open for less than the new timeout
     csr_expect(REG_STATUS, STATUS_PARTIAL);
@@ -2281,8 +2287,106 @@ module vaa_tb;
     end
     csr_expect(REG_STATUS, STATUS_KEPT | STATUS_PARTIAL);
     check_counters(0, 0, 0, 0, 0, 0, 3);
+
+    // Frames 2 and 3 as frames 0 and 1, with the timeout off
+    csr_write(REG_STATUS, STATUS_KEPT | STATUS_PARTIAL);
+    csr_write(REG_FRAME_TIMEOUT, 32'h0);
+    for (int f = 2; f < 4; f++) begin
+      env.frame_number[f] = (number + f) % 256;
+      env.frame_first[f]  = (start + f + 1) % 256;
+    end
+    long_formed = env.make_frame(2, 4'b0111, 2, formed);
+    void'(env.make_frame(3, 4'b0111, 2, long_formed));
+    env.make_records(start + 3, 1, formed, long_ids);
+    env.make_records(start + 4, 2, long_formed, after_ids);
+    for (int p = 0; p < 4; p++) begin
+      if (p < 3) begin
+        env.push_refs(p, 2, 2);
+      end
+      env.push_stream(p, long_ids, 1'b0);
+      if (p < 3) begin
+        ahead[p] = env.port_queue[p].size();
+        taken[p] = env.transfers[p];
+        env.push_refs(p, 3, 1);
+        env.push_stream(p, after_ids, 1'b0);
+      end
+    end
+
+    // The watchdog is moved on by the length of this wait, which is longer
+    // than every other run together
+    wait_vectors(4, 3000);
+    watchdog_end += real'(FRAME_LONG_CYCLES) * period_ns;
+    cycles(env.ref_first_cycle[2] + FRAME_LONG_CYCLES - env.cycle);
+    csr_expect(REG_STATUS, 32'h0);
+    check_drift_registers(formed, start + 3);
+    check_ports_held(ahead, taken, number + 2);
+
+    // The largest timeout, requested at the phase of the lowered one. The
+    // frame's age at the request is also held at 3n + FRAME_LONG_AGE cycles,
+    // where a count that ran on through its last three values instead of
+    // holding at 0xF_FFFF would close the frame two cycles late.
+    edges = 0;
+    do begin
+      cfg_edge_at_phase(FRAME_PHASE_LOW, FRAME_PHASE_HIGH);
+      edges++;
+    end while ((env.cycle - env.ref_first_cycle[2]) % 3 != FRAME_LONG_AGE && edges < 12);
+    if ((env.cycle - env.ref_first_cycle[2]) % 3 != FRAME_LONG_AGE) begin
+      env.fail("bench: no cfg_clk edge at the intended age of the frame");
+    end
+    #1;
+    csr_end_time = $realtime;
+    request = env.cycle;
+    csr_write(REG_FRAME_TIMEOUT, 32'(FRAME_TIMEOUT_MAX));
+    wait_ports_moved(ahead, taken, request, moved);
+    if (moved < 0) begin
+      env.fail($sformatf("ports 0 to 2 still held %0d cycles after FRAME_TIMEOUT = 0x%0h was requested, %s",
+                         env.cycle - request, FRAME_TIMEOUT_MAX,
+                         $sformatf("frame %0d open for %0d cycles", (number + 2) % 256, env.cycle - env.ref_first_cycle[2])));
+    end else if (moved - request != lowered_wait) begin
+      env.fail($sformatf("frame %0d open for %0d cycles: ports 0 to 2 moved on %0d cycles after FRAME_TIMEOUT = 0x%0h was requested, %0d after the lowered timeout",
+                         (number + 2) % 256, request - env.ref_first_cycle[2], moved - request, FRAME_TIMEOUT_MAX,
+                         lowered_wait));
+    end else begin
+      env.note($sformatf("frame %0d closed by FRAME_TIMEOUT = 0x%0h after %0d cycles, ports 0 to 2 moved on %0d cycles after the request",
+                         (number + 2) % 256, FRAME_TIMEOUT_MAX, request - env.ref_first_cycle[2], moved - request));
+    end
+
+    // Frame 2's table with PARTIAL, then frame 3's detections
+    csr_expect(REG_STATUS, STATUS_PARTIAL);
+    csr_write(REG_STATUS, STATUS_PARTIAL);
+    csr_expect(REG_STATUS, 32'h0);
+    check_drift_registers(long_formed, start + 4);
+    env.push_stream(3, after_ids, 1'b0);
+    wait_vectors(6, 3000);
+    check_counters(0, 0, 0, 0, 0, 0, 6);
     stop_run();
     close_run();
+  endtask
+
+  // Each of ports 0 to 2 has taken its samples ahead of the next frame's
+  // reference and the one behind it
+  task automatic check_ports_held(input int ahead [4], input int taken [4], input int frame);
+    for (int p = 0; p < 3; p++) begin
+      if (env.transfers[p] - taken[p] != ahead[p] + 2) begin
+        env.fail($sformatf("port %0d took %0d samples with frame %0d open, expected %0d", p,
+                           env.transfers[p] - taken[p], frame % 256, ahead[p] + 2));
+      end
+    end
+  endtask
+
+  // Cycle by which ports 0 to 2 have each taken one sample more, or -1 if
+  // they have not within the allowance for two tables
+  task automatic wait_ports_moved(input int ahead [4], input int taken [4], input int request, output int moved);
+    moved = -1;
+    while (moved < 0 && env.cycle < request + 2 * TABLE_CYCLES) begin
+      cycles(1);
+      moved = env.cycle;
+      for (int p = 0; p < 3; p++) begin
+        if (env.transfers[p] - taken[p] <= ahead[p] + 2) begin
+          moved = -1;
+        end
+      end
+    end
   endtask
 
   task automatic run_drift_parts();
@@ -3457,7 +3561,9 @@ module vaa_tb;
 
   // Watchdog
   initial begin
-    #3ms;
+    while ($realtime < watchdog_end) begin
+      #(watchdog_end - $realtime);
+    end
     env.fail("watchdog expired");
     $display("BENCH FAIL");
     $finish;
