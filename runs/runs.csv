@@ -98,3 +98,6 @@ rel15-vaa-make,21b9e0c,signoff,0.317,0.000,0.075,154,0,830676,,"release 1.5 buil
 rel15-final-make,21b9e0c,signoff,0.252,0.000,0.083,230,0,914666,,"same make signoff: SIGNOFF PASS, 30 passed (frozen against the base); utilisation 55.5 % (own check passes); views +0.147/+0.062; skew 0.212 ns (own miss); power 47.8 mW; IR 1.94 %; record equal to ccf8b49"
 rel15-vaa-release,5ba1d6a,signoff,0.317,0.000,0.075,154,0,830676,,"signoff run --release on the release build: SIGNOFF PASS, 31 passed"
 rel15-final-release,ccf8b49,signoff,0.252,0.000,0.083,230,0,914666,,"signoff run --release at the final revision's record commit: SIGNOFF PASS, 31 passed (frozen 0 changes, record)"
+rel16-vaa-make,a36ee59,signoff,0.281,0.000,0.093,104,0,824262,,"release 1.6 build, make signoff --record: base laid out from its RTL, SIGNOFF PASS, 30 passed; frozen against the held abstract 0 changes; views +0.132/+0.099; skew 0.167 ns; 50.0 %; mutants 29 of 30 (frame timer survivor)"
+rel16-final-make,a36ee59,signoff,0.206,0.000,0.070,281,0,928528,,"same make signoff: SIGNOFF PASS, 30 passed (frozen against the base); utilisation 56.4 % (own miss); views +0.096/+0.084; skew 0.170 ns; power 48.6 mW; IR 2.33 %; mutants 29 of 30"
+ci-a36ee59,a36ee59,ci,,,,,,,,"fresh clone, cleared environment, empty HOME: 11 passed, 0 failed, 15.8 minutes beside the release build"
