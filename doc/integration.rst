@@ -274,13 +274,12 @@ comes from the routed database of its revision's final stage.
                                  the edge, its layer and its position
    ============================  ====================================================
 
-In release 1.5 only the final revision's views changed. Its LEF, pins and
-pin order are those of the base, as before. Its timing views have less
-margin than release 1.4's: the worst setup at slow is +0.147 ns (+0.206 ns
-before), on paths from the banks' read-data registers to ``egr_tdata``, and
-the worst hold at fast +0.062 ns (+0.107 ns), on the feedthrough's first
-stage from ``ftin_data``. A top that budgeted on the release 1.4 views should
-time these ports again.
+In release 1.6 the views of both revisions changed, since both were laid
+out again. The LEF, pins and pin order are those of the held abstract, as
+before. The worst setup at slow is +0.132 ns in the base and +0.096 ns in
+the final revision, both on paths from the banks' read-data registers to
+``egr_tdata``, and the worst hold at fast +0.099 ns and +0.084 ns. A top
+that budgeted on earlier views should time these ports again.
 
 7.1 RC corners
 --------------
