@@ -101,3 +101,5 @@ rel15-final-release,ccf8b49,signoff,0.252,0.000,0.083,230,0,914666,,"signoff run
 rel16-vaa-make,a36ee59,signoff,0.281,0.000,0.093,104,0,824262,,"release 1.6 build, make signoff --record: base laid out from its RTL, SIGNOFF PASS, 30 passed; frozen against the held abstract 0 changes; views +0.132/+0.099; skew 0.167 ns; 50.0 %; mutants 29 of 30 (frame timer survivor)"
 rel16-final-make,a36ee59,signoff,0.206,0.000,0.070,281,0,928528,,"same make signoff: SIGNOFF PASS, 30 passed (frozen against the base); utilisation 56.4 % (own miss); views +0.096/+0.084; skew 0.170 ns; power 48.6 mW; IR 2.33 %; mutants 29 of 30"
 ci-a36ee59,a36ee59,ci,,,,,,,,"fresh clone, cleared environment, empty HOME: 11 passed, 0 failed, 15.8 minutes beside the release build"
+rel16b-vaa-make,f0c9e1d,signoff,0.281,0.000,0.093,104,0,824262,,"repeated release 1.6 build with the extended frametimeout part: SIGNOFF PASS, 30 passed, record equal, mutants 30 of 30"
+rel16b-final-make,f0c9e1d,signoff,0.206,0.000,0.070,281,0,928528,,"same build: SIGNOFF PASS, 30 passed, record equal, mutants 30 of 30; utilisation 56.4 % (own miss)"

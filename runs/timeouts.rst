@@ -167,14 +167,14 @@ moved on 69 cycles after FRAME_TIMEOUT = 0xfffff was requested, 67 after the
 lowered timeout``; 234 against 232 in the final revision), and on the RTL it
 passes. All runs together now take 5.4 s (base) and 7.7 s (final) of the
 40 s that sign-off allows. The release build was repeated from a clean
-checkout of that commit (section 6).
+checkout of that commit: both revisions SIGNOFF PASS, 30 passed, with the same figures and record.
 
 6 Not checked
 =============
 
-* The mutation check was not rerun against the extended part when this
-  record was written; the repeated build's result is in the sign-off record,
-  section 13.
+* The repeated build at ``f0c9e1d`` caught 30 of 30 mutants in both
+  revisions, but its draw need not hold the frame timer mutant, which was
+  shown caught only on the hand-made copy.
 * The kit's extra-rule DRC in windows and the full deck with density were
   not run on the release 1.6 layouts; sign-off's DRC without the extra rules
   passes on both.

@@ -35,7 +35,8 @@ empty `build/` by one `make signoff SIGNOFF_FLAGS=--record`, and the record
 is committed. That build's mutation checks left one survivor in each
 revision (the frame timer's kept value), so the `frametimeout` part was
 extended at `f0c9e1d` and the build repeated from a clean checkout of that
-commit; section 13 of the sign-off record gives its verdicts.
+commit (12:37, 63 minutes): both revisions SIGNOFF PASS again with 30 of 30
+mutants caught, the same figures and the same record.
 
 * **Base revision `vaa`: SIGNOFF PASS** (30 passed, frozen against the
   held abstract with 0 changes among them). Every own check passes:
@@ -104,7 +105,7 @@ build. Release 1.5's figure follows in parentheses where it differs.
 | Scan: eight chains, 0 to 6 on `clk`, 7 on `cfg_clk`; spare flip-flops off the chains | 8 chains | all shift (5,854 flip-flops, `drift_hold` among them); 106 spares off | all shift; 104 spares off | `make scan-shift`, floorplan check |
 | Control outputs known after reset | no X | pass | pass | `make xcheck` |
 | Coverage, lines and branches | >= 90 % | 99.94 %, 99.69 % | 99.94 %, 99.69 % | sign-off coverage |
-| Mutants caught | >= 85 % | 29 of 30 at `a36ee59` (survivor: frame timer, test added at `f0c9e1d`) | 29 of 30 at `a36ee59` (the same) | sign-off mutants, `runs/signoff.rst` section 13 |
+| Mutants caught | >= 85 % | 30 of 30 at `f0c9e1d` (29 of 30 at `a36ee59`) | 30 of 30 at `f0c9e1d` (29 of 30 at `a36ee59`) | sign-off mutants, `runs/signoff.rst` section 13 |
 | DRC (main rules) and LVS | clean | 0 markers, pass | 0 markers, pass | sign-off drc, lvs |
 | DRC with the kit's extra rules | recorded | not run on the release 1.6 layout | not run on the release 1.6 layout | `make drc-tiles` and its `final-` twin |
 | Size | about 30,000 and 32,500 instances | 39,618 synthesised cells | 45,639 synthesised cells | sign-off size |
@@ -119,10 +120,10 @@ records with its figure and cause.
   synthesis, but its layout took 0.84 points more in setup repair, clock
   tree, design repair and scan-enable buffers; no area trial was made, since
   release 1.6 lays each revision out once (`runs/timeouts.rst`, section 5).
-* **Mutants.** The `a36ee59` build's mutation checks caught 29 of 30 in
-  each revision; the survivor acts only on a frame timer stopped at 2^20 - 1
-  and is caught by the `frametimeout` part of `f0c9e1d` on a hand-made copy.
-  The repeated build's result is in `runs/signoff.rst`, section 13.
+* **Mutants.** The `a36ee59` build caught 29 of 30 in each revision; the
+  survivor acts only on a frame timer stopped at 2^20 - 1. With the
+  `frametimeout` part of `f0c9e1d` the repeated build caught 30 of 30 in
+  both, though its draw need not contain that mutant.
 * **Bench limits.** Which step of a sweep puts a `CTRL` write in the cycle
   of a close, or a stop in the cycle in which the slot timer expires, cannot
   be seen at the ports, and the cycle of a close after a lowered frame
