@@ -203,9 +203,9 @@ during the close held. The rows below are the cases that failed.
          takes the previous table from its                 128 detections, in both revisions.      3.5.
          129th detection on, without a flag.
    R22   The close of 16 entries takes 289       minor     Close time stated, and a frame must     Stated in *interface*, section
-         cycles, so at full load the next                  hold at least 3 detections at full      7.
-         frame's references wait when a frame              load to keep the vector period.
-         holds 1 or 2 detections.
+         cycles, so at full load the next                  hold at least 4 detections (384         7.
+         frame's references wait when a frame              cycles) at full load. The period
+         holds 1 to 3 detections.                          with references is stated as well.
    R23   The utilisation of 54 % did not         minor     Derived again from the synthesized      Final revision's layout and
          follow from the plan's own figures.               and routed sizes of both revisions.     own utilisation check.
    R24   Reading the 16 ``DRIFT_RX`` registers   minor     Limit stated: software reads the table  Stated in *interface*, section
@@ -254,15 +254,15 @@ below are the request and the cases that failed.
 ========
 
 The last column names the run or check that shows each fix. Every bench run
-named there passed on the committed RTL of its revision (seeds 1 to 3), with
-a vector period of 95.86 cycles and a head latency of 13 cycles. Both Murphi
-models ran without error in the first pass and were not run again. The full
-sign-off of the current base layout passed slack on the bank read path (R2),
-the static drop at the chip's feed points (R11, 1.44 % on VSS), the crossing
-check (R18) and the bench (R19); that of the final revision passed the same
-and its frozen check. R9 is recorded in the synthesis record. R20 rests on a
-directed run and on the final bench's ``rxahead`` run; R21 to R26 are
-settled by the stated rules and limits.
+named there passed on the committed RTL of its revision (seeds 1 to 3), with a
+vector period of 95.86 cycles without references and a head latency of 13
+cycles. Both Murphi models ran without error in the first pass and were not
+run again. The full sign-off of the current base layout passed slack on the
+bank read path (R2), the static drop at the chip's feed points (R11, 1.44 % on
+VSS), the crossing check (R18) and the bench (R19); that of the final revision
+passed the same and its frozen check. R9 is recorded in the synthesis record.
+R20 rests on a directed run and on the final bench's ``rxahead`` run; R21 to
+R26 are settled by the stated rules and limits.
 
 Two rows rest on more than a run. R15 rests on the structure of the RTL,
 because a simulation cannot show the electrical hazard of an address that

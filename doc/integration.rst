@@ -496,5 +496,11 @@ chip level.
 * Detections that arrive before any reference of their frame, and detections
   of a device that sends no references, are corrected with the drift table in
   force for their sequence numbers.
+* A device that sends no references keeps every frame open until
+  ``FRAME_TIMEOUT``, as does a device short of references in the base
+  revision. Every other port stops at its first reference of the next frame
+  until then, for ever while ``FRAME_TIMEOUT`` is 0, and the waiting vectors
+  can be released incomplete by the slot timeout (*Virtual-array assembler:
+  interface*, section 3.5).
 * The SRAMs' BIST inputs are tied inactive, so the memories cannot be tested
   through the block's pins.

@@ -177,9 +177,9 @@ time. The requester raises ``csr_req`` with ``csr_we``, ``csr_addr`` and
 exactly one cycle, with ``csr_err`` and, for a read, ``csr_rdata``. The port
 samples the next request at the first rising edge after the ``csr_ack`` cycle,
 so ``csr_req`` is either dropped or carries the next access from that cycle
-on. An access takes from 4 to 16 ``cfg_clk`` cycles from the edge that samples
-the request to ``csr_ack``. ``csr_rdata`` is 0 for a write and for an access
-that ends with ``csr_err`` = 1.
+on. An access takes from 4 to 16 ``cfg_clk`` cycles, from the edge that samples
+the request to the edge that raises ``csr_ack``. ``csr_rdata`` is 0 for a write
+and for an access that ends with ``csr_err`` = 1.
 
 An access ends with ``csr_err`` = 1 and has no effect when:
 
@@ -217,15 +217,24 @@ are not stored; they feed the drift estimator (section 3.5).
 
 Two lanes serve the four ports, ports 0 and 2 on lane 0 and ports 1 and 3 on
 lane 1, each lane taking one sample a cycle in round robin over its ports with
-a queued detection. At full load a 192-sample vector leaves every 96 cycles.
+a queued detection. At full load, while no references arrive, a 192-sample
+vector leaves every 96 cycles.
+
+A port takes one sample a cycle, references included, and a lane has no
+detection to take while both of its ports present references. At full load the
+ports present a frame's references together at its start, so they add up to
+one cycle for each reference that a port receives in the frame, that is
+``REF_COUNT`` cycles a frame. A frame of n detections at full load therefore
+leaves a vector every 96 + ``REF_COUNT`` / n cycles at most, on average over
+the frame. Section 7.1 gives the figure of the final revision.
 
 3.2 Ingress checks
 ------------------
 
-Each port has a two-entry buffer. ``ingN_tready`` is 0 while ``RUN`` = 0, while
-the buffer is full and while the ``clk`` domain is in reset. The sample at the
-head of a port's buffer is handled as follows, with ``dist`` = (``seq`` -
-``HEAD``) mod 256.
+Each port has a two-entry buffer. ``ingN_tready`` is 0 only while ``RUN`` = 0,
+while the buffer holds two samples and while the ``clk`` domain is in reset.
+The sample at the head of a port's buffer is handled as follows, with
+``dist`` = (``seq`` - ``HEAD``) mod 256.
 
 .. table:: Ingress handling of a detection sample
 
@@ -310,18 +319,18 @@ moved meanwhile, so the window is checked again there:
    otherwise                                         written and counted
    ================================================  =========================================
 
-The head slot is released when all four counts are 48. It is also released
-when the slot timeout (``SLOT_TIMEOUT`` cycles, 0 turns it off) expires. The
-timeout counter counts the cycles in which some slot in the window holds a
-counted sample or some port is held ahead of the window. It restarts from 0
-whenever ``HEAD`` advances, stays at 0 while ``RUN`` = 0, so a run starts with
-no count, and stands still while ``SLOT_TIMEOUT`` is 0. The head is released
-once the count reaches ``SLOT_TIMEOUT``, and at once when ``SLOT_TIMEOUT`` is
-written at or below the count already reached. An idle radar therefore never
-releases empty vectors. A vector released by the timeout has its incomplete
-flag set, and the words of its missing channels are not defined. A vector's
-incomplete flag is also set by a 49th sample (table above) counted before its
-release.
+The head slot is released when all four counts are 48. It is also released when
+the slot timeout (``SLOT_TIMEOUT`` cycles, 0 turns it off) expires. The timeout
+counter counts the cycles in which some slot in the window holds a counted
+sample or some port is held ahead of the window. It restarts from 0 whenever
+``HEAD`` advances, stays at 0 while ``RUN`` = 0, so a run starts with no count,
+and stands still while ``SLOT_TIMEOUT`` is 0. The head is released once the
+count reaches ``SLOT_TIMEOUT``. A write of ``SLOT_TIMEOUT`` to the cycles
+already counted or fewer, other than 0, takes effect at once, and the head is
+released. An idle radar therefore never releases empty vectors. A vector
+released by the timeout has its incomplete flag set, and the words of its
+missing channels are not defined. A vector's incomplete flag is also set by a
+49th sample (table above) counted before its release.
 
 A duplicate sample that stands in for a sample that is lost, or that has not
 arrived yet, cannot be detected by counting: the count reaches 48 and the
@@ -339,9 +348,12 @@ the timeout.
 From the rising edge at which the last sample of the head detection is
 transferred at ingress to the rising edge at which the vector's first beat is
 taken is at most 14 cycles while ``egr_tready`` is 1 and the lanes are at full
-load. With ``egr_tready`` at 0 the block buffers up to four beats and then
-stops reading; lanes keep writing other slots, and ports stall once the window
-is full.
+load. This holds for the block as delivered, with two lanes (parameter
+``LANES`` = 2) of two ports each. A block built with one lane (``LANES`` = 1)
+shares the lane's round robin among all four ports, and the figure is then 17
+cycles (*Virtual-array assembler: specification*, section 5). With
+``egr_tready`` at 0 the block buffers up to four beats and then stops reading;
+lanes keep writing other slots, and ports stall once the window is full.
 
 3.5 Drift estimator
 -------------------
@@ -357,15 +369,19 @@ wrap. A frame opens when its first reference is accepted; that reference also
 gives the frame's first-detection number s. The frame closes when every device
 has ``REF_COUNT`` references in it, or when ``FRAME_TIMEOUT`` cycles (0 turns
 it off) have passed since it opened. A value written to ``FRAME_TIMEOUT``
-while a frame is open applies to that frame, which closes at once if that many
-cycles have already passed. At the close the estimator computes the angle a_d
+while a frame is open applies to that frame. A write of ``FRAME_TIMEOUT`` to
+the cycles already counted or fewer, other than 0, takes effect at once, and
+the frame closes. At the close the estimator computes the angle a_d
 of each complete device's sum (section 3.6) and forms the table
 
     D[0] = 0,    D[d] = (a_0 - a_d) mod 4096 for a complete device d
 
-Devices that did not complete keep their previous entry, and ``STATUS.PARTIAL``
-is set. If device 0 did not complete, every entry is kept and
-``STATUS.KEPT`` is set.
+Devices above 0 that did not complete keep their previous entry and set
+``STATUS.PARTIAL``. If device 0 did not complete, every entry is kept and
+``STATUS.KEPT`` is set. Both bits are set when the table is formed, not in the
+cycle of the close: with the close when every entry is kept, and after the last
+angle otherwise, up to 73 cycles after the close (289 in the final revision,
+section 7.1).
 
 The lanes hold two tables: the current one with its start number S, and the
 previous one. A detection with (``seq`` - S) mod 256 below 128 takes the
@@ -398,9 +414,19 @@ closed last when none is open, and r = (``seq`` - F) mod 256.
    frame F closed and r = 0, or r from 128 to 255     dropped, ``CNT_REF_DROP`` + 1
    =================================================  ===========================================
 
-Because a frame opens only once the previous frame's table is computed, a
-detection never waits for its table. A device that sends no references is
-corrected with the table in force for its sequence numbers.
+Because a frame opens only once the previous frame's table is computed, the
+detections that follow a frame's references on a port are corrected with the
+table made for them. They wait for that table only behind a held reference,
+which keeps every sample behind it in its port until the table is formed. A
+device that sends no references is corrected with the table in force for its
+sequence numbers. It also keeps each frame open until ``FRAME_TIMEOUT``, as
+does a device short of references in the base revision, and every other port
+stops at its first reference of the next frame until then (for ever while
+``FRAME_TIMEOUT`` is 0). The device without references goes on with its
+detections meanwhile. While ``FRAME_TIMEOUT`` is above ``SLOT_TIMEOUT``, as
+after reset, their vectors are therefore released incomplete by the slot
+timeout, and the held ports' samples of those detections later arrive stale
+or late.
 
 3.5.1 Holding the table
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -509,10 +535,12 @@ while ``IDLE`` = 1 (section 2.3).
 A read or write of ``CAL_DATA`` accesses the word at ``CAL_ADDR`` and then
 increments ``CAL_ADDR`` (modulo 256). A write goes to every lane's copy in the
 same cycle; a read returns lane 0's copy. ``HEAD`` reads ``START_SEQ`` once
-``RUN`` is set. A write to ``STATUS`` clears the W1C bits given as 1. Counters
-stop at 0xFFFF and clear on any write. A write to ``CTRL`` with ``RUN`` = 0 is
-accepted at any time; ``IDLE`` rises when the stop of section 3.7 has ended,
-and falls in the cycle ``RUN`` is set.
+``RUN`` is set. After a stop ``HEAD`` keeps its last value and ``DRIFT_START``
+reads the stopped run's ``START_SEQ`` until ``RUN`` is set, also when
+``START_SEQ`` is written meanwhile. A write to ``STATUS`` clears the W1C bits
+given as 1. Counters stop at 0xFFFF and clear on any write. A write to ``CTRL``
+with ``RUN`` = 0 is accepted at any time; ``IDLE`` rises when the stop of
+section 3.7 has ended, and falls in the cycle ``RUN`` is set.
 
 Every accepted write to ``CTRL`` gives both fields the written values, and
 neither field acts on the other's bit. A write with ``RUN`` = 1 starts a run
@@ -566,12 +594,19 @@ its outcome.
    register access and ``cfg_rst_n``                done whole or not at all (section 1.2)
    egress backpressure                              beats wait; the lanes and ingress go on until the
                                                     window is full
-   a ``STATUS`` bit cleared by a write and set by   the set wins, and the bit reads 1
-   a frame close, in one cycle
+   a ``STATUS`` bit cleared by a write and set for  the set wins, and the bit reads 1. A closed
+   a closed frame, in one cycle                     frame sets its bits when its table is formed
+                                                    (section 3.5), not in the cycle of the close
    a write to a counter and an event that it        the write wins; the counter reads 0 and that
    counts, in one cycle                             event is not counted
    a write to ``DRIFT_HOLD`` and the close of a     the close uses the old value; the written one
    frame, in one cycle                              holds from the next close (section 3.5.1)
+   both lanes count a slot's first samples at one   the slot keeps the Doppler bin of lane 0's
+   edge                                             sample
+   two ports offer a new frame's first reference    the lower port's reference opens the frame and
+   in one cycle                                     gives s; references of the same frame on other
+                                                    ports are accepted with it, and the others are
+                                                    then handled against the new frame
    ===============================================  ==================================================
 
 7 Final revision
@@ -591,15 +626,16 @@ the port it arrives on, and its receiver is ``tuser[11:10]`` (table *Ingress
 TUSER fields*). Each receiver sends ``REF_COUNT`` references at the start of
 every frame, so a device sends 4 x ``REF_COUNT``, in any order of receivers.
 
-A frame closes when every device either has ``REF_COUNT`` references of each
-of its four receivers in it, or holds a reference of a later frame (r from 1
-to 127, section 7.2) at the head of its port's buffer. It also closes when
+A frame closes when every device either has ``REF_COUNT`` references of each of
+its four receivers in it, or holds a reference of a later frame (r from 1 to
+127, section 7.2) at the head of its port's buffer. It also closes when
 ``FRAME_TIMEOUT`` cycles (0 turns it off) have passed since it opened, as in
 section 3.5. Because a port delivers its samples in order, a device that holds
 a later reference cannot complete the frame, so the frame closes without
-waiting for the timeout. A device that sends no references keeps the frame
-open until the timeout. At the close the angle a_e of each complete receiver's
-sum is computed as in section 3.6, and the table is formed as
+waiting for the timeout. A device that sends no references keeps the frame open
+until the timeout, and every other port stops at its first reference of the
+next frame meanwhile (section 3.5). At the close the angle a_e of each complete
+receiver's sum is computed as in section 3.6, and the table is formed as
 
     D[0] = 0,    D[e] = (a_0 - a_e) mod 4096 for a complete receiver e
 
@@ -607,9 +643,11 @@ A receiver e above 0 that did not complete keeps its previous entry, which is
 0 if it has completed no frame since ``RUN`` was set. If receiver 0 of device
 0 did not complete, every entry keeps its previous value.
 Entry 0 is always 0, so only ``STATUS.KEPT`` reports receiver 0 of device 0,
-and the status bits are set as below.
+and the status bits are set as below. They are set when the table is formed,
+not in the cycle of the close: with the close when every entry is kept, and
+after the last angle otherwise, up to 289 cycles after the close.
 
-.. table:: Status bits set at the close of a frame
+.. table:: Status bits set for a closed frame
 
    ==============================================  ==================  ==================
    Receivers without ``REF_COUNT`` references      ``STATUS.KEPT``     ``STATUS.PARTIAL``
@@ -623,9 +661,13 @@ and the status bits are set as below.
 The angles of the complete receivers are computed one after the other. With
 all 16 complete the table is formed 289 cycles after the close, and only
 then can the next frame open. A reference of the next frame waits meanwhile
-(section 7.2), and so do the samples behind it on its port. At full load a
-frame must therefore hold at least 3 detections (288 cycles) to keep the
-vector period of 96 cycles.
+(section 7.2), and so do the samples behind it on its port. At full load each
+detection takes a port 96 cycles, so a frame must hold at least 4 detections
+(384 cycles) for the next frame's references to find its table formed. A frame
+of 3 detections (288 cycles) is shorter than the table's 289 cycles. A port
+receives 4 x ``REF_COUNT`` references a frame, so a frame of n detections, n of
+4 or more, leaves a vector every 96 + 4 x ``REF_COUNT`` / n cycles at most at
+full load (section 3.1).
 
 7.2 Reference handling
 ----------------------
@@ -667,8 +709,8 @@ The correction phase of a detection sample is
 
 as in section 3.3, where ``drift`` is entry 4 x device + (``chan`` mod 4) of
 the table selected by ``seq``, that is the entry of the sample's own receiver.
-The release latency and the vector period of sections 3.1 and 3.4 are
-unchanged.
+The release latency of section 3.4 and the vector period of section 3.1
+without references are unchanged.
 
 7.4 Registers
 -------------

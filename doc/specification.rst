@@ -36,7 +36,7 @@ The main figures of the base revision are listed below.
    Figure                       Value                           Section
    ===========================  ==============================  ==========
    ``clk``                      117.5 MHz (8.5106 ns)           2
-   Vector period at full load   96 cycles                       3
+   Vector period at full load   96 cycles without references    3
    Vector rate at full load     1.22 million per second         3
    Head latency, worst case     13 cycles (limit 14)            5
    Reorder buffer               32 slots in 12 banks of 512     4
@@ -196,10 +196,13 @@ only as an area trial.
 
 Each lane takes one sample a cycle. A detection has 4 x 48 = 192 samples, so
 two lanes at full load deliver one vector every 192 / 2 = 96 cycles, or 1.22
-million vectors a second at 117.5 MHz. Each port then offers on average one
-sample every second cycle, which the round robin of its lane matches. The
-egress needs 48 of the 96 cycles for the vector's beats and can catch up after
-backpressure.
+million vectors a second at 117.5 MHz, while no references arrive. Each port
+then offers on average one sample every second cycle, which the round robin of
+its lane matches. References take a port's cycles as well, and both ports of a
+lane present a frame's references at its start, so each frame at full load
+adds one cycle for each reference that a port receives (*Virtual-array
+assembler: interface*, section 3.1). The egress needs 48 of the 96 cycles for
+the vector's beats and can catch up after backpressure.
 
 The calibration memory holds word 64 x device + ``chan`` for every device, so
 each lane keeps a full copy of 256 words. A calibration write goes to every
@@ -376,7 +379,11 @@ the same port is ahead of the last sample in the two-entry buffer, and the
 round robin gives every second grant to the lane's other port. The older sample
 is granted at E1 and the last one at E3. The first beat is then taken at E3 +
 10 = E13, one cycle inside the limit of 14. The spare cycle can be spent on a
-stage that placement calls for.
+stage that placement calls for. The budget holds for every setting of
+``LANES`` in which a lane serves at most two ports, that is 2 and 3. With one
+lane the round robin serves all four ports, and a port's grants come up to
+four cycles apart. The older sample is then granted at E3 and the last one at
+E7, so the first beat is taken at E17, over the limit.
 
 Several stages are shaped by timing. The calibration and bank read data are
 registered next to their macros, because the 5.2 ns and 6.6 ns clock-to-output
@@ -392,14 +399,16 @@ at the end.
 =================
 
 The estimator follows *Virtual-array assembler: interface*, sections 3.5 and
-3.6. It accumulates one complex sum of the references of each device,
-saturating each component at 24 bits. A frame closes when every device has
-``REF_COUNT`` references or when its cycle count is at or above
-``FRAME_TIMEOUT``, so a value written below the count closes the frame at
-once. The count stops at 2^20 - 1, the largest value. The four sums
-are then turned into angles one after the other by a single iterative CORDIC
-of 27 bits, and the new table is formed relative to device 0. If device 0 did
-not complete, every entry keeps its previous value and ``STATUS.KEPT`` is set.
+3.6. It accumulates one complex sum of the references of each device, 24 bits
+a component. At most 255 references of 16 bits enter a sum, and 255 x 32,768
+is below 2^23, so the sums need no saturation. A frame closes when every
+device has ``REF_COUNT`` references or when its cycle count is at or above
+``FRAME_TIMEOUT``, so a value written at or below the count closes the frame
+at once. The count stops at 2^20 - 1, the largest value. The four sums are
+then turned into angles one after the other by a single iterative CORDIC of 27
+bits, 18 cycles an angle, and the new table is formed relative to device 0, 73
+cycles after the close when all four devices are complete. If device 0 did not
+complete, every entry keeps its previous value and ``STATUS.KEPT`` is set.
 While ``CTRL.DRIFT_HOLD`` is 1 the close takes device 0 as incomplete (section
 12).
 
@@ -408,9 +417,13 @@ lanes hold two tables, the current one with its start number S and the
 previous one, and select one for each sample at G+1 by comparing its ``seq``
 with S. A table therefore takes effect exactly at the first detection of the
 frame it was made for, whichever device runs ahead. A reference of a later
-frame is held in its port's buffer only while the accumulators are in use, and
-a new frame opens only once the previous frame's table is computed, so a
-detection never waits for its table.
+frame is held in its port's buffer, with every sample behind it, until the
+open frame has closed and its table is computed, since a new frame opens only
+then. The detections behind it are therefore corrected with the table made for
+them. A device that sends no references keeps every frame open until
+``FRAME_TIMEOUT``, as a device short of references keeps its frame open, and
+the other ports stop at their next frame's first reference meanwhile
+(*Virtual-array assembler: interface*, section 3.5).
 
 7 Clock gating
 ==============
@@ -584,9 +597,13 @@ keeps its previous entry and sets ``STATUS.PARTIAL``. If receiver 0 of device
 is set, which is review row R16 applied to that receiver.
 
 Up to 16 angles are now computed before the next frame can open, 289 cycles
-for a complete table, so a reference of the next frame is held for longer
-than in the base revision. A frame of at least 3 detections covers that time
-at full load (review row R22).
+for a complete table against 73 for the base revision's four angles, so a
+reference of the next frame is held for longer than in the base revision. At
+full load a detection takes a port 96 cycles, so a frame of at least 4
+detections (384 cycles) covers that time, and one of 3 detections (288 cycles)
+does not (review row R22). Each port then receives 4 x ``REF_COUNT``
+references a frame, which add up to 4 x ``REF_COUNT`` cycles to the frame at
+full load (*Virtual-array assembler: interface*, section 7.1).
 
 The current and previous tables and their start number S are kept and
 selected as in the base revision, with 16 entries each. A stop and ``rst_n``

@@ -794,8 +794,9 @@ The following is not checked by the bench:
 * the saturation at 0xFFFF of every counter but ``CNT_BAD_CHAN``;
 * the depth of the egress buffer (four beats) and the point at which reading
   stops under backpressure;
-* the 24-bit saturation of the drift sums, which 255 references of 16 bits
-  cannot reach;
+* the 24-bit limit of the drift sums, at which the model saturates and the
+  RTL, having no saturation, would wrap. 255 references of 16 bits cannot
+  reach it;
 * the first four cycles of the feedthrough and any behaviour in shift mode;
 * register accesses sampled at the second and third ``cfg_clk`` edges after
   ``rst_n`` rises, which must end with ``csr_err`` = 1;
@@ -814,6 +815,18 @@ The following is not checked by the bench:
 * the cycle at which a frame timeout closes the frame, which is bounded only
   by the allowance for a table. The ``frametimeout`` part only compares two
   closes made at once by a write (section 2.5).
+* the vector period with references. The workload run sends detections
+  only, and no run measures the period of frames with references or the
+  frame length of at least 4 detections that the final revision needs;
+* the head latency of 17 cycles with one lane (``LANES`` = 1), since the
+  bench is built with two lanes;
+* the cycle in which ``PARTIAL`` and ``KEPT`` are set after a close. Every
+  run reads ``STATUS`` after an allowance for the table;
+* the Doppler bin kept when both lanes count a slot's first samples at one
+  edge, since every sample of a detection carries the same bin in the bench;
+* two ports offering first references of different frames in one cycle,
+  which no run sets up;
+* ``DRIFT_START`` between a stop and the next start, where no run reads it.
 
 6 Final revision
 ================

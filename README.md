@@ -100,7 +100,7 @@ build. Release 1.5's figure follows in parentheses where it differs.
 | Power | recorded | 44.5 mW | 48.6 mW (47.8) | sign-off power |
 | Pin edges and order | plan | pass | pass | floorplan and target checks |
 | Feedthrough: two stages, exactly two cycles | 2 | 2 (144 of 144 bits) | 2 (144 of 144 bits) | bench, `scripts/check_targets.py` |
-| Vector period at full load | <= 96 cycles | 95.86 | 95.86 | bench `+test=workload` |
+| Vector period at full load, without references (a frame's references add up to one cycle each per port, interface section 3.1) | <= 96 cycles | 95.86 | 95.86 | bench `+test=workload` (detections only) |
 | Head latency, last sample to first beat | <= 14 cycles | 13 | 13 | bench, every run |
 | Scan: eight chains, 0 to 6 on `clk`, 7 on `cfg_clk`; spare flip-flops off the chains | 8 chains | all shift (5,854 flip-flops, `drift_hold` among them); 106 spares off | all shift; 104 spares off | `make scan-shift`, floorplan check |
 | Control outputs known after reset | no X | pass | pass | `make xcheck` |
@@ -137,6 +137,12 @@ records with its figure and cause.
 * **Final revision's margins**: views' worst setup +0.096 ns (egress port
   path), sign-off's hold +0.070 ns.
 * **IR drop** 2.26 % (base) and 2.33 % (final) of the supply, within 3 %.
+* **Stall behind a device without references.** Such a device keeps every
+  frame open until `FRAME_TIMEOUT` (so does a device short of references in
+  the base), and every other port stops at its next frame's first reference
+  until then, for ever while `FRAME_TIMEOUT` is 0. This is a limit of the
+  design, stated in the interface (section 3.5) and the integration notes
+  (section 9), not a mended defect.
 * **Spare cells** include no `cfg_clk` flip-flop, drive 1 only, and one
   multiplexer a cluster (integration notes, section 8.2).
 * **CI** passed on a fresh clone of `a36ee59` (11 passed, 0 failed) in 15.8
