@@ -52,6 +52,12 @@ mutants caught, the same figures and the same record.
 * The base's metal-only change of releases 1.4 and 1.5 left the build; its
   scripts stay in the tree and ran at commit `a9c7846` (see Building).
 
+Commit `59ad896` changed documents alone. The interface and integration
+notes now state the stall of every port behind a device without references,
+the vector period with references (a final-revision frame needs at least 4
+detections), and rules left open; no design or flow file changed, so the
+figures below are still those of the release 1.6 builds.
+
 Release 1.5 (build `21b9e0c`, records `ccf8b49` and `a9c7846`) recovered
 area in the final revision's layout (55.5 % from 58.7 %) by sharing SRAM
 ties, repairing hold only after the routed tree repair and giving slack
@@ -145,11 +151,10 @@ records with its figure and cause.
   (section 9), not a mended defect.
 * **Spare cells** include no `cfg_clk` flip-flop, drive 1 only, and one
   multiplexer a cluster (integration notes, section 8.2).
-* **CI** passed on a fresh clone of `a36ee59` (11 passed, 0 failed) in 15.8
-  minutes beside the release build, within the 20-minute aim, with the final
-  revision's lane now running coverage and mutants (15.7 minutes alone in
-  its lane). The extended bench of `f0c9e1d` adds a million-cycle frame to
-  each revision's drift run, and CI was not timed with it.
+* **CI** passed on a fresh clone of `59ad896` (11 passed, 0 failed) in 18.2
+  minutes with nothing else running, within the 20-minute aim, with the
+  extended bench of `f0c9e1d` and the final revision's lane running coverage
+  and mutants (15.8 minutes at `a36ee59`, before that bench).
 * **Kit DRC**: the extra-rule deck in windows and the full deck with its
   density tables were not run on the release 1.6 layouts (sign-off's DRC
   without the extra rules passes on both). The SRAMs are black boxes to DRC
